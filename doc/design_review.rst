@@ -1,0 +1,195 @@
+dmr_top design review
+=====================
+
+The design was reviewed by working concrete cases through it step by step and
+recomputing its budgets. Only faults that could be shown with a failing case
+were kept. Rows R1 to R13 were found in the plan before design work began,
+rows S1 to S5 in a second pass over the design. Each fix is now part of the
+dmr_top specification or dmr_top interface.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - Lock waited for a second field sync, 313 segments (2.86 million
+       cycles) after the first, so no 100,000-cycle run ever left idle, and
+       one missing fe_valid muted the output for one to two fields.
+     - high
+     - Segment lock on three segment syncs 832 symbols apart, frame lock and
+       parity at the next field sync, about four segments in all.
+     - workload_full, workload_track and lock_odd start unlocked a few
+       segments before a field sync and check FRAME_LOCK by the stated
+       cycle. relock drops one fe_valid and checks the relock.
+   * - R2
+     - With rst_n low and aresetn high the AXI engine accepted writes for a
+       register file in reset. A transfer in flight when rst_n fell could
+       leave a phantom request or no response, and aresetn alone could cut a
+       half-captured request.
+     - high
+     - Every READY low while either reset is pending, SLVERR for a transfer
+       already accepted, and the clk side acts only on a whole request while
+       aresetn is inactive.
+     - reset_core, reset_axi, each in mid-traffic and with an access in the
+       first cycle after the reset ends.
+   * - R3
+     - In idle the rrc and eq gates closed and froze uc_sample at a non-zero
+       value, uc_valid high with a chance of 2 in 11, and fe_error_valid. The
+       output was not muted and the front end's loops integrated a stale
+       error.
+     - high
+     - Port output registers in an always-clocked group at the normal gating
+       depth, cleared while lock is low, with the uc_valid cadence from the
+       timebase.
+     - workload_idle and relock check uc_sample = 0 with the cadence and
+       fe_error_valid = 0. The idle power includes the group.
+   * - R4
+     - tcm_enc started its recursive precoders and coders from reset. Any
+       state difference inverts Z2 or Z0 for as long as lock holds, so the
+       output is not the main station's signal.
+     - high
+     - trellis_dec exports the 36 state bits at the end of every field, and
+       tcm_enc loads them at the same output position after lock and
+       compares them at every later field.
+     - workload_full starts the model transmitter in random non-zero states
+       and checks the output bit for bit after a preloaded start.
+   * - R5
+     - No unit knew the field parity. On half of all locks training used
+       the wrong sign on 63 symbols and every output field sync differed from
+       the main station's.
+     - high
+     - fe_if correlates the middle PN63 and needs the parity for frame lock.
+       The parity goes to eq_slice and through the timebase to tcm_enc.
+     - workload_full locks in an even field and lock_odd in an odd one. Both
+       compare the output field sync with the model.
+   * - R6
+     - Trellis decisions come back at no fixed age (38 symbols across a
+       segment sync, some 870 across the field sync), so taps 27 and up read
+       entries not yet written, also during PN511 training.
+     - high
+     - The slicer writes every history entry and trellis_dec overwrites the
+       entry of symbol j by index when ready. The worst ages are listed.
+     - workload_full crosses segment boundaries in all three encoder
+       rotation phases and the field sync against the bit-exact model.
+   * - R7
+     - The slicer error was counted from the newest sample of the
+       feed-forward window, not its own symbol's. With one precursor tap it
+       left after 31 cycles, and the count missed the multiplier and tap-1
+       stages.
+     - high
+     - Cursor at tap 0, partial sums formed in the previous symbol period,
+       only c0 x(n) and b1 d(n-1) left after the sample arrives, stages
+       counted register by register.
+     - An assertion in every run that fe_error_valid comes at most 22
+       cycles after its sample's fe_valid. workload_full prints the figure
+       (TBD).
+   * - R8
+     - The delayed LMS update ran before the previous symbol's error existed,
+       or paired it with history one symbol off, so early taps adapted at the
+       wrong lag.
+     - medium
+     - The update with e(n) runs at a fixed delay and reads the history at
+       the matching older position.
+     - The model follows the same schedule. workload_full checks MSE against
+       the model's level in the field sync segment and after.
+   * - R9
+     - tcm_enc needs 12 bytes within 12 symbols, but the interleaver was read
+       one byte per byte time, so 11 of 12 bytes missed their first dibit.
+       The delay budget also left out the byte spread at both ends.
+     - medium
+     - Read at least 33 symbols ahead into a 24-byte staging buffer, delay
+       recounted to a fixed 54 segments.
+     - workload_full compares the output with the model across segment
+       boundaries and asserts the 54-segment delay.
+   * - R10
+     - After a relock the commutators resumed on a stale branch (8,380 mod
+       52 = 8) and the memories put 10,608 bytes of the old stream on air.
+     - medium
+     - On frame lock deint and intlv restart at branch 0, rs_dec at codeword
+       phase 51, and the output stays muted until the pair has refilled
+       unless MEM_VALID is set.
+     - relock loses lock mid-field and checks the mute. no_preload checks
+       the mute without MEM_VALID.
+   * - R11
+     - Memory BIST ran through functional gates that are closed in idle, so
+       the array or the capture flops were never clocked and good macros
+       failed.
+     - medium
+     - A_CLK and A_BIST_CLK from one gate, and a registered mbist_en forces
+       that gate, the capture gates and the level-1 gates open. BIST compares
+       the capture flops.
+     - mbist from idle on the RTL and the final netlist. mbist_fail injects
+       a stuck bit and checks that the right macro is named.
+   * - R12
+     - The equalizer's register files, multipliers, trellis state and pointer
+       tables were placed in the west 790 um of the band, about 0.5 mm2 in
+       0.69 mm2 or some 85% after the tree and repair.
+     - medium
+     - Regions sized from the trial synthesis's area per unit, the equalizer
+       up to about x = 1,100 um at 60% or less, deint control in strips
+       along its macros.
+     - placement reports each region's density, routing shows the global
+       route overflow (both TBD).
+   * - R13
+     - SRAM input hold is 0.9 to 1.4 ns at the slow corner against about
+       0.45 ns of clock to Q, so all 1,144 SRAM inputs missed hold at a
+       balanced clock, and a fast-corner repair left the slow corner failing.
+     - medium
+     - Macro clocks about 0.5 ns early with A_CLK slew at most 0.1 ns, hold
+       repaired with both corners loaded, delay cells counted in the area.
+     - routing and sign-off slack, hold at both corners in every mode (TBD).
+   * - S1
+     - An encoder state that goes wrong in service was counted but never
+       repaired, so the output stayed wrong while lock held.
+     - high
+     - A stream that shows the same difference at two successive field
+       comparisons is reloaded from the export at the output field boundary.
+     - No bench run reaches a comparison, the first comes 3.36 million
+       cycles after lock. A unit-level test of tcm_enc is TBD.
+   * - S2
+     - No encoder state exists for the first field after lock, so the output
+       would carry wrong symbols for more than a field.
+     - medium
+     - Output muted until the first state load after lock. Short runs
+       preload the 36 state bits through ENC_STATE and the interleaver phase
+       with the memories, declared by MEM_VALID.
+     - workload_full checks the preloaded start bit for bit. no_preload
+       checks that the output stays muted to the end of the run.
+   * - S3
+     - The output could unmute while the interleaver still held stale bytes.
+     - medium
+     - Unmute only after 10,608 bytes were read from the interleaver since its
+       restart and the state is loaded. MEM_VALID overrides this for
+       preloaded runs.
+     - no_preload, relock.
+   * - S4
+     - Asserting one reset alone, asynchronously, could clear a domain in the
+       middle of a write or while its READY still accepted a transfer.
+     - high
+     - Assertion is synchronized too. The synchronized request first drops
+       READY and blocks the crossing, and the domain's flops are reset 4
+       cycles later.
+     - reset_core, reset_axi.
+   * - S5
+     - The west port budget left out the clock insertion delay, which the
+       front end's register does not share.
+     - high
+     - Port budgets referenced to the mean arrival at the port registers.
+       The chip matches that insertion delay at the front end and the
+       upconverter, and a maximum per corner is specified.
+     - sign-off slack for the port budgets. The maximum per corner is
+       TBD-layout until the routing run gives the clock tree.
+
+Most rows rest on a bench run that compares the output with the bit-exact
+model. The state comparison and repair (R4, S1) and the start without preload
+(S2) lie beyond the run length, because the first valid state export reaches
+the output 367 segments after lock. The runs check the preloaded path and the
+mute, and the comparison itself still needs a test at unit level.
+
+Figures marked TBD come from the run named in the row. A later change to the
+architecture goes through the same kind of review before it lands.

@@ -1,0 +1,313 @@
+dmr_top interface
+=================
+
+``dmr_top`` takes symbol-rate samples from the front end on its west edge,
+returns the slicer error to the front end on the same edge and sends shaped
+samples to the upconverter on its east edge. Control, status, the clocks,
+resets, scan and memory BIST sit on the south edge. Every output is driven by
+a flop, the AXI outputs included. The meaning of the data (framing, trellis
+code, output delay, start-up and shaping) is given in the dmr_top
+specification.
+
+Ports
+-----
+
+Timing gives the maximum external delay against the clock named. It is
+referenced to the mean clock arrival at the port registers (section
+Clock latency), and every minimum delay is 0.
+
+=================  ====  =====  =====  ============  =========================================
+port               dir   width  edge   timing        meaning
+=================  ====  =====  =====  ============  =========================================
+clk                in    1      south  8.4459 ns     core clock, 118.4 MHz
+rst_n              in    1      south  asynchronous  core reset, active low
+fe_sample          in    10     west   clk, 5.5 ns   sample, two's complement, valid with
+                                                     fe_valid
+fe_valid           in    1      west   clk, 5.5 ns   sample strobe, one cycle in 11
+fe_seg_sync        in    1      west   clk, 5.5 ns   with fe_valid on symbol 0 of every
+                                                     segment
+fe_field_sync      in    1      west   clk, 5.5 ns   with fe_seg_sync on symbol 0 of the field
+                                                     sync segment
+fe_error           out   12     west   clk, 5.5 ns   slicer error, two's complement
+fe_error_valid     out   1      west   clk, 5.5 ns   one cycle per symbol while segment lock
+                                                     holds
+uc_sample          out   12     east   clk, 3.4 ns   shaped sample, two's complement
+uc_valid           out   1      east   clk, 3.4 ns   two cycles in every 11
+aclk               in    1      south  16.8918 ns    AXI clock, clk divided by two
+aresetn            in    1      south  asynchronous  AXI reset, active low
+``s_axi_*``        both         south  aclk, 8.4 ns  AXI4-Lite slave, see below
+test_mode          in    1      south  static        bypasses the reset synchronizers
+scan_en            in    1      south  static        scan shift enable, also opens every
+                                                     clock gate
+scan_in            in    16     south  25 ns         scan chain inputs, shift mode only
+scan_out           out   16     south  25 ns         scan chain outputs, 0 until stitching
+mbist_en           in    1      south  static        runs memory BIST while high
+mbist_done         out   1      south  static        BIST finished
+mbist_fail         out   1      south  static        BIST found a failing macro
+=================  ====  =====  =====  ============  =========================================
+
+In scan shift clk and aclk both run at 20 MHz (50 ns), and scan_in and
+scan_out get half that period. test_mode, scan_en and mbist_en are held
+constant in each mode: all 0 in ``func``, mbist_en = 1 in ``mbist``, and
+test_mode = scan_en = 1 in ``shift``. mbist_done and mbist_fail change once
+per BIST run and are read after it.
+
+Sample input
+------------
+
+While the front end runs, fe_valid is high on exactly one cycle in 11 and
+fe_sample is valid with it. The sample scale is given in the dmr_top
+specification, section Framing. fe_seg_sync marks symbol 0 of every segment,
+field sync segment included, and fe_field_sync marks symbol 0 of the field
+sync segment together with fe_seg_sync. Two samples that are not exactly 11
+cycles apart, or a missing fe_valid, drop every lock at once and increment
+LOCK_LOSS.
+
+Slicer error output
+-------------------
+
+fe_error is e = y - r for the symbol, where y is the equalizer output and r
+the level of the slicer's decision. While TRAIN_ENABLE is set, r is the known
+level on segment sync symbols and on the known field sync symbols. e is positive when y lies above r,
+and one LSB is TBD-RTL sample units. fe_error_valid is high for one cycle per
+symbol while segment lock holds, at most 22 cycles after the fe_valid of that
+symbol's own sample (exactly TBD-RTL cycles). Without segment lock both
+outputs are 0.
+
+Upconverter output
+------------------
+
+uc_valid is high on two cycles in every 11, sample A and then sample B 5
+cycles later, with the next A 6 cycles after B. The cadence runs from the
+first cycles after core reset, locked or not. uc_sample carries the filter
+outputs defined in the dmr_top specification, section Output shaping. Sample
+A whose newest symbol is the output symbol at frame position P leaves
+494,208 + TBD-RTL cycles after the fe_valid of the input symbol at the same
+position.
+
+uc_sample is 0, with the cadence unchanged, while STATUS.MUTED is set. MUTED
+is set while frame lock is low, while CTRL.MUTE is set, and from every lock
+until the start-up mute ends as given in the dmr_top specification, section
+Start-up and mute.
+
+AXI4-Lite
+---------
+
+=================  ===  =====
+port               dir  width
+=================  ===  =====
+s_axi_awaddr       in   12
+s_axi_awvalid      in   1
+s_axi_awready      out  1
+s_axi_wdata        in   32
+s_axi_wstrb        in   4
+s_axi_wvalid       in   1
+s_axi_wready       out  1
+s_axi_bresp        out  2
+s_axi_bvalid       out  1
+s_axi_bready       in   1
+s_axi_araddr       in   12
+s_axi_arvalid      in   1
+s_axi_arready      out  1
+s_axi_rdata        out  32
+s_axi_rresp        out  2
+s_axi_rvalid       out  1
+s_axi_rready       in   1
+=================  ===  =====
+
+The slave has no protection signals. It accepts one outstanding write and one
+outstanding read, independently of each other. Addresses are byte addresses
+of 32-bit words, and address bits 1 and 0 are ignored. Write strobes are
+honoured per byte. A write is performed once its address and data have both
+been accepted, and BVALID rises only after the register has taken the value,
+so a read accepted after the write response returns it. Unmapped addresses
+read 0 and ignore writes, and writes to read-only registers are ignored. Both
+answer OKAY. Every response is OKAY except the reset case below, which answers
+SLVERR (2'b10) with read data 0.
+
+The time from acceptance to response is TBD-RTL aclk cycles, and a
+coefficient read adds up to 12 clk cycles.
+
+Registers
+---------
+
+Every register lives in the clk domain and is reset by rst_n. Counters
+saturate at 0xFFFFFFFF.
+
+===========  ==================  ======  ==========  =============================================
+address      name                access  reset       content
+===========  ==================  ======  ==========  =============================================
+0x000        ID                  RO      0x444D5201  block identifier
+0x004        CTRL                RW      0x00000008  control bits, below
+0x008        STEP                RW      0x000008AA  adaptation step shifts, below
+0x00C        STATUS              RO      0x00000008  status bits, below
+0x010        RS_CORRECTED        RO      0           bytes corrected
+0x014        RS_UNCORRECTABLE    RO      0           codewords with more than 10 errors
+0x018        ENC_MISMATCH        RO      0           encoder streams that differed at a
+                                                     comparison
+0x01C        MBIST_FAIL_MAP      RO      0           [12:0] one bit per macro, 0 to 5 deint,
+                                                     6 codeword buffer, 7 to 12 intlv
+0x020        LOCK_LOSS           RO      0           lock losses
+0x024        ENC_STATE_LO        RW      0           encoder state bits [31:0]
+0x028        ENC_STATE_HI        RW      0           [3:0] encoder state bits [35:32]
+0x02C        MSE                 RO      0           [23:0] mean squared slicer error
+0x100+4k     FFE_COEF k          RO      TBD-RTL     feed-forward coefficient k = 0 to 31
+0x400+4k-4   DFE_COEF k          RO      0           feedback coefficient k = 1 to DFE_TAPS
+===========  ==================  ======  ==========  =============================================
+
+Unlisted bits read 0. Coefficients are 24-bit two's complement, sign-extended
+to 32 bits, with the binary point at TBD-RTL. FFE_COEF 0 resets to TBD-RTL
+(unity gain) and the other coefficients to 0. Feedback addresses beyond
+DFE_TAPS are unmapped. MSE is an exponential average of e squared with weight
+1/256, updated every symbol, in units of TBD-RTL. The encoder state bits use
+the packing of the dmr_top specification, section Trellis code and byte
+order.
+
+======  ==============  =====  =====================================================
+bit     CTRL field      reset  meaning
+======  ==============  =====  =====================================================
+0       ADAPT_FREEZE    0      stops coefficient updates and their clocks
+1       MEM_VALID       0      the next output start is preloaded
+2       MUTE            0      forces uc_sample to 0
+3       TRAIN_ENABLE    1      adapts against the known field sync symbols
+8       CLEAR_COUNTERS  0      writing 1 clears every counter, reads 0
+======  ==============  =====  =====================================================
+
+======  ==================================  =====
+bits    STEP field                          reset
+======  ==================================  =====
+3:0     feed-forward step shift             10
+7:4     feedback step shift                 10
+11:8    training step shift                 8
+======  ==================================  =====
+
+======  ===============  ==================================================
+bit     STATUS field     meaning
+======  ===============  ==================================================
+0       SEG_LOCK         segment lock
+1       FRAME_LOCK       frame lock
+2       FIELD_PARITY     parity of the current input field
+3       MUTED            uc_sample held at 0, 1 from reset
+4       STATE_LOADED     encoder state loaded since the last lock
+5       MBIST_DONE       same as mbist_done
+6       MBIST_FAIL       same as mbist_fail
+7       OUTPUT_STARTED   the output side has started since the last lock
+======  ===============  ==================================================
+
+CLEAR_COUNTERS clears RS_CORRECTED, RS_UNCORRECTABLE, ENC_MISMATCH and
+LOCK_LOSS. It leaves MSE and MBIST_FAIL_MAP alone. A codeword adds its number
+of corrected bytes (0 to 10) to RS_CORRECTED or, with more than 10 errors, 1
+to RS_UNCORRECTABLE.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 38 62
+
+   * - requests
+     - outcome
+   * - AW before W, W before AW, or both in one cycle
+     - The same write in every case. Each READY stays low from its own
+       handshake until the write response has been taken.
+   * - a read and a write to one register accepted in the same aclk cycle
+     - Order free. The read returns the whole old or the whole new value,
+       never a mix of bytes.
+   * - a read accepted after a write's response
+     - Returns the written value, unless the hardware has changed it since.
+   * - CLEAR_COUNTERS written with other CTRL bits
+     - The other bits take the written values in the same write. With
+       WSTRB[1] = 0 nothing is cleared.
+   * - counter increment and clear in the same clk cycle
+     - The clear wins and the increment is lost.
+   * - CLEAR_COUNTERS while a codeword is being decoded
+     - A codeword counts in the cycle its result reaches the counters,
+       TBD-RTL cycles after its last byte leaves the deinterleaver. A result
+       that arrives after the clear counts in full, even when its bytes
+       arrived before.
+   * - increment at or near saturation
+     - The counter stops at 0xFFFFFFFF.
+   * - AXI request while rst_n is in reset (core_req pending)
+     - Every READY is low, so the request waits. A transfer accepted before
+       the aclk side saw core_req and not yet answered completes with SLVERR
+       and read data 0.
+   * - AXI request while aresetn is in reset (axi_req pending)
+     - Every READY is low and BVALID and RVALID fall with the internal reset.
+       A write with address and data both accepted is performed whole or not
+       at all (either outcome is allowed). A write with one half accepted is
+       dropped.
+   * - VALID in the first cycle after rst_n or aresetn rises
+     - The request waits until the reset request has dropped (4 cycles of the
+       reset's clock after the input rises) and the aclk side has seen it
+       (TBD-RTL aclk cycles). It then completes with OKAY against reset
+       values.
+   * - MEM_VALID or ENC_STATE written while the output runs
+     - No effect until the next output start after a relock. Both ENC_STATE
+       words must be written before FRAME_LOCK rises.
+   * - memory preload while running
+     - The images must be in place before FRAME_LOCK rises, because deint,
+       rs_dec and intlv are not clocked before it.
+   * - CTRL.MUTE set in the cycle the start-up mute ends
+     - MUTE wins. The output stays at 0 until MUTE is cleared.
+   * - coefficient read and update of that coefficient in one cycle
+     - Order free. The read returns the value before or after that update.
+   * - STEP, ADAPT_FREEZE or TRAIN_ENABLE written while adapting
+     - Takes effect at the first update after the write has reached the clk
+       domain.
+   * - mbist_en raised while the data path runs
+     - BIST overwrites every macro. The output is valid again only after a
+       core reset and a new lock.
+
+Resets
+------
+
+Each reset input passes through a synchronizer for assertion and release, as
+described in the dmr_top specification, section Resets. The clock must run
+during reset, and each reset must stay low for at least 8 cycles of its own
+clock. With rst_n alone the AXI engine stays up, answers the transfers it had
+accepted with SLVERR and holds new ones off. With aresetn alone the data
+path, the registers and the outputs run on.
+
+While core reset is asserted every clk-domain output is 0, mbist_done and
+mbist_fail included. While mbist_en stays high, mbist_done and mbist_fail hold their
+result. Their value after mbist_en falls is TBD-RTL.
+
+Constraints for integration
+---------------------------
+
+The constraints drive every input except clk and aclk from an sg13g2_buf_4
+and load every output with 10 fF. rst_n and aresetn enter two-flop
+synchronizers and carry no timing relation to their clocks. test_mode,
+scan_en and mbist_en are constant within a mode and are set by case analysis.
+
+=============  ===========  =============  =============  ===========
+ports          clock        input (max)    output (max)   modes
+=============  ===========  =============  =============  ===========
+``fe_*``       clk          5.5 ns         5.5 ns         func, mbist
+``uc_*``       clk          3.4 ns         3.4 ns         func, mbist
+``s_axi_*``    aclk         8.4 ns         8.4 ns         func, mbist
+``scan_*``     clk or aclk  50% of period  50% of period  shift
+=============  ===========  =============  =============  ===========
+
+Clock latency
+~~~~~~~~~~~~~
+
+The port budgets are referenced to the mean clock arrival at the port
+registers, which is clk at the ``fe_`` and ``uc_`` registers and aclk at the
+AXI registers. aclk arrives on its own port, so the AXI ports are timed against
+the clock that drives them. The chip must clock the front end's and the upconverter's
+registers with the same insertion delay as our port registers, and the AXI
+master's with that of our aclk port registers. Our port registers stay within
+300 ps of that mean. The maximum insertion delay from each clock port to its
+port registers is:
+
+======  ====================================  =====================
+corner  clk to ``fe_`` and ``uc_`` registers  aclk to AXI registers
+======  ====================================  =====================
+slow    TBD-layout                            TBD-layout
+fast    TBD-layout                            TBD-layout
+======  ====================================  =====================
+
+The figures come from the clock tree of the routed database and are carried
+in the timing model.

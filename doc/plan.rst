@@ -1,0 +1,625 @@
+dmr_top specification
+=====================
+
+``dmr_top`` is the regenerative data path of an 8-VSB on-channel repeater. It
+takes the front end's symbol-rate samples, equalizes and trellis-decodes them,
+deinterleaves the bytes and corrects them with the Reed-Solomon (207,187)
+code, then interleaves and trellis-encodes them again and sends a
+root-raised-cosine shaped copy of the main station's signal to the
+upconverter. The data stays randomized, so it is neither derandomized nor
+RS-encoded again. The block is built in IHP SG13G2 and clocked at 118.4 MHz,
+which gives every symbol exactly 11 cycles.
+
+We keep the block as one flat level. A partition boundary would cut either the
+equalizer's decision loop or the SRAM read paths, which are the two tightest
+budgets, and a whole layout of about 32,000 instances and 13 macros still runs
+in minutes.
+
+Ports, registers and the outcome of colliding requests are given in dmr_top
+interface.
+
+Units
+-----
+
+Each unit is one or more modules, one module a file. SRAMs, clock gates and
+reset synchronizers sit behind the wrappers ``sram_512x16``, ``clock_gate``
+and ``reset_sync``.
+
+===================  ===========================================================
+unit                 function
+===================  ===========================================================
+fe_if                west port registers, slot counter, input segment and field
+                     counters, lock state
+timebase             output frame position and uc_valid cadence
+eq_top               32-tap feed-forward section (eq_ffe) in three lanes of 11
+                     slots, ``DFE_TAPS``-tap feedback section (eq_dfe) in
+                     ceil(DFE_TAPS/11) lanes, slicer and LMS (eq_slice),
+                     fe_error port register
+trellis_dec          12 interleaved 8-state trellises on one shared
+                     add-compare-select engine, traceback depth 2, decisions
+                     back to the history, byte assembly, state export
+deint                52-branch convolutional deinterleaver in six SRAMs
+rs_dec               syndromes, inversionless Berlekamp-Massey, Chien search and
+                     Forney, four-codeword buffer in one SRAM
+intlv                52-branch convolutional interleaver in six SRAMs
+tcm_enc              12 trellis encoders with precoder, 8-level mapping with
+                     pilot, sync insertion, state load and comparison, mute
+rrc                  polyphase root-raised-cosine filter at two samples per
+                     symbol, ``uc_`` port register
+ctrl_axi, ctrl_regs  AXI4-Lite engine (aclk), register file (clk)
+mbist                March C- over all 13 macros in parallel
+gate_ctrl            registered level-1 clock gate enables
+===================  ===========================================================
+
+``DFE_TAPS`` is the size lever. The default of 96 taps (9 lanes) covers about
+8.9 us of echo at 92.9 ns a symbol, and 64 to 160 taps are accepted. The
+feed-forward cursor is tap 0, the newest sample, because the slicer error must
+leave within 22 cycles of its own sample. Pre-echoes are therefore outside the
+equalizer's reach.
+
+Framing
+-------
+
+A field has 313 segments of 832 symbols. Segment 0 is the field sync segment
+and segments 1 to 312 carry data segments 0 to 311. Every segment begins with
+four segment sync symbols (+5, -5, -5, +5). A data segment carries 828 data
+symbols at positions 4 to 831, which hold 207 bytes.
+
+A symbol level is v = 2z - 7 for the level index z = 0 to 7, and the pilot adds
+1.25 to every symbol. The front end scales its samples as
+x = round(32 (v + 1.25)), so the nominal levels after the channel lie at
+32v + 40 within a sample range of +-511.
+
+The field sync segment carries:
+
+==========  ================================================================
+positions   content
+==========  ================================================================
+0 to 3      segment sync
+4 to 514    PN511
+515 to 577  PN63
+578 to 640  PN63, inverted when the field parity is 1
+641 to 703  PN63
+704 to 727  VSB mode bits 0000 1111 0101 1010 0101 1010
+728 to 819  reserved, alternating +5 and -5 starting with +5
+820 to 831  precode, the last 12 data symbols of data segment 311 of the
+            previous field
+==========  ================================================================
+
+PN and mode bits map 0 to -5 and 1 to +5. Both PN generators are Fibonacci
+LFSRs that output the MSB of the state, shift left and take the XOR of their
+taps into the LSB. PN511 uses x^9+x^7+x^6+x^4+x^3+x+1 from the seed 010000000
+and PN63 uses x^6+x+1 from the seed 100111. The package ``dmr_pkg`` holds the
+generators and the known levels of positions 4 to 819, and the RTL and the
+testbench both use it.
+
+The field parity is 0 in a field whose middle PN63 is not inverted and 1
+otherwise. It alternates every field.
+
+Lock
+~~~~
+
+fe_if declares segment lock on three fe_seg_sync flags exactly 832 symbols
+apart. A fe_field_sync while segment lock holds sets the segment counter to 0.
+fe_if then correlates the signs of the slicer decisions at positions 578 to 640
+with PN63 to find the parity, and declares frame lock at position 700 of the
+same segment. The parity toggles at every later field start.
+
+Lock drops at all levels at once when two expected segment syncs in a row are
+missing or when two samples are not exactly 11 cycles apart (a missing fe_valid
+counts). A field sync that disagrees with the segment count while frame-locked
+counts as a missing segment sync. Every loss increments LOCK_LOSS.
+
+Lock therefore takes about four segments. A run that starts three segments
+ahead of a field sync segment is frame-locked about 3,200 symbols (35,200
+cycles) after its start. FRAME_LOCK rises TBD-RTL cycles after the fe_valid of
+position 700.
+
+Trellis code and byte order
+---------------------------
+
+Twelve encoders share the data symbols. Data symbol k (0 to 827) of data
+segment s (0 to 311) belongs to encoder ``e = (k + 4*(s mod 3)) mod 12``.
+Encoders advance on data symbols only, never on segment sync or the field sync
+segment.
+
+Each encoder takes whole bytes of four symbols, with the dibits (b7 b6),
+(b5 b4), (b3 b2), (b1 b0) in that order. In a dibit x2 is the first bit and x1
+the second. Byte n of the field's interleaved stream (n = 0 to 64,583) goes to
+the encoder that starts a new byte next in symbol order. At a field start
+every encoder is at a byte boundary and begins its first byte at its first
+symbol, so bytes 0 to 11 go to encoders 0 to 11 and byte 12 goes to encoder 0
+again at symbol 48. An encoder takes 69 symbols of every segment, so all
+twelve are at a byte boundary together only every fourth data segment, at the
+indices that are multiples of 4.
+
+With input (x2, x1) and state (p, s1, s0) an encoder computes per symbol::
+
+   z2 = x2 ^ p     z1 = x1          z0 = s0
+   p' = z2         s1' = x1 ^ s0    s0' = s1
+
+and sends level index z = 4 z2 + 2 z1 + z0. The 36 state bits are packed with
+encoder e at bits [3e+2:3e], p in the top bit and s0 in the bottom bit. The
+state export, the comparison and ENC_STATE all use this order.
+
+Interleaver pair and codewords
+------------------------------
+
+**deint.** Byte n goes to branch j = n mod 52, which holds in every field
+because 64,584 = 52 x 1242. Branch j is a FIFO of L_j = 4(51 - j) bytes, and
+branch 51 passes straight through. For every byte the unit reads the old byte
+at slot ptr_j, writes the new byte into the same slot and advances ptr_j modulo
+L_j. Slot k has the byte address base_j + k, where base_j is the sum of L_i
+over i < j, and the branches fill 5,304 bytes. The output index equals the
+input index n and carries the original byte n - 10,608.
+
+**rs_dec.** Since 10,608 = 51 x 207 + 51, codewords start at n = 51 mod 207 in
+the deinterleaved stream. The codeword number, which is the original data
+segment index, is ``c = (floor((n - 51)/207) - 51) mod 312`` and counts on
+across field starts. Bytes 0 to 50 after a restart belong to a codeword that
+began before it. They are neither decoded nor written to the buffer. The
+codeword buffer holds four codewords in slot c mod 4 at byte address
+208 x slot + position: the one arriving, the one being decoded, the one leaving
+and one segment of slack. A codeword leaves only after its decode has finished,
+corrected, or unchanged and counted when it has more than 10 errors.
+
+**intlv.** Output byte u takes its input Din(u) = original byte u (codeword
+u div 207, position u mod 207) from the codeword buffer. Branch j = u mod 52
+holds L_j = 4j bytes at base_j = 2j(j - 1), again 5,304 bytes, with the same
+read-then-write access. Branch 0 passes straight through.
+
+Both units map byte address A onto their six macros the same way: word = A >> 1,
+macro = word >> 9, address = word & 511 and lane = A & 1, with lane 0 in bits
+7:0. A write masks the other lane.
+
+On frame lock every deint pointer restarts at 0 at data byte n = 0 of the
+field whose sync segment declared lock, and rs_dec takes its codeword phase
+from the same point. The intlv pointers restart at the output start.
+
+Output frame and delay
+----------------------
+
+The output frame is the input frame delayed by exactly 54 segments (44,928
+symbols, 494,208 cycles), measured at the tcm_enc output ahead of the RRC. For
+every symbol out_seg = (in_seg - 54) mod 313 and out_sym = in_sym. The output
+field parity equals the input's while in_seg >= 54 and is inverted otherwise.
+
+Codeword c must be complete and decoded before the interleaver reads its first
+byte at output byte u = 207c. Its last byte leaves the deinterleaver at input
+byte 207c + 206 + 10,608, and output byte 207c comes 54 segments after input
+byte 207c. The budget is counted in segments of time:
+
+=============================================================  ========
+contribution                                                   segments
+=============================================================  ========
+interleaver pair, 10,608 bytes at 207 bytes a data segment     51.246
+rest of the codeword after its first byte, 206 bytes           0.995
+field sync segment inside the span, worst case                 1
+equalizer, traceback and byte assembly, about 90 symbols       0.11
+RS decode after the last byte, at most                         0.40
+tcm_enc read-ahead, about 33 symbols                           0.04
+sum                                                            53.79
+=============================================================  ========
+
+The field sync segment enters because the pair counts data bytes only while
+both frames also carry a field sync segment every 313 segments. We round up to
+a whole number of segments so that out_sym = in_sym and the output repeats the
+main station's symbols at the same frame position. That gives 54 segments with
+0.21 segment (about 175 symbols) to spare. The delay beyond the pair is
+54 - 51.246 = 2.754 segments, under the limit of three. The RRC and the east
+port register add TBD-RTL cycles (the filter's centre tap lies 12 symbols back,
+about 0.015 segment), which keeps the total under three. The unit latencies in
+the table are estimates until the RTL fixes them (TBD-RTL), and the testbench
+checks the constant.
+
+Start-up and mute
+-----------------
+
+After frame lock the output side (interleaver pointers, tcm_enc byte staging
+and encoders) starts at the first output data segment whose index is a
+multiple of 4 and which begins at least one full segment after the start of
+the input field sync segment. Lock is always declared in the field sync
+segment (in_seg 0), where the output is at out_seg 259 (data segment 258).
+The start is therefore always data segment 260 (out_seg 261), two segments
+after the input field sync segment begins. The one-segment minimum covers the
+lock at position 700 and the 33-symbol read-ahead. At the start
+u0 = 260 x 207 = 53,820 = 52 x 1035, so every intlv pointer restarts at 0 with
+branch 0. Before the start tcm_enc feeds 0 (no pilot) to the RRC.
+
+uc_sample is 0 while frame lock is low, while CTRL.MUTE is set, or while
+tcm_enc is muted. The uc_valid cadence continues in every case. tcm_enc ends
+its mute in one of two ways:
+
+- Preloaded (CTRL.MEM_VALID = 1 at the start). tcm_enc loads the 36 state bits
+  from ENC_STATE at the start segment and unmutes from the first RRC output
+  whose newest input symbol is symbol 0 of the start segment.
+- Not preloaded. tcm_enc unmutes only after 10,608 bytes were read from the
+  interleaver since its restart and the encoder state was loaded from a valid
+  export (the first state load after lock).
+
+State export, load and repair
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+trellis_dec exports the 36 state bits after the last data symbol of data
+segment 311, once per field. The export is valid only if frame lock held
+through that whole field end. tcm_enc keeps it until the output reaches the
+end of data segment 311, 54 segments later, and then:
+
+- loads it, the first time after lock,
+- otherwise compares it with its own 12 states, adds the number of differing
+  streams to ENC_MISMATCH, and reloads from the export every stream whose
+  difference (XOR) equals its difference at the previous comparison.
+
+A single difference can come from a decoding error in the export itself, so
+only a difference that repeats is repaired. A field end without a valid export
+passes without load or comparison.
+
+The first valid export comes at the end of the lock field, and the output
+reaches it 367 segments (about 3.36 million cycles) after the lock field's
+sync segment began. An output that is not preloaded stays muted that long, so
+every run shorter than that must preload. From output byte 10,608 of the lock
+field on, long before that load, the interleaver holds only bytes decoded from
+the refilled deinterleaver.
+
+Without preload the codewords leaving the deinterleaver in the first 10,608
+bytes after lock are built from stale memory. They are decoded and counted
+like any other, so the RS counters normally rise after such a lock. Software
+clears them once STATE_LOADED is set.
+
+Preloaded start
+~~~~~~~~~~~~~~~
+
+A preloaded run supplies the memory contents and the encoder state that a run
+locked since the previous field would hold at the start. Indices below count
+bytes continuously, with 0 at data byte 0 of the lock field and negative
+values in the previous field.
+
+================  =============================================================
+item              content
+================  =============================================================
+deint 0 to 5      slot k of branch j holds input byte 52(k - L_j) + j, with
+                  L_j = 4(51 - j)
+codeword buffer   slot 0 holds codeword 260 of the previous field as
+                  transmitted, because its first bytes arrived before the
+                  restart
+intlv 0 to 5      slot k of branch j holds original byte u0 + 52(k - L_j) + j
+                  of the output field, with L_j = 4j
+ENC_STATE         the 36 encoder states just before the first data symbol of
+                  output data segment 260
+================  =============================================================
+
+tcm_enc reads MEM_VALID and ENC_STATE once, at the start. Later writes take
+effect at the next start after a relock. Software clears MEM_VALID once
+OUTPUT_STARTED is set, so that a relock falls back to the rule without
+preload.
+
+Output shaping
+--------------
+
+tcm_enc hands the RRC one value per symbol, s = 4v + 5 (the level with pilot,
+sync symbols included) once started and 0 before. The filter has 49
+coefficients h[0..48], scaled by 512::
+
+   0, 2, -2, -2, 3, 0, -4, 2, 6, -5, -8, 9, 10, -15, -11, 23, 13, -36,
+   -14, 57, 15, -104, -16, 324, 528, 324, -16, -104, 15, 57, -14, -36,
+   13, 23, -11, -15, 10, 9, -8, -5, 6, 2, -4, 0, 3, -2, -2, 2, 0
+
+For each new symbol n it forms A = sum over i = 0..24 of h[2i] s(n - i), then
+B = sum over i = 0..23 of h[2i+1] s(n - i). Each result is (acc + 16) >>> 5,
+saturated to -2048 to 2047. A leaves at the next uc_slot_a (slot 3) after the
+symbol and B at the following uc_slot_b (slot 8), so uc_valid is high on two
+cycles in every 11, 5 and 6 cycles apart. The cadence comes from the slot
+counter and runs while muted and idle.
+
+Pipeline schedule
+-----------------
+
+The slot counter drives one fixed schedule and no unit stalls. Cycle 0 below
+is the cycle in which fe_valid is high at the port.
+
+Equalizer path of symbol n:
+
+============================================  ========================  =======
+register                                      signals                   cycle
+============================================  ========================  =======
+west port register in fe_if (slot 0)          sample, sym_stb           1
+output frame strobe in timebase (slot 1)      out_stb                   2
+first stage of c0 x(n)                                                  TBD-RTL
+second stage of c0 x(n)                                                 TBD-RTL
+y(n) = P(n) + c0 x(n) - b1 d(n-1)                                       TBD-RTL
+decision d(n) and error e(n)                                            TBD-RTL
+west port register on the port group clock    fe_error, fe_error_valid  TBD-RTL
+============================================  ========================  =======
+
+P(n) is the partial sum of symbol n from stored data (feed-forward taps 1 to
+31, feedback taps 2 and up). The lanes form it during symbol period n-1, 11
+products per lane, in a registered adder tree. When x(n) arrives only c0 x(n)
+(a two-stage multiply) and b1 d(n-1) remain. The eight products b1 x level are
+formed once per symbol, and the decision selects one.
+
+fe_error must leave at most 22 cycles after the fe_valid of its own sample.
+The target is 12 cycles or fewer, and the testbench prints the measured
+figure.
+
+The decision loop runs from the decision register of symbol n through the b1
+select, the y adder of symbol n+1 and the slicer back to the decision
+register. It must close within one symbol, so the decision of symbol n must
+reach the first feedback tap of symbol n+1 within 11 cycles. The loop holds
+TBD-RTL registers.
+
+Every decision history entry is first written with the slicer's decision.
+trellis_dec overwrites the entry of symbol j, addressed by its sym_count tag,
+once that stream has two more symbols. This is 24 symbols later in
+mid-segment and up to 36 symbols plus the decoder pipeline (about 38, exact
+figure TBD-RTL) across a segment sync. Taps beyond about 26 therefore read
+trellis decisions in mid-segment. The decisions for the last symbols of data
+segment 311 come back only after the field sync segment, beyond the feedback
+span, so the taps read slicer decisions for them. Segment sync symbols and
+field sync positions 4 to 819 enter the history as their known levels, and
+the precode symbols as slicer decisions.
+
+The LMS update with e(n) runs TBD-RTL symbols after symbol n and reads the
+history at the matching older position, so error and data always belong to
+the same symbol. The step is 2^-shift with the shifts from STEP, and the
+training step applies to the known field sync symbols while TRAIN_ENABLE is
+set. ADAPT_FREEZE stops the clocks of the update datapaths.
+
+Fixed timing between units:
+
+=====================================  ==============================================
+transfer                               timing
+=====================================  ==============================================
+SRAM wrapper read                      request from flops in cycle t, macro samples
+                                       at the edge ending cycle t, dout valid in
+                                       cycle t+2
+intlv to rs_dec (cwb_rd_req)           on slot 1 only, data exactly 4 cycles later
+tcm_enc to intlv (ob_req)              on slot 0 only, answer within 10 cycles
+coefficient readback (coef_rd_req)     acknowledge within 12 cycles
+RRC (sym_valid with out_stb timing)    A at the next slot 3, B at the next slot 8
+=====================================  ==============================================
+
+Memory map
+----------
+
+Thirteen RM_IHPSG13_1P_512x16_c2_bm_bist macros (512 words of 16 bits,
+1,024 bytes) carry the three buffers. The index is the bit in MBIST_FAIL_MAP.
+
+=====  =======================  ================================  ==========  ==========
+index  instance                 content                           bytes used  words used
+=====  =======================  ================================  ==========  ==========
+0      u_deint/g_ram[0].u_ram   deint branches 0 to 5             1,024       512
+1      u_deint/g_ram[1].u_ram   deint branches 5 to 11            1,024       512
+2      u_deint/g_ram[2].u_ram   deint branches 11 to 18           1,024       512
+3      u_deint/g_ram[3].u_ram   deint branches 18 to 26           1,024       512
+4      u_deint/g_ram[4].u_ram   deint branches 26 to 41           1,024       512
+5      u_deint/g_ram[5].u_ram   deint branches 41 to 50           184         92
+6      u_rs/u_cwbuf             four codeword slots of 208 bytes  832         416
+7      u_intlv/g_ram[0].u_ram   intlv branches 1 to 23            1,024       512
+8      u_intlv/g_ram[1].u_ram   intlv branches 23 to 32           1,024       512
+9      u_intlv/g_ram[2].u_ram   intlv branches 32 to 39           1,024       512
+10     u_intlv/g_ram[3].u_ram   intlv branches 39 to 45           1,024       512
+11     u_intlv/g_ram[4].u_ram   intlv branches 45 to 51           1,024       512
+12     u_intlv/g_ram[5].u_ram   intlv branch 51, end              184         92
+=====  =======================  ================================  ==========  ==========
+
+A branch that is listed in two macros continues across the boundary. Inside
+each wrapper the macro is named u_macro, A_DLY is tied to 1, A_BIST_EN follows
+bist_active and A_BIST_BM is all ones. A_MEN is high only on a cycle that
+reads or writes that macro. deint and intlv each access one macro twice per
+byte (read, then masked write). The codeword buffer takes one write per
+arriving byte, one read per interleaver request and the accesses of the
+correction step (TBD-RTL).
+
+Clocking
+--------
+
+``clk`` runs at 118.4 MHz (8.4459 ns). ``aclk`` is the chip's divide-by-two of
+clk, delivered on its own port with its rising edges on every other clk rising
+edge. Both clocks are defined from the same origin, so every path between them
+is timed as synchronous and needs no synchronizer. In scan shift both ports
+run at 20 MHz.
+
+clk has a two-level gating tree built from ``clock_gate`` (sg13g2_slgcp_1,
+SCE on scan_en). Level 1 is one gate per unit. Level 2 gates register groups:
+each register-file word, each pipeline stage with its own enable, each SRAM's
+clock (A_CLK and A_BIST_CLK share one gate) and each wrapper's dout capture
+flops. Every enable comes from a clk-domain register placed near its gate,
+never from an aclk register or a long combinational cone.
+
+Level-1 enables, registered in gate_ctrl:
+
+=======================================  ==================================================
+unit                                     enable
+=======================================  ==================================================
+fe_if, timebase, ctrl_regs, gate_ctrl    always on
+eq                                       samples_present or seg_lock or mbist_on
+trellis, deint, rs, intlv, tcm           frame_lock, held one cycle after it drops, or
+                                         mbist_on
+rrc datapath                             started or mbist_on
+mbist                                    mbist_on
+port group                               held at 1
+=======================================  ==================================================
+
+The port registers (``fe_`` inputs, fe_error, fe_error_valid, uc_sample,
+uc_valid) sit behind gates whose enables are held high, at the same depth as
+every other register, so their clock arrives within 300 ps of the mean. While
+lock is low the output registers are cleared rather than stopped, and a unit's
+level-1 gate closes one cycle after its outputs are cleared. The target is 90%
+or more of all flops behind a gate. The measured share is TBD from the
+synthesis run, counted by our own script.
+
+Each macro's clock is taken from the tree about 0.5 ns ahead of its registers,
+with A_CLK slew at or below 0.1 ns. That takes 0.5 ns off the macro input
+hold and gives it to the read path, while the address path has about 5 ns to
+spare.
+
+aclk has its own small tree, delayed at its root so that its mean arrival lies
+within 300 ps of clk's. Paths between the domains then see about one tree's
+skew.
+
+The port budgets are referenced to the mean clock arrival at the port
+registers. The chip must clock the front end's and the upconverter's registers
+with the same insertion delay, and the maximum insertion delay per corner is
+given in dmr_top interface, section Clock latency.
+
+Power modes
+-----------
+
+=========  =================================  =======================  ======  ==============
+mode       condition                          what runs                budget  run
+=========  =================================  =======================  ======  ==============
+full load  multipath, ten byte errors         everything               100%    workload_full
+           corrected per codeword,
+           adaptation on
+tracking   clean signal, ADAPT_FREEZE set,    update datapaths off,    50%     workload_track
+           no RS errors                       key equation, Chien
+                                              and Forney off while
+                                              all syndromes are zero
+idle       no input lock, output muted        fe_if, timebase, ctrl,   15%     workload_idle
+                                              port group, gate
+                                              enables, no SRAM
+=========  =================================  =======================  ======  ==============
+
+Budgets are shares of the full-load standard-cell power. The measured shares
+are TBD from the power runs on each workload's activity.
+
+Resets
+------
+
+``rst_n`` resets the clk domain and ``aresetn`` the aclk domain. Each passes
+through ``reset_sync``, which synchronizes assertion as well as release. Two
+flops after the raw input it raises a request (core_req, axi_req), and 4
+cycles later it asserts the domain's internal reset (core_rst_n, axi_rst_n).
+On release the internal reset ends 2 cycles after the raw input rises and the
+request drops 2 cycles after that. While the request is pending every AXI
+READY is low and the crossing between the domains is blocked, so the other
+side never acts on a domain whose flops are being cleared. Because assertion
+is synchronous, the clocks must run during reset and each reset must stay low
+for at least 8 cycles of its clock. test_mode bypasses both synchronizers.
+
+.. list-table:: One domain reset alone
+   :header-rows: 1
+   :widths: 15 85
+
+   * - reset
+     - effect
+   * - rst_n
+     - Every clk-domain flop is reset. Registers return to their reset
+       values, counters to 0, every lock drops and MEM_VALID clears, so the
+       next start follows the rule without preload. The output ports are 0 and
+       the uc_valid cadence stops until release. The SRAM contents stay but
+       are treated as stale. The AXI engine stays up with every READY low. A
+       transfer it had accepted and not yet answered completes with SLVERR and
+       read data 0.
+   * - aresetn
+     - The clk domain runs on. Lock, data path, outputs and every register
+       keep their state. READY is low while axi_req is pending. A write whose
+       address and data were both accepted is performed whole or not at all,
+       a write with one half accepted is dropped, and unanswered responses
+       are lost with the reset.
+
+Memory BIST
+-----------
+
+mbist runs a March C- over all 13 macros in parallel through their BIST pins,
+the same address and data to every macro, and keeps one fail flag per macro.
+mbist_en is registered twice (mbist_on), which forces open each macro's A_CLK
+gate, the dout capture gates and the level-1 gates above them, so BIST runs
+from idle. BIST reads return through the wrapper's capture flops, and mbist
+compares them one cycle after the read. A run takes TBD-RTL cycles. Running
+BIST overwrites the memories, so the output is valid again only after a core
+reset and a new lock.
+
+Scan
+----
+
+Flops are swapped for sg13g2_sdfrbpq_1 after the floorplan and stitched by
+location after the first global placement into 16 chains. aclk flops sit on
+chains of their own, so that no chain changes clock. scan_en reaches every
+clock gate's SCE through a buffer tree, and test_mode bypasses the reset
+synchronizers. The timing modes are ``func`` and ``mbist`` with test_mode and
+scan_en at 0, and ``shift`` with both at 1. mbist_en is 1 in ``mbist``.
+scan_out is tied low in the RTL until stitching.
+
+Sizes and margins
+-----------------
+
+==============================  ============  ==========
+item                            count         area (mm2)
+==============================  ============  ==========
+flops after scan, 64 um2 each   about 8,000   0.51
+other cells, 11 um2 each        about 24,000  0.26
+macros, 236.8 x 191.34 um each  13            0.59
+cells and macros                              1.37
+core at 52% utilization                       2.63
+==============================  ============  ==========
+
+The equalizer register files alone take about 3,700 flops at 96 taps (32
+feed-forward coefficients of 24 bits and samples of 10 bits, 96 feedback
+coefficients of 24 bits and decisions of 3 bits). The hold delay cells,
+roughly 1,000 to 2,000, count in the area before the outline is fixed. The
+measured cell count and area are TBD from the synthesis run, and the outline
+is fixed at RTL freeze from them.
+
+At 1.6:1 the core is about 2,050 x 1,280 um. Each macro row spends
+2 x 191.34 um of the height, which leaves a central band of about 850 um after
+halos. The north row of seven macros needs 7 x 236.8 + 6 x 40 = 1,898 um of
+the width. The south row of six macros, four channels and a 450 um gap needs
+2,031 um, so the width has about 18 um to spare.
+
+The south gap carries 147 pins (clk, rst_n, aclk, aresetn, 106 AXI, 37 test
+and BIST), about 3 um apart. The west edge carries 26 ``fe_`` pins and the east
+edge 13 ``uc_`` pins, both along the central band.
+
+Budgets at the slow corner, in ns:
+
+===========================  ======  ============  ===========  ==============  ===========  ===========
+path                         period  outside       uncertainty  arrival window  OCV, 5% of   left inside
+                                                                                period
+===========================  ======  ============  ===========  ==============  ===========  ===========
+``fe_`` inputs, fe_error     8.446   5.5           0.25         0.30            0.42         1.97
+``uc_`` outputs              8.446   3.4           0.25         0.30            0.42         4.07
+``s_axi_`` ports             16.892  8.4           0.25         0.30            0.84         7.10
+SRAM read, balanced clock    8.446   6.3 (A_DOUT)  0.25                         0.42         1.47
+===========================  ======  ============  ===========  ==============  ===========  ===========
+
+The west ports leave about 2.0 ns inside, which holds one register at the port
+and no logic before or after it. The SRAM read leaves about 1.2 ns after the
+capture flop's setup at a balanced clock and about 1.7 ns with the macro clock
+0.5 ns early, so every A_DOUT bit goes straight into a capture flop at the pin
+edge.
+
+Hold is checked at both corners with 50 ps uncertainty and minimum port
+delays of 0, so a port register up to 300 ps off the mean arrival needs hold
+buffers. The macro inputs need 0.9 to 1.4 ns of hold at the slow corner,
+depending on slew, against about 0.45 ns of clock to Q. The early macro clock
+takes 0.5 ns of that and low A_CLK slew keeps it near the low end. Delay cells
+repair the rest with both corners loaded. Setup and hold slack are TBD from
+the sign-off slack run.
+
+Floorplan
+---------
+
+The macros stand in two rows along the north and south core edges, flush with
+the edge, pins facing the centre, with 40 um channels under soft blockage and
+20 um halos. The north row (R0) holds, west to east, deint 0 to 2, the
+codeword buffer and intlv 0 to 2. The south row (MX) holds deint 3 to 5, the
+450 um gap for the AXI and test pins with ctrl and mbist, and intlv 3 to 5.
+
+The central band holds the logic in data-flow order from west to east. fe_if
+and the equalizer take the band from the west edge to about x = 1,100 um at
+60% density or less, because their register files and multipliers alone come
+near 0.5 mm2. deint control sits in strips along the deint macros' pin edges.
+trellis_dec, rs_dec and intlv control follow, with tcm_enc and rrc at the east
+edge. The equalizer lanes route freely in the band, not in the macro
+channels. The dout capture flops stand in a strip along each macro's pin edge.
+Region sizes follow the trial synthesis's area per unit, and the placement run
+reports each region's density (TBD from the placement run).
+
+The power grid uses Metal1 rails, Metal5 horizontal straps and TopMetal1
+vertical straps. The Metal5 straps cross the macros to reach their Metal4
+pins (VDD!, VDDARRAY! and VSS!, the first two on VDD). Nothing of ours is
+routed on TopMetal2. Supply enters from the chip grid at five TopMetal1 taps
+per rail on each of the north and south edges. The limit is 2% static drop at
+1.25 times full-load power, which is 1.6% at the full-load workload. The drop
+is TBD from the sign-off run.
