@@ -1,0 +1,68 @@
+// Registered enables of the level-1 clock gates.
+module gate_ctrl (
+  input  logic clk,
+  input  logic rst_n,
+  input  logic samples_present,
+  input  logic seg_lock,
+  input  logic field_known,
+  input  logic frame_lock,
+  input  logic started,
+  input  logic coef_wake,
+  input  logic mbist_en,
+  input  logic mbist_on,
+  output logic eq_enable,
+  output logic trellis_enable,
+  output logic deint_enable,
+  output logic rs_enable,
+  output logic intlv_enable,
+  output logic tcm_enable,
+  output logic rrc_enable,
+  output logic mbist_enable
+);
+
+  logic [3:0] frame_lock_last;
+  logic mbist_request;
+  logic locked;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      frame_lock_last <= 4'd0;
+      mbist_request <= 1'b0;
+    end else begin
+      frame_lock_last <= {frame_lock_last[2:0], frame_lock};
+      mbist_request <= mbist_en;
+    end
+  end
+
+  // Units behind frame lock are clocked from the field sync on, so that
+  // they see lock_pulse in the cycle in which frame lock rises. They keep
+  // their clock four cycles after lock drops, which clears their outputs
+  // and drains the SRAM requests already issued.
+  assign locked = field_known | frame_lock | (|frame_lock_last);
+
+  // ENABLE REGISTERS
+  // The rrc runs from frame lock on, not only from the output start, so
+  // that the zero symbols sent before the start flush its history.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      eq_enable <= 1'b0;
+      trellis_enable <= 1'b0;
+      deint_enable <= 1'b0;
+      rs_enable <= 1'b0;
+      intlv_enable <= 1'b0;
+      tcm_enable <= 1'b0;
+      rrc_enable <= 1'b0;
+      mbist_enable <= 1'b0;
+    end else begin
+      eq_enable <= samples_present | seg_lock | coef_wake | mbist_on;
+      trellis_enable <= locked | mbist_on;
+      deint_enable <= locked | mbist_on;
+      rs_enable <= locked | mbist_on;
+      intlv_enable <= locked | mbist_on;
+      tcm_enable <= locked | mbist_on;
+      rrc_enable <= locked | started | mbist_on;
+      mbist_enable <= mbist_request | mbist_on;
+    end
+  end
+
+endmodule
