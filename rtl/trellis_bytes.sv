@@ -57,6 +57,12 @@ module trellis_bytes (
         input_tracked[e] <= 1'b0;
         decision_tracked[e] <= 1'b0;
       end
+    end else if (!frame_lock) begin
+      // Bytes begun under an earlier lock are never released after a relock.
+      for (int e = 0; e < STREAMS; e++) begin
+        input_tracked[e] <= 1'b0;
+        decision_tracked[e] <= 1'b0;
+      end
     end else if (label) begin
       phase_store[stream] <= phase_now;
       if (phase_now == 2'd0) begin
@@ -82,6 +88,8 @@ module trellis_bytes (
       write_slot <= '0;
       write_tracked <= 1'b0;
       write_dibit <= '0;
+    end else if (!frame_lock) begin
+      write_tracked <= 1'b0;
     end else if (label) begin
       write_slot <= (phase_now == 2'd2) ? input_slot[stream] : decision_slot[stream];
       write_tracked <= (phase_now == 2'd2) ? input_tracked[stream] : decision_tracked[stream];
