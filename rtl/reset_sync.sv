@@ -1,4 +1,4 @@
-// Reset synchronizer with early request and delayed internal reset.
+// Reset synchronizer with an early request and a delayed internal reset.
 module reset_sync (
   input  logic clk,
   input  logic rst_n_in,
@@ -8,34 +8,50 @@ module reset_sync (
   output logic rst_n_out
 );
 
-  // SYNCHRONIZER CHAIN
+  // SYNCHRONIZER
   // No reset on these flops, so assertion is synchronized as well as
   // release. They hold the active-high sense, so that flops starting at
   // zero mean "not in reset" and the internal reset always asserts with
-  // an edge.
-  logic [4:0] low;
-  logic       reset_active;
+  // an edge. The first stage feeds only the second.
+  logic meta;
+  logic held;
 
   always_ff @(posedge clk) begin
-    low <= {low[3:0], ~rst_n_in};
+    meta <= ~rst_n_in;
+    held <= meta;
   end
 
+  // ASSERTION DELAY
+  logic [3:0] delay;
+
+  always_ff @(posedge clk) begin
+    delay <= {delay[2:0], held};
+  end
+
+  // INTERNAL RESET
+  // Asserted four cycles after the request, released one cycle after the
+  // synchronized input.
+  logic reset_active;
+
+  always_ff @(posedge clk) begin
+    reset_active <= held & delay[3];
+  end
+
+  assign rst_n_out = test_mode ? rst_n_in : ~reset_active;
+
   // REQUEST
-  // Rises two edges after the raw input falls and drops two cycles after
-  // the internal reset releases.
-  assign req_next = low[0] | low[1] | low[2];
+  // Rises with the synchronized input and drops two cycles after the
+  // internal reset releases.
+  logic [1:0] released;
+
+  always_ff @(posedge clk) begin
+    released <= {released[0], reset_active};
+  end
+
+  assign req_next = held | reset_active | released[0] | released[1];
 
   always_ff @(posedge clk) begin
     req <= req_next;
   end
-
-  // INTERNAL RESET
-  // Asserted four cycles after the request, released together with the
-  // second synchronizer stage.
-  always_ff @(posedge clk) begin
-    reset_active <= low[0] & low[4];
-  end
-
-  assign rst_n_out = test_mode ? rst_n_in : ~reset_active;
 
 endmodule

@@ -111,6 +111,6 @@ modes = ["shift"]
 reason = "test_mode bypasses the synchronizers, so the resets drive the flops directly; the tester holds them inactive while it shifts"
 
 [[crossing]]
-scheme = "synchroniser"
+scheme = "static"
 from = ["mbist_en"]
-reason = "a static test input, registered twice in mbist before use"
+reason = "a static test input: the tester sets it before the clocks start in memory BIST mode and holds it for the whole test; it is registered before use"
