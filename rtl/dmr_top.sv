@@ -1,6 +1,6 @@
 // Regenerative data path of the on-channel repeater.
 module dmr_top #(
-  parameter int DFE_TAPS = 96
+  parameter int DFE_TAPS = 64
 ) (
   input  logic        clk,
   input  logic        rst_n,
