@@ -23,9 +23,10 @@ dmr_top specification or dmr_top interface.
      - high
      - Segment lock on three segment syncs 832 symbols apart, frame lock and
        parity at the next field sync, about four segments in all.
-     - workload_full, workload_track and lock_odd start unlocked a few
-       segments before a field sync and check FRAME_LOCK by the stated
-       cycle. relock drops one fe_valid and checks the relock.
+     - Every run with traffic starts unlocked 2,800 symbols before a field
+       sync (relock 2,560) and polls STATUS, which shows FRAME_LOCK 12
+       cycles after position 700 (limit 150). relock drops one fe_valid,
+       checks the loss and locks again at the next field sync.
    * - R2
      - With rst_n low and aresetn high the AXI engine accepted writes for a
        register file in reset. A transfer in flight when rst_n fell could
@@ -35,8 +36,11 @@ dmr_top specification or dmr_top interface.
      - Every READY low while either reset is pending, SLVERR for a transfer
        already accepted, and the clk side acts only on a whole request while
        aresetn is inactive.
-     - reset_core, reset_axi, each in mid-traffic and with an access in the
-       first cycle after the reset ends.
+     - reset_core accepts a write and a read as rst_n falls and checks SLVERR
+       with read data 0. reset_axi cuts a write after its address and a read
+       before its answer is taken, and checks that the write has no effect
+       and nothing from before answers. Both run in mid-traffic and start a
+       write and a read in the first aclk cycle after the reset ends.
    * - R3
      - In idle the rrc and eq gates closed and froze uc_sample at a non-zero
        value, uc_valid high with a chance of 2 in 11, and fe_error_valid. The
@@ -47,7 +51,8 @@ dmr_top specification or dmr_top interface.
        depth, cleared while lock is low, with the uc_valid cadence from the
        timebase.
      - workload_idle and relock check uc_sample = 0 with the cadence and
-       fe_error_valid = 0. The idle power includes the group.
+       fe_error_valid = 0, and reset_core checks every clk-domain output at
+       0 during the reset. The idle power is not measured yet.
    * - R4
      - tcm_enc started its recursive precoders and coders from reset. Any
        state difference inverts Z2 or Z0 for as long as lock holds, so the
@@ -56,17 +61,21 @@ dmr_top specification or dmr_top interface.
      - trellis_dec exports the 36 state bits at the end of every field, and
        tcm_enc loads them at the same output position after lock and
        compares them at every later field.
-     - workload_full starts the model transmitter in random non-zero states
-       and checks the output bit for bit after a preloaded start.
+     - Every preloaded run starts the model transmitter in random non-zero
+       states and checks the output bit for bit from the start. The load
+       from an export and the comparison lie beyond every run (S1).
    * - R5
      - No unit knew the field parity. On half of all locks training used
        the wrong sign on 63 symbols and every output field sync differed from
        the main station's.
      - high
-     - fe_if correlates the middle PN63 and needs the parity for frame lock.
+     - fe_if correlates the middle PN63 against the first and needs the
+       parity for frame lock.
        The parity goes to eq_slice and through the timebase to tcm_enc.
-     - workload_full locks in an even field and lock_odd in an odd one. Both
-       compare the output field sync with the model.
+     - workload_full locks in an even field and lock_odd in an odd one, and
+       both check STATUS.FIELD_PARITY. The output field sync comes 52
+       segments after the output start, beyond every run, so its middle
+       PN63 is not compared.
    * - R6
      - Trellis decisions come back at no fixed age (38 symbols across a
        segment sync, some 870 across the field sync), so taps 27 and up read
@@ -75,7 +84,8 @@ dmr_top specification or dmr_top interface.
      - The slicer writes every history entry and trellis_dec overwrites the
        entry of symbol j by index when ready. The worst ages are listed.
      - workload_full crosses segment boundaries in all three encoder
-       rotation phases and the field sync against the bit-exact model.
+       rotation phases and compares the output bit for bit. Decisions across
+       a field sync come only in the field after lock, beyond every run.
    * - R7
      - The slicer error was counted from the newest sample of the
        feed-forward window, not its own symbol's. With one precursor tap it
@@ -85,9 +95,10 @@ dmr_top specification or dmr_top interface.
      - Cursor at tap 0, partial sums formed in the previous symbol period,
        only c0 x(n) and b1 d(n-1) left after the sample arrives, stages
        counted register by register.
-     - An assertion in every run that fe_error_valid comes at most 22
-       cycles after its sample's fe_valid. workload_full prints the figure
-       (TBD).
+     - Every run with traffic checks that fe_error_valid keeps one offset
+       from the fe_valid slots. workload_track, lock_odd, relock, reset_core
+       and reset_axi place a marker sample, which gives 6 cycles against the
+       limit of 22.
    * - R8
      - The delayed LMS update ran before the previous symbol's error existed,
        or paired it with history one symbol off, so early taps adapted at the
@@ -95,8 +106,10 @@ dmr_top specification or dmr_top interface.
      - medium
      - The update with e(n) runs at a fixed delay and reads the history at
        the matching older position.
-     - The model follows the same schedule. workload_full checks MSE against
-       the model's level in the field sync segment and after.
+     - The testbench has no equalizer model. workload_full checks that MSE
+       is below 2 x 64 x 256 one segment after the field sync and below
+       64 x 256 at the end, within a factor of two of 256 times the bench's
+       average of fe_error squared, with multipath and adaptation on.
    * - R9
      - tcm_enc needs 12 bytes within 12 symbols, but the interleaver was read
        one byte per byte time, so 11 of 12 bytes missed their first dibit.
@@ -105,7 +118,8 @@ dmr_top specification or dmr_top interface.
      - Read at least 33 symbols ahead into a 24-byte staging buffer, delay
        recounted to a fixed 54 segments.
      - workload_full compares the output with the model across segment
-       boundaries and asserts the 54-segment delay.
+       boundaries and asserts the 54-segment delay (494,208 + 5 cycles to
+       sample A) with 10 errors in every codeword.
    * - R10
      - After a relock the commutators resumed on a stale branch (8,380 mod
        52 = 8) and the memories put 10,608 bytes of the old stream on air.
@@ -113,7 +127,8 @@ dmr_top specification or dmr_top interface.
      - On frame lock deint and intlv restart at branch 0, rs_dec at codeword
        phase 51, and the output stays muted until the pair has refilled
        unless MEM_VALID is set.
-     - relock loses lock mid-field and checks the mute. no_preload checks
+     - relock loses lock mid-field, checks the mute and, after a new
+       preload, the output bit for bit after the relock. no_preload checks
        the mute without MEM_VALID.
    * - R11
      - Memory BIST ran through functional gates that are closed in idle, so
@@ -123,8 +138,9 @@ dmr_top specification or dmr_top interface.
      - A_CLK and A_BIST_CLK from one gate, and a registered mbist_en forces
        that gate, the capture gates and the level-1 gates open. BIST compares
        the capture flops.
-     - mbist from idle on the RTL and the final netlist. mbist_fail injects
-       a stuck bit and checks that the right macro is named.
+     - mbist from idle on the RTL. mbist_fail injects stuck bits and checks
+       that MBIST_FAIL_MAP names the failing macros. The run on the final
+       netlist is not done yet.
    * - R12
      - The equalizer's register files, multipliers, trellis state and pointer
        tables were placed in the west 790 um of the band, about 0.5 mm2 in
@@ -133,8 +149,9 @@ dmr_top specification or dmr_top interface.
      - Regions sized from the trial synthesis's area per unit, the equalizer
        up to about x = 1,100 um at 60% or less, deint control in strips
        along its macros.
-     - placement reports each region's density, routing shows the global
-       route overflow (both TBD).
+     - Not measured yet. The trial placement has no region guides, and its
+       densest tile is at 64%. The placement with region guides and the
+       routing run will give the density and the overflow.
    * - R13
      - SRAM input hold is 0.9 to 1.4 ns at the slow corner against about
        0.45 ns of clock to Q, so all 1,144 SRAM inputs missed hold at a
@@ -142,15 +159,17 @@ dmr_top specification or dmr_top interface.
      - medium
      - Macro clocks about 0.5 ns early with A_CLK slew at most 0.1 ns, hold
        repaired with both corners loaded, delay cells counted in the area.
-     - routing and sign-off slack, hold at both corners in every mode (TBD).
+     - Not measured yet. The sign-off slack run after routing gives hold at
+       both corners in every mode.
    * - S1
      - An encoder state that goes wrong in service was counted but never
        repaired, so the output stayed wrong while lock held.
      - high
      - A stream that shows the same difference at two successive field
        comparisons is reloaded from the export at the output field boundary.
-     - No bench run reaches a comparison, the first comes 3.36 million
-       cycles after lock. A unit-level test of tcm_enc is TBD.
+     - Not covered. No bench run reaches a comparison, the first comes 3.36
+       million cycles after lock, and a unit-level test of tcm_enc does not
+       exist yet.
    * - S2
      - No encoder state exists for the first field after lock, so the output
        would carry wrong symbols for more than a field.
@@ -166,7 +185,8 @@ dmr_top specification or dmr_top interface.
      - Unmute only after 10,608 bytes were read from the interleaver since its
        restart and the state is loaded. MEM_VALID overrides this for
        preloaded runs.
-     - no_preload, relock.
+     - no_preload checks that the output stays muted, and relock that it
+       mutes on a loss. The unmute after the refill lies beyond every run.
    * - S4
      - Asserting one reset alone, asynchronously, could clear a domain in the
        middle of a write or while its READY still accepted a transfer.
@@ -174,7 +194,9 @@ dmr_top specification or dmr_top interface.
      - Assertion is synchronized too. The synchronized request first drops
        READY and blocks the crossing, and the domain's flops are reset 4
        cycles later.
-     - reset_core, reset_axi.
+     - reset_core, reset_axi. The testbench's AXI monitor and an assertion
+       in the AXI engine check that no handshake happens while either
+       request is pending.
    * - S5
      - The west port budget left out the clock insertion delay, which the
        front end's register does not share.
@@ -182,8 +204,8 @@ dmr_top specification or dmr_top interface.
      - Port budgets referenced to the mean arrival at the port registers.
        The chip matches that insertion delay at the front end and the
        upconverter, and a maximum per corner is specified.
-     - sign-off slack for the port budgets. The maximum per corner is
-       TBD-layout until the routing run gives the clock tree.
+     - Not measured yet. The sign-off slack run checks the port budgets, and
+       the routing run gives the maximum per corner.
 
 Most rows rest on a bench run that compares the output with the bit-exact
 model. The state comparison and repair (R4, S1) and the start without preload
@@ -191,5 +213,5 @@ model. The state comparison and repair (R4, S1) and the start without preload
 the output 367 segments after lock. The runs check the preloaded path and the
 mute, and the comparison itself still needs a test at unit level.
 
-Figures marked TBD come from the run named in the row. A later change to the
-architecture goes through the same kind of review before it lands.
+Figures not measured yet come from the run named in the row. A later change
+to the architecture goes through the same kind of review before it lands.

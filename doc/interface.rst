@@ -14,7 +14,9 @@ Ports
 
 Timing gives the maximum external delay against the clock named. It is
 referenced to the mean clock arrival at the port registers (section
-Clock latency), and every minimum delay is 0.
+Clock latency), and every minimum delay is 0. Latencies in this document count
+clk edges from the edge at which a port register takes an input to the edge
+that loads the output register.
 
 =================  ====  =====  =====  ============  =========================================
 port               dir   width  edge   timing        meaning
@@ -61,18 +63,21 @@ specification, section Framing. fe_seg_sync marks symbol 0 of every segment,
 field sync segment included, and fe_field_sync marks symbol 0 of the field
 sync segment together with fe_seg_sync. Two samples that are not exactly 11
 cycles apart, or a missing fe_valid, drop every lock at once and increment
-LOCK_LOSS.
+LOCK_LOSS. The first fe_valid after a gap of more than 22 cycles sets the slot
+counter, and with it the uc_valid cadence, without a spacing check.
 
 Slicer error output
 -------------------
 
 fe_error is e = y - r for the symbol, where y is the equalizer output and r
-the level of the slicer's decision. While TRAIN_ENABLE is set, r is the known
-level on segment sync symbols and on the known field sync symbols. e is positive when y lies above r,
-and one LSB is TBD-RTL sample units. fe_error_valid is high for one cycle per
-symbol while segment lock holds, at most 22 cycles after the fe_valid of that
-symbol's own sample (exactly TBD-RTL cycles). Without segment lock both
-outputs are 0.
+the level of the slicer's decision. r is the known level instead on segment
+sync symbols while segment lock holds and, while TRAIN_ENABLE is set, on field
+sync positions 4 to 819 (the middle PN63 only from the field after lock, once
+the parity is known). e is positive when y lies above r. One LSB is
+one sample unit, e is rounded to the nearest unit and saturates at -2048 and
+2047. fe_error_valid is high for one cycle per symbol while segment lock
+holds, 6 cycles after the edge that takes the fe_valid of that symbol's own
+sample (the limit is 22). Without segment lock both outputs are 0.
 
 Upconverter output
 ------------------
@@ -82,8 +87,8 @@ cycles later, with the next A 6 cycles after B. The cadence runs from the
 first cycles after core reset, locked or not. uc_sample carries the filter
 outputs defined in the dmr_top specification, section Output shaping. Sample
 A whose newest symbol is the output symbol at frame position P leaves
-494,208 + TBD-RTL cycles after the fe_valid of the input symbol at the same
-position.
+494,208 + 5 cycles after the edge that takes the fe_valid of the input symbol
+at the same position, and its B 5 cycles later.
 
 uc_sample is 0, with the cadence unchanged, while STATUS.MUTED is set. MUTED
 is set while frame lock is low, while CTRL.MUTE is set, and from every lock
@@ -117,16 +122,23 @@ s_axi_rready       in   1
 
 The slave has no protection signals. It accepts one outstanding write and one
 outstanding read, independently of each other. Addresses are byte addresses
-of 32-bit words, and address bits 1 and 0 are ignored. Write strobes are
-honoured per byte. A write is performed once its address and data have both
+of 32-bit words. Bits 1 and 0 are ignored in the coefficient ranges only, so
+an unaligned address below 0x100 is unmapped. Write strobes are honoured per
+byte. A write is performed once its address and data have both
 been accepted, and BVALID rises only after the register has taken the value,
 so a read accepted after the write response returns it. Unmapped addresses
 read 0 and ignore writes, and writes to read-only registers are ignored. Both
 answer OKAY. Every response is OKAY except the reset case below, which answers
 SLVERR (2'b10) with read data 0.
 
-The time from acceptance to response is TBD-RTL aclk cycles, and a
-coefficient read adds up to 12 clk cycles.
+AWREADY, WREADY and ARREADY are registered and high while their channel is
+idle. Each drops at the edge that takes its handshake and rises again at the
+edge that takes the response. BVALID rises 3 aclk cycles after the later of
+the AW and W handshakes and RVALID 3 aclk cycles after the AR handshake, or 4
+when a write was taken in the same cycle, because the write goes first. A
+coefficient read first opens the equalizer's clock and then waits for its
+slot, so RVALID comes 6 to 11 aclk cycles after AR, and a write taken
+meanwhile waits for it.
 
 Registers
 ---------
@@ -151,25 +163,29 @@ address      name                access  reset       content
 0x024        ENC_STATE_LO        RW      0           encoder state bits [31:0]
 0x028        ENC_STATE_HI        RW      0           [3:0] encoder state bits [35:32]
 0x02C        MSE                 RO      0           [23:0] mean squared slicer error
-0x100+4k     FFE_COEF k          RO      TBD-RTL     feed-forward coefficient k = 0 to 31
+0x100+4k     FFE_COEF k          RO      below       feed-forward coefficient k = 0 to 31
 0x400+4k-4   DFE_COEF k          RO      0           feedback coefficient k = 1 to DFE_TAPS
 ===========  ==================  ======  ==========  =============================================
 
-Unlisted bits read 0. Coefficients are 24-bit two's complement, sign-extended
-to 32 bits, with the binary point at TBD-RTL. FFE_COEF 0 resets to TBD-RTL
-(unity gain) and the other coefficients to 0. Feedback addresses beyond
-DFE_TAPS are unmapped. MSE is an exponential average of e squared with weight
-1/256, updated every symbol, in units of TBD-RTL. The encoder state bits use
-the packing of the dmr_top specification, section Trellis code and byte
-order.
+Unlisted bits read 0. Coefficients are 24-bit two's complement in Q2.22
+(0x400000 is 1.0), sign-extended to 32 bits. FFE_COEF 0 resets to 0x00400000
+(unity gain) and the other coefficients to 0. A feedback coefficient weights
+the nominal sample value of its decision (32v + 40) and is subtracted.
+Feedback addresses beyond DFE_TAPS (64 by default, 0x400 to 0x4FC) are
+unmapped. MSE is an exponential average of e squared with weight 1/256,
+updated every symbol that the equalizer receives. It holds 256 times the mean
+of e squared, e in sample units, and an error of 256 or more in magnitude
+counts as 65,535. The encoder state bits use the packing of the dmr_top
+specification, section Trellis code and byte order.
 
 ======  ==============  =====  =====================================================
 bit     CTRL field      reset  meaning
 ======  ==============  =====  =====================================================
-0       ADAPT_FREEZE    0      stops coefficient updates and their clocks
-1       MEM_VALID       0      the next output start is preloaded
+0       ADAPT_FREEZE    0      stops every coefficient update, training included
+1       MEM_VALID       0      the next output start is preloaded, and the mute
+                               does not wait for the refill while set
 2       MUTE            0      forces uc_sample to 0
-3       TRAIN_ENABLE    1      adapts against the known field sync symbols
+3       TRAIN_ENABLE    1      takes the known field sync symbols as reference
 8       CLEAR_COUNTERS  0      writing 1 clears every counter, reads 0
 ======  ==============  =====  =====================================================
 
@@ -196,8 +212,9 @@ bit     STATUS field     meaning
 
 CLEAR_COUNTERS clears RS_CORRECTED, RS_UNCORRECTABLE, ENC_MISMATCH and
 LOCK_LOSS. It leaves MSE and MBIST_FAIL_MAP alone. A codeword adds its number
-of corrected bytes (0 to 10) to RS_CORRECTED or, with more than 10 errors, 1
-to RS_UNCORRECTABLE.
+of corrected bytes (0 to 10) to RS_CORRECTED or, when the decoder finds more
+than 10 errors, 1 to RS_UNCORRECTABLE. MBIST_FAIL_MAP clears when a BIST run
+starts.
 
 Where requests meet
 -------------------
@@ -212,8 +229,7 @@ Where requests meet
      - The same write in every case. Each READY stays low from its own
        handshake until the write response has been taken.
    * - a read and a write to one register accepted in the same aclk cycle
-     - Order free. The read returns the whole old or the whole new value,
-       never a mix of bytes.
+     - The write goes first, so the read returns the whole new value.
    * - a read accepted after a write's response
      - Returns the written value, unless the hardware has changed it since.
    * - CLEAR_COUNTERS written with other CTRL bits
@@ -222,32 +238,39 @@ Where requests meet
    * - counter increment and clear in the same clk cycle
      - The clear wins and the increment is lost.
    * - CLEAR_COUNTERS while a codeword is being decoded
-     - A codeword counts in the cycle its result reaches the counters,
-       TBD-RTL cycles after its last byte leaves the deinterleaver. A result
-       that arrives after the clear counts in full, even when its bytes
-       arrived before.
+     - A codeword counts in the cycle its result reaches the counters, at
+       most 673 cycles after its last byte leaves the deinterleaver (at 10
+       errors). A result that arrives after the clear counts in full, even
+       when its bytes arrived before.
    * - increment at or near saturation
      - The counter stops at 0xFFFFFFFF.
    * - AXI request while rst_n is in reset (core_req pending)
-     - Every READY is low, so the request waits. A transfer accepted before
-       the aclk side saw core_req and not yet answered completes with SLVERR
-       and read data 0.
+     - Every READY is low from the first aclk edge after core_req rises, so
+       the request waits. A transfer accepted before then and not yet
+       answered completes with SLVERR and read data 0. A write with only one
+       half accepted completes with SLVERR once its other half has been
+       accepted after the reset, and is not performed.
    * - AXI request while aresetn is in reset (axi_req pending)
-     - Every READY is low and BVALID and RVALID fall with the internal reset.
-       A write with address and data both accepted is performed whole or not
-       at all (either outcome is allowed). A write with one half accepted is
+     - Every READY is low. BVALID and RVALID fall one edge after axi_req
+       rises, and no transfer accepted before is answered. A write with
+       address and data both accepted is performed whole or not at all
+       (either outcome is allowed). A write with one half accepted is
        dropped.
    * - VALID in the first cycle after rst_n or aresetn rises
-     - The request waits until the reset request has dropped (4 cycles of the
-       reset's clock after the input rises) and the aclk side has seen it
-       (TBD-RTL aclk cycles). It then completes with OKAY against reset
-       values.
-   * - MEM_VALID or ENC_STATE written while the output runs
-     - No effect until the next output start after a relock. Both ENC_STATE
-       words must be written before FRAME_LOCK rises.
+     - READY rises at the first aclk edge after core_req drops (the 7th or
+       8th clk edge after rst_n rises), or at the 7th aclk edge after aresetn
+       rises. The request then completes with OKAY, against reset values
+       after rst_n and against the values kept after aresetn.
+   * - ENC_STATE written while the output runs
+     - No effect until the next output start after a relock. Both words must
+       be written before the start segment, which begins two segments after
+       the field sync segment that gives lock.
+   * - MEM_VALID written while the output runs
+     - Acts on the mute at once, as given in the dmr_top specification,
+       section Preloaded start.
    * - memory preload while running
      - The images must be in place before FRAME_LOCK rises, because deint,
-       rs_dec and intlv are not clocked before it.
+       rs_dec and intlv start their SRAM accesses then.
    * - CTRL.MUTE set in the cycle the start-up mute ends
      - MUTE wins. The output stays at 0 until MUTE is cleared.
    * - coefficient read and update of that coefficient in one cycle
@@ -270,8 +293,9 @@ accepted with SLVERR and holds new ones off. With aresetn alone the data
 path, the registers and the outputs run on.
 
 While core reset is asserted every clk-domain output is 0, mbist_done and
-mbist_fail included. While mbist_en stays high, mbist_done and mbist_fail hold their
-result. Their value after mbist_en falls is TBD-RTL.
+mbist_fail included. After a BIST run mbist_done and mbist_fail hold their
+result, also once mbist_en falls, until the next run starts or a core reset.
+If mbist_en falls before the end, the run stops without mbist_done.
 
 Constraints for integration
 ---------------------------
@@ -305,9 +329,9 @@ port registers is:
 ======  ====================================  =====================
 corner  clk to ``fe_`` and ``uc_`` registers  aclk to AXI registers
 ======  ====================================  =====================
-slow    TBD-layout                            TBD-layout
-fast    TBD-layout                            TBD-layout
+slow    not measured yet                      not measured yet
+fast    not measured yet                      not measured yet
 ======  ====================================  =====================
 
-The figures come from the clock tree of the routed database and are carried
-in the timing model.
+The figures will come from the clock tree of the routed database (routing
+run) and are carried in the timing model.

@@ -12,7 +12,7 @@ which gives every symbol exactly 11 cycles.
 
 We keep the block as one flat level. A partition boundary would cut either the
 equalizer's decision loop or the SRAM read paths, which are the two tightest
-budgets, and a whole layout of about 32,000 instances and 13 macros still runs
+budgets, and a whole layout of about 68,000 instances and 13 macros still runs
 in minutes.
 
 Ports, registers and the outcome of colliding requests are given in dmr_top
@@ -47,15 +47,17 @@ tcm_enc              12 trellis encoders with precoder, 8-level mapping with
 rrc                  polyphase root-raised-cosine filter at two samples per
                      symbol, ``uc_`` port register
 ctrl_axi, ctrl_regs  AXI4-Lite engine (aclk), register file (clk)
-mbist                March C- over all 13 macros in parallel
+mbist                March C-, solid and alternating background, over all 13
+                     macros in parallel
 gate_ctrl            registered level-1 clock gate enables
 ===================  ===========================================================
 
-``DFE_TAPS`` is the size lever. The default of 96 taps (9 lanes) covers about
-8.9 us of echo at 92.9 ns a symbol, and 64 to 160 taps are accepted. The
-feed-forward cursor is tap 0, the newest sample, because the slicer error must
-leave within 22 cycles of its own sample. Pre-echoes are therefore outside the
-equalizer's reach.
+``DFE_TAPS`` is the size lever, and 64 to 160 taps are accepted. The default
+is 64 taps (6 lanes), which covers about 5.9 us of echo at 92.9 ns a symbol.
+We chose the low end because synthesis came out far above the planned size
+(section Sizes and margins). The feed-forward cursor is tap 0, the newest
+sample, because the slicer error must leave within 22 cycles of its own
+sample. Pre-echoes are therefore outside the equalizer's reach.
 
 Framing
 -------
@@ -101,19 +103,21 @@ Lock
 
 fe_if declares segment lock on three fe_seg_sync flags exactly 832 symbols
 apart. A fe_field_sync while segment lock holds sets the segment counter to 0.
-fe_if then correlates the signs of the slicer decisions at positions 578 to 640
-with PN63 to find the parity, and declares frame lock at position 700 of the
-same segment. The parity toggles at every later field start.
+fe_if then correlates the signs of the slicer decisions with PN63 over the
+first PN63 (positions 515 to 577) and the middle one (578 to 640). The parity
+is 1 when the two correlations disagree, so it does not depend on the polarity
+of the decisions. Frame lock and the parity are declared at position 700 of
+the same segment, and the parity toggles at every later field start.
 
 Lock drops at all levels at once when two expected segment syncs in a row are
 missing or when two samples are not exactly 11 cycles apart (a missing fe_valid
-counts). A field sync that disagrees with the segment count while frame-locked
-counts as a missing segment sync. Every loss increments LOCK_LOSS.
+counts). A field sync flag that disagrees with the segment count, once that
+count is known, counts as a missing segment sync. Every loss increments
+LOCK_LOSS.
 
-Lock therefore takes about four segments. A run that starts three segments
-ahead of a field sync segment is frame-locked about 3,200 symbols (35,200
-cycles) after its start. FRAME_LOCK rises TBD-RTL cycles after the fe_valid of
-position 700.
+Segment lock therefore takes two to three segments, and frame lock follows at
+position 700 of the next field sync segment. frame_lock rises one cycle after
+the west port register takes the fe_valid of that symbol.
 
 Trellis code and byte order
 ---------------------------
@@ -187,29 +191,35 @@ field parity equals the input's while in_seg >= 54 and is inverted otherwise.
 Codeword c must be complete and decoded before the interleaver reads its first
 byte at output byte u = 207c. Its last byte leaves the deinterleaver at input
 byte 207c + 206 + 10,608, and output byte 207c comes 54 segments after input
-byte 207c. The budget is counted in segments of time:
+byte 207c. The budget is counted in segments of time (one segment is 9,152
+cycles):
 
-=============================================================  ========
-contribution                                                   segments
-=============================================================  ========
-interleaver pair, 10,608 bytes at 207 bytes a data segment     51.246
-rest of the codeword after its first byte, 206 bytes           0.995
-field sync segment inside the span, worst case                 1
-equalizer, traceback and byte assembly, about 90 symbols       0.11
-RS decode after the last byte, at most                         0.40
-tcm_enc read-ahead, about 33 symbols                           0.04
-sum                                                            53.79
-=============================================================  ========
+==================================================================  ========
+contribution                                                        segments
+==================================================================  ========
+interleaver pair, 10,608 bytes at 207 bytes a data segment          51.246
+rest of the codeword after its first byte, 206 bytes                0.995
+field sync segment inside the span, worst case                      1
+RS decode after the last byte, 671 cycles at 10 errors              0.073
+equalizer, trellis decoder, byte assembly, deinterleaver and the    0.187
+tcm_enc read-ahead of 22 to 24 staged bytes
+margin, 4,561 cycles                                                0.498
+total                                                               54
+==================================================================  ========
 
 The field sync segment enters because the pair counts data bytes only while
 both frames also carry a field sync segment every 313 segments. We round up to
 a whole number of segments so that out_sym = in_sym and the output repeats the
-main station's symbols at the same frame position. That gives 54 segments with
-0.21 segment (about 175 symbols) to spare. The delay beyond the pair is
-54 - 51.246 = 2.754 segments, under the limit of three. The RRC and the east
-port register add TBD-RTL cycles (the filter's centre tap lies 12 symbols back,
-about 0.015 segment), which keeps the total under three. The unit latencies in
-the table are estimates until the RTL fixes them (TBD-RTL), and the testbench
+main station's symbols at the same frame position. The margin comes from
+workload_full, whose codewords 261 to 265 all span the lock field sync and
+carry 10 errors each. The interleaver reads the first byte of each of them
+4,561 cycles after its decode ended, and the row above the margin is what the
+other rows leave for the rest of the chain.
+
+The delay beyond the pair is 54 - 51.246 = 2.754 segments, under the limit of
+three. The port registers add a few cycles (section Pipeline schedule), and
+the filter's centre tap lies 12 symbols behind its newest symbol (about 0.015
+segment), which keeps the total under three. Every preloaded testbench run
 checks the constant.
 
 Start-up and mute
@@ -222,20 +232,21 @@ the input field sync segment. Lock is always declared in the field sync
 segment (in_seg 0), where the output is at out_seg 259 (data segment 258).
 The start is therefore always data segment 260 (out_seg 261), two segments
 after the input field sync segment begins. The one-segment minimum covers the
-lock at position 700 and the 33-symbol read-ahead. At the start
-u0 = 260 x 207 = 53,820 = 52 x 1035, so every intlv pointer restarts at 0 with
-branch 0. Before the start tcm_enc feeds 0 (no pilot) to the RRC.
+lock at position 700 and the filling of the 24-byte staging buffer. At the
+start u0 = 260 x 207 = 53,820 = 52 x 1035, so every intlv pointer restarts at
+0 with branch 0. Before the start tcm_enc feeds 0 (no pilot) to the RRC.
 
 uc_sample is 0 while frame lock is low, while CTRL.MUTE is set, or while
 tcm_enc is muted. The uc_valid cadence continues in every case. tcm_enc ends
 its mute in one of two ways:
 
-- Preloaded (CTRL.MEM_VALID = 1 at the start). tcm_enc loads the 36 state bits
-  from ENC_STATE at the start segment and unmutes from the first RRC output
-  whose newest input symbol is symbol 0 of the start segment.
-- Not preloaded. tcm_enc unmutes only after 10,608 bytes were read from the
-  interleaver since its restart and the encoder state was loaded from a valid
-  export (the first state load after lock).
+- Preloaded (CTRL.MEM_VALID set). tcm_enc loads the 36 state bits from
+  ENC_STATE at the start segment and unmutes from the first RRC output whose
+  newest input symbol is symbol 0 of the start segment.
+- Not preloaded (MEM_VALID clear). tcm_enc unmutes only after 10,608 bytes
+  were read from the interleaver since its restart and the encoder state was
+  loaded, from ENC_STATE at a preloaded start or from the first valid export
+  after lock.
 
 State export, load and repair
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -288,16 +299,22 @@ ENC_STATE         the 36 encoder states just before the first data symbol of
                   output data segment 260
 ================  =============================================================
 
-tcm_enc reads MEM_VALID and ENC_STATE once, at the start. Later writes take
-effect at the next start after a relock. Software clears MEM_VALID once
-OUTPUT_STARTED is set, so that a relock falls back to the rule without
+tcm_enc loads ENC_STATE once, at the start, and later writes take effect at
+the next start after a relock. MEM_VALID is different, because the mute reads
+it on every cycle. Cleared before the interleaver has delivered 10,608 bytes
+since its restart, about 51 segments after OUTPUT_STARTED rises, it mutes the
+output until then. Set on a started output that was not preloaded, it unmutes
+that output at once. Software therefore clears MEM_VALID no earlier than 51
+segments after OUTPUT_STARTED, so that a relock falls back to the rule without
 preload.
 
 Output shaping
 --------------
 
 tcm_enc hands the RRC one value per symbol, s = 4v + 5 (the level with pilot,
-sync symbols included) once started and 0 before. The filter has 49
+sync symbols included) once started and 0 before. It sends s in six bits as
+(4v + 5) mod 64, so v = 7 arrives as -31, and the RRC takes the level back
+from it. Since 4v + 5 is odd, 0 never stands for a level. The filter has 49
 coefficients h[0..48], scaled by 512::
 
    0, 2, -2, -2, 3, 0, -4, 2, 6, -5, -8, 9, 10, -15, -11, 23, 13, -36,
@@ -306,63 +323,74 @@ coefficients h[0..48], scaled by 512::
 
 For each new symbol n it forms A = sum over i = 0..24 of h[2i] s(n - i), then
 B = sum over i = 0..23 of h[2i+1] s(n - i). Each result is (acc + 16) >>> 5,
-saturated to -2048 to 2047. A leaves at the next uc_slot_a (slot 3) after the
-symbol and B at the following uc_slot_b (slot 8), so uc_valid is high on two
+saturated to -2048 to 2047. A leaves at the end of the next slot 3 after the
+symbol and B at the end of the following slot 8, so uc_valid is high on two
 cycles in every 11, 5 and 6 cycles apart. The cadence comes from the slot
 counter and runs while muted and idle.
 
 Pipeline schedule
 -----------------
 
-The slot counter drives one fixed schedule and no unit stalls. Cycle 0 below
-is the cycle in which fe_valid is high at the port.
+The slot counter drives one fixed schedule and no unit stalls. Edge 0 below is
+the clock edge at which the west port register takes fe_valid, and every
+register is listed at the edge that loads it. Slot 0 is the cycle after
+edge 1.
 
-Equalizer path of symbol n:
+=============================================  ========================  ====
+register                                       signals                   edge
+=============================================  ========================  ====
+west port register in fe_if                    ``fe_`` inputs            0
+symbol registers in fe_if                      sample, sym_stb           1
+output frame strobe in timebase                out_stb                   2
+filter operands, first stage of c0 x(n)                                  2
+products c0 x(n) and b1 d(n-1)                                           3
+partial sums of both sections                                            4
+y(n) = P(n) + c0 x(n) - b1 d(n-1)                                        5
+decision d(n) into the history, error e(n)     eq_valid                  6
+west port register on the port group clock     fe_error, fe_error_valid  6
+tcm_enc symbol register                        sym_valid, sym_value      3
+east port register, sample A                   uc_sample, uc_valid       5
+east port register, sample B                   uc_sample, uc_valid       10
+=============================================  ========================  ====
 
-============================================  ========================  =======
-register                                      signals                   cycle
-============================================  ========================  =======
-west port register in fe_if (slot 0)          sample, sym_stb           1
-output frame strobe in timebase (slot 1)      out_stb                   2
-first stage of c0 x(n)                                                  TBD-RTL
-second stage of c0 x(n)                                                 TBD-RTL
-y(n) = P(n) + c0 x(n) - b1 d(n-1)                                       TBD-RTL
-decision d(n) and error e(n)                                            TBD-RTL
-west port register on the port group clock    fe_error, fe_error_valid  TBD-RTL
-============================================  ========================  =======
+The last three rows carry the output symbol at the same frame position, 54
+segments earlier. P(n) is the partial sum of symbol n from stored data
+(feed-forward taps 1 to 31, feedback taps 2 and up). The lanes form it during
+symbol period n-1, 11 products per lane, in a registered adder tree. When x(n)
+arrives only c0 x(n) and b1 d(n-1) remain. b1 d(n-1) is a shift-and-add
+product of the coefficient and the level of the decision, which the first
+feedback tap reads from the history in slot 1.
 
-P(n) is the partial sum of symbol n from stored data (feed-forward taps 1 to
-31, feedback taps 2 and up). The lanes form it during symbol period n-1, 11
-products per lane, in a registered adder tree. When x(n) arrives only c0 x(n)
-(a two-stage multiply) and b1 d(n-1) remain. The eight products b1 x level are
-formed once per symbol, and the decision selects one.
-
-fe_error must leave at most 22 cycles after the fe_valid of its own sample.
-The target is 12 cycles or fewer, and the testbench prints the measured
-figure.
-
-The decision loop runs from the decision register of symbol n through the b1
-select, the y adder of symbol n+1 and the slicer back to the decision
-register. It must close within one symbol, so the decision of symbol n must
-reach the first feedback tap of symbol n+1 within 11 cycles. The loop holds
-TBD-RTL registers.
+The decision loop runs from the history entry of d(n) (edge 6) through the b1
+product (edge 14), the partial sum (15) and y(n+1) (16) back to the history
+entry of d(n+1) at edge 17. It holds four registers and closes in exactly one
+symbol. A decision waits 8 cycles in the history before the first feedback tap
+reads it, and an assertion in eq_dfe checks that read.
 
 Every decision history entry is first written with the slicer's decision.
 trellis_dec overwrites the entry of symbol j, addressed by its sym_count tag,
-once that stream has two more symbols. This is 24 symbols later in
-mid-segment and up to 36 symbols plus the decoder pipeline (about 38, exact
-figure TBD-RTL) across a segment sync. Taps beyond about 26 therefore read
-trellis decisions in mid-segment. The decisions for the last symbols of data
-segment 311 come back only after the field sync segment, beyond the feedback
-span, so the taps read slicer decisions for them. Segment sync symbols and
-field sync positions 4 to 819 enter the history as their known levels, and
-the precode symbols as slicer decisions.
+once that stream has two more symbols: 24 symbols later in mid-segment and 36
+across a segment sync. With the decoder pipeline the decision of symbol j
+arrives in the symbol period of j + 25 and j + 37 (both seen in
+workload_full), so taps from about 26 on read trellis decisions in
+mid-segment. Across the field sync the delay is 856 or 868 symbols, beyond the
+feedback span, so the taps read slicer decisions for the last symbols of data
+segment 311. trellis_dec returns decisions only from the lock field sync on.
+Segment sync symbols (once segment lock holds) and, while TRAIN_ENABLE is set,
+field sync positions 4 to 819 enter the history as their known levels. The
+middle PN63 counts as known only once the parity is known, from the field
+after lock. The precode symbols enter as slicer decisions.
 
-The LMS update with e(n) runs TBD-RTL symbols after symbol n and reads the
-history at the matching older position, so error and data always belong to
-the same symbol. The step is 2^-shift with the shifts from STEP, and the
-training step applies to the known field sync symbols while TRAIN_ENABLE is
-set. ADAPT_FREEZE stops the clocks of the update datapaths.
+The LMS update with e(n) runs in the symbol period after symbol n, from slot 2
+for the feed-forward taps and one cycle later for the feedback taps, and reads
+the history at the matching older position, so error and data always belong to
+the same symbol. The step is 2^-shift with the shifts from STEP. The training
+step applies to every symbol with a known level as above. The equalizer adapts
+decision-directed on every sample it receives, before lock too. ADAPT_FREEZE
+stops every update, training included, by holding the enables of the update
+registers, which synthesis turns into clock gates. After a core reset every
+coefficient is back at its reset value and adaptation starts again from the
+first sample.
 
 Fixed timing between units:
 
@@ -374,8 +402,8 @@ SRAM wrapper read                      request from flops in cycle t, macro samp
                                        cycle t+2
 intlv to rs_dec (cwb_rd_req)           on slot 1 only, data exactly 4 cycles later
 tcm_enc to intlv (ob_req)              on slot 0 only, answer within 10 cycles
-coefficient readback (coef_rd_req)     acknowledge within 12 cycles
-RRC (sym_valid with out_stb timing)    A at the next slot 3, B at the next slot 8
+coefficient readback (coef_rd_req)     acknowledge 2 to 12 cycles later
+tcm_enc to RRC (sym_valid)             one cycle after out_stb
 =====================================  ==============================================
 
 Memory map
@@ -407,8 +435,9 @@ each wrapper the macro is named u_macro, A_DLY is tied to 1, A_BIST_EN follows
 bist_active and A_BIST_BM is all ones. A_MEN is high only on a cycle that
 reads or writes that macro. deint and intlv each access one macro twice per
 byte (read, then masked write). The codeword buffer takes one write per
-arriving byte, one read per interleaver request and the accesses of the
-correction step (TBD-RTL).
+arriving byte, one read per interleaver request and, for every corrected byte,
+one read and one masked write of its word. The interleaver's read owns the
+cycle after slot 1, and arriving bytes go before corrections.
 
 Clocking
 --------
@@ -421,10 +450,9 @@ run at 20 MHz.
 
 clk has a two-level gating tree built from ``clock_gate`` (sg13g2_slgcp_1,
 SCE on scan_en). Level 1 is one gate per unit. Level 2 gates register groups:
-each register-file word, each pipeline stage with its own enable, each SRAM's
-clock (A_CLK and A_BIST_CLK share one gate) and each wrapper's dout capture
-flops. Every enable comes from a clk-domain register placed near its gate,
-never from an aclk register or a long combinational cone.
+each register-file word and each pipeline stage with its own enable, which
+synthesis turns into gates, and in every SRAM wrapper one gate for the macro
+clock (A_CLK and A_BIST_CLK share it) and one for the dout capture flops.
 
 Level-1 enables, registered in gate_ctrl:
 
@@ -432,21 +460,26 @@ Level-1 enables, registered in gate_ctrl:
 unit                                     enable
 =======================================  ==================================================
 fe_if, timebase, ctrl_regs, gate_ctrl    always on
-eq                                       samples_present or seg_lock or mbist_on
-trellis, deint, rs, intlv, tcm           frame_lock, held one cycle after it drops, or
-                                         mbist_on
-rrc datapath                             started or mbist_on
-mbist                                    mbist_on
+eq                                       samples_present or seg_lock or a coefficient
+                                         read or mbist_on
+trellis, deint, rs, intlv, tcm           field_known or frame_lock, held four cycles
+                                         after frame_lock drops, or mbist_on
+rrc datapath                             as trellis, or started, or mbist_on
+mbist                                    mbist_en registered once, or mbist_on
 port group                               held at 1
 =======================================  ==================================================
 
 The port registers (``fe_`` inputs, fe_error, fe_error_valid, uc_sample,
-uc_valid) sit behind gates whose enables are held high, at the same depth as
+uc_valid, mbist_done, mbist_fail) sit behind gates whose enables are held high, at the same depth as
 every other register, so their clock arrives within 300 ps of the mean. While
-lock is low the output registers are cleared rather than stopped, and a unit's
-level-1 gate closes one cycle after its outputs are cleared. The target is 90%
-or more of all flops behind a gate. The measured share is TBD from the
-synthesis run, counted by our own script.
+lock is low the output registers are cleared rather than stopped. The units
+behind frame lock are clocked from the field sync segment on, so that they see
+lock_pulse, and keep their clock for four cycles after frame_lock drops, which
+clears their outputs and drains the SRAM requests already issued. The rrc runs
+from lock on, so that the zero symbols sent before the start flush its
+history. A coefficient read opens the eq gate for its duration. The target is
+90% or more of all flops behind a gate. Synthesis puts 95% behind gates. Our
+own count on the final netlist is not made yet.
 
 Each macro's clock is taken from the tree about 0.5 ns ahead of its registers,
 with A_CLK slew at or below 0.1 ns. That takes 0.5 ns off the macro input
@@ -480,22 +513,31 @@ idle       no input lock, output muted        fe_if, timebase, ctrl,   15%     w
                                               enables, no SRAM
 =========  =================================  =======================  ======  ==============
 
-Budgets are shares of the full-load standard-cell power. The measured shares
-are TBD from the power runs on each workload's activity.
+Budgets are shares of the full-load standard-cell power. The shares are not
+measured yet. The power run on the routed netlist with each workload's
+activity will give them.
 
 Resets
 ------
 
 ``rst_n`` resets the clk domain and ``aresetn`` the aclk domain. Each passes
-through ``reset_sync``, which synchronizes assertion as well as release. Two
-flops after the raw input it raises a request (core_req, axi_req), and 4
-cycles later it asserts the domain's internal reset (core_rst_n, axi_rst_n).
-On release the internal reset ends 2 cycles after the raw input rises and the
-request drops 2 cycles after that. While the request is pending every AXI
-READY is low and the crossing between the domains is blocked, so the other
-side never acts on a domain whose flops are being cleared. Because assertion
-is synchronous, the clocks must run during reset and each reset must stay low
-for at least 8 cycles of its clock. test_mode bypasses both synchronizers.
+through ``reset_sync``, which synchronizes assertion as well as release.
+Counting edges of the domain's clock from the first one that sees the raw
+input change:
+
+==========================================  ============  ============
+signal                                      raw falls     raw rises
+==========================================  ============  ============
+request (core_req, axi_req)                 rises, 3rd    drops, 6th
+internal reset (core_rst_n, axi_rst_n)      asserts, 7th  releases, 3rd
+==========================================  ============  ============
+
+The request is a register after the two synchronizer flops. The AXI engine
+drops READY from the request's input, one edge earlier, and blocks the
+crossing while either request is pending, so the other side never acts on a
+domain whose flops are being cleared. Because assertion is synchronous, the
+clocks must run during reset and each reset must stay low for at least 8
+cycles of its clock. test_mode makes each internal reset follow its raw input.
 
 .. list-table:: One domain reset alone
    :header-rows: 1
@@ -521,14 +563,17 @@ for at least 8 cycles of its clock. test_mode bypasses both synchronizers.
 Memory BIST
 -----------
 
-mbist runs a March C- over all 13 macros in parallel through their BIST pins,
-the same address and data to every macro, and keeps one fail flag per macro.
-mbist_en is registered twice (mbist_on), which forces open each macro's A_CLK
-gate, the dout capture gates and the level-1 gates above them, so BIST runs
-from idle. BIST reads return through the wrapper's capture flops, and mbist
-compares them one cycle after the read. A run takes TBD-RTL cycles. Running
-BIST overwrites the memories, so the output is valid again only after a core
-reset and a new lock.
+mbist runs March C- (w0, up r0 w1, up r1 w0, down r0 w1, down r1 w0, r0)
+twice, first with a solid and then with an alternating background, over all 13
+macros in parallel through their BIST pins. Every macro gets the same address
+and data, and mbist keeps one fail flag per macro. mbist_en is registered
+twice (mbist_on), which forces open each macro's A_CLK gate, the dout capture
+gates and the level-1 gates above them, so BIST runs from idle. BIST reads
+return through the wrapper's capture flops, and mbist compares each capture
+in the cycle after it loads. A run takes 10,252 cycles from mbist_en rising to
+mbist_done, 10,240 of them march operations. Running BIST overwrites the
+memories, so the output is valid again only after a core reset and a new
+lock.
 
 Scan
 ----
@@ -544,28 +589,33 @@ scan_out is tied low in the RTL until stitching.
 Sizes and margins
 -----------------
 
-==============================  ============  ==========
-item                            count         area (mm2)
-==============================  ============  ==========
-flops after scan, 64 um2 each   about 8,000   0.51
-other cells, 11 um2 each        about 24,000  0.26
-macros, 236.8 x 191.34 um each  13            0.59
-cells and macros                              1.37
-core at 52% utilization                       2.63
-==============================  ============  ==========
+We planned about 8,000 flops and 24,000 other cells, 1.37 mm2 with the
+macros. Synthesis came out far larger:
 
-The equalizer register files alone take about 3,700 flops at 96 taps (32
-feed-forward coefficients of 24 bits and samples of 10 bits, 96 feedback
-coefficients of 24 bits and decisions of 3 bits). The hold delay cells,
-roughly 1,000 to 2,000, count in the area before the outline is fixed. The
-measured cell count and area are TBD from the synthesis run, and the outline
-is fixed at RTL freeze from them.
+============  =======  =========  =======================
+``DFE_TAPS``  cells    registers  area with macros (mm2)
+============  =======  =========  =======================
+96            67,707   11,167     1.65
+64            60,674   10,163     1.55
+============  =======  =========  =======================
 
-At 1.6:1 the core is about 2,050 x 1,280 um. Each macro row spends
-2 x 191.34 um of the height, which leaves a central band of about 850 um after
-halos. The north row of seven macros needs 7 x 236.8 + 6 x 40 = 1,898 um of
-the width. The south row of six macros, four channels and a 450 um gap needs
-2,031 um, so the width has about 18 um to spare.
+The 13 macros (236.8 x 191.34 um each) take 0.59 mm2 of that. The equalizer
+alone is about 31,000 cells at 96 taps, most of them the read multiplexers of
+the slot-multiplexed register files and the per-lane multipliers. At 64 taps
+its register files hold about 2,800 flops (32 feed-forward coefficients of 24
+bits and 33 samples of 10 bits, 64 feedback coefficients of 24 bits and 66
+decisions of 3 bits). The hold delay cells, roughly 1,000 to 2,000, still
+count in the area before the outline is fixed.
+
+The floorplan sizes the core from the synthesized cell area, the scan swap
+and the macros at 52% utilization and 1.6:1. The trial placement at 64 taps
+has 68,207 instances on a die of 2,312.6 x 1,447.7 um (1.597:1, a core of
+about 2,290 x 1,425 um) at 53.6% utilization. The outline is not frozen yet.
+Each macro row spends 2 x 191.34 um of the core height, which leaves a central
+band of about 1,000 um after halos. The north row of seven macros needs
+7 x 236.8 + 6 x 40 = 1,898 um of the width. The south row of six macros, four
+channels and a 450 um gap needs 2,031 um, so the width has about 260 um to
+spare.
 
 The south gap carries 147 pins (clk, rst_n, aclk, aresetn, 106 AXI, 37 test
 and BIST), about 3 um apart. The west edge carries 26 ``fe_`` pins and the east
@@ -594,8 +644,9 @@ delays of 0, so a port register up to 300 ps off the mean arrival needs hold
 buffers. The macro inputs need 0.9 to 1.4 ns of hold at the slow corner,
 depending on slew, against about 0.45 ns of clock to Q. The early macro clock
 takes 0.5 ns of that and low A_CLK slew keeps it near the low end. Delay cells
-repair the rest with both corners loaded. Setup and hold slack are TBD from
-the sign-off slack run.
+repair the rest with both corners loaded. The trial placement meets setup by
+0.335 ns and hold by 0.020 ns with ideal clocks. Slack with the clock tree and
+routing is not measured yet (sign-off slack run).
 
 Floorplan
 ---------
@@ -613,8 +664,9 @@ near 0.5 mm2. deint control sits in strips along the deint macros' pin edges.
 trellis_dec, rs_dec and intlv control follow, with tcm_enc and rrc at the east
 edge. The equalizer lanes route freely in the band, not in the macro
 channels. The dout capture flops stand in a strip along each macro's pin edge.
-Region sizes follow the trial synthesis's area per unit, and the placement run
-reports each region's density (TBD from the placement run).
+Region sizes follow the synthesized area per unit. The trial placement has no
+region guides yet, and its densest tile is at 64%. The density of each region
+is not measured yet (placement with region guides).
 
 The power grid uses Metal1 rails, Metal5 horizontal straps and TopMetal1
 vertical straps. The Metal5 straps cross the macros to reach their Metal4
@@ -622,4 +674,4 @@ pins (VDD!, VDDARRAY! and VSS!, the first two on VDD). Nothing of ours is
 routed on TopMetal2. Supply enters from the chip grid at five TopMetal1 taps
 per rail on each of the north and south edges. The limit is 2% static drop at
 1.25 times full-load power, which is 1.6% at the full-load workload. The drop
-is TBD from the sign-off run.
+is not measured yet (sign-off run on the routed layout).
