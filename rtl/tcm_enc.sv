@@ -313,6 +313,19 @@ module tcm_enc (
 
   assign started_next = frame_lock && (started || (out_stb && ready_go));
 
+  // Without a preload the output stays muted after the first state load until the next field's first data
+  // segment begins, because the load comes after the last data symbol of the field, and the field sync's
+  // precode symbols repeat data symbols that were encoded before it.
+  logic settled;
+  logic settled_next;
+
+  assign settled_next = frame_lock && (settled || (out_stb && state_loaded && out_seg == 9'd1 && out_sym == 10'd0));
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) settled <= 1'b0;
+    else settled <= settled_next;
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       sym_valid <= 1'b0;
@@ -322,7 +335,7 @@ module tcm_enc (
     end else begin
       sym_valid <= out_stb;
       started <= started_next;
-      muted <= force_mute || !started_next || (!mem_valid && !(refilled && state_loaded));
+      muted <= force_mute || !started_next || (!mem_valid && !(refilled && settled_next));
       if (!frame_lock) begin
         sym_value <= '0;
       end else if (out_stb) begin
