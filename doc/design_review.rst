@@ -167,9 +167,10 @@ dmr_top specification or dmr_top interface.
      - high
      - A stream that shows the same difference at two successive field
        comparisons is reloaded from the export at the output field boundary.
-     - Not covered. No bench run reaches a comparison, the first comes 3.36
-       million cycles after lock, and a unit-level test of tcm_enc does not
-       exist yet.
+     - No top-level run reaches a comparison (the first comes 3.36 million
+       cycles after lock). The tcm_enc unit bench (``make units``, case
+       repair) injects state errors and checks the count, the repair of a
+       repeated difference and the keeping of a changed one.
    * - S2
      - No encoder state exists for the first field after lock, so the output
        would carry wrong symbols for more than a field.
@@ -178,7 +179,9 @@ dmr_top specification or dmr_top interface.
        preload the 36 state bits through ENC_STATE and the interleaver phase
        with the memories, declared by MEM_VALID.
      - workload_full checks the preloaded start bit for bit. no_preload
-       checks that the output stays muted to the end of the run.
+       checks that the output stays muted to the end of the run, and the
+       tcm_enc unit bench (case first_load) that it stays muted until the
+       first load.
    * - S3
      - The output could unmute while the interleaver still held stale bytes.
      - medium
@@ -186,7 +189,10 @@ dmr_top specification or dmr_top interface.
        restart and the state is loaded. MEM_VALID overrides this for
        preloaded runs.
      - no_preload checks that the output stays muted, and relock that it
-       mutes on a loss. The unmute after the refill lies beyond every run.
+       mutes on a loss. The unmute after the refill lies beyond every
+       top-level run; the tcm_enc unit bench (cases first_load and
+       late_refill) checks it, and that no unmuted symbol differs from the
+       main station's.
    * - S4
      - Asserting one reset alone, asynchronously, could clear a domain in the
        middle of a write or while its READY still accepted a transfer.

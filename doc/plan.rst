@@ -245,8 +245,10 @@ its mute in one of two ways:
   newest input symbol is symbol 0 of the start segment.
 - Not preloaded (MEM_VALID clear). tcm_enc unmutes only after 10,608 bytes
   were read from the interleaver since its restart and the encoder state was
-  loaded, from ENC_STATE at a preloaded start or from the first valid export
-  after lock.
+  loaded from the first valid export after lock, and then only from symbol 0
+  of the next field's first data segment. The load comes after the last data
+  symbol of a field, so that symbol and the field sync's 12 precode symbols,
+  which repeat the last data symbols, were encoded from the unloaded state.
 
 State export, load and repair
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
