@@ -13,7 +13,7 @@ BENCH_TOP := $(call design,["bench"]["top"])
 BENCH_FILES := $(call design,["bench"]["files"])
 TESTS := $(patsubst +test=%,%,$(call design,["bench"]["plusargs"]))
 SIM_MODELS := tb/cells/sg13g2_slgcp_1.v tb/models/RM_IHPSG13_1P_512x16_c2_bm_bist.sv
-SDC := constraints/common.sdc constraints/func.sdc constraints/mbist.sdc constraints/shift.sdc constraints/flow.sdc
+SDC := constraints/common.sdc constraints/async_inputs.sdc constraints/synth.sdc constraints/func.sdc constraints/mbist.sdc constraints/shift.sdc constraints/flow.sdc
 SIGNOFF := signoff run signoff/$(TOP).toml -j 8
 
 .DELETE_ON_ERROR:

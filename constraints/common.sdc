@@ -56,10 +56,6 @@ set_output_delay {*}$clk_outside -min 0.0 $test_outputs
 
 # RESETS AND STATIC INPUTS
 # The resets and mbist_en change at no set time and enter through two-flop synchronizers. Each gets a zero
-# delay on its own clock so that its paths count as constrained, and the maximum delay then bounds them to
-# one clk period with no hold check.
-set async_inputs [get_ports {rst_n aresetn mbist_en}]
+# delay on its own clock so that its paths count as constrained.
 set_input_delay {*}$clk_outside 0.0 [get_ports {rst_n mbist_en}]
 set_input_delay {*}$aclk_outside 0.0 [get_ports aresetn]
-set_max_delay $clk_period -ignore_clock_latency -from $async_inputs
-set_false_path -hold -from $async_inputs

@@ -10,3 +10,4 @@ set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 1 [get_ports mbist_en]
 
 source constraints/common.sdc
+source constraints/async_inputs.sdc

@@ -8,3 +8,4 @@ set_case_analysis 1 [get_ports test_mode]
 set_case_analysis 1 [get_ports scan_en]
 
 source constraints/common.sdc
+source constraints/async_inputs.sdc
