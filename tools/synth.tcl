@@ -40,7 +40,7 @@ set_clock_gating -cells sg13g2_slgcp_1
 
 read_rtl -top $top -unit_per_file {*}$rtl_files
 link_design $top
-read_sdc -read_dir /opt/signoff constraints/func.sdc
+read_sdc -read_dir /opt/signoff constraints/synth.sdc
 
 synthesize -effort medium -stages $out_dir/stages
 write_hints $out_dir/hints
