@@ -66,6 +66,24 @@ proc location {inst} {
   return [list $inst $x $y]
 }
 
+# A flop whose clear is tied off holds an unknown value after reset, and at the end of a chain it would
+# leave scan_out unknown in functional mode: such a flop never ends a chain either.
+proc reset_tied {inst} {
+  set net [[$inst findITerm RESET_B] getNet]
+  while {$net ne "NULL"} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq ""} { return 0 }
+    set master [[$driver getMaster] getName]
+    if {[string match sg13g2_tie* $master]} { return 1 }
+    if {![regexp {^sg13g2_(buf|inv)_} $master]} { return 0 }
+    set net [[$driver findITerm A] getNet]
+  }
+  return 1
+}
+
 set chains {}
 foreach clock [lreverse $domains] {
   set flops [lsort -integer -index 1 [lmap inst $domain_flops($clock) { location $inst }]]
@@ -77,8 +95,10 @@ foreach clock [lreverse $domains] {
     set up [lsort -integer -index 2 [lrange $members 0 [expr {$half - 1}]]]
     set down [lsort -integer -decreasing -index 2 [lrange $members $half end]]
     set chain [lmap entry [concat $up $down] { lindex $entry 0 }]
-    while {[lindex $chain end] in $first_stages} {
+    set turns 0
+    while {[lindex $chain end] in $first_stages || [reset_tied [lindex $chain end]]} {
       set chain [linsert [lrange $chain 0 end-1] 0 [lindex $chain end]]
+      if {[incr turns] > [llength $chain]} { error "scan_stitch: no flop with a reset can end a chain on $clock" }
     }
     lappend chains $clock $chain
   }
