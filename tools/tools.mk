@@ -15,6 +15,10 @@ $(B)/synth/synth.v: $(B)/stamps/synth
 	@! grep -E '$(SYNTH_LOST)' $(B)/synth/synth.log
 	@grep -E 'FLOW-040' $(B)/synth/synth.log
 
+# The tree builder's own options: it bounds the skew, and builds a latency set on a clock pin (the SRAMs'
+# early clocks) as skew.
+export CTS_OPTIONS := -max_skew 0.15 -latency_as_skew
+
 # One layout stage: flow/NAME.tcl, run from the project's root, leaves its log beside its database.
 define layout_stage
 	BUILD_DIR=$(B) $(PNR) -exit flow/$(1).tcl > $(B)/$(1).log 2>&1 || { tail -20 $(B)/$(1).log; exit 1; }
@@ -43,6 +47,17 @@ $(B)/3_detail_place.odb: $(B)/stamps/detail_place
 $(B)/3_detail_place.rpt: $(B)/stamps/report_place
 	$(call layout_stage,report_place)
 
+$(B)/4_cts.odb: $(B)/stamps/cts
+	$(call layout_stage,cts)
+	@grep '^cts:' $(B)/cts.log
+
+$(B)/5_route.odb: $(B)/stamps/route
+	$(call layout_stage,route)
+	@grep '^route:' $(B)/route.log
+
+$(B)/final.def: $(B)/stamps/finish
+	$(call layout_stage,finish)
+
 # Our own bench runs, in four states.
 $(B)/sim/%.log: $(B)/stamps/sim
 	@mkdir -p $(@D)
@@ -50,6 +65,75 @@ $(B)/sim/%.log: $(B)/stamps/sim
 	  $(RTL_FILES) $(SIM_MODELS) $(BENCH_FILES) +test=$* > $@ 2>&1 || { tail -5 $@; exit 1; }
 	@tail -1 $@ | grep -q 'BENCH PASS' || { tail -5 $@; exit 1; }
 
+# Unit benches, one build each, in Verilator.
+UNIT_SIM := verilator
+
+$(B)/units/%.log: tests/units/%_tb.sv $(RTL_FILES) $(SIM_MODELS) tb/sram_preload_pkg.sv
+	@mkdir -p $(B)/units
+	$(UNIT_SIM) --binary --timing -j 4 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style --top-module $*_tb \
+	  --Mdir $(B)/units/$* -o $*_tb $(RTL_FILES) tb/sram_preload_pkg.sv $(SIM_MODELS) $< > $(B)/units/$*.build.log 2>&1 \
+	  || { tail -20 $(B)/units/$*.build.log; exit 1; }
+	$(B)/units/$*/$*_tb +verilator+quiet > $@ 2>&1 || { tail -5 $@; exit 1; }
+	@grep -q '^BENCH PASS' $@ && ! grep -q '^BENCH FAIL' $@ || { tail -5 $@; exit 1; }
+
 # The placed netlist against the RTL.
 $(B)/equivalence/report.json: $(B)/stamps/equivalence
 	tools/equivalence.sh $(B)/equivalence $(B)/3_detail_place.v $(B)/synth $(RTL_FILES)
+
+# OWN CHECKS ON THE NETLIST
+# Four-state runs from an unknown start, with the Liberty cell models, in the Makefile's check folder
+# build/checks/STAGE. In scan shift every clock gate is open, so the macro model's access checks fire and
+# are left out of the exit code there.
+.SECONDEXPANSION:
+CHECK_SIM = $(SIM) sim --timescale 1ns/1ps --threads 4 --cache $(C)/cache
+NETLIST_BENCH = $(CHECK_PACKAGES) $(CHECK_BENCH) $(MACRO_MODEL) $(C)/cells.v $(C)/netlist.v
+
+build/checks/%/scan_shift.pass: build/checks/%/cells.v build/checks/%/scan_chains.svh scripts/scan_shift_tb.sv
+	$(CHECK_SIM) --error-exit 0 --top scan_shift_tb -I$(C) tb/sram_preload_pkg.sv $(MACRO_MODEL) $(C)/cells.v $(C)/netlist.v \
+	  scripts/scan_shift_tb.sv > $(C)/scan_shift.log 2>&1 || { grep -v 'macro' $(C)/scan_shift.log | tail -20; exit 1; }
+	@grep -E '^chain|^SCAN' $(C)/scan_shift.log
+	@grep -q '^SCAN PASS' $(C)/scan_shift.log
+	@touch $@
+
+build/checks/%/xprop.pass: build/checks/%/cells.v scripts/xprop_tb.sv
+	$(CHECK_SIM) --top xprop_tb tb/sram_preload_pkg.sv $(MACRO_MODEL) $(C)/cells.v $(C)/netlist.v scripts/xprop_tb.sv \
+	  > $(C)/xprop.log 2>&1 || { tail -30 $(C)/xprop.log; exit 1; }
+	@tail -3 $(C)/xprop.log
+	@grep -q '^XPROP PASS' $(C)/xprop.log
+	@touch $@
+
+# The bench's memory BIST runs, as the target names them (bist_TEST.pass).
+define bist_run
+	$(CHECK_SIM) --top $(BENCH_TOP) $(NETLIST_BENCH) +test=$(basename $(@F:bist_%=%)) > $(basename $@).log 2>&1 \
+	  || { tail -5 $(basename $@).log; exit 1; }
+	@grep -E '^NOTE: mbist|^FIGURE mbist' $(basename $@).log
+	@tail -1 $(basename $@).log | grep -q 'BENCH PASS' || { tail -5 $(basename $@).log; exit 1; }
+	@touch $@
+endef
+
+build/checks/%/bist_mbist.pass: build/checks/%/cells.v $$(CHECK_BENCH)
+	$(bist_run)
+
+build/checks/%/bist_mbist_fail.pass: build/checks/%/cells.v $$(CHECK_BENCH)
+	$(bist_run)
+
+# Workload activity over the steady window only: from the output start that the bench announces at time
+# zero, taken from a short RTL run of the same test, or from cycle 1000 for a run without traffic. That
+# run starts its registers at 0, because the RTL's assertions fail in the first cycles from unknown.
+build/checks/%.raw: $$(C)/cells.v $$(CHECK_BENCH)
+	@mkdir -p $(@D)
+	$(CHECK_SIM) --x-initial 0 -timeout 1000000 --top $(BENCH_TOP) $(RTL_FILES) $(SIM_MODELS) $(CHECK_BENCH) +test=$(*F) \
+	  > $(basename $@).window.log 2>&1 || true
+	@grep -q '^NOTE: run $(*F)' $(basename $@).window.log || { tail -5 $(basename $@).window.log; exit 1; }
+	start=$$(sed -n 's/.*output start at cycle \([0-9]*\).*/\1/p' $(basename $@).window.log); \
+	from=$$(awk -v cycle=$${start:-1000} 'BEGIN { printf "%d", cycle * $(CLK_PERIOD_PS) }'); \
+	echo "activity of $(*F) from $$from ps"; \
+	$(CHECK_SIM) --top $(BENCH_TOP) --activity $@ --activity-scope $(BENCH_TOP).dut --activity-from $$from \
+	  $(NETLIST_BENCH) +test=$(*F) > $(basename $@).log 2>&1 || { tail -5 $(basename $@).log; exit 1; }
+	@tail -1 $(basename $@).log | grep -q 'BENCH PASS' || { tail -5 $(basename $@).log; exit 1; }
+
+# The simulator escapes the dots, brackets and dollar signs of the netlist's flattened names, which then
+# match no instance in OpenROAD, so the annotation missed every register, gate and macro. Power reads a
+# copy with the names plain.
+build/checks/%.saif: build/checks/%.raw
+	sed 's/\\\(.\)/\1/g' $< > $@
