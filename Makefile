@@ -12,12 +12,13 @@ RTL_FILES := $(call design,["files"])
 BENCH_TOP := $(call design,["bench"]["top"])
 BENCH_FILES := $(call design,["bench"]["files"])
 TESTS := $(patsubst +test=%,%,$(call design,["bench"]["plusargs"]))
+UNITS := $(patsubst tests/units/%_tb.sv,%,$(wildcard tests/units/*_tb.sv))
 SIM_MODELS := tb/cells/sg13g2_slgcp_1.v tb/models/RM_IHPSG13_1P_512x16_c2_bm_bist.sv
 SDC := constraints/common.sdc constraints/async_inputs.sdc constraints/synth.sdc constraints/func.sdc constraints/mbist.sdc constraints/shift.sdc constraints/flow.sdc
 SIGNOFF := signoff run signoff/$(TOP).toml -j 8
 
 .DELETE_ON_ERROR:
-.PHONY: all rtl-lint sim synth floorplan place picture check early equivalence signoff clean FORCE
+.PHONY: all rtl-lint sim units synth floorplan place picture check early equivalence cts route final signoff clean FORCE
 all: place
 
 include tools/tools.mk
@@ -31,6 +32,7 @@ $(B)/stamps/%: FORCE
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 STAMP_floorplan = $(CORE_SIZE)
+STAMP_cts = $(CTS_OPTIONS)
 $(B)/stamps/synth: $(RTL_FILES) tools/synth.tcl $(SDC)
 $(B)/stamps/floorplan: $(B)/synth/synth.v flow/setup.tcl flow/floorplan.tcl $(SDC)
 $(B)/stamps/scan_swap: $(B)/1_floorplan.odb flow/setup.tcl flow/scan_swap.tcl
@@ -39,6 +41,10 @@ $(B)/stamps/place: $(B)/2_pdn.odb flow/setup.tcl flow/place.tcl
 $(B)/stamps/scan_stitch: $(B)/3_global_place.odb flow/setup.tcl flow/scan_stitch.tcl
 $(B)/stamps/detail_place: $(B)/3_scan_stitch.odb flow/setup.tcl flow/detail_place.tcl
 $(B)/stamps/report_place: $(B)/3_detail_place.odb flow/setup.tcl flow/report_place.tcl
+$(B)/stamps/cts: $(B)/3_detail_place.odb flow/setup.tcl flow/cts.tcl $(SDC)
+$(B)/stamps/route: $(B)/4_cts.odb flow/setup.tcl flow/route.tcl $(SDC)
+$(B)/stamps/finish: $(B)/5_route.odb flow/setup.tcl flow/finish.tcl $(SDC)
+$(B)/stamps/gds: $(B)/final.def flow/gds.py
 $(B)/stamps/equivalence: $(B)/3_detail_place.odb $(RTL_FILES) tools/equivalence.sh
 $(B)/stamps/sim: $(RTL_FILES) $(SIM_MODELS) $(BENCH_FILES)
 
@@ -53,17 +59,43 @@ rtl-lint:
 
 sim: $(foreach test,$(TESTS),$(B)/sim/$(test).log)
 
+units: $(foreach unit,$(UNITS),$(B)/units/$(unit).log)
+
 synth: $(B)/synth/synth.v
 
 floorplan: $(B)/2_pdn.odb
 
 place: $(B)/3_detail_place.rpt
 
+cts: $(B)/4_cts.odb
+
+route: $(B)/5_route.odb
+
+final: $(B)/final.def $(B)/final.gds doc/layout.png
+
 picture: $(B)/3_detail_place.png
 
 $(B)/3_detail_place.png: $(B)/3_detail_place.odb flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(B)/3_detail_place.def PICTURE_PNG=$@ \
 	  openroad -gui -no_init flow/picture.tcl > $(B)/picture.log 2>&1
+
+# The routed layout, small, for the documents.
+doc/layout.png: $(B)/final.def flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(B)/final.def PICTURE_PNG=$(B)/layout.png PICTURE_WIDTH=640 \
+	  openroad -gui -no_init flow/picture.tcl > $(B)/layout_picture.log 2>&1
+	cp $(B)/layout.png $@
+
+# GDS
+# The DEF with the kit's cell and macro layouts, merged in KLayout.
+PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAMS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+MEMORY := RM_IHPSG13_1P_512x16_c2_bm_bist
+
+$(B)/final.gds: $(B)/stamps/gds
+	klayout -zz -rd design=$(B)/final.def -rd gds=$@ -rd top=$(TOP) -rd tech=$(PLATFORM)/sg13g2.lyt \
+	  -rd lefs="$(PLATFORM)/lef/sg13g2_tech.lef $(PLATFORM)/lef/sg13g2_stdcell.lef $(SRAMS)/lef/$(MEMORY).lef" \
+	  -rd cells="$(PLATFORM)/gds/sg13g2_stdcell.gds $(SRAMS)/gds/$(MEMORY).gds" \
+	  -r flow/gds.py > $(B)/gds.log 2>&1 || { tail -20 $(B)/gds.log; exit 1; }
 
 check:
 	$(SIGNOFF) --only lock,design,bench --out build/signoff/$(TOP).check
@@ -78,3 +110,73 @@ signoff: $(B)/final.def $(B)/final.gds
 
 clean:
 	rm -rf $(B) build/signoff
+
+# OWN CHECKS
+# Scan shift, unknowns after reset, memory BIST, clock gating, workload power and the clock tree, on one
+# stage's netlist and layout: the placed design by default, the routed one with CHECK_STAGE=final. Each
+# run copies its inputs to build/checks/STAGE first, so that a stage rebuilt meanwhile cannot mix two
+# designs. CHECK_BENCH can name another copy of the bench.
+CHECK_STAGE ?= 3_detail_place
+CHECK_NETLIST ?= $(B)/$(CHECK_STAGE).v
+CHECK_DEF ?= $(B)/$(CHECK_STAGE).def
+CHECK_SPEF ?= $(wildcard $(B)/$(CHECK_STAGE).spef)
+C := build/checks/$(CHECK_STAGE)
+CHECK_PARASITICS := $(if $(CHECK_SPEF),$(C)/parasitics.spef)
+CHECK_LIBERTY := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+CHECK_PACKAGES := $(filter %_pkg.sv,$(RTL_FILES))
+CHECK_BENCH ?= $(BENCH_FILES)
+MACRO_MODEL := tb/models/RM_IHPSG13_1P_512x16_c2_bm_bist.sv
+WORKLOADS := workload_full workload_track workload_idle
+CLK_PERIOD_PS := $(shell python3 -c 'import json; print(1000 * json.load(open("design.json"))["clocks"][0]["period_ns"])')
+
+.PHONY: own-checks scan-sim xprop bist-sim gating-share power clock-skew
+own-checks: scan-sim xprop bist-sim gating-share power clock-skew
+
+scan-sim: $(C)/scan_shift.pass
+
+xprop: $(C)/xprop.pass
+
+bist-sim: $(C)/bist_mbist.pass $(C)/bist_mbist_fail.pass
+
+gating-share: $(C)/gating_share.pass
+
+power: $(C)/power.pass
+
+clock-skew: $(C)/clock_skew.pass
+
+# The netlist, layout and parasitics are copied together, and their checksums kept in inputs.txt.
+CHECK_COPIES := $(C)/netlist.v $(C)/layout.def $(CHECK_PARASITICS)
+$(CHECK_COPIES) &: $(CHECK_NETLIST) $(CHECK_DEF) $(CHECK_SPEF)
+	@mkdir -p $(C)
+	cp $(CHECK_NETLIST) $(C)/netlist.v
+	cp $(CHECK_DEF) $(C)/layout.def
+	$(if $(CHECK_SPEF),cp $(CHECK_SPEF) $(C)/parasitics.spef)
+	{ echo "copies of $(CHECK_NETLIST) $(CHECK_DEF) $(CHECK_SPEF)"; sha256sum $(CHECK_COPIES); } > $(C)/inputs.txt
+
+# Cell models from the Liberty functions. Registers change 100 ps after their clock edge, so that one
+# behind more of the tree's zero-delay buffers than its neighbour still samples the neighbour's old value.
+$(C)/cells.v: $(C)/netlist.v scripts/liberty_models.py
+	python3 scripts/liberty_models.py --liberty $(CHECK_LIBERTY) --delay 0.1 --output $@ $<
+
+$(C)/scan_chains.svh: $(C)/netlist.v scripts/scan_chains.py scripts/netlist.py
+	python3 scripts/scan_chains.py $< --include $@ --report $(C)/scan_chains.txt
+
+# Reports are kept when a check fails; only its .pass file is missing then.
+$(C)/gating_share.pass: $(C)/netlist.v scripts/gating_share.py scripts/netlist.py
+	python3 scripts/gating_share.py $< > $(C)/gating_share.rpt || { cat $(C)/gating_share.rpt; exit 1; }
+	@cat $(C)/gating_share.rpt
+	@touch $@
+
+$(C)/power.pass: $(C)/layout.def $(CHECK_PARASITICS) $(foreach workload,$(WORKLOADS),$(C)/activity/$(workload).saif) scripts/power.tcl
+	POWER_DEF=$(C)/layout.def POWER_SPEF="$(CHECK_PARASITICS)" POWER_SCOPE=$(BENCH_TOP)/dut POWER_REPORT=$(C)/power.rpt \
+	  POWER_ACTIVITY="$(foreach workload,$(WORKLOADS),$(workload)=$(C)/activity/$(workload).saif)" \
+	  openroad -no_init -threads 4 -exit scripts/power.tcl > $(C)/power.log 2>&1 || { tail -20 $(C)/power.log; exit 1; }
+	@cat $(C)/power.rpt
+	@touch $@
+
+$(C)/clock_skew.pass: $(C)/layout.def $(CHECK_PARASITICS) scripts/clock_skew.tcl
+	SKEW_DEF=$(C)/layout.def SKEW_SPEF="$(CHECK_PARASITICS)" SKEW_REPORT=$(C)/clock_skew.rpt \
+	  openroad -no_init -threads 4 -exit scripts/clock_skew.tcl > $(C)/clock_skew.log 2>&1 \
+	  || { tail -20 $(C)/clock_skew.log; exit 1; }
+	@cat $(C)/clock_skew.rpt
+	@touch $@

@@ -15,5 +15,7 @@ gui::set_display_controls "Misc/Instances/Names" visible false
 set die [[ord::get_db_block] getDieArea]
 set dbu [[ord::get_db_block] getDbUnitsPerMicron]
 set area [list 0 0 [expr {[$die xMax] / $dbu}] [expr {[$die yMax] / $dbu}]]
-save_image -area $area -width 1600 [file normalize $::env(PICTURE_PNG)]
+set width 1600
+if {[info exists ::env(PICTURE_WIDTH)]} { set width $::env(PICTURE_WIDTH) }
+save_image -area $area -width $width [file normalize $::env(PICTURE_PNG)]
 exit
