@@ -98,7 +98,7 @@ $(B)/final.gds: $(B)/stamps/gds
 	  -r flow/gds.py > $(B)/gds.log 2>&1 || { tail -20 $(B)/gds.log; exit 1; }
 
 check:
-	$(SIGNOFF) --only lock,design,bench --out build/signoff/$(TOP).check
+	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out build/signoff/$(TOP).check
 
 early: $(B)/3_detail_place.rpt
 	$(SIGNOFF) --early $(B)/3_detail_place.def --out build/signoff/$(TOP).early
