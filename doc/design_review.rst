@@ -52,7 +52,8 @@ dmr_top specification or dmr_top interface.
        timebase.
      - workload_idle and relock check uc_sample = 0 with the cadence and
        fe_error_valid = 0, and reset_core checks every clk-domain output at
-       0 during the reset. The idle power is not measured yet.
+       0 during the reset. Idle power is 10.3% of full load (own power check
+       on the routed netlist), with the port group included.
    * - R4
      - tcm_enc started its recursive precoders and coders from reset. Any
        state difference inverts Z2 or Z0 for as long as lock holds, so the
@@ -149,9 +150,9 @@ dmr_top specification or dmr_top interface.
      - Regions sized from the trial synthesis's area per unit, the equalizer
        up to about x = 1,100 um at 60% or less, deint control in strips
        along its macros.
-     - Not measured yet. The trial placement has no region guides, and its
-       densest tile is at 64%. The placement with region guides and the
-       routing run will give the density and the overflow.
+     - Open. The placement has no region guides, so region densities are
+       not measured; its densest tile is at 60%, global routing had no
+       overflow and the routed layout has no router marker (run F2).
    * - R13
      - SRAM input hold is 0.9 to 1.4 ns at the slow corner against about
        0.45 ns of clock to Q, so all 1,144 SRAM inputs missed hold at a
@@ -159,8 +160,9 @@ dmr_top specification or dmr_top interface.
      - medium
      - Macro clocks about 0.5 ns early with A_CLK slew at most 0.1 ns, hold
        repaired with both corners loaded, delay cells counted in the area.
-     - Not measured yet. The sign-off slack run after routing gives hold at
-       both corners in every mode.
+     - Sign-off run F2: hold met in every mode at both corners (worst
+       +0.087 ns at the fast corner), SRAM clocks 0.47 to 0.54 ns ahead of
+       the register mean, A_CLK slew 0.044 ns at the slow corner.
    * - S1
      - An encoder state that goes wrong in service was counted but never
        repaired, so the output stayed wrong while lock held.
@@ -210,14 +212,17 @@ dmr_top specification or dmr_top interface.
      - Port budgets referenced to the mean arrival at the port registers.
        The chip matches that insertion delay at the front end and the
        upconverter, and a maximum per corner is specified.
-     - Not measured yet. The sign-off slack run checks the port budgets, and
-       the routing run gives the maximum per corner.
+     - The sign-off slack and clock checks of run F2 pass the port budgets
+       against the mean arrival in every mode and corner. The slow-corner
+       maximum (2.6 ns) is set from that run; the fast-corner maximum is not
+       measured yet.
 
 Most rows rest on a bench run that compares the output with the bit-exact
 model. The state comparison and repair (R4, S1) and the start without preload
 (S2) lie beyond the run length, because the first valid state export reaches
 the output 367 segments after lock. The runs check the preloaded path and the
-mute, and the comparison itself still needs a test at unit level.
+mute, and the tcm_enc unit bench (``make units``) checks the comparison, the
+repair and the first load.
 
 Figures not measured yet come from the run named in the row. A later change
 to the architecture goes through the same kind of review before it lands.

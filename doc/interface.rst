@@ -329,9 +329,12 @@ port registers is:
 ======  ====================================  =====================
 corner  clk to ``fe_`` and ``uc_`` registers  aclk to AXI registers
 ======  ====================================  =====================
-slow    not measured yet                      not measured yet
+slow    2.6 ns                                2.6 ns
 fast    not measured yet                      not measured yet
 ======  ====================================  =====================
 
-The figures will come from the clock tree of the routed database (routing
-run) and are carried in the timing model.
+The slow-corner limit leaves 0.25 ns above the mean register latency that
+sign-off measured on the routed database (2.35 ns in sign-off run F2, with
+every port register within 0.09 ns of its clock's mean). The fast-corner
+figure needs a run of our clock tree report at that corner, which has not
+been made.

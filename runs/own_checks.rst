@@ -1,0 +1,234 @@
+Own checks
+==========
+
+Sign-off measures most targets itself. Six make targets of ours cover the rest, on the netlist and
+layout of one stage: the placed design by default, the routed one with ``CHECK_STAGE=final``. A run
+copies the netlist, DEF and SPEF to ``build/checks/STAGE`` together and keeps their checksums in
+``inputs.txt`` there, because the layout stages were rebuilt several times while we worked. A check
+that misses its target fails, and its report stays beside the missing ``.pass`` file. ``make
+own-checks`` runs all six.
+
+================  ================================================================  ======================================
+Target            What it does                                                      Passes when
+================  ================================================================  ======================================
+``scan-sim``      traces the 16 chains through the netlist from ``scan_in`` to      every flop is on exactly one chain
+                  ``scan_out`` and shifts a pseudo-random stream through each one   and every bit comes out as it went in
+                  in shift mode (``test_mode`` and ``scan_en`` high, 50 ns clocks)
+``xprop``         resets the netlist from an unknown start, then feeds samples and  no control output is unknown at a
+                  four AXI transfers for 4,000 cycles in four states                falling clock edge after the release
+``bist-sim``      runs the bench's ``mbist`` and ``mbist_fail`` on the netlist      both end in ``BENCH PASS``
+``gating-share``  follows every flop's clock back to its port and counts the gates  at least 90% behind a gate
+``power``         takes each workload's activity over its steady window from the    idle/full at most 15%, track/full at
+                  bench on the netlist, and reports power at the typical corner     most 50%, every pin annotated
+``clock-skew``    reports insertion delay by clock and gating level at the slow     each clock has a tree, every register
+                  corner                                                            lies within 0.3 ns of its clock's mean
+================  ================================================================  ======================================
+
+The simulations run in four states on the netlist with cell models that ``scripts/liberty_models.py``
+writes from the functions in the kit's typical Liberty, the gating cell's latch included. Registers
+change 100 ps after their clock edge, so that a flop behind more of the tree's zero-delay buffers still
+samples its neighbour's old value. The macro is the project's own model. The scan bench also ran in
+Verilator with the same models on the earlier 96-tap netlist of 76,231 cells (76 s to build, pass).
+
+Results
+-------
+
+The placed design is netlist ``dc650674eed6`` (DEF ``8aea3b54f057``) from the RTL of ``c434dde``, run
+with the bench of ``c434dde``. The final design is netlist ``e6b8da437d4a`` (DEF ``d7899ee00066``) from
+the RTL of ``f52bf6c``, run with the bench of ``c60e1e4``. No SPEF was written yet, so both use
+placement parasitics.
+
+============  =======================================  =========================================  ======
+Check         placed                                   final                                      target
+============  =======================================  =========================================  ======
+scan-sim      16 chains, 10,163 flops, 0 mismatches    16 chains, 10,150 flops, 0 mismatches      met
+xprop         11 of 25 outputs unknown (``scan_out``)  11 of 25 outputs unknown (``scan_out``)    missed
+bist-sim      both runs pass                           both runs pass                             met
+gating-share  95.1% behind a gate                      95.1% behind a gate                        met
+power, idle   13.0% of full                            7.4% of full                               met
+power, track  74.4% of full                            94.3% of full                              missed
+clock-skew    no clock tree                            every register within 0.21 ns of its mean  met
+============  =======================================  =========================================  ======
+
+Those two misses led to changes, recorded in ``clock_gating.rst`` and in the scan stitching rule (no
+chain ends on a flop whose clear is tied off). The same checks on the routed design from commit
+``c280abf`` (synthesis with its own SDC, netlist ``e42ebf186afd``, DEF ``bba57b9598f8``) with that
+stitching rule, placement parasitics again:
+
+============  ================================================================  ======
+Check         final, gated                                                      target
+============  ================================================================  ======
+scan-sim      16 chains, 1,346 shifts, 0 mismatches                             met
+xprop         all 25 control outputs known in all 4,000 samples after reset     met
+bist-sim      both runs pass, 10,252 cycles                                     met
+gating-share  96.7% behind a gate, 84.7% behind two levels or more              met
+power, idle   10.3% of full (4.65 of 44.97 mW)                                  met
+power, track  63.9% of full (28.75 of 44.97 mW)                                 missed
+clock-skew    clk registers 1.541 to 1.873 ns, aclk 2.245 to 2.274 ns           met
+============  ================================================================  ======
+
+The clock-skew check also shows aclk's registers 0.48 ns after clk's mean in that run, where the plan
+asks for 0.3 ns; sign-off's own clock check, which holds port registers to their clock's mean, passed.
+
+Scan shift
+~~~~~~~~~~
+
+Chain 0 holds the 121 ``aclk`` flops and chains 1 to 15 hold 668 or 669 ``clk`` flops each, with no
+inverter on any chain. Each chain is shifted for twice the longest length, so every flop carries a
+stream of both values. From the final run::
+
+    chain  0:  121 flops, 1226 bits compared,    0 mismatches
+    chain  1:  669 flops,  678 bits compared,    0 mismatches
+    ...
+    SCAN PASS: 16 chains, 1346 shifts
+
+In shift every clock gate is open, so the macro model reports clocks without an access. These reports
+are left out of the verdict.
+
+Unknowns after reset
+~~~~~~~~~~~~~~~~~~~~
+
+``uc_valid``, ``fe_error_valid``, ``mbist_done``, ``mbist_fail`` and the five AXI valid and ready
+outputs are known from the release on. ``scan_out`` is not, on 11 of the 16 chains::
+
+    scan_out[1]      unknown in 4000 of 4000 samples, first at cycle 18
+    ...
+    scan_out[10]     unknown in 204 of 4000 samples, first at cycle 18
+    ...
+    XPROP FAIL: 11 of 25 control outputs unknown after reset
+
+The last flop of each of those chains has its reset tied off. On the final netlist ten of them are SRAM
+output capture flops, which load only when their macro is read and so stay unknown through idle, and
+one is the register file's address register, which loads at the first transfer (eight and three on the
+placed netlist). The stitching already keeps synchronizer first stages off the chain ends. Ending each
+chain on a flop with a reset clears this miss.
+
+Memory BIST
+~~~~~~~~~~~
+
+Both runs pass on both netlists, with ``mbist_fail`` low after ``mbist`` and high after
+``mbist_fail``. The earlier bench counted the march from cycle 20 (10,286 cycles), the final one from
+the rise of ``mbist_en`` (10,252 cycles, checked exactly), and in ``mbist_fail`` the final bench runs a
+second march after the stuck bit is planted::
+
+    NOTE: mbist_done at cycle 10306, mbist_fail 1
+    FIGURE mbist_cycles 10252
+    NOTE: mbist_done at cycle 20641, mbist_fail 1
+    BENCH PASS
+
+Clock gating
+~~~~~~~~~~~~
+
+The same shares hold on both netlists (final shown):
+
+===========  ======  =======  =======  =======  =======
+Unit         flops   ungated  level 1  level 2  gated %
+===========  ======  =======  =======  =======  =======
+u_eq         3,560   0        3,547    13       100.0
+u_trellis    2,363   0        2,363    0        100.0
+u_rs         956     0        940      16       100.0
+u_deint      716     0        620      96       100.0
+u_intlv      706     0        610      96       100.0
+u_tcm        627     0        627      0        100.0
+u_rrc        543     0        517      26       100.0
+u_ctrl_regs  290     290      0        0        0.0
+u_mbist      117     0        117      0        100.0
+u_ctrl_axi   111     63       48       0        43.2
+u_fe_if      103     90       0        13       12.6
+others       58      56       0        2        3.4
+all          10,150  499      9,389    262      95.1
+===========  ======  =======  =======  =======  =======
+
+The 27 level-2 gates are the 26 SRAM clock and capture gates and the port group's gate, which sits
+behind ``u_gate_port_first``. The 11 gates that synthesis inferred on ``aclk`` count as level 1 of that
+clock.
+
+Workload power
+~~~~~~~~~~~~~~
+
+Activity starts at the output start that the bench announces (cycle 49,145 for full and track, to the
+run's end at 99,000) and at cycle 1,000 for idle (to 40,155). Figures are standard-cell power in mW at
+the typical corner:
+
+========  =====================  ==================
+Workload  placed (ideal clocks)  final (clock tree)
+========  =====================  ==================
+full      30.642                 79.220
+track     22.803                 74.706
+idle      3.970                  5.863
+========  =====================  ==================
+
+The placed design has no tree, so its clocks stay ideal. Propagated clocks there would put the slew of
+one unbuffered clock net on every register, and gave 81 mW of register power for track alone. The
+final figure includes 23.9 mW of clock tree.
+
+Track misses its budget by far. Both workloads hold frame lock, so every level-1 gate stays open, and
+only 2.6% of the flops sit behind a gate that could close in track. The final report by unit shows
+the equalizer (17.4 mW full, 17.8 mW track), the trellis decoder (10.1, 10.3) and the RS decoder (4.0,
+4.6) unchanged. Synthesis left the update datapaths and RS stages ungated (``SEQ-011``: 11 gates for
+48 bits, 456 bits with a late or untimed enable), so the plan's level-2 gating is not in the netlist.
+
+Clock tree
+~~~~~~~~~~
+
+The final design, slow corner, latest arrival at the clock pin::
+
+    clock  level   sinks    min_ns   mean_ns    max_ns spread_ns
+    aclk   registers    121     1.664     1.676     1.693     0.029  (up to 7 buffers deep)
+    clk    0         426     1.127     1.281     1.349     0.221
+    clk    1        9341     1.270     1.333     1.435     0.165
+    clk    2         262     1.245     1.318     1.415     0.170
+    clk    macro      13     0.982     0.995     1.005     0.023
+    clk    registers  10029     1.127     1.331     1.435     0.308  (up to 12 buffers deep)
+    clock tree: aclk registers' mean arrival minus clk registers' 0.345 ns
+
+The macros lead the registers by 0.34 ns. The tree stage's own log reports the ``aclk`` registers
+0.006 ns ahead of ``clk``'s and the macros 0.42 to 0.46 ns ahead, where OpenROAD finds 0.345 ns behind
+and 0.34 ns ahead on the same database (``4_1_cts.def`` ``6f30593a6a9f`` gives the figures above to the
+last digit). The check also passed on an earlier tree (``4_cts.def`` ``806a449079c3``), with a spread
+of 0.301 ns on clk.
+
+Seen to fail
+------------
+
+Each check was run once on an input broken on purpose. ``scripts/break_netlist.py`` made the broken
+netlists from the placed one in ``build/checks/broken/``, and each ran as, for example, ``make scan-sim
+CHECK_STAGE=broken_scan CHECK_NETLIST=build/checks/broken/scan.v``.
+
+============  ===========================================================  ======================================
+Check         Broken input                                                 Result
+============  ===========================================================  ======================================
+scan-sim      ``--tie u_gate_rrc.u_cell SCE "1'b0"``, which keeps the      chains 13 to 15 with 365, 383 and 382
+              rrc gate closed in shift                                     unknown bits, SCAN FAIL
+xprop         ``--tie output14774 A "1'bx"``, the output buffer of         ``uc_valid`` unknown in 4,000 of 4,000
+              ``uc_valid``                                                 samples, 12 outputs unknown
+bist-sim      ``--tie 'u_intlv.g_ram[2].u_ram.dout[3]$_DFF_P_' D "1'b0"``  ``mbist_fail`` 1, ``MBIST_FAIL_MAP``
+                                                                           0x200, BENCH FAIL in ``mbist``
+gating-share  ``--bypass u_gate_eq.u_cell``, which moves 3,547 clock       60.2% behind a gate, FAIL
+              pins to clk
+power         the simulator's activity files before their names are        62,791 pins without activity, FAIL
+              made plain
+clock-skew    the placed design, and the tree stage's database with        no clock tree; 3 levels over 0.1 ns
+              ``SKEW_LIMIT=0.1``
+============  ===========================================================  ======================================
+
+The power check first ran without the annotation test and reported figures from the escaped files,
+with every register's activity guessed by the tool and the clocks of the untreed design propagated
+(idle 11.9%, track 98.8%). That is why it now fails on any pin without activity and keeps the clocks
+ideal until a tree exists.
+
+Misses and open points
+----------------------
+
+- ``scan_out`` is unknown after reset on 11 chains (xprop), until the stitching ends every chain on a
+  flop with a reset.
+- Track power is 94.3% of full against 50%, until the update datapaths and RS stages get level-2 gates.
+- Power and skew rest on placement parasitics. With a SPEF they run as ``make own-checks
+  CHECK_STAGE=final CHECK_SPEF=FILE``. Macro power comes from the project's behavioural model and is an
+  estimate.
+- The ``aclk`` registers arrive 0.345 ns after ``clk``'s in OpenROAD, against 0.006 ns ahead in the tree
+  stage's log for the same layout.
+- The four-state run covers functional mode only, for 4,000 cycles. The generated cell models are
+  pessimistic where a multiplexer's select is unknown and both inputs agree, which showed no unknown
+  beyond ``scan_out``.
+- Scan is checked in shift only, with no capture cycle.

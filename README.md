@@ -8,35 +8,40 @@ segments after it arrived. It is built in IHP SG13G2 at 118.4 MHz (11 cycles a s
 [doc/plan.rst](doc/plan.rst), the ports and registers are in [doc/interface.rst](doc/interface.rst),
 and the review of the plan is in [doc/design_review.rst](doc/design_review.rst).
 
-![placed layout](doc/layout_placed.png)
+![routed layout](doc/layout.png)
 
-The picture shows the placed design (north and south macro rows, logic in the band between).
+The picture shows the routed block without its fill cells: the north and south macro rows, the logic
+between them and the TopMetal1 straps of the power grid.
 
-**Status: not signed off.** The design is placed; clock tree, routing, GDS and the full sign-off run
-are still open, and every check that cannot pass yet stands in `signoff/pending` with its reason.
+**Status: not signed off.** The whole sign-off runs to GDS in every mode and ends `SIGNOFF OPEN`:
+every check that fails stands in `signoff/pending` with its figure and cause. Clean-signal tracking
+power misses its budget, and the RTL is not frozen yet, so the outline is not fixed either.
 
 ## Targets and results
 
-Figures come from commit `3ca810b` (CI run of that tree: `make check`, `make place`, equivalence and
-the early sign-off run) unless the row says otherwise. Runs are recorded in [runs/runs.rst](runs/runs.rst).
+Layout and sign-off figures come from the whole sign-off run F2 (runs/routing.rst, commit `c280abf`
+with the layout stages of `8e4f946`); simulation figures from CI on commit `e9d99f3`. The table of runs
+is [runs/runs.rst](runs/runs.rst), the own checks are in [runs/own_checks.rst](runs/own_checks.rst).
 
 | target | required | measured | state |
 |---|---|---|---|
-| clock `clk` | 118.4 MHz (8.4459 ns) | placed, ideal clocks: setup slack +0.335 ns at slow 1.08 V 125 C, 5% derate, 250 ps uncertainty | open until routed and signed off |
-| hold | met at slow and fast, 50 ps uncertainty | ideal clocks: +0.020 ns at fast | open until the clock tree |
-| throughput | one symbol per 11 cycles | 11.0000 cycles per output symbol (bench, workload_full) | met in simulation |
-| slicer error latency | at most 22 cycles from its sample | 6 cycles (bench assertion on every symbol) | met in simulation |
-| decision to next symbol's first feedback tap | within 11 cycles | 11 cycles (RTL assertion in the feedback section) | met in simulation |
-| total delay beyond the interleaver pair | constant, at most 3 data segments | 54 segments + 5 cycles constant = 2.754 segments beyond 10,608 bytes (bench) | met in simulation |
-| outline | 1.6:1, long side east-west, 52% utilization | 2,312.6 x 1,447.7 um (1.597:1), 53.6% after placement | not frozen yet |
-| layers | Metal1 to TopMetal1 | nothing on TopMetal2 (floorplan check) | met so far |
-| clock gating | at least 90% of flops behind gates | 95% at synthesis (gate inference report) | to be measured on the final netlist |
-| SRAM enables | each macro enabled only on cycles that access it | assertion in the macro model, every bench run | met in simulation |
-| idle power | at most 15% of full load | not measured | open |
-| clean-signal tracking power | at most 50% of full load | not measured | open |
-| static IR drop | at most 2% per rail at 1.25 x full load (1.6% at full load) | not measured | open |
-| DRC, LVS | clean, no waiver | not run (no GDS yet) | open |
-| size | about 32,000 placed instances (estimate) | 68,207 placed instances at `DFE_TAPS = 64` | recorded in runs/placement_trial.rst |
+| setup, every mode | met at slow 1.08 V 125 C, 5% OCV, 250 ps uncertainty | +0.964 ns worst (func and mbist, slow corner; shift +22.7 ns) | met |
+| hold, every mode | met at slow and fast, 50 ps uncertainty | +0.087 ns worst (fast corner) | met |
+| port budgets | west 5.5 ns, east 3.4 ns, AXI 8.4 ns, scan half the period | held by the sign-off SDC checks; port registers within 0.089 ns of their clock's mean | met |
+| throughput | one symbol per 11 cycles | 11.0000 cycles per output symbol (bench, workload_full) | met |
+| slicer error latency | at most 22 cycles from its sample | 6 cycles (bench, every symbol) | met |
+| decision to the next symbol's first feedback tap | within 11 cycles | 11 cycles (RTL assertion) | met |
+| total delay beyond the interleaver pair | constant, at most 3 data segments | 54 segments + 5 cycles, constant: 2.754 segments beyond 10,608 bytes | met |
+| outline | 1.6:1, long side east-west, 52% utilization | die 2,240.6 x 1,402.4 um (1.598:1); 57.9% after the tree and repairs | missed: not frozen; sized to 52% before the tree |
+| layers | Metal1 to TopMetal1 | nothing on TopMetal2 (sign-off routing check) | met |
+| clock gating | at least 90% of flops behind gates | 96.7%, 84.7% behind two levels (own check, routed netlist) | met |
+| SRAM enables | each macro enabled only on cycles that access it | assertion in the macro model in every bench run | met in simulation |
+| idle power | at most 15% of full-load standard-cell power | 10.3% (own check, placement parasitics) | met |
+| clean-signal tracking power | at most 50% | 63.9% (own check, placement parasitics) | **missed** |
+| static IR drop | at most 2% per rail at 1.25 x full load (1.6% at full load) | 0.37% on VDD and VSS at 41.8 mW | met |
+| DRC, LVS, antennas | clean, no waiver | no marker (main and extra rules), LVS clean, no antenna violation | met |
+| gate simulation, RTL comparison | sign-off gatesim and rtl | open in F2; fixes in `4dc1990` (macro model) and a `[[retimed]]` entry, rerun in F3 | open |
+| size | about 32,000 placed instances (estimate) | 54,941 placed cells at `DFE_TAPS = 64` | recorded in runs/placement_trial.rst |
 
 ## Building and testing
 
@@ -44,20 +49,23 @@ The tests run with
 
     bash .ci/run
 
-which is what CI runs: the lock check, the bench on the RTL (`make check`), synthesis, the layout
-through detailed placement (`make place`), equivalence of the placed netlist with the RTL, the early
-sign-off run on the placed DEF, and `scripts/check_floorplan.py` against the floorplan and scan
-targets. It ends with a line `N passed, M failed`.
+which is what CI runs: the lock check, the bench on the RTL with coverage and mutants (`make check`),
+the unit benches (`make units`), synthesis, the layout through detailed placement (`make place`),
+equivalence of the placed netlist with the RTL, the early sign-off run on the placed DEF, and
+`scripts/check_floorplan.py` against the floorplan and scan targets. It ends with a line
+`N passed, M failed`.
 
-Other targets: `make synth`, `make floorplan`, `make picture`, `make sim` (our own runs in the
-simulator), `make rtl-lint`, `make signoff`. Build output goes to `build/`, which is never committed.
+`make final` builds the clock tree, routing, fill and GDS from the placed design in about two
+minutes; `make signoff` runs the whole sign-off (about 90 minutes, most of it the DRC deck's extra
+rules); `make own-checks CHECK_STAGE=final` runs the project's own checks on the routed netlist.
+Build output goes to `build/`, which is never committed.
 
 ## Tools
 
 The project needs the installed sign-off command `signoff`; only its verdict SIGNOFF PASS counts as
 signed off. The synthesis, layout, simulation and equivalence tools, with their versions and which
 step each runs, are described in [tools/README.rst](tools/README.rst). OpenROAD draws the pictures,
-and Verilator runs the bench for sign-off.
+KLayout merges the GDS, and Verilator runs the bench for sign-off and the unit benches.
 
 ## Layout of the repository
 
@@ -65,10 +73,11 @@ and Verilator runs the bench for sign-off.
 |---|---|
 | `rtl/` | SystemVerilog, one module a file |
 | `tb/` | top-level testbench, reference model, the macro's own simulation model |
-| `constraints/` | SDC by mode (`func`, `mbist`, `shift`) and for the layout flow |
-| `flow/` | floorplan, power grid, scan and placement stages (OpenROAD commands) |
+| `tests/` | unit benches and planted faults |
+| `constraints/` | SDC by mode (`func`, `mbist`, `shift`), for synthesis and for the layout flow |
+| `flow/` | floorplan, power grid, scan, placement, clock tree, routing and GDS stages |
 | `tools/` | everything specific to the synthesis, layout, simulation and equivalence tools |
 | `signoff/` | sign-off configuration, locked limits and the pending list |
-| `scripts/` | own checks (floorplan and scan targets) |
+| `scripts/` | own checks |
 | `doc/` | specification, interface, design review |
-| `runs/` | table of runs and their records |
+| `runs/` | table of runs, their records and the recorded sign-off figures |
