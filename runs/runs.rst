@@ -2,15 +2,31 @@ Runs
 ====
 
 One row a run that decided something. Slack is at the slow corner (setup) and the fast corner (hold),
-from the run's own report. Area counts standard cells without fill; the 13 macros add 589,021 um2.
+from the run's own report: estimated wires up to the clock tree trials, global routes for R1, sign-off's
+extraction from R2 on. Area counts standard cells without fill; the 13 macros add 589,021 um2. DRC counts
+the router's markers, and from R3 on also the kit's KLayout deck.
 
-==========  ==========================  ========  =======  ========  =========  =====  =========  ===========
-run         stage reached               WNS (ns)  TNS      hold (ns)  overflow   DRC    cells      area (um2)
-==========  ==========================  ========  =======  ========  =========  =====  =========  ===========
-P1          detailed placement, 96 taps  +0.466   0        n/a       not run    -      76,231     -
-P2          detailed placement, 64 taps  +0.335   0        +0.020    not run    -      68,207     1,161,172
-==========  ==========================  ========  =======  ========  =========  =====  =========  ===========
+===  ==================================  ========  ======  =========  ========  ===  ======  ==========
+run  stage reached                       WNS (ns)  TNS     hold (ns)  overflow  DRC  cells   area (um2)
+===  ==================================  ========  ======  =========  ========  ===  ======  ==========
+P1   detailed placement, 96 taps         +0.466    0       n/a        not run   -    76,231  -
+P2   detailed placement, 64 taps         +0.335    0       +0.020     not run   -    68,207  1,161,172
+C1   clock tree on P1, balanced          +0.056    0       -0.324     not run   -    -       -
+C2   clock tree on P1, SRAMs early       -0.640    -0.706  -0.540     not run   -    -       -
+C3   clock tree on P1, SRAM gates moved  -0.066    -0.121  -0.324     not run   -    -       -
+C4   clock tree on P1, SRAM branches     -0.071    -0.130  -0.324     not run   -    -       -
+R1   detailed route on P1                +0.654    0       +0.100     0         0    78,862  1,339,428
+R2   GDS on P2, sign-off in part (S1)    +1.169    0       +0.088     0         0    70,671  1,211,107
+R3   GDS on P2, A_CLK buffers (F1)       +0.969    0       +0.093     0         0    69,817  1,195,140
+R4   GDS on P3, with clock gates (F2)    +0.964    0       +0.087     0         0    54,941  1,183,388
+===  ==================================  ========  ======  =========  ========  ===  ======  ==========
+
+The setup ends that bound C1 to C4 are the level-1 gates' SCE pins, which the layout SDC times from
+scan_en at half the period and sign-off never does. P3 is the netlist after synthesis was given its
+own SDC and inferred about 1,850 clock gates (43,224 cells).
 
 Records:
 
 - ``placement_trial.rst``: the first placements, the size lever and the outline.
+- ``clock_tree.rst``: C1 to C4, how the SRAM clocks come early and aclk meets clk.
+- ``routing.rst``: R1 to R4, the routed layouts and their sign-off runs.

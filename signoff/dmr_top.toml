@@ -61,28 +61,28 @@ load_ff = 10
 [power]
 mode = "func"
 sources.VDD = [
-  ["TopMetal1", 80.08, 1495.88],
-  ["TopMetal1", 80.08, 1.0],
-  ["TopMetal1", 680.08, 1495.88],
-  ["TopMetal1", 680.08, 1.0],
-  ["TopMetal1", 1280.08, 1495.88],
-  ["TopMetal1", 1280.08, 1.0],
-  ["TopMetal1", 1780.08, 1495.88],
-  ["TopMetal1", 1780.08, 1.0],
-  ["TopMetal1", 2380.08, 1495.88],
-  ["TopMetal1", 2380.08, 1.0],
+  ["TopMetal1", 80.08, 1401.38],
+  ["TopMetal1", 80.08, 1.00],
+  ["TopMetal1", 580.08, 1401.38],
+  ["TopMetal1", 580.08, 1.00],
+  ["TopMetal1", 1180.08, 1401.38],
+  ["TopMetal1", 1180.08, 1.00],
+  ["TopMetal1", 1680.08, 1401.38],
+  ["TopMetal1", 1680.08, 1.00],
+  ["TopMetal1", 2180.08, 1401.38],
+  ["TopMetal1", 2180.08, 1.00],
 ]
 sources.VSS = [
-  ["TopMetal1", 30.08, 1495.88],
-  ["TopMetal1", 30.08, 1.0],
-  ["TopMetal1", 630.08, 1495.88],
-  ["TopMetal1", 630.08, 1.0],
-  ["TopMetal1", 1230.08, 1495.88],
-  ["TopMetal1", 1230.08, 1.0],
-  ["TopMetal1", 1730.08, 1495.88],
-  ["TopMetal1", 1730.08, 1.0],
-  ["TopMetal1", 2330.08, 1495.88],
-  ["TopMetal1", 2330.08, 1.0],
+  ["TopMetal1", 30.08, 1401.38],
+  ["TopMetal1", 30.08, 1.00],
+  ["TopMetal1", 630.08, 1401.38],
+  ["TopMetal1", 630.08, 1.00],
+  ["TopMetal1", 1130.08, 1401.38],
+  ["TopMetal1", 1130.08, 1.00],
+  ["TopMetal1", 1730.08, 1401.38],
+  ["TopMetal1", 1730.08, 1.00],
+  ["TopMetal1", 2230.08, 1401.38],
+  ["TopMetal1", 2230.08, 1.00],
 ]
 
 # MEMORIES
@@ -114,3 +114,66 @@ reason = "test_mode bypasses the synchronizers, so the resets drive the flops di
 scheme = "static"
 from = ["mbist_en"]
 reason = "a static test input: the tester sets it before the clocks start in memory BIST mode and holds it for the whole test; it is registered before use"
+
+# COVERAGE
+[[coverage.exclude]]
+module = "dmr_pkg"
+text = ["function automatic bit [510:0] pn511_table();", "table_bits[i] = pn511_bit(i);", "function automatic bit [62:0] pn63_table();", "table_bits[i] = pn63_bit(i);"]
+reason = "constant functions that build the PN tables at elaboration"
+
+[[coverage.exclude]]
+module = "ctrl_axi"
+text = ["default: write_state_next = COLLECT;", "default: read_state_next = COLLECT;"]
+reason = "the two-bit state has three codes and the fourth is never entered"
+
+[[coverage.exclude]]
+module = "ctrl_regs"
+text = ["default: state <= IDLE;"]
+reason = "the three-bit state has five codes and the others are never entered"
+
+[[coverage.exclude]]
+module = "ctrl_regs"
+text = ["rd_data <= coef_rd_ack ? {{8{coef_rd_data[23]}}, coef_rd_data} : 32'd0;"]
+reason = "the equalizer acknowledges a coefficient read within 12 cycles, so the 15-cycle time-out that reads 0 is never taken"
+
+[[coverage.exclude]]
+module = "mbist"
+text = ["default: state <= IDLE;"]
+reason = "the three-bit state has six codes and the others are never entered"
+
+[[coverage.exclude]]
+module = "rs_buffer_ctrl"
+text = ["default: fix_state <= FIX_IDLE;"]
+reason = "the three-bit state has five codes and the others are never entered"
+
+[[coverage.exclude]]
+module = "trellis_position"
+text = ["default: stream = 4'd0;"]
+reason = "the residue modulo 3 is never 3, so the twelve listed codes are all that occur"
+
+[[coverage.exclude]]
+module = "tcm_enc"
+text = ["start_index <= (rounded_index > 10'(dmr_pkg::DATA_SEGMENTS - 1)) ? 9'd0 : rounded_index[8:0];"]
+reason = "frame lock always rises in output segment 259, 54 segments behind the field sync, so the rounded start is data segment 260 and never wraps past 311"
+
+# FAULTS
+# Each breaks the state check or the mute of tcm_enc, which only the unit bench reaches.
+[[fault]]
+patch = "tests/faults/tcm_repair_lost.patch"
+command = "make units"
+says = "BENCH FAIL"
+
+[[fault]]
+patch = "tests/faults/tcm_load_without_export.patch"
+command = "make units"
+says = "BENCH FAIL"
+
+[[fault]]
+patch = "tests/faults/tcm_unmute_without_refill.patch"
+command = "make units"
+says = "BENCH FAIL"
+
+# REGISTER PAIRING
+[[retimed]]
+registers = ["u_trellis.*", "u_tcm.u_coder.*", "u_intlv.quotient", "u_intlv.codeword"]
+reason = "synthesis keeps the rows of these register arrays under per-bit names that the comparison with the RTL cannot pair (1,730 RTL and 1,716 netlist registers without a partner), so what they feed rests on the random runs; the equivalence check in CI proves the placed netlist equal to the RTL with these registers included"
