@@ -330,11 +330,11 @@ port registers is:
 corner  clk to ``fe_`` and ``uc_`` registers  aclk to AXI registers
 ======  ====================================  =====================
 slow    2.6 ns                                2.6 ns
-fast    not measured yet                      not measured yet
+fast    1.2 ns                                1.2 ns
 ======  ====================================  =====================
 
-The slow-corner limit leaves 0.25 ns above the mean register latency that
-sign-off measured on the routed database (2.35 ns in sign-off run F2, with
-every port register within 0.09 ns of its clock's mean). The fast-corner
-figure needs a run of our clock tree report at that corner, which has not
-been made.
+The limits leave about 0.2 ns above the largest register latency of each
+clock on the routed database with extracted parasitics (report_clock_latency,
+layout of sign-off run F3): clk 1.53 to 2.34 ns and aclk 2.16 to 2.42 ns at the
+slow corner, clk 0.66 to 1.01 ns and aclk 0.93 to 1.04 ns at the fast corner.
+Sign-off holds every port register within 0.09 ns of its clock's mean.
