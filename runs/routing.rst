@@ -107,3 +107,46 @@ same as in F1, on both netlists::
 Both are listed in the pending file with their figures. Not checked by us: DRC density (sign-off leaves
 it out for a block), the kit's antenna deck in KLayout (sign-off judges antennas by the LEF's rules, and
 found none), and timing of the port registers in shift mode beyond what sign-off reports.
+
+R5, re-stitched chains (F3)
+---------------------------
+
+Every scan chain now ends on a flop with a functional reset (P4), and the macro model learns its clock
+period only from back-to-back edges. The layout scripts were unchanged. Setup fell from +0.964 to
++0.440 ns at the slow corner, on the same kind of path as before, from ``u_fe_if.slot[1]`` through the
+slot multiplexer and about 40 cells of the DFE lane's first multiplier stage to
+``u_eq.u_dfe.g_lane[1].g_chain.u_lane.product[14]``. The launching flop sits on the ungated root branch,
+which the tree pads to the gated depth with a string of ``sg13g2_buf_2``. We did not trace why this class
+of path lost 0.5 ns between the two placements; it still meets timing with 0.44 ns to spare.
+
+========================================  ============  ============
+figure                                    R4 (F2)       R5 (F3)
+========================================  ============  ============
+setup WNS, slow corner (ns)               +0.964        +0.440
+hold WNS, fast corner (ns)                +0.087        +0.088
+hold WNS, slow corner (ns)                +0.284        +0.273
+clock latency, slow (ns)                  2.35          2.28
+clock skew, port skew (ns)                0.175, 0.089  0.141, 0.080
+SRAM clocks ahead of the mean, slow (ns)  0.47 to 0.54  0.46 to 0.56
+A_CLK slew, slow (ns)                     0.044         0.044
+aclk after clk, slow and typical (ns)     0.07, 0.03    0.11, 0.05
+router markers, KLayout markers           0, 0          0, 0
+IR drop, worst rail (%)                   0.37          0.39
+power, full-load workload (mW)            41.8          42.8
+========================================  ============  ============
+
+The sign-off run took 73 min and ended ``SIGNOFF FAIL`` on the pending list alone: 28 checks passed,
+``gatesim`` now passes every run, and its pending row had to go::
+
+    FAIL  gatesim      22 of 23 items passed
+            fail pending/*: nothing fails under the pending row dmr_top:gatesim: remove the row
+    OPEN  rtl          0 of 1 items passed
+            error run: nothing behind [[retimed]] changed in the random cycles (u_deint.armed,
+            u_deint.branch[0], u_deint.branch[1] and 55 more); check the design's clocks and each reset's level
+
+With that row removed, ``rtl`` is the only open check. The run's figures are in ``runs/signoff.csv``.
+
+
+After F3 the ``[[retimed]]`` entry was taken out again, since it stopped the ``rtl`` check instead of
+serving it; the pending list describes the F2 figure and the attempt. The next whole run has not been
+made.

@@ -19,14 +19,16 @@ R1   detailed route on P1                +0.654    0       +0.100     0         
 R2   GDS on P2, sign-off in part (S1)    +1.169    0       +0.088     0         0    70,671  1,211,107
 R3   GDS on P2, A_CLK buffers (F1)       +0.969    0       +0.093     0         0    69,817  1,195,140
 R4   GDS on P3, with clock gates (F2)    +0.964    0       +0.087     0         0    54,941  1,183,388
+R5   GDS on P4, chains re-stitched (F3)  +0.440    0       +0.088     0         0    53,894  1,175,210
 ===  ==================================  ========  ======  =========  ========  ===  ======  ==========
 
 The setup ends that bound C1 to C4 are the level-1 gates' SCE pins, which the layout SDC times from
 scan_en at half the period and sign-off never does. P3 is the netlist after synthesis was given its
-own SDC and inferred about 1,850 clock gates (43,224 cells).
+own SDC and inferred about 1,850 clock gates (43,224 cells). P4 is P3 with every scan chain ending on
+a flop with a functional reset.
 
 Records:
 
 - ``placement_trial.rst``: the first placements, the size lever and the outline.
 - ``clock_tree.rst``: C1 to C4, how the SRAM clocks come early and aclk meets clk.
-- ``routing.rst``: R1 to R4, the routed layouts and their sign-off runs.
+- ``routing.rst``: R1 to R5, the routed layouts and their sign-off runs.

@@ -172,8 +172,3 @@ says = "BENCH FAIL"
 patch = "tests/faults/tcm_unmute_without_refill.patch"
 command = "make units"
 says = "BENCH FAIL"
-
-# REGISTER PAIRING
-[[retimed]]
-registers = ["u_trellis.*", "u_tcm.u_coder.*", "u_intlv.quotient", "u_intlv.codeword"]
-reason = "synthesis keeps the rows of these register arrays under per-bit names that the comparison with the RTL cannot pair (1,730 RTL and 1,716 netlist registers without a partner), so what they feed rests on the random runs; the equivalence check in CI proves the placed netlist equal to the RTL with these registers included"

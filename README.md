@@ -19,29 +19,29 @@ power misses its budget, and the RTL is not frozen yet, so the outline is not fi
 
 ## Targets and results
 
-Layout and sign-off figures come from the whole sign-off run F2 (runs/routing.rst, commit `c280abf`
-with the layout stages of `8e4f946`); simulation figures from CI on commit `e9d99f3`. The table of runs
+Layout and sign-off figures come from the whole sign-off run F3 (runs/routing.rst) on the layout built
+from commit `4dc1990`; simulation figures from CI on commit `e9d99f3`. The table of runs
 is [runs/runs.rst](runs/runs.rst), the own checks are in [runs/own_checks.rst](runs/own_checks.rst).
 
 | target | required | measured | state |
 |---|---|---|---|
-| setup, every mode | met at slow 1.08 V 125 C, 5% OCV, 250 ps uncertainty | +0.964 ns worst (func and mbist, slow corner; shift +22.7 ns) | met |
-| hold, every mode | met at slow and fast, 50 ps uncertainty | +0.087 ns worst (fast corner) | met |
-| port budgets | west 5.5 ns, east 3.4 ns, AXI 8.4 ns, scan half the period | held by the sign-off SDC checks; port registers within 0.089 ns of their clock's mean | met |
+| setup, every mode | met at slow 1.08 V 125 C, 5% OCV, 250 ps uncertainty | +0.440 ns worst (func and mbist, slow corner; shift +22.77 ns) | met |
+| hold, every mode | met at slow and fast, 50 ps uncertainty | +0.088 ns worst (fast corner), +0.273 ns at slow | met |
+| port budgets | west 5.5 ns, east 3.4 ns, AXI 8.4 ns, scan half the period | held by the sign-off SDC checks; port registers within 0.080 ns of their clock's mean | met |
 | throughput | one symbol per 11 cycles | 11.0000 cycles per output symbol (bench, workload_full) | met |
 | slicer error latency | at most 22 cycles from its sample | 6 cycles (bench, every symbol) | met |
 | decision to the next symbol's first feedback tap | within 11 cycles | 11 cycles (RTL assertion) | met |
 | total delay beyond the interleaver pair | constant, at most 3 data segments | 54 segments + 5 cycles, constant: 2.754 segments beyond 10,608 bytes | met |
-| outline | 1.6:1, long side east-west, 52% utilization | die 2,240.6 x 1,402.4 um (1.598:1); 57.9% after the tree and repairs | missed: not frozen; sized to 52% before the tree |
+| outline | 1.6:1, long side east-west, 52% utilization | die 2,240.6 x 1,402.4 um (1.598:1); 57.6% after the tree and repairs | missed: not frozen; sized to 52% before the tree |
 | layers | Metal1 to TopMetal1 | nothing on TopMetal2 (sign-off routing check) | met |
 | clock gating | at least 90% of flops behind gates | 96.7%, 84.7% behind two levels (own check, routed netlist) | met |
 | SRAM enables | each macro enabled only on cycles that access it | assertion in the macro model in every bench run | met in simulation |
 | idle power | at most 15% of full-load standard-cell power | 10.3% (own check, placement parasitics) | met |
 | clean-signal tracking power | at most 50% | 63.9% (own check, placement parasitics) | **missed** |
-| static IR drop | at most 2% per rail at 1.25 x full load (1.6% at full load) | 0.37% on VDD and VSS at 41.8 mW | met |
+| static IR drop | at most 2% per rail at 1.25 x full load (1.6% at full load) | 0.38% on VDD, 0.39% on VSS at 42.8 mW | met |
 | DRC, LVS, antennas | clean, no waiver | no marker (main and extra rules), LVS clean, no antenna violation | met |
-| gate simulation, RTL comparison | sign-off gatesim and rtl | open in F2; fixes in `4dc1990` (macro model) and a `[[retimed]]` entry, rerun in F3 | open |
-| size | about 32,000 placed instances (estimate) | 54,941 placed cells at `DFE_TAPS = 64` | recorded in runs/placement_trial.rst |
+| gate simulation, RTL comparison | sign-off gatesim and rtl | gatesim passes in F3 (after the macro model fix `4dc1990`); rtl is open: 131 registers whose inputs come from register arrays it cannot pair | rtl open |
+| size | about 32,000 placed instances (estimate) | 53,894 placed cells at `DFE_TAPS = 64` | recorded in runs/placement_trial.rst |
 
 ## Building and testing
 
