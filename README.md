@@ -19,8 +19,8 @@ power misses its budget, and the RTL is not frozen yet, so the outline is not fi
 
 ## Targets and results
 
-Layout and sign-off figures come from the whole sign-off run F3 (runs/routing.rst) on the layout built
-from commit `4dc1990`; simulation figures from CI on commit `e9d99f3`. The table of runs
+Layout and sign-off figures come from the whole sign-off run F3 (runs/routing.rst) on the layout that the flow
+of commit `8e4f946` builds (RTL unchanged since `f52bf6c`); simulation figures from CI on commit `e9d99f3`. The table of runs
 is [runs/runs.rst](runs/runs.rst), the own checks are in [runs/own_checks.rst](runs/own_checks.rst).
 
 | target | required | measured | state |
