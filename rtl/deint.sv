@@ -67,7 +67,7 @@ module deint (
   // BRANCH AND POINTER LOOKUP
   logic [5:0]  branch;
   logic [5:0]  branch_now;
-  logic [7:0]  pointer [BRANCHES];
+  logic [BRANCHES-1:0][7:0] pointer;
   logic        lookup_valid;
   logic [5:0]  lookup_branch;
   logic [7:0]  lookup_pointer;

@@ -33,7 +33,7 @@ module eq_dfe_lane #(
   endfunction
 
   // HISTORY READ
-  logic [2:0] hist_word [11];
+  logic [10:0][2:0] hist_word;
 
   always_comb begin
     hist_level = '0;

@@ -28,7 +28,7 @@ module eq_ffe_lane #(
   endfunction
 
   // HISTORY READ
-  logic [9:0] hist_word [11];
+  logic [10:0][9:0] hist_word;
   logic [9:0] lane_data;
 
   always_comb begin

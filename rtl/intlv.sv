@@ -196,7 +196,7 @@ module intlv (
   end
 
   // POINTER LOOKUP
-  logic [7:0]  pointer [BRANCHES];
+  logic [BRANCHES-1:0][7:0] pointer;
   logic        lookup_valid;
   logic [5:0]  lookup_branch;
   logic [7:0]  lookup_pointer;

@@ -176,7 +176,7 @@ module mbist (
   // A read issued here reaches the port in the next cycle and the capture flops
   // two cycles later, so the expected word is delayed by three cycles.
   logic [2:0]  compare_delay;
-  logic [15:0] expected [3];
+  logic [2:0][15:0] expected;
   logic        start;
 
   assign start = (state == IDLE) && enabled;

@@ -56,7 +56,7 @@ module rrc (
   assign new_code = {sym_value != 6'd0, sym_value[5:3] + 3'd3};
 
   // HISTORY
-  logic [3:0] history [HISTORY];
+  logic [HISTORY-1:0][3:0] history;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -148,8 +148,8 @@ module rrc (
   // LANE SUMS
   // Two adder levels over two cycles. The rounding and saturation of A and
   // B follow when the next symbol arrives.
-  logic signed [ACC_BITS-1:0] pair_sum_a [2];
-  logic signed [ACC_BITS-1:0] pair_sum_b [2];
+  logic signed [1:0][ACC_BITS-1:0] pair_sum_a;
+  logic signed [1:0][ACC_BITS-1:0] pair_sum_b;
   // the five fraction bits are dropped by the rounding shift
   /* verilator lint_off UNUSEDSIGNAL */
   logic signed [ACC_BITS-1:0] sum_a;

@@ -26,7 +26,7 @@ module rs_keyeq (
   logic [3:0] index;        // 10 - step, kept as its own counter for the read multiplexers
   logic       grow;
 
-  logic [7:0] syndrome [20];
+  logic [19:0][7:0] syndrome;
   logic [7:0] lambda [11];
   logic [7:0] aux [10];     // B(x) while solving, Omega(x) afterwards
   logic [7:0] gamma;

@@ -20,10 +20,10 @@ module tcm_coder (
 
   localparam int STREAMS = 12;
 
-  logic [2:0] state [STREAMS];
-  logic [1:0] phase [STREAMS];
-  logic [5:0] rest [STREAMS];      // dibits still to send of the current byte
-  logic [2:0] last_difference [STREAMS];
+  logic [STREAMS-1:0][2:0] state;
+  logic [STREAMS-1:0][1:0] phase;
+  logic [STREAMS-1:0][5:0] rest;  // dibits still to send of the current byte
+  logic [STREAMS-1:0][2:0] last_difference;
 
   // ENCODE
   logic [1:0] phase_now;

@@ -273,7 +273,7 @@ module tcm_enc (
   end
 
   // PRECODE COPY
-  logic [2:0] recent [12];
+  logic [11:0][2:0] recent;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -20,7 +20,7 @@ module trellis_acs (
   logic signed [6:0] distance_high [8];
   logic [12:0] distance_magnitude [8];
   logic [6:0] branch_metric_d [8];
-  logic [6:0] branch_metric [8];
+  logic [7:0][6:0] branch_metric;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -48,12 +48,12 @@ module trellis_acs (
 
   // STATE STORE
   // Metrics wrap modulo 1024 and are compared by the sign of their difference.
-  logic [METRIC_BITS-1:0] metric_store [STREAMS][8];
-  logic [1:0] survivor_mid_store [STREAMS][8];
-  logic [1:0] survivor_old_store [STREAMS][8];
-  logic [METRIC_BITS-1:0] metric [8];
-  logic [1:0] survivor_mid [8];
-  logic [1:0] survivor_old [8];
+  logic [STREAMS-1:0][7:0][METRIC_BITS-1:0] metric_store;
+  logic [STREAMS-1:0][7:0][1:0] survivor_mid_store;
+  logic [STREAMS-1:0][7:0][1:0] survivor_old_store;
+  logic [7:0][METRIC_BITS-1:0] metric;
+  logic [7:0][1:0] survivor_mid;
+  logic [7:0][1:0] survivor_old;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -74,8 +74,8 @@ module trellis_acs (
   // PRE-SELECTION
   // Both predecessors that differ only in the precoder bit reach a state on the same branch
   // metric, so they are compared on their metrics alone.
-  logic [METRIC_BITS-1:0] merged_metric [4];
-  logic merged_precoder [4];
+  logic [3:0][METRIC_BITS-1:0] merged_metric;
+  logic [3:0] merged_precoder;
   logic [METRIC_BITS-1:0] pair_difference [4];
 
   always_comb begin
@@ -102,8 +102,8 @@ module trellis_acs (
   // State n = {p, s1, s0} is reached from {p0, s0 of n, c} on level {p, s1 ^ c, c}.
   logic [METRIC_BITS-1:0] candidate [8][2];
   logic [METRIC_BITS-1:0] candidate_difference [8];
-  logic [METRIC_BITS-1:0] new_metric [8];
-  logic [1:0] new_survivor [8];
+  logic [7:0][METRIC_BITS-1:0] new_metric;
+  logic [7:0][1:0] new_survivor;
 
   always_comb begin
     for (int n = 0; n < 8; n++) begin
@@ -153,10 +153,10 @@ module trellis_acs (
   end
 
   // BEST STATE
-  logic [METRIC_BITS-1:0] best_metric_a [4];
-  logic [2:0] best_state_a [4];
-  logic [METRIC_BITS-1:0] best_metric_b [2];
-  logic [2:0] best_state_b [2];
+  logic [3:0][METRIC_BITS-1:0] best_metric_a;
+  logic [3:0][2:0] best_state_a;
+  logic [1:0][METRIC_BITS-1:0] best_metric_b;
+  logic [1:0][2:0] best_state_b;
   logic [2:0] best_state;
   logic [METRIC_BITS-1:0] difference_a [4];
   logic [METRIC_BITS-1:0] difference_b [2];

@@ -22,11 +22,11 @@ module trellis_bytes (
   localparam int STREAMS = 12;
 
   // PER-STREAM BYTE LABELS
-  logic [1:0] phase_store [STREAMS];
-  logic [4:0] input_slot [STREAMS];
-  logic [4:0] decision_slot [STREAMS];
-  logic input_tracked [STREAMS];
-  logic decision_tracked [STREAMS];
+  logic [STREAMS-1:0][1:0] phase_store;
+  logic [STREAMS-1:0][4:0] input_slot;
+  logic [STREAMS-1:0][4:0] decision_slot;
+  logic [STREAMS-1:0] input_tracked;
+  logic [STREAMS-1:0] decision_tracked;
   logic [4:0] next_free_slot;
   logic armed;
   logic armed_next;

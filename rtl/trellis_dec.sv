@@ -49,7 +49,7 @@ module trellis_dec (
   logic position_data;
   logic position_precode;
   logic [3:0] position_stream;
-  logic stream_tracked [STREAMS];
+  logic [STREAMS-1:0] stream_tracked;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -158,8 +158,8 @@ module trellis_dec (
   // FEEDBACK TAG
   // The decided symbol lies two steps back. A step follows its predecessor by 12 symbols, by 24
   // for the four streams that move behind a segment sync, and by 832 more across the field sync.
-  logic [1:0] known_history [STREAMS];
-  logic [1:0] gap_history [STREAMS];
+  logic [STREAMS-1:0][1:0] known_history;
+  logic [STREAMS-1:0][1:0] gap_history;
   logic feedback_ok;
   logic [1:0] long_count;
   logic [1:0] field_count;
