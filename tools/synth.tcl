@@ -36,13 +36,16 @@ set_keep_registers
 set_reset_inputs {rst_n aresetn}
 
 # CLOCK GATES
+# A weight on power lets one gate take a whole enable group, with its own tree from layout. Without it,
+# groups were split at the gate's fanout limit, and the always-running tree to 1,884 gates took a third
+# of the tracking power.
 set_clock_gating -cells sg13g2_slgcp_1
 
 read_rtl -top $top -unit_per_file {*}$rtl_files
 link_design $top
 read_sdc -read_dir /opt/signoff constraints/synth.sdc
 
-synthesize -effort medium -stages $out_dir/stages
+synthesize -effort medium -power 1 -stages $out_dir/stages
 write_hints $out_dir/hints
 
 report_results

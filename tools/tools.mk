@@ -55,8 +55,20 @@ $(B)/5_route.odb: $(B)/stamps/route
 	$(call layout_stage,route)
 	@grep '^route:' $(B)/route.log
 
-$(B)/final.def: $(B)/stamps/finish
+$(B)/final.def $(B)/6_final.odb &: $(B)/stamps/finish
 	$(call layout_stage,finish)
+
+# Hand-off views: abstract, netlist, constraints and parasitics in one session, then the timing model of
+# each corner in a session of its own.
+VIEWS_ROUTED := $(addprefix $(B)/views/$(TOP),.lef .v .sdc .spef)
+
+$(VIEWS_ROUTED) &: $(B)/stamps/views
+	$(call layout_stage,views)
+
+$(B)/views/$(TOP)_%.lib: $(VIEWS_ROUTED) flow/timing_model.tcl
+	VIEW_CORNER=$* BUILD_DIR=$(B) $(PNR) -exit flow/timing_model.tcl > $(B)/timing_model_$*.log 2>&1 \
+	  || { tail -20 $(B)/timing_model_$*.log; exit 1; }
+	@! grep -E '$(PNR_LOST)' $(B)/timing_model_$*.log
 
 # Our own bench runs, in four states.
 $(B)/sim/%.log: $(B)/stamps/sim
