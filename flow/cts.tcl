@@ -21,12 +21,13 @@ puts "cts: [llength $macros] macros, [llength $macro_clocks] macro clock pins"
 set_clock_latency -0.6 $macro_clocks
 
 # CLOCK TREES
-# The library's fanout limit of 8 binds the tree too.
+# The library's fanout limit of 8 binds the tree too. Buffers of up to eight times drive are enough for
+# eight loads, and the larger ones cost internal power in every cycle.
 # The router's own options, such as the one that builds the latencies above as skew, come from tools/.
 set tree_options {}
 if {[info exists ::env(CTS_OPTIONS)]} { set tree_options $::env(CTS_OPTIONS) }
-clock_tree_synthesis -sink_clustering_size 8 -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
-  -root_buf sg13g2_buf_16 {*}$tree_options
+clock_tree_synthesis -sink_clustering_size 8 -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8} \
+  -root_buf sg13g2_buf_8 {*}$tree_options
 unset_clock_latency $macro_clocks
 
 # A gating cell alone gives A_CLK about 0.14 ns of slew at the slow corner, and the SRAM's input hold
