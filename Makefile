@@ -5,7 +5,7 @@ B := build/$(TOP)
 
 # The core's width and height in um, fixed at RTL freeze. Left empty, the floorplan sizes the core from
 # the synthesized area.
-CORE_SIZE :=
+CORE_SIZE := 2269.44 1409.94
 
 design = $(shell python3 -c 'import json; v = json.load(open("design.json"))$(1); print(v if isinstance(v, str) else " ".join(v))')
 RTL_FILES := $(call design,["files"])
@@ -18,7 +18,7 @@ SDC := constraints/common.sdc constraints/async_inputs.sdc constraints/synth.sdc
 SIGNOFF := signoff run signoff/$(TOP).toml -j 8
 
 .DELETE_ON_ERROR:
-.PHONY: all rtl-lint sim units synth floorplan place picture check early equivalence cts route final signoff clean FORCE
+.PHONY: all rtl-lint sim units synth floorplan place picture check early equivalence cts route final views signoff clean FORCE
 all: place
 
 include tools/tools.mk
@@ -45,6 +45,7 @@ $(B)/stamps/cts: $(B)/3_detail_place.odb flow/setup.tcl flow/cts.tcl $(SDC)
 $(B)/stamps/route: $(B)/4_cts.odb flow/setup.tcl flow/route.tcl $(SDC)
 $(B)/stamps/finish: $(B)/5_route.odb flow/setup.tcl flow/finish.tcl $(SDC)
 $(B)/stamps/gds: $(B)/final.def flow/gds.py
+$(B)/stamps/views: $(B)/6_final.odb flow/setup.tcl flow/views.tcl $(SDC)
 $(B)/stamps/equivalence: $(B)/3_detail_place.odb $(RTL_FILES) tools/equivalence.sh
 $(B)/stamps/sim: $(RTL_FILES) $(SIM_MODELS) $(BENCH_FILES)
 
@@ -72,6 +73,12 @@ cts: $(B)/4_cts.odb
 route: $(B)/5_route.odb
 
 final: $(B)/final.def $(B)/final.gds doc/layout.png
+
+# Hand-off views beside the GDS and DEF: abstract, timing model of each corner, netlist, parasitics and
+# constraints.
+VIEW_CORNERS := slow typ fast
+
+views: $(B)/views/$(TOP).lef $(foreach corner,$(VIEW_CORNERS),$(B)/views/$(TOP)_$(corner).lib)
 
 picture: $(B)/3_detail_place.png
 
