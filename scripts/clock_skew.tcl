@@ -25,6 +25,9 @@ if {[info exists ::env(SKEW_SPEF)] && $::env(SKEW_SPEF) ne ""} {
 }
 set_propagated_clock [all_clocks]
 
+# With a SPEF read, a pin's arrival property crashes OpenROAD unless timing was updated first.
+report_worst_slack -max
+
 set block [ord::get_db_block]
 set report [open $::env(SKEW_REPORT) w]
 proc say {text} {
