@@ -58,6 +58,11 @@ $(B)/5_route.odb: $(B)/stamps/route
 $(B)/final.def $(B)/6_final.odb &: $(B)/stamps/finish
 	$(call layout_stage,finish)
 
+$(B)/6_final.rpt: $(B)/stamps/report_final
+	REPORT_STAGE=6_final BUILD_DIR=$(B) $(PNR) -exit flow/report_place.tcl > $(B)/report_final.log 2>&1 \
+	  || { tail -20 $(B)/report_final.log; exit 1; }
+	@! grep -E '$(PNR_LOST)' $(B)/report_final.log
+
 # Hand-off views: abstract, netlist, constraints and parasitics in one session, then the timing model of
 # each corner in a session of its own.
 VIEWS_ROUTED := $(addprefix $(B)/views/$(TOP),.lef .v .sdc .spef)
