@@ -45,6 +45,7 @@ $(B)/stamps/cts: $(B)/3_detail_place.odb flow/setup.tcl flow/cts.tcl $(SDC)
 $(B)/stamps/route: $(B)/4_cts.odb flow/setup.tcl flow/route.tcl $(SDC)
 $(B)/stamps/finish: $(B)/5_route.odb flow/setup.tcl flow/finish.tcl $(SDC)
 $(B)/stamps/gds: $(B)/final.def flow/gds.py
+$(B)/stamps/report_final: $(B)/6_final.odb flow/setup.tcl flow/report_place.tcl
 $(B)/stamps/views: $(B)/6_final.odb flow/setup.tcl flow/views.tcl $(SDC)
 $(B)/stamps/equivalence: $(B)/3_detail_place.odb $(RTL_FILES) tools/equivalence.sh
 $(B)/stamps/sim: $(RTL_FILES) $(SIM_MODELS) $(BENCH_FILES)
@@ -72,7 +73,7 @@ cts: $(B)/4_cts.odb
 
 route: $(B)/5_route.odb
 
-final: $(B)/final.def $(B)/final.gds doc/layout.png
+final: $(B)/final.def $(B)/final.gds $(B)/6_final.rpt doc/layout.png
 
 # Hand-off views beside the GDS and DEF: abstract, timing model of each corner, netlist, parasitics and
 # constraints.

@@ -1,9 +1,13 @@
 source flow/setup.tcl
-load_stage 3_detail_place
+
+# The placed design by default; REPORT_STAGE=6_final reports the routed one, without timing.
+set stage 3_detail_place
+if {[info exists ::env(REPORT_STAGE)]} { set stage $::env(REPORT_STAGE) }
+load_stage $stage
 
 set block [ord::get_db_block]
 set dbu [expr {double([$block getDbUnitsPerMicron])}]
-set report [open $build/3_detail_place.rpt w]
+set report [open $build/$stage.rpt w]
 proc say {text} {
   puts $text
   puts $::report $text
@@ -11,15 +15,21 @@ proc say {text} {
 
 # TIMING
 # Ideal clocks at the slow corner, with the constraints' 5% derate and 250 ps of setup uncertainty.
-estimate_parasitics -placement
-say [format "setup worst slack (slow): %.3f ns" [sta::worst_slack -max -scene slow]]
-say [format "setup total negative slack (slow): %.3f ns" [sta::total_negative_slack -max -scene slow]]
-say [format "hold worst slack (fast, ideal clocks): %.3f ns" [sta::worst_slack -min -scene fast]]
-report_checks -path_delay max -scene slow -group_path_count 5 -format end > $build/3_detail_place.paths
-report_checks -path_delay max -scene slow -group_path_count 3 >> $build/3_detail_place.paths
-report_check_types -max_slew -max_capacitance -max_fanout -violators >> $build/3_detail_place.paths
+if {$stage eq "3_detail_place"} {
+  estimate_parasitics -placement
+  say [format "setup worst slack (slow): %.3f ns" [sta::worst_slack -max -scene slow]]
+  say [format "setup total negative slack (slow): %.3f ns" [sta::total_negative_slack -max -scene slow]]
+  say [format "hold worst slack (fast, ideal clocks): %.3f ns" [sta::worst_slack -min -scene fast]]
+  report_checks -path_delay max -scene slow -group_path_count 5 -format end > $build/$stage.paths
+  report_checks -path_delay max -scene slow -group_path_count 3 >> $build/$stage.paths
+  report_check_types -max_slew -max_capacitance -max_fanout -violators >> $build/$stage.paths
+}
 
 # UTILIZATION
+# Fill cells carry no logic and are left out; the flow places no decap cells.
+proc is_fill {master} {
+  string match sg13g2_fill_* [$master getName]
+}
 set core [$block getCoreArea]
 set core_area [expr {[$core dx] / $dbu * [$core dy] / $dbu}]
 set cell_area 0.0
@@ -27,6 +37,7 @@ set macro_area 0.0
 set cells 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
+  if {[is_fill $master]} continue
   set area [expr {[$master getWidth] / $dbu * [$master getHeight] / $dbu}]
   if {[$master isBlock]} {
     set macro_area [expr {$macro_area + $area}]
@@ -67,7 +78,7 @@ foreach row [$block getRows] {
 }
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {[$master isBlock]} continue
+  if {[$master isBlock] || [is_fill $master]} continue
   set box [$inst getBBox]
   set i [tile_of [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
   set used($i) [expr {$used($i) + double([$box dx]) * [$box dy]}]
@@ -115,8 +126,8 @@ foreach unit [lsort [array names flops]] {
 # the grid. Constraints that match nothing are found in the stage logs by make.
 set faults {}
 check_setup -verbose -unconstrained_endpoints -no_input_delay -no_output_delay -no_clock -loops \
-  > $build/3_detail_place.setup
-set stream [open $build/3_detail_place.setup]
+  > $build/$stage.setup
+set stream [open $build/$stage.setup]
 set text [read $stream]
 close $stream
 if {[regexp {Warning} $text]} { lappend faults "check_setup: [lindex [split [string trim $text] \n] 0]" }
