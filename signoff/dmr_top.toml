@@ -61,27 +61,27 @@ load_ff = 10
 [power]
 mode = "func"
 sources.VDD = [
-  ["TopMetal1", 80.08, 1401.38],
+  ["TopMetal1", 80.08, 1431.62],
   ["TopMetal1", 80.08, 1.00],
-  ["TopMetal1", 580.08, 1401.38],
+  ["TopMetal1", 580.08, 1431.62],
   ["TopMetal1", 580.08, 1.00],
-  ["TopMetal1", 1180.08, 1401.38],
+  ["TopMetal1", 1180.08, 1431.62],
   ["TopMetal1", 1180.08, 1.00],
-  ["TopMetal1", 1680.08, 1401.38],
+  ["TopMetal1", 1680.08, 1431.62],
   ["TopMetal1", 1680.08, 1.00],
-  ["TopMetal1", 2180.08, 1401.38],
+  ["TopMetal1", 2180.08, 1431.62],
   ["TopMetal1", 2180.08, 1.00],
 ]
 sources.VSS = [
-  ["TopMetal1", 30.08, 1401.38],
+  ["TopMetal1", 30.08, 1431.62],
   ["TopMetal1", 30.08, 1.00],
-  ["TopMetal1", 630.08, 1401.38],
+  ["TopMetal1", 630.08, 1431.62],
   ["TopMetal1", 630.08, 1.00],
-  ["TopMetal1", 1130.08, 1401.38],
+  ["TopMetal1", 1130.08, 1431.62],
   ["TopMetal1", 1130.08, 1.00],
-  ["TopMetal1", 1730.08, 1401.38],
+  ["TopMetal1", 1730.08, 1431.62],
   ["TopMetal1", 1730.08, 1.00],
-  ["TopMetal1", 2230.08, 1401.38],
+  ["TopMetal1", 2230.08, 1431.62],
   ["TopMetal1", 2230.08, 1.00],
 ]
 
