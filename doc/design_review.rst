@@ -140,8 +140,9 @@ dmr_top specification or dmr_top interface.
        that gate, the capture gates and the level-1 gates open. BIST compares
        the capture flops.
      - mbist from idle on the RTL. mbist_fail injects stuck bits and checks
-       that MBIST_FAIL_MAP names the failing macros. The run on the final
-       netlist is not done yet.
+       that MBIST_FAIL_MAP names the failing macros. Both runs also pass on
+       the frozen routed netlist (``make bist-sim CHECK_STAGE=final``, 10,252
+       cycles).
    * - R12
      - The equalizer's register files, multipliers, trellis state and pointer
        tables were placed in the west 790 um of the band, about 0.5 mm2 in
@@ -150,9 +151,12 @@ dmr_top specification or dmr_top interface.
      - Regions sized from the trial synthesis's area per unit, the equalizer
        up to about x = 1,100 um at 60% or less, deint control in strips
        along its macros.
-     - Open. The placement has no region guides, so region densities are
-       not measured; its densest tile is at 60%, global routing had no
-       overflow and the routed layout has no router marker (run F2).
+     - Open. The placement has no region guides. A trial region for fe_if
+       and the equalizer west of x = 1,150 um overflowed global routing
+       (7,393 nets across its edge against 3,604 tracks), because flat
+       synthesis names only registers by unit. On the frozen routed layout
+       the densest 250 um tile holds 64% (``build/dmr_top/6_final.rpt``),
+       and sign-off run F4 found no routing or DRC violation.
    * - R13
      - SRAM input hold is 0.9 to 1.4 ns at the slow corner against about
        0.45 ns of clock to Q, so all 1,144 SRAM inputs missed hold at a
@@ -160,9 +164,10 @@ dmr_top specification or dmr_top interface.
      - medium
      - Macro clocks about 0.5 ns early with A_CLK slew at most 0.1 ns, hold
        repaired with both corners loaded, delay cells counted in the area.
-     - Sign-off run F2: hold met in every mode at both corners (worst
-       +0.087 ns at the fast corner), SRAM clocks 0.47 to 0.54 ns ahead of
-       the register mean, A_CLK slew 0.044 ns at the slow corner.
+     - Sign-off run F4: hold met in every mode at both corners (worst
+       +0.076 ns at the fast corner). With F4's slow SPEF the SRAM clocks
+       arrive 0.46 to 0.51 ns ahead of the register mean, with A_CLK slew at
+       most 0.045 ns.
    * - S1
      - An encoder state that goes wrong in service was counted but never
        repaired, so the output stayed wrong while lock held.
@@ -213,8 +218,8 @@ dmr_top specification or dmr_top interface.
        The chip matches that insertion delay at the front end and the
        upconverter, and a maximum per corner is specified.
      - The sign-off slack and clock checks pass the port budgets against the
-       mean arrival in every mode and corner. The maxima (2.6 ns slow,
-       1.2 ns fast) are set from the routed database's clock latencies.
+       mean arrival in every mode and corner. The maxima (2.9 ns slow,
+       1.3 ns fast) are set from the routed database's clock latencies.
 
 Most rows rest on a bench run that compares the output with the bit-exact
 model. The state comparison and repair (R4, S1) and the start without preload

@@ -329,12 +329,15 @@ port registers is:
 ======  ====================================  =====================
 corner  clk to ``fe_`` and ``uc_`` registers  aclk to AXI registers
 ======  ====================================  =====================
-slow    2.6 ns                                2.6 ns
-fast    1.2 ns                                1.2 ns
+slow    2.9 ns                                2.9 ns
+fast    1.3 ns                                1.3 ns
 ======  ====================================  =====================
 
 The limits leave about 0.2 ns above the largest register latency of each
 clock on the routed database with extracted parasitics (report_clock_latency,
-layout of sign-off run F3): clk 1.53 to 2.34 ns and aclk 2.16 to 2.42 ns at the
-slow corner, clk 0.66 to 1.01 ns and aclk 0.93 to 1.04 ns at the fast corner.
-Sign-off holds every port register within 0.09 ns of its clock's mean.
+layout of sign-off run F4, its SPEF of each corner): clk 1.82 to 2.64 ns and
+aclk 2.42 to 2.68 ns at the slow corner, clk 0.72 to 1.06 ns and aclk 1.03 to
+1.14 ns at the fast corner. The lowest clk figures are the SRAM clocks, which
+the tree sets about 0.5 ns early on purpose. At the slow corner the ``fe_`` input
+registers lie at 2.54 to 2.57 ns, uc_sample[0]'s register at 2.51 ns and the
+AXI input registers at 2.68 ns. Sign-off holds every port register within 0.08 ns of its clock's mean (0.073 ns in F4).

@@ -480,8 +480,8 @@ lock_pulse, and keep their clock for four cycles after frame_lock drops, which
 clears their outputs and drains the SRAM requests already issued. The rrc runs
 from lock on, so that the zero symbols sent before the start flush its
 history. A coefficient read opens the eq gate for its duration. The target is
-90% or more of all flops behind a gate. Synthesis puts 95% behind gates. Our
-own count on the final netlist is not made yet.
+90% or more of all flops behind a gate. Our own count on the frozen routed
+netlist is 95.6%, with 87.6% behind two levels and 745 level-2 gates.
 
 Each macro's clock is taken from the tree about 0.5 ns ahead of its registers,
 with A_CLK slew at or below 0.1 ns. That takes 0.5 ns off the macro input
@@ -515,9 +515,11 @@ idle       no input lock, output muted        fe_if, timebase, ctrl,   15%     w
                                               enables, no SRAM
 =========  =================================  =======================  ======  ==============
 
-Budgets are shares of the full-load standard-cell power. The shares are not
-measured yet. The power run on the routed netlist with each workload's
-activity will give them.
+Budgets are shares of the full-load standard-cell power. On the frozen routed
+design with extracted parasitics, full load takes 36.2 mW, idle 12.8% of it
+and tracking 60.7%, which misses its budget. Registers and logic alone take
+50.3% in tracking, so the clock tree that runs in every open unit decides the
+miss.
 
 Resets
 ------
@@ -609,15 +611,27 @@ bits and 33 samples of 10 bits, 64 feedback coefficients of 24 bits and 66
 decisions of 3 bits). The hold delay cells, roughly 1,000 to 2,000, still
 count in the area before the outline is fixed.
 
-The floorplan sizes the core from the synthesized cell area, the scan swap
-and the macros at 52% utilization and 1.6:1. The trial placement at 64 taps
-has 68,207 instances on a die of 2,312.6 x 1,447.7 um (1.597:1, a core of
-about 2,290 x 1,425 um) at 53.6% utilization. The outline is not frozen yet.
-Each macro row spends 2 x 191.34 um of the core height, which leaves a central
-band of about 1,000 um after halos. The north row of seven macros needs
-7 x 236.8 + 6 x 40 = 1,898 um of the width. The south row of six macros, four
-channels and a 450 um gap needs 2,031 um, so the width has about 260 um to
-spare.
+The RTL is frozen since commit ``015e106``, and from there on an RTL change needs a reason from a
+report, a review or a failing test. At freeze the design measures:
+
+=========================================  ======================================
+figure                                     value
+=========================================  ======================================
+synthesized cells                          41,470 and 13 macros
+synthesized standard-cell area             813,490 um2, 960,819 um2 after scan swap
+routed cells (no fill)                     51,489
+routed standard-cell area                  1,072,359 um2
+macro area                                 589,021 um2
+die                                        2,289.60 x 1,432.62 um (1.598:1)
+core                                       2,269.44 x 1,409.94 um (3.200 mm2)
+routed utilization (cells and macros)      51.9%
+=========================================  ======================================
+
+The core size is fixed in the Makefile (``CORE_SIZE``). It was chosen so that the routed block, with its
+tree, repair buffers and scan cells, sits at 52%, and the floorplan no longer sizes the core from the
+synthesized area. Each macro row spends 2 x 191.34 um of the core height, which leaves a central band of
+about 1,000 um after halos. The north row of seven macros needs 7 x 236.8 + 6 x 40 = 1,898 um of the
+width. The south row of six macros, four channels and a 689 um gap needs about 2,270 um.
 
 The south gap carries 147 pins (clk, rst_n, aclk, aresetn, 106 AXI, 37 test
 and BIST), about 3 um apart. The west edge carries 26 ``fe_`` pins and the east
@@ -667,9 +681,12 @@ near 0.5 mm2. deint control sits in strips along the deint macros' pin edges.
 trellis_dec, rs_dec and intlv control follow, with tcm_enc and rrc at the east
 edge. The equalizer lanes route freely in the band, not in the macro
 channels. The dout capture flops stand in a strip along each macro's pin edge.
-Region sizes follow the synthesized area per unit. The trial placement has no
-region guides yet, and its densest tile is at 64%. The density of each region
-is not measured yet (placement with region guides).
+The placement has no region guides. A trial that held fe_if and the equalizer
+west of x = 1,150 um failed global routing, with 7,393 nets across the region's
+edge against 3,604 tracks: flat synthesis names only the registers by unit, so
+their logic stayed outside. On the frozen routed layout the equalizer's
+registers centre at x = 1,488 um and the trellis decoder's at 537 um, beside
+the deint macros, and the densest 250 um tile holds 64%.
 
 The power grid uses Metal1 rails, Metal5 horizontal straps and TopMetal1
 vertical straps. The Metal5 straps cross the macros to reach their Metal4

@@ -41,11 +41,67 @@ idle                            7.4%            10.3%
 
 With 96 taps the gated design has 48,105 cells, so ``DFE_TAPS = 64`` stays nearest the planned size.
 
+Gates split at the fanout limit
+-------------------------------
+
+Tracking still missed its limit after that fix, at 66.9% of full load on the routed design of ``b78d638``
+with sign-off's typical SPEF. A breakdown of that run by cell shows where the clock power goes
+(tracking, mW):
+
+==========================================================  =====  =====
+part                                                        cells  mW
+==========================================================  =====  =====
+tree from the root and the level-1 gates to the gates       947    13.2
+level-2 gates' clock pins                                   1,884  4.0
+sixteen-times root buffer behind each level-2 gate          1,869  1.8
+registers                                                   10,150 9.7
+other logic                                                 -      3.8
+==========================================================  =====  =====
+
+Synthesis had split each enable group at the gate's fanout limit of eight, so 395 enables needed 1,848
+gates of four or five flops each. Every one of those gates is a sink of the tree below an open level-1
+gate, and that tree runs in every cycle whatever the enables do. The tree builder also put a
+``sg13g2_buf_16`` behind every gate.
+
+Two changes followed:
+
+- synthesis weighs power (``tools/``), which gives one gate to a whole enable group and leaves the
+  tree behind it to layout: 732 gates for 8,756 bits
+- the tree uses buffers of up to eight times drive, with a ``sg13g2_buf_8`` at each root
+
+Each step was judged on the routed design with placement parasitics, with fresh workload activity:
+
+===================================  =========  ============  =============
+figure                               before     power weight  smaller buffers
+===================================  =========  ============  =============
+full load, standard cells (mW)       45.0       36.4          35.1
+clean-signal tracking (mW)           28.7       22.1          21.0
+clock network in tracking (mW)       15.0       8.6           7.5
+tracking share of full load          63.9%      60.7%         59.7%
+===================================  =========  ============  =============
+
+The first column is the routed netlist of ``c280abf``. Setup slack after routing, from the route stage's
+log, was +0.931 ns with the power weight and +1.090 ns with the smaller buffers.
+
+The frozen design (flow of ``7c8c7bb``, core 2,269.44 x 1,409.94 um) gives 36.2 mW at full load and
+22.0 mW in tracking with sign-off's typical SPEF, or 60.7%, and idle 4.6 mW (12.8%).
+
+Two more tries were not kept. A dump of the full-load workload as synthesis's activity, in place of
+random port activity, left the equalizer's update registers ungated, which tracking would then clock
+for nothing (537 level-1-only flops in the equalizer against 341). Neither setting gates ``ctrl_regs``
+and ``ctrl_axi``, 401 flops that take 1.5 mW in every workload.
+
 Open
 ----
 
-Tracking still misses its limit. Of the 28.7 mW that remain in tracking, 15.0 mW is the clock network
-(buffers and the 1,875 gates' clock pins, which toggle whether their gate is open or not), 3.4 mW the
-equalizer's filter datapath and 1.7 mW each the trellis decoder and the RRC, all of which run in
-tracking as they must. The next steps are fewer, larger level-2 groups near their registers, and a
-clock tree built below the level-1 gates rather than above the level-2 ones.
+Tracking misses its limit by 10.7 points. With the typical SPEF, registers and logic alone take 26.4 mW
+at full load and 13.3 mW in tracking, 50.3%, so the limit cannot be met by the clock network alone.
+What runs in tracking as it must is the equalizer's filter (3.1 mW), the RRC (1.8 mW), the trellis
+decoder (1.2 mW) and the clock tree of every open unit (8.8 mW in all, of which about 2.8 mW is below
+the level-1 gates of deint, rs, intlv and tcm, which work on one byte in 44 cycles).
+
+The next steps, in order of gain:
+
+- level-1 enables that follow each byte-rate unit's work, not frame lock alone
+- gates for the control registers, whose counters and configuration run in every cycle
+- fewer registers clocked in every cycle in the equalizer's filter pipeline

@@ -33,6 +33,30 @@ Verilator with the same models on the earlier 96-tap netlist of 76,231 cells (76
 Results
 -------
 
+The frozen design is the routed netlist and DEF that the flow of ``7c8c7bb`` builds (netlist
+``8ebdd18b66bd``, DEF ``2a70e03803fc``), with sign-off run F4's typical SPEF (``84323354e09d``) and the bench
+of ``7c8c7bb``:
+
+============  ==========================================================================  ======
+Check         frozen design                                                               target
+============  ==========================================================================  ======
+scan-sim      16 chains, 1,346 shifts, 0 mismatches                                       met
+xprop         all 25 control outputs known in all 4,000 samples after reset               met
+bist-sim      both runs pass, 10,252 cycles                                               met
+gating-share  95.6% behind a gate, 87.6% behind two levels, 745 level-2 gates             met
+power, idle   12.8% of full (4.63 of 36.25 mW)                                            met
+power, track  60.7% of full (22.01 of 36.25 mW)                                           missed
+clock-skew    clk registers 2.360 to 2.547 ns, aclk 2.658 to 2.663 ns, aclk mean 0.204    met
+              ns after clk's
+============  ==========================================================================  ======
+
+The clock-skew check crashed OpenROAD on its first pin once a SPEF was read, until the script updated
+timing before reading arrivals (``e9bc481``). ``runs/clock_gating.rst`` gives the power breakdown
+and why tracking misses.
+
+Earlier designs
+~~~~~~~~~~~~~~~
+
 The placed design is netlist ``dc650674eed6`` (DEF ``8aea3b54f057``) from the RTL of ``c434dde``, run
 with the bench of ``c434dde``. The final design is netlist ``e6b8da437d4a`` (DEF ``d7899ee00066``) from
 the RTL of ``f52bf6c``, run with the bench of ``c60e1e4``. No SPEF was written yet, so both use
@@ -220,14 +244,11 @@ ideal until a tree exists.
 Misses and open points
 ----------------------
 
-- ``scan_out`` is unknown after reset on 11 chains (xprop), until the stitching ends every chain on a
-  flop with a reset.
-- Track power is 94.3% of full against 50%, until the update datapaths and RS stages get level-2 gates.
-- Power and skew rest on placement parasitics. With a SPEF they run as ``make own-checks
-  CHECK_STAGE=final CHECK_SPEF=FILE``. Macro power comes from the project's behavioural model and is an
-  estimate.
-- The ``aclk`` registers arrive 0.345 ns after ``clk``'s in OpenROAD, against 0.006 ns ahead in the tree
-  stage's log for the same layout.
+- Track power is 60.7% of full against 50% on the frozen design (``runs/clock_gating.rst``).
+- Power uses the typical SPEF of sign-off run F4. Macro power comes from the project's behavioural model
+  and is an estimate.
+- The ``scan_out`` unknowns and the ``aclk`` offset of the earlier designs are gone on the frozen
+  design: every chain ends on a flop with a reset, and aclk's mean lies 0.204 ns after clk's.
 - The four-state run covers functional mode only, for 4,000 cycles. The generated cell models are
   pessimistic where a multiplexer's select is unknown and both inputs agree, which showed no unknown
   beyond ``scan_out``.
