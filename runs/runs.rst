@@ -20,12 +20,17 @@ R2   GDS on P2, sign-off in part (S1)    +1.169    0       +0.088     0         
 R3   GDS on P2, A_CLK buffers (F1)       +0.969    0       +0.093     0         0    69,817  1,195,140
 R4   GDS on P3, with clock gates (F2)    +0.964    0       +0.087     0         0    54,941  1,183,388
 R5   GDS on P4, chains re-stitched (F3)  +0.440    0       +0.088     0         0    53,894  1,175,210
+R6   GDS on P5, frozen core (F4)         +0.944    0       +0.076     0         0    51,489  1,072,359
+T1   P5 with a west region for eq        +0.030    0       +0.100     7,393     -    -       -
 ===  ==================================  ========  ======  =========  ========  ===  ======  ==========
 
 The setup ends that bound C1 to C4 are the level-1 gates' SCE pins, which the layout SDC times from
 scan_en at half the period and sign-off never does. P3 is the netlist after synthesis was given its
 own SDC and inferred about 1,850 clock gates (43,224 cells). P4 is P3 with every scan chain ending on
-a flop with a functional reset.
+a flop with a functional reset. P5 is the frozen RTL synthesized with a weight on power (41,470 cells,
+732 clock gates), placed in the frozen core of 2,269.44 x 1,409.94 um. T1 held fe_if and the equalizer
+west of x = 1,150 um and stopped in global routing: its overflow column gives the nets that had to
+cross the region's edge, against 3,604 tracks (slack from the tree stage's log).
 
 Records:
 
