@@ -107,7 +107,9 @@ dmr_top specification or dmr_top interface.
      - medium
      - The update with e(n) runs at a fixed delay and reads the history at
        the matching older position.
-     - The testbench has no equalizer model. workload_full checks that MSE
+     - The testbench has no bit-exact equalizer model. uncorrectable reads
+       every feedback coefficient in a clean channel and expects 0.
+       workload_full checks that MSE
        is below 2 x 64 x 256 one segment after the field sync and below
        64 x 256 at the end, within a factor of two of 256 times the bench's
        average of fe_error squared, with multipath and adaptation on.

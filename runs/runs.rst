@@ -36,4 +36,7 @@ Records:
 
 - ``placement_trial.rst``: the first placements, the size lever and the outline.
 - ``clock_tree.rst``: C1 to C4, how the SRAM clocks come early and aclk meets clk.
-- ``routing.rst``: R1 to R5, the routed layouts and their sign-off runs.
+- ``routing.rst``: R1 to R6, the routed layouts and their sign-off runs.
+- ``clock_gating.rst``: clock gates, the tree behind them and the workload power.
+- ``own_checks.rst``: scan shift, unknowns after reset, BIST, gating share, power and clock skew.
+- ``mutants.rst``: the mutants that no bench run catches, and why.
