@@ -18,7 +18,7 @@ SDC := constraints/common.sdc constraints/async_inputs.sdc constraints/synth.sdc
 SIGNOFF := signoff run signoff/$(TOP).toml -j 8
 
 .DELETE_ON_ERROR:
-.PHONY: all rtl-lint sim units synth floorplan place picture check early equivalence cts route final views signoff clean FORCE
+.PHONY: all rtl-lint sim units synth floorplan place picture check early floorplan-check equivalence cts route final views signoff clean FORCE
 all: place
 
 include tools/tools.mk
@@ -110,6 +110,10 @@ check:
 
 early: $(B)/3_detail_place.rpt
 	$(SIGNOFF) --early $(B)/3_detail_place.def --out build/signoff/$(TOP).early
+
+# The floorplan, pin and scan targets on the placed DEF, with the kit paths that make exports.
+floorplan-check: $(B)/3_detail_place.rpt
+	python3 scripts/check_floorplan.py $(B)/3_detail_place.def
 
 equivalence: $(B)/equivalence/report.json
 
