@@ -190,3 +190,18 @@ outline, so the next whole run records them. The insertion delay to the aclk reg
 interface now specifies 2.9 ns slow and 1.3 ns fast. A trial with a placement region for fe_if and the
 equalizer (T1) did not route and was dropped.
 
+The bench then gained the clean-channel coefficient check (``3faf8e6``), and the whole run F5 was made
+with ``--record`` on the same layout. It took 65 min and ended::
+
+    PASS  rtl          8 of 8 items passed
+            note: not a full proof: 293 of 31731 compare points rest on 20000 random cycles
+    PASS  ir           2 of 2 items passed
+    PASS  mutants      2 of 2 items passed
+    PASS  drc          3 of 3 items passed, 3833 s
+    N/A   record       20 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS dmr_top: 30 passed; not applicable: frozen, rebuilt, levels, record
+
+Its layout figures equal F4's. The IR drop is 0.31% on VDD and 0.36% on VSS, mutants 28 of 30 and 15
+of 20 in control logic, coverage 95.8% of lines and 94.6% of branches. Sign-off does not measure the
+workload power budgets, so the tracking miss stays in the pending list.
+

@@ -20,7 +20,7 @@ R2   GDS on P2, sign-off in part (S1)    +1.169    0       +0.088     0         
 R3   GDS on P2, A_CLK buffers (F1)       +0.969    0       +0.093     0         0    69,817  1,195,140
 R4   GDS on P3, with clock gates (F2)    +0.964    0       +0.087     0         0    54,941  1,183,388
 R5   GDS on P4, chains re-stitched (F3)  +0.440    0       +0.088     0         0    53,894  1,175,210
-R6   GDS on P5, frozen core (F4)         +0.944    0       +0.076     0         0    51,489  1,072,359
+R6   GDS on P5, frozen core (F4, F5)     +0.944    0       +0.076     0         0    51,489  1,072,359
 T1   P5 with a west region for eq        +0.030    0       +0.100     7,393     -    -       -
 ===  ==================================  ========  ======  =========  ========  ===  ======  ==========
 

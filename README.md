@@ -13,35 +13,43 @@ and the review of the plan is in [doc/design_review.rst](doc/design_review.rst).
 The picture shows the routed block without its fill cells: the north and south macro rows, the logic
 between them and the TopMetal1 straps of the power grid.
 
-**Status: not signed off.** The whole sign-off runs to GDS in every mode and ends `SIGNOFF OPEN`:
-every check that fails stands in `signoff/pending` with its figure and cause. Clean-signal tracking
-power misses its budget, and the RTL is not frozen yet, so the outline is not fixed either.
+**Status: sign-off passes, one power budget is missed.** The RTL is frozen since `015e106` and the
+outline with it. The whole sign-off run F5 checks the design to GDS in every mode and ends
+`SIGNOFF PASS`. Clean-signal tracking power, which sign-off does not measure, misses its budget in our
+own check and stands in `signoff/pending`, so the block does not yet meet every target.
 
 ## Targets and results
 
-Layout and sign-off figures come from the whole sign-off run F3 (runs/routing.rst) on the layout that the flow
-of commit `8e4f946` builds (RTL unchanged since `f52bf6c`); simulation figures from CI on commit `e9d99f3`. The table of runs
-is [runs/runs.rst](runs/runs.rst), the own checks are in [runs/own_checks.rst](runs/own_checks.rst).
+Layout and sign-off figures come from the whole sign-off run F5 on the layout that the flow of commit
+`7c8c7bb` builds, with the RTL of `015e106` and the bench of `3faf8e6`. The table of runs is
+[runs/runs.rst](runs/runs.rst), the own checks are in [runs/own_checks.rst](runs/own_checks.rst) and the
+power work in [runs/clock_gating.rst](runs/clock_gating.rst).
 
 | target | required | measured | state |
 |---|---|---|---|
-| setup, every mode | met at slow 1.08 V 125 C, 5% OCV, 250 ps uncertainty | +0.440 ns worst (func and mbist, slow corner; shift +22.77 ns) | met |
-| hold, every mode | met at slow and fast, 50 ps uncertainty | +0.088 ns worst (fast corner), +0.273 ns at slow | met |
-| port budgets | west 5.5 ns, east 3.4 ns, AXI 8.4 ns, scan half the period | held by the sign-off SDC checks; port registers within 0.080 ns of their clock's mean | met |
+| setup, every mode | met at slow 1.08 V 125 C, 5% OCV, 250 ps uncertainty | +0.944 ns worst (func and mbist, slow corner; shift +23.03 ns) | met |
+| hold, every mode | met at slow and fast, 50 ps uncertainty | +0.076 ns worst (fast corner), +0.268 ns at slow | met |
+| port budgets | west 5.5 ns, east 3.4 ns, AXI 8.4 ns, scan half the period | held by the sign-off slack and SDC checks; port registers within 0.073 ns of their clock's mean | met |
 | throughput | one symbol per 11 cycles | 11.0000 cycles per output symbol (bench, workload_full) | met |
 | slicer error latency | at most 22 cycles from its sample | 6 cycles (bench, every symbol) | met |
 | decision to the next symbol's first feedback tap | within 11 cycles | 11 cycles (RTL assertion) | met |
 | total delay beyond the interleaver pair | constant, at most 3 data segments | 54 segments + 5 cycles, constant: 2.754 segments beyond 10,608 bytes | met |
-| outline | 1.6:1, long side east-west, 52% utilization | die 2,240.6 x 1,402.4 um (1.598:1); 57.6% after the tree and repairs | missed: not frozen; sized to 52% before the tree |
+| outline | 1.6:1, long side east-west, 52% utilization | die 2,289.60 x 1,432.62 um (1.598:1), core 2,269.44 x 1,409.94 um; 51.9% after routing | met |
 | layers | Metal1 to TopMetal1 | nothing on TopMetal2 (sign-off routing check) | met |
-| clock gating | at least 90% of flops behind gates | 96.7%, 84.7% behind two levels (own check, routed netlist) | met |
+| clock gating | at least 90% of flops behind gates | 95.6%, 87.6% behind two levels (own check, routed netlist) | met |
 | SRAM enables | each macro enabled only on cycles that access it | assertion in the macro model in every bench run | met in simulation |
-| idle power | at most 15% of full-load standard-cell power | 10.3% (own check, placement parasitics) | met |
-| clean-signal tracking power | at most 50% | 63.9% (own check, placement parasitics) | **missed** |
-| static IR drop | at most 2% per rail at 1.25 x full load (1.6% at full load) | 0.38% on VDD, 0.39% on VSS at 42.8 mW | met |
+| idle power | at most 15% of full-load standard-cell power | 12.8% (4.63 of 36.25 mW; own check, extracted parasitics) | met |
+| clean-signal tracking power | at most 50% | 60.7% (22.01 of 36.25 mW; own check, extracted parasitics) | **missed** |
+| static IR drop | at most 2% per rail at 1.25 x full load (1.6% at full load) | 0.31% on VDD, 0.36% on VSS at 32.4 mW | met |
 | DRC, LVS, antennas | clean, no waiver | no marker (main and extra rules), LVS clean, no antenna violation | met |
-| gate simulation, RTL comparison | sign-off gatesim and rtl | gatesim passes in F3 (after the macro model fix `4dc1990`); rtl is open: 131 registers whose inputs come from register arrays it cannot pair | rtl open |
-| size | about 32,000 placed instances (estimate) | 53,894 placed cells at `DFE_TAPS = 64` | recorded in runs/placement_trial.rst |
+| gate simulation, RTL comparison | sign-off gatesim and rtl | both pass; 293 of 31,731 compare points of rtl rest on random cycles | met |
+| coverage and mutants | 90% of lines and branches; 26 of 30 and 14 of 20 mutants | 95.8% lines, 94.6% branches; 28 of 30 and 15 of 20 (survivors in runs/mutants.rst) | met |
+| test | scan shift through every chain, BIST on the final netlist | 16 chains shift clean, both BIST runs pass on the routed netlist (own checks) | met |
+| size | about 32,000 placed instances (estimate) | 51,489 placed cells at `DFE_TAPS = 64`, 41,470 synthesized | recorded in runs/placement_trial.rst |
+
+Tracking misses because the clock tree of every open unit runs in each cycle (8.8 mW of 22.0 mW), and
+the registers and logic alone already take 50.3% of their full-load power. The analysis and the next
+steps are in [runs/clock_gating.rst](runs/clock_gating.rst).
 
 ## Building and testing
 
@@ -52,20 +60,23 @@ The tests run with
 which is what CI runs: the lock check, the bench on the RTL with coverage and mutants (`make check`),
 the unit benches (`make units`), synthesis, the layout through detailed placement (`make place`),
 equivalence of the placed netlist with the RTL, the early sign-off run on the placed DEF, and
-`scripts/check_floorplan.py` against the floorplan and scan targets. It ends with a line
+the floorplan and scan targets (`make floorplan-check`). It ends with a line
 `N passed, M failed`.
 
-`make final` builds the clock tree, routing, fill and GDS from the placed design in about two
-minutes; `make signoff` runs the whole sign-off (about 90 minutes, most of it the DRC deck's extra
-rules); `make own-checks CHECK_STAGE=final` runs the project's own checks on the routed netlist.
+`make final` builds the clock tree, routing, fill, the routed layout's report and GDS from the placed
+design, and `make views` the hand-off views (abstract LEF, timing models of the slow, typical and fast
+corners, netlist, SPEF and SDC) in `build/dmr_top/views/`; the whole flow from the RTL takes under three
+minutes. `make signoff` runs the whole sign-off (about 65 minutes, most of it the DRC deck's extra rules);
+`make own-checks CHECK_STAGE=final CHECK_SPEF=FILE` runs the project's own checks on the routed netlist.
 Build output goes to `build/`, which is never committed.
 
 ## Tools
 
 The project needs the installed sign-off command `signoff`; only its verdict SIGNOFF PASS counts as
 signed off. The synthesis, layout, simulation and equivalence tools, with their versions and which
-step each runs, are described in [tools/README.rst](tools/README.rst). OpenROAD draws the pictures,
-KLayout merges the GDS, and Verilator runs the bench for sign-off and the unit benches.
+step each runs, are described in [tools/README.rst](tools/README.rst). OpenROAD draws the pictures and
+runs the own power and clock checks, KLayout merges the GDS, and Verilator runs the bench for sign-off
+and the unit benches.
 
 ## Layout of the repository
 
@@ -75,7 +86,7 @@ KLayout merges the GDS, and Verilator runs the bench for sign-off and the unit b
 | `tb/` | top-level testbench, reference model, the macro's own simulation model |
 | `tests/` | unit benches and planted faults |
 | `constraints/` | SDC by mode (`func`, `mbist`, `shift`), for synthesis and for the layout flow |
-| `flow/` | floorplan, power grid, scan, placement, clock tree, routing and GDS stages |
+| `flow/` | floorplan, power grid, scan, placement, clock tree, routing, GDS and hand-off view stages |
 | `tools/` | everything specific to the synthesis, layout, simulation and equivalence tools |
 | `signoff/` | sign-off configuration, locked limits and the pending list |
 | `scripts/` | own checks |
