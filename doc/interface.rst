@@ -340,4 +340,31 @@ aclk 2.42 to 2.68 ns at the slow corner, clk 0.72 to 1.06 ns and aclk 1.03 to
 1.14 ns at the fast corner. The lowest clk figures are the SRAM clocks, which
 the tree sets about 0.5 ns early on purpose. At the slow corner the ``fe_`` input
 registers lie at 2.54 to 2.57 ns, uc_sample[0]'s register at 2.51 ns and the
-AXI input registers at 2.68 ns. Sign-off holds every port register within 0.08 ns of its clock's mean (0.073 ns in F4).
+AXI input registers at 2.68 ns. Sign-off holds every port register within
+0.08 ns of its clock's mean (0.073 ns in F4).
+
+Hand-off views
+~~~~~~~~~~~~~~
+
+``make final views`` builds the views for chip integration in ``build/dmr_top`` and
+``build/dmr_top/views``:
+
+=========================  ==================================================================
+file                       content
+=========================  ==================================================================
+``final.gds``              the block with the kit's cell and macro layouts merged
+``views/dmr_top.lef``      abstract: 186 signal pins, VDD and VSS on the TopMetal1 straps at
+                           the north and south edges, obstructions on Metal1 to TopMetal1
+``views/dmr_top_*.lib``    timing models at the slow, typical and fast corners, functional mode
+``views/dmr_top.v``        final netlist without fill cells
+``views/dmr_top.spef``     parasitics extracted from the routed layout
+``views/dmr_top.sdc``      functional-mode constraints with the values filled in
+=========================  ==================================================================
+
+The timing models include the block's own clock tree, so their input hold and output delay are those
+of a chip clock that arrives at our ports with the insertion delay given above. Against a chip clock
+that is not balanced to it, they ask for 1.3 to 2.4 ns of input hold at the slow corner
+(fe_sample[0], over the table's slews). The kit's
+extraction rules hold a single nominal model, so one SPEF serves every corner. We have not checked
+whether the models already contain the functional SDC's derate and clock uncertainty, which the chip
+would then apply a second time.
