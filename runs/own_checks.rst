@@ -50,6 +50,20 @@ clock-skew    clk registers 2.360 to 2.547 ns, aclk 2.658 to 2.663 ns, aclk mean
               ns after clk's
 ============  ==========================================================================  ======
 
+Utilization and density of the routed layout come from ``make final`` (``build/dmr_top/6_final.rpt``,
+fill cells left out): 51,489 cells and the macros fill 51.9% of the core. Cell area over row area in
+250 um tiles, north at the top::
+
+       25   41   34   50   47   49   38    5    0
+        8   48   46   62   53   56   45   62    6
+       12   61   44   46   49   55   52   52   49
+       15   61   56   52   59   57   56   64   20
+       10   61   36   61   54   64   56   53    0
+       23   31   28   30   57   59   44   43   25
+
+The densest tile holds 64%. The west end of the band is light (10 to 15%), because the placer pulled
+fe_if and the equalizer toward the centre, and tiles within the macro rows hold little logic.
+
 The clock-skew check crashed OpenROAD on its first pin once a SPEF was read, until the script updated
 timing before reading arrivals (``e9bc481``). ``runs/clock_gating.rst`` gives the power breakdown
 and why tracking misses.
