@@ -75,10 +75,12 @@ $(B)/views/$(TOP)_%.lib: $(VIEWS_ROUTED) flow/timing_model.tcl
 	  || { tail -20 $(B)/timing_model_$*.log; exit 1; }
 	@! grep -E '$(PNR_LOST)' $(B)/timing_model_$*.log
 
-# Our own bench runs, in four states.
+# Our own bench runs, in four states. Registers start at 0: the reset synchronizers assert the domain
+# resets only after a few edges, and the RTL's assertions fail on the unknown values before that. The
+# unknown start is checked on the netlist (make xprop).
 $(B)/sim/%.log: $(B)/stamps/sim
 	@mkdir -p $(@D)
-	$(SIM) sim --top $(BENCH_TOP) --timescale 1ns/1ps --threads 4 --cache $(B)/sim/cache \
+	$(SIM) sim --x-initial 0 --top $(BENCH_TOP) --timescale 1ns/1ps --threads 4 --cache $(B)/sim/cache \
 	  $(RTL_FILES) $(SIM_MODELS) $(BENCH_FILES) +test=$* > $@ 2>&1 || { tail -5 $@; exit 1; }
 	@tail -1 $@ | grep -q 'BENCH PASS' || { tail -5 $@; exit 1; }
 
