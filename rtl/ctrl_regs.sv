@@ -4,6 +4,7 @@ module ctrl_regs #(
 ) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_enable,
   input  logic        core_req,
   input  logic        axi_req,
 
@@ -90,6 +91,47 @@ module ctrl_regs #(
   assign act = ~core_req & ~axi_req;
   assign write_now = (state == WRITE) & act;
 
+  // CLOCK GATES
+  // Synthesis leaves this module's enables as multiplexers, so each register group has a gate of its
+  // own. Each enable covers every cycle in which a register of its group can change.
+  logic transfer_enable;
+  logic config_enable;
+  logic counter_enable;
+  logic clk_transfer;
+  logic clk_config;
+  logic clk_counter;
+  logic clear_counters;
+  logic [3:0] corrected_step;
+  logic       uncorrectable_step;
+  logic [3:0] mismatch_step;
+  logic       lock_loss_step;
+
+  assign transfer_enable = ~act | (state != IDLE) | (wr_toggle != wr_ack) | (rd_toggle != rd_ack) | coef_rd_req;
+  assign config_enable = write_now;
+  assign counter_enable = clear_counters | (corrected_step != 4'd0) | uncorrectable_step | (mismatch_step != 4'd0)
+                        | lock_loss_step;
+
+  clock_gate u_gate_transfer (
+    .clk(clk),
+    .enable(transfer_enable),
+    .test_enable(test_enable),
+    .gclk(clk_transfer)
+  );
+
+  clock_gate u_gate_config (
+    .clk(clk),
+    .enable(config_enable),
+    .test_enable(test_enable),
+    .gclk(clk_config)
+  );
+
+  clock_gate u_gate_counter (
+    .clk(clk),
+    .enable(counter_enable),
+    .test_enable(test_enable),
+    .gclk(clk_counter)
+  );
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       core_req_last <= 1'b0;
@@ -98,7 +140,7 @@ module ctrl_regs #(
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk_transfer or negedge rst_n) begin
     if (!rst_n) begin
       state <= IDLE;
       wr_ack <= 1'b0;
@@ -164,7 +206,7 @@ module ctrl_regs #(
   end
 
   // address, data and strobes are taken in one cycle
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_transfer) begin
     if (state == IDLE && act) begin
       if (wr_toggle != wr_ack) begin
         address <= wr_addr;
@@ -194,11 +236,9 @@ module ctrl_regs #(
   end
 
   // CONFIGURATION REGISTERS
-  logic clear_counters;
-
   assign clear_counters = write_now & (address == ADDR_CTRL) & strobe[1] & data[8];
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk_config or negedge rst_n) begin
     if (!rst_n) begin
       adapt_freeze <= 1'b0;
       mem_valid <= 1'b0;
@@ -230,10 +270,6 @@ module ctrl_regs #(
   end
 
   // COUNTERS
-  logic [3:0]  corrected_step;
-  logic        uncorrectable_step;
-  logic [3:0]  mismatch_step;
-  logic        lock_loss_step;
   logic [31:0] rs_corrected;
   logic [31:0] rs_uncorrectable;
   logic [31:0] enc_mismatch;
@@ -259,7 +295,7 @@ module ctrl_regs #(
     return sum[32] ? 32'hFFFF_FFFF : sum[31:0];
   endfunction
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk_counter or negedge rst_n) begin
     if (!rst_n) begin
       rs_corrected <= 32'd0;
       rs_uncorrectable <= 32'd0;

@@ -82,6 +82,7 @@ module dmr_top #(
   logic clk_port_first;
   logic clk_port;
   logic clk_eq;
+  logic clk_adapt;
   logic clk_trellis;
   logic clk_deint;
   logic clk_rs;
@@ -119,6 +120,16 @@ module dmr_top #(
     .enable(eq_enable),
     .test_enable(scan_en),
     .gclk(clk_eq)
+  );
+
+  // The equalizer's update path has a gate of its own, which a freeze closes.
+  logic adapt_open;
+
+  clock_gate u_gate_adapt (
+    .clk(clk),
+    .enable(eq_enable & adapt_open),
+    .test_enable(scan_en),
+    .gclk(clk_adapt)
   );
 
   clock_gate u_gate_trellis (
@@ -266,6 +277,7 @@ module dmr_top #(
     .DFE_TAPS(DFE_TAPS)
   ) u_eq (
     .clk(clk_eq),
+    .clk_adapt(clk_adapt),
     .rst_n(core_rst_n),
     .sym_stb(sym_stb),
     .slot(slot),
@@ -302,7 +314,8 @@ module dmr_top #(
     .fe_error_valid(fe_error_valid),
     .coef_rd_ack(coef_rd_ack),
     .coef_rd_data(coef_rd_data),
-    .mse(mse)
+    .mse(mse),
+    .adapt_open(adapt_open)
   );
 
   // TRELLIS DECODER
@@ -608,6 +621,7 @@ module dmr_top #(
   ) u_ctrl_regs (
     .clk(clk),
     .rst_n(core_rst_n),
+    .test_enable(scan_en),
     .core_req(core_req),
     .axi_req(axi_req),
     .wr_toggle(wr_toggle),

@@ -5,6 +5,7 @@ module eq_dfe #(
   parameter int GROUPS = (LANES + 3) / 4
 ) (
   input  logic                          clk,
+  input  logic                          clk_adapt,
   input  logic                          rst_n,
   input  logic [10:0]                   slot_hot,
   input  logic [10:0]                   hist_hot,
@@ -42,7 +43,7 @@ module eq_dfe #(
   assign step = slice_known ? train_step : dfe_step;
   assign shifted = 27'($signed(slice_error)) <<< (4'd15 - step);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk_adapt or negedge rst_n) begin
     if (!rst_n) begin
       error_scaled <= '0;
       error_valid <= 1'b0;
@@ -58,7 +59,7 @@ module eq_dfe #(
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk_adapt or negedge rst_n) begin
     if (!rst_n) begin
       delta_valid <= 1'b0;
     end else begin
@@ -191,6 +192,7 @@ module eq_dfe #(
         .TAPS(TAPS)
       ) u_lane (
         .clk         (clk),
+        .clk_adapt   (clk_adapt),
         .rst_n       (rst_n),
         .slot_hot    (slot_hot),
         .hist_hot    (hist_hot),
@@ -214,6 +216,7 @@ module eq_dfe #(
         .TAPS(TAPS)
       ) u_lane (
         .clk         (clk),
+        .clk_adapt   (clk_adapt),
         .rst_n       (rst_n),
         .slot_hot    (slot_hot),
         .hist_hot    (hist_hot),

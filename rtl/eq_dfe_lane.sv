@@ -3,6 +3,7 @@ module eq_dfe_lane #(
   parameter int TAPS = 11
 ) (
   input  logic               clk,
+  input  logic               clk_adapt,        // update path, stopped while adaptation is frozen
   input  logic               rst_n,
   input  logic [10:0]        slot_hot,
   input  logic [10:0]        hist_hot,
@@ -91,7 +92,7 @@ module eq_dfe_lane #(
   logic signed [25:0] update_full;
   logic signed [20:0] update_delta;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk_adapt or negedge rst_n) begin
     if (!rst_n) begin
       level_operand <= RESET_LEVEL;
     end else if (level_en) begin
@@ -107,7 +108,7 @@ module eq_dfe_lane #(
     .product(update_full)
   );
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk_adapt or negedge rst_n) begin
     if (!rst_n) begin
       update_delta <= '0;
     end else if (update_en) begin
@@ -133,7 +134,7 @@ module eq_dfe_lane #(
   for (genvar i = 0; i < 11; i++) begin : g_coef
     if (tap_present(i)) begin : g_tap
       logic [23:0] value;
-      always_ff @(posedge clk or negedge rst_n) begin
+      always_ff @(posedge clk_adapt or negedge rst_n) begin
         if (!rst_n) begin
           value <= '0;
         end else if (write_en && slot_hot[i]) begin

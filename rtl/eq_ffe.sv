@@ -1,6 +1,7 @@
 // Feed-forward section of 32 taps in three lanes.
 module eq_ffe (
   input  logic               clk,
+  input  logic               clk_adapt,
   input  logic               rst_n,
   input  logic [10:0]        slot_hot,
   input  logic [10:0]        hist_hot,
@@ -26,7 +27,7 @@ module eq_ffe (
   logic [3:0]  product_step;
   logic        product_valid;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk_adapt or negedge rst_n) begin
     if (!rst_n) begin
       error <= '0;
       error_step <= '0;
@@ -38,7 +39,7 @@ module eq_ffe (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk_adapt or negedge rst_n) begin
     if (!rst_n) begin
       product_valid <= 1'b0;
     end else begin
@@ -46,7 +47,7 @@ module eq_ffe (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk_adapt or negedge rst_n) begin
     if (!rst_n) begin
       product_step <= '0;
     end else if (error_valid) begin
@@ -91,6 +92,7 @@ module eq_ffe (
       .LANE(l)
     ) u_lane (
       .clk           (clk),
+      .clk_adapt     (clk_adapt),
       .rst_n         (rst_n),
       .slot_hot      (slot_hot),
       .hist_hot      (hist_hot),

@@ -3,6 +3,7 @@ module eq_ffe_lane #(
   parameter int LANE = 0
 ) (
   input  logic               clk,
+  input  logic               clk_adapt,        // update path, stopped while adaptation is frozen
   input  logic               rst_n,
   input  logic [10:0]        slot_hot,
   input  logic [10:0]        hist_hot,
@@ -86,12 +87,17 @@ module eq_ffe_lane #(
   end
 
   // UPDATE MULTIPLIER
+  // The sample operand is held at zero while no update is due, so that the multiplier stays still
+  // while adaptation is frozen and the filter operands go on changing. The keep stops synthesis from
+  // moving the zeroing behind the multiplier.
+  (* keep *) logic [9:0] update_input;
   logic signed [21:0] update_full;
   logic signed [21:0] update_product;
 
-  assign update_full = $signed(error) * $signed(update_operand);
+  assign update_input = update_operand & {10{update_en}};
+  assign update_full = $signed(error) * $signed(update_input);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk_adapt or negedge rst_n) begin
     if (!rst_n) begin
       update_product <= '0;
     end else if (update_en) begin
@@ -122,7 +128,7 @@ module eq_ffe_lane #(
   for (genvar i = 0; i < 11; i++) begin : g_coef
     if (tap_present(i)) begin : g_tap
       logic [23:0] value;
-      always_ff @(posedge clk or negedge rst_n) begin
+      always_ff @(posedge clk_adapt or negedge rst_n) begin
         if (!rst_n) begin
           value <= (LANE == 0 && i == 0) ? UNITY : 24'h0;
         end else if (write_en && slot_hot[i]) begin

@@ -3,6 +3,7 @@ module eq_top #(
   parameter int DFE_TAPS = 96
 ) (
   input  logic        clk,
+  input  logic        clk_adapt,
   input  logic        rst_n,
   input  logic        sym_stb,
   input  logic [3:0]  slot,
@@ -39,7 +40,8 @@ module eq_top #(
   output logic        fe_error_valid,
   output logic        coef_rd_ack,
   output logic [23:0] coef_rd_data,
-  output logic [23:0] mse
+  output logic [23:0] mse,
+  output logic        adapt_open
 );
 
   localparam int DFE_LANES = (DFE_TAPS + 10) / 11;
@@ -93,6 +95,23 @@ module eq_top #(
     end
   end
 
+  // ADAPTATION CLOCK
+  // The update registers keep their clock for four symbols after a freeze, so that the error valid
+  // flags are cleared before it stops and nothing stale is written when adaptation resumes.
+  logic [5:0] freeze_hold;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      freeze_hold <= 6'd44;
+    end else if (!adapt_freeze) begin
+      freeze_hold <= 6'd44;
+    end else if (freeze_hold != 6'd0) begin
+      freeze_hold <= freeze_hold - 6'd1;
+    end
+  end
+
+  assign adapt_open = !adapt_freeze || freeze_hold != 6'd0;
+
   // SECTIONS
   logic signed [19:0]             ffe_sum;
   logic signed [GROUPS-1:0][19:0] dfe_sum;
@@ -106,6 +125,7 @@ module eq_top #(
 
   eq_ffe u_ffe (
     .clk              (clk),
+    .clk_adapt        (clk_adapt),
     .rst_n            (rst_n),
     .slot_hot         (slot_hot),
     .hist_hot         (ffe_hot),
@@ -125,6 +145,7 @@ module eq_top #(
     .DFE_TAPS(DFE_TAPS)
   ) u_dfe (
     .clk              (clk),
+    .clk_adapt        (clk_adapt),
     .rst_n            (rst_n),
     .slot_hot         (slot_hot),
     .hist_hot         (dfe_hot),
