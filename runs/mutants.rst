@@ -98,4 +98,7 @@ Mutant 4 (bit 2 of a DFE coefficient update inverted) survived run F4. Since ``3
 clean-channel check of ``uncorrectable`` catches it, and now the equalizer model does too, in
 ``lock_odd``.
 
-Sign-off's netlist runs (gatesim) have not been run with this bench.
+Because the new checks follow the equalizer from its first sample, we also ran sign-off's netlist
+runs with this bench (``signoff run signoff/dmr_top.toml --only gatesim``, 2.3 min). All 11 runs
+passed on the synthesized netlist from three random starts and from all ones. The routed netlist was
+not built for that run, so its half of the check did not run.
