@@ -37,7 +37,7 @@ $(B)/stamps/synth: $(RTL_FILES) tools/synth.tcl $(SDC)
 $(B)/stamps/floorplan: $(B)/synth/synth.v flow/setup.tcl flow/floorplan.tcl $(SDC)
 $(B)/stamps/scan_swap: $(B)/1_floorplan.odb flow/setup.tcl flow/scan_swap.tcl
 $(B)/stamps/pdn: $(B)/2_scan_swap.odb flow/setup.tcl flow/pdn.tcl
-$(B)/stamps/place: $(B)/2_pdn.odb flow/setup.tcl flow/place.tcl
+$(B)/stamps/place: $(B)/2_pdn.odb flow/setup.tcl flow/place.tcl flow/port_registers.tcl
 $(B)/stamps/scan_stitch: $(B)/3_global_place.odb flow/setup.tcl flow/scan_stitch.tcl
 $(B)/stamps/detail_place: $(B)/3_scan_stitch.odb flow/setup.tcl flow/detail_place.tcl
 $(B)/stamps/report_place: $(B)/3_detail_place.odb flow/setup.tcl flow/report_place.tcl
