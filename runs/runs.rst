@@ -22,6 +22,7 @@ R4   GDS on P3, with clock gates (F2)    +0.964    0       +0.087     0         
 R5   GDS on P4, chains re-stitched (F3)  +0.440    0       +0.088     0         0    53,894  1,175,210
 R6   GDS on P5, frozen core (F4, F5)     +0.944    0       +0.076     0         0    51,489  1,072,359
 T1   P5 with a west region for eq        +0.030    0       +0.100     7,393     -    -       -
+R7   GDS on P5, port register strips     +0.993    0       +0.061     0         0    51,778  1,073,508
 ===  ==================================  ========  ======  =========  ========  ===  ======  ==========
 
 The setup ends that bound C1 to C4 are the level-1 gates' SCE pins, which the layout SDC times from
@@ -31,6 +32,9 @@ a flop with a functional reset. P5 is the frozen RTL synthesized with a weight o
 732 clock gates), placed in the frozen core of 2,269.44 x 1,409.94 um. T1 held fe_if and the equalizer
 west of x = 1,150 um and stopped in global routing: its overflow column gives the nets that had to
 cross the region's edge, against 3,604 tracks (slack from the tree stage's log).
+R7 is P5 with the port registers of the ``fe_*``, ``uc_*`` and ``s_axi_*`` groups held in strips along
+their edges. Its slack comes from a sign-off run of the slack, clocks and electrical checks alone, and its
+DRC column counts the router's markers, because the KLayout deck was not run.
 
 Records:
 
@@ -40,3 +44,4 @@ Records:
 - ``clock_gating.rst``: clock gates, the tree behind them and the workload power.
 - ``own_checks.rst``: scan shift, unknowns after reset, BIST, gating share, power and clock skew.
 - ``mutants.rst``: the mutants that no bench run catches, and why.
+- ``port_registers.rst``: R7, how the port registers are found and held near their pins.
