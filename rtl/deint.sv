@@ -17,7 +17,8 @@ module deint (
   output logic              dint_valid,
   output logic [7:0]        dint_data,
   output logic [15:0]       dint_index,
-  output logic [5:0][15:0]  bist_dout
+  output logic [5:0][15:0]  bist_dout,
+  output logic              active
 );
 
   localparam int BRANCHES = 52;
@@ -213,6 +214,15 @@ module deint (
 
   assign bist_dout = ram_dout;
 
+  // The wrappers' capture flops load in the cycle after a read, so the unit clock must run then too. This
+  // flag repeats the OR of their read flags, with the same next value and reset.
+  logic reading;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) reading <= 1'b0;
+    else reading <= bist_active ? (bist_men & bist_ren) : ((|ram_men) & ram_ren);
+  end
+
   // OUTPUT
   // The old byte is in the capture flops two cycles after the read request.
   logic        out_stage;
@@ -238,5 +248,11 @@ module deint (
       dint_index <= index;
     end
   end
+
+  // CLOCK REQUEST
+  // High in every cycle at whose end a register or a macro request can change.
+  assign active = byte_valid | lock_pulse | (~frame_lock & (armed | running)) |
+                  lookup_valid | address_valid | write_next | ram_ren | ram_wen | (|ram_men) | reading |
+                  (|out_delay) | dint_valid | bist_active;
 
 endmodule

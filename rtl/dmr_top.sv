@@ -352,6 +352,7 @@ module dmr_top #(
   logic        dint_valid;
   logic [7:0]  dint_data;
   logic [15:0] dint_index;
+  logic        deint_active;
 
   deint u_deint (
     .clk(clk_deint),
@@ -371,7 +372,8 @@ module dmr_top #(
     .dint_valid(dint_valid),
     .dint_data(dint_data),
     .dint_index(dint_index),
-    .bist_dout(deint_bist_dout)
+    .bist_dout(deint_bist_dout),
+    .active(deint_active)
   );
 
   // REED-SOLOMON DECODER
@@ -385,6 +387,7 @@ module dmr_top #(
   /* verilator lint_off UNUSEDSIGNAL */
   logic        rs_busy;
   /* verilator lint_on UNUSEDSIGNAL */
+  logic        rs_active;
 
   rs_dec u_rs (
     .clk(clk_rs),
@@ -410,7 +413,8 @@ module dmr_top #(
     .corrected_inc(corrected_inc),
     .uncorrectable_inc(uncorrectable_inc),
     .busy(rs_busy),
-    .bist_dout(rs_bist_dout)
+    .bist_dout(rs_bist_dout),
+    .active(rs_active)
   );
 
   // INTERLEAVER
@@ -420,6 +424,7 @@ module dmr_top #(
   logic        ob_valid;
   logic [7:0]  ob_data;
   logic        refilled;
+  logic        intlv_active;
 
   intlv u_intlv (
     .clk(clk_intlv),
@@ -443,7 +448,8 @@ module dmr_top #(
     .cwb_rd_cw(cwb_rd_cw),
     .cwb_rd_pos(cwb_rd_pos),
     .refilled(refilled),
-    .bist_dout(intlv_bist_dout)
+    .bist_dout(intlv_bist_dout),
+    .active(intlv_active)
   );
 
   // TRELLIS ENCODER
@@ -456,6 +462,7 @@ module dmr_top #(
   logic        muted;
   logic        state_loaded;
   logic [3:0]  mismatch_inc;
+  logic        tcm_active;
 
   tcm_enc u_tcm (
     .clk(clk_tcm),
@@ -483,7 +490,8 @@ module dmr_top #(
     .started(started),
     .muted(muted),
     .state_loaded(state_loaded),
-    .mismatch_inc(mismatch_inc)
+    .mismatch_inc(mismatch_inc),
+    .active(tcm_active)
   );
 
   // PULSE SHAPING
@@ -548,6 +556,10 @@ module dmr_top #(
     .coef_wake(coef_wake),
     .mbist_en(mbist_en),
     .mbist_on(mbist_on),
+    .deint_active(deint_active),
+    .rs_active(rs_active),
+    .intlv_active(intlv_active),
+    .tcm_active(tcm_active),
     .eq_enable(eq_enable),
     .trellis_enable(trellis_enable),
     .deint_enable(deint_enable),

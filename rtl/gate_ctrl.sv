@@ -1,4 +1,4 @@
-// Registered enables of the level-1 clock gates.
+// Enables of the level-1 clock gates.
 module gate_ctrl (
   input  logic clk,
   input  logic rst_n,
@@ -10,6 +10,10 @@ module gate_ctrl (
   input  logic coef_wake,
   input  logic mbist_en,
   input  logic mbist_on,
+  input  logic deint_active,
+  input  logic rs_active,
+  input  logic intlv_active,
+  input  logic tcm_active,
   output logic eq_enable,
   output logic trellis_enable,
   output logic deint_enable,
@@ -23,6 +27,10 @@ module gate_ctrl (
   logic [3:0] frame_lock_last;
   logic mbist_request;
   logic locked;
+  logic deint_window;
+  logic rs_window;
+  logic intlv_window;
+  logic tcm_window;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -47,22 +55,30 @@ module gate_ctrl (
     if (!rst_n) begin
       eq_enable <= 1'b0;
       trellis_enable <= 1'b0;
-      deint_enable <= 1'b0;
-      rs_enable <= 1'b0;
-      intlv_enable <= 1'b0;
-      tcm_enable <= 1'b0;
+      deint_window <= 1'b0;
+      rs_window <= 1'b0;
+      intlv_window <= 1'b0;
+      tcm_window <= 1'b0;
       rrc_enable <= 1'b0;
       mbist_enable <= 1'b0;
     end else begin
       eq_enable <= samples_present | seg_lock | coef_wake | mbist_on;
       trellis_enable <= locked | mbist_on;
-      deint_enable <= locked | mbist_on;
-      rs_enable <= locked | mbist_on;
-      intlv_enable <= locked | mbist_on;
-      tcm_enable <= locked | mbist_on;
+      deint_window <= locked | mbist_on;
+      rs_window <= locked | mbist_on;
+      intlv_window <= locked | mbist_on;
+      tcm_window <= locked | mbist_on;
       rrc_enable <= locked | started | mbist_on;
       mbist_enable <= mbist_request | mbist_on;
     end
   end
+
+  // BYTE-RATE UNITS
+  // Inside their window these units are clocked only in cycles in which they ask for it. Their requests
+  // come from flops and go straight into the gates, whose latches hold them through the high phase.
+  assign deint_enable = deint_window & deint_active;
+  assign rs_enable = rs_window & rs_active;
+  assign intlv_enable = intlv_window & intlv_active;
+  assign tcm_enable = tcm_window & tcm_active;
 
 endmodule

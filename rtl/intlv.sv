@@ -21,7 +21,8 @@ module intlv (
   output logic [8:0]        cwb_rd_cw,
   output logic [7:0]        cwb_rd_pos,
   output logic              refilled,
-  output logic [5:0][15:0]  bist_dout
+  output logic [5:0][15:0]  bist_dout,
+  output logic              active
 );
 
   localparam int BRANCHES = 52;
@@ -329,6 +330,15 @@ module intlv (
 
   assign bist_dout = ram_dout;
 
+  // The wrappers' capture flops load in the cycle after a read, so the unit clock must run then too. This
+  // flag repeats the OR of their read flags, with the same next value and reset.
+  logic reading;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) reading <= 1'b0;
+    else reading <= bist_active ? (bist_men & bist_ren) : ((|ram_men) & ram_ren);
+  end
+
   // OUTPUT
   // The old byte has been in the capture flops since two cycles after its read, before the codeword byte arrives.
   logic [15:0] old_word;
@@ -359,5 +369,10 @@ module intlv (
       if (produced == 14'(REFILL_BYTES - 1)) refilled <= 1'b1;
     end
   end
+
+  // CLOCK REQUEST
+  // High in every cycle at whose end a register or a macro request can change.
+  assign active = ob_restart | setup_busy | ob_req | serve | cwb_rd_req | lookup_valid | address_valid |
+                  arrive | ram_ren | ram_wen | (|ram_men) | reading | ob_valid | bist_active;
 
 endmodule

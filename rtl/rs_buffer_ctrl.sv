@@ -25,7 +25,8 @@ module rs_buffer_ctrl (
   output logic [8:0]      mem_addr,
   output logic [15:0]     mem_din,
   output logic [15:0]     mem_bm,
-  input  logic [15:0]     mem_dout
+  input  logic [15:0]     mem_dout,
+  output logic            active
 );
 
   // Word address (buffer * 208 + position) / 2, with position[0] as the lane
@@ -179,6 +180,7 @@ module rs_buffer_ctrl (
   logic [2:0] return_read;
   logic [2:0] return_fix;
   logic [2:0] return_lane;
+  logic       next_lane;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -191,8 +193,10 @@ module rs_buffer_ctrl (
     end
   end
 
+  assign next_lane = read_request ? read_position[0] : fix_lane;
+
   always_ff @(posedge clk) begin
-    return_lane <= {return_lane[1:0], read_request ? read_position[0] : fix_lane};
+    return_lane <= {return_lane[1:0], next_lane};
   end
 
   assign read_lane_byte = return_lane[2] ? mem_dout[15:8] : mem_dout[7:0];
@@ -206,5 +210,11 @@ module rs_buffer_ctrl (
   always_ff @(posedge clk) begin
     if (return_read[2]) read_data <= read_lane_byte;
   end
+
+  // CLOCK REQUEST
+  // The lane shift register has no enable, so it asks for the clock until it holds three copies of its input.
+  assign active = read_request | write_valid | write_pending | correct_start | (fix_state != FIX_IDLE) |
+                  correct_done | mem_men | mem_wen | mem_ren | (|return_read) | (|return_fix) | read_valid |
+                  (return_lane != {return_lane[1:0], next_lane});
 
 endmodule

@@ -12,7 +12,8 @@ module rs_chien (
   output logic [7:0]       odd_sum,
   output logic [7:0]       evaluator_sum,
   output logic [3:0]       root_count,
-  output logic             done
+  output logic             done,
+  output logic             active
 );
 
   // POSITION COUNTER
@@ -94,5 +95,8 @@ module rs_chien (
       done <= last_delayed && !cancel;
     end
   end
+
+  // CLOCK REQUEST
+  assign active = start | running | sum_valid | sum_last | last_delayed | done;
 
 endmodule

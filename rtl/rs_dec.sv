@@ -23,7 +23,8 @@ module rs_dec (
   output logic [3:0]  corrected_inc,
   output logic        uncorrectable_inc,
   output logic        busy,
-  output logic [15:0] bist_dout
+  output logic [15:0] bist_dout,
+  output logic        active
 );
 
   // Codeword 261 is the first to start in a field (n = 51), and 312 codewords keep its buffer at 261 mod 4.
@@ -158,6 +159,9 @@ module rs_dec (
   logic             finish;
   logic [9:0][7:0]  error_position;
   logic [9:0][7:0]  error_value;
+  logic             keyeq_active;
+  logic             chien_active;
+  logic             forney_active;
 
   assign keyeq_start = check && nonzero && (decode == DEC_IDLE) && !cancel;
   assign chien_start = (decode == DEC_SOLVE) && keyeq_done && (length <= 5'd10);
@@ -194,7 +198,8 @@ module rs_dec (
     .done(keyeq_done),
     .length(length),
     .locator(locator),
-    .evaluator(evaluator)
+    .evaluator(evaluator),
+    .active(keyeq_active)
   );
 
   rs_chien u_chien (
@@ -210,7 +215,8 @@ module rs_dec (
     .odd_sum(odd_sum),
     .evaluator_sum(evaluator_sum),
     .root_count(root_count),
-    .done(chien_done)
+    .done(chien_done),
+    .active(chien_active)
   );
 
   rs_forney u_forney (
@@ -222,7 +228,8 @@ module rs_dec (
     .odd_sum(odd_sum),
     .evaluator_sum(evaluator_sum),
     .error_position(error_position),
-    .error_value(error_value)
+    .error_value(error_value),
+    .active(forney_active)
   );
 
   // RESULT
@@ -252,6 +259,7 @@ module rs_dec (
   logic [15:0] mem_din;
   logic [15:0] mem_bm;
   logic [15:0] mem_dout;
+  logic        buffer_active;
 
   rs_buffer_ctrl u_buffer_ctrl (
     .clk(clk),
@@ -279,7 +287,8 @@ module rs_dec (
     .mem_addr(mem_addr),
     .mem_din(mem_din),
     .mem_bm(mem_bm),
-    .mem_dout(mem_dout)
+    .mem_dout(mem_dout),
+    .active(buffer_active)
   );
 
   sram_512x16 u_cwbuf (
@@ -302,6 +311,22 @@ module rs_dec (
   );
 
   assign bist_dout = mem_dout;
+
+  // The wrapper's capture flops load in the cycle after a read, so the unit clock must run then too. This
+  // flag repeats the wrapper's read flag, with the same next value and reset.
+  logic reading;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) reading <= 1'b0;
+    else reading <= bist_active ? (bist_men & bist_ren) : (mem_men & mem_ren);
+  end
+
+  // CLOCK REQUEST
+  // High in every cycle at whose end a register or a macro request can change.
+  assign active = dint_valid | (cancel != (lock_pulse | !frame_lock)) | (cancel & (tracking | busy)) |
+                  receive_valid | syndrome_done | check | (decode != DEC_IDLE) | (|corrected_inc) |
+                  uncorrectable_inc | keyeq_active | chien_active | forney_active | buffer_active | reading |
+                  bist_active;
 
   // CHECKS
   // A read of a buffer that is still being filled or decoded means the output frame is too early.

@@ -8,7 +8,8 @@ module rs_forney (
   input  logic [7:0]      odd_sum,
   input  logic [7:0]      evaluator_sum,
   output logic [9:0][7:0] error_position,
-  output logic [9:0][7:0] error_value
+  output logic [9:0][7:0] error_value,
+  output logic            active
 );
 
   // INVERSE STAGE
@@ -60,5 +61,8 @@ module rs_forney (
       end
     end
   end
+
+  // CLOCK REQUEST
+  assign active = clear | root_valid | inverse_valid;
 
 endmodule

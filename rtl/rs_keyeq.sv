@@ -9,7 +9,8 @@ module rs_keyeq (
   output logic             done,
   output logic [4:0]       length,
   output logic [10:0][7:0] locator,
-  output logic [9:0][7:0]  evaluator
+  output logic [9:0][7:0]  evaluator,
+  output logic             active
 );
 
   typedef enum logic [1:0] {
@@ -227,5 +228,8 @@ module rs_keyeq (
 
     assign evaluator[k] = aux[k];
   end
+
+  // CLOCK REQUEST
+  assign active = start | (phase != IDLE) | done | stage1_valid | stage2_valid | chien_step;
 
 endmodule

@@ -15,7 +15,8 @@ module tcm_coder (
   output logic        pop,
   output logic [2:0]  level,
   output logic        state_loaded,
-  output logic [3:0]  mismatch_inc
+  output logic [3:0]  mismatch_inc,
+  output logic        active
 );
 
   localparam int STREAMS = 12;
@@ -136,5 +137,9 @@ module tcm_coder (
       mismatch_inc <= '0;
     end
   end
+
+  // CLOCK REQUEST
+  assign active = step | preload | check | counting | (|mismatch_inc) |
+                  (clear & (state_loaded | (|state) | (|last_difference)));
 
 endmodule

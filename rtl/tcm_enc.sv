@@ -25,7 +25,8 @@ module tcm_enc (
   output logic        started,
   output logic        muted,
   output logic        state_loaded,
-  output logic [3:0]  mismatch_inc
+  output logic [3:0]  mismatch_inc,
+  output logic        active
 );
 
   // Symbol values are 4 v + 5 in six bits: 8 z - 23 for level index z, 25 and -15 for +5 and -5.
@@ -216,6 +217,7 @@ module tcm_enc (
   logic pop;
   logic [7:0] head;
   logic staging_empty;
+  logic staging_active;
 
   tcm_staging u_staging (
     .clk(clk),
@@ -227,13 +229,15 @@ module tcm_enc (
     .pop(pop),
     .ob_req(ob_req),
     .head(head),
-    .empty(staging_empty)
+    .empty(staging_empty),
+    .active(staging_active)
   );
 
   // ENCODERS
   logic [35:0] export_kept;
   logic export_present;
   logic [2:0] level;
+  logic coder_active;
 
   tcm_coder u_coder (
     .clk(clk),
@@ -251,7 +255,8 @@ module tcm_enc (
     .pop(pop),
     .level(level),
     .state_loaded(state_loaded),
-    .mismatch_inc(mismatch_inc)
+    .mismatch_inc(mismatch_inc),
+    .active(coder_active)
   );
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -326,6 +331,10 @@ module tcm_enc (
     else settled <= settled_next;
   end
 
+  logic muted_next;
+
+  assign muted_next = force_mute || !started_next || (!mem_valid && !(refilled && settled_next));
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       sym_valid <= 1'b0;
@@ -335,7 +344,7 @@ module tcm_enc (
     end else begin
       sym_valid <= out_stb;
       started <= started_next;
-      muted <= force_mute || !started_next || (!mem_valid && !(refilled && settled_next));
+      muted <= muted_next;
       if (!frame_lock) begin
         sym_value <= '0;
       end else if (out_stb) begin
@@ -343,6 +352,14 @@ module tcm_enc (
       end
     end
   end
+
+  // CLOCK REQUEST
+  // High in every cycle at whose end a register can change. The output flags have no enable and follow
+  // the lock and the control bits, so they ask for the clock whenever their next value differs.
+  assign active = out_stb | (|stage) | sym_valid | lock_pulse | export_valid | preload | (|plan) | ob_restart |
+                  (!frame_lock & (lock_seen | planned | running | go | export_present | (|sym_value))) |
+                  (settled != settled_next) | (started != started_next) | (muted != muted_next) |
+                  staging_active | coder_active;
 
   // CHECKS
   staging_never_empty : assert property (@(posedge clk)

@@ -9,7 +9,8 @@ module tcm_staging (
   input  logic       pop,
   output logic       ob_req,
   output logic [7:0] head,
-  output logic       empty
+  output logic       empty,
+  output logic       active
 );
 
   localparam int DEPTH = 24;
@@ -21,11 +22,13 @@ module tcm_staging (
   logic pending;
   logic push;
   logic take;
+  logic request;
 
   assign push = fill && ob_valid && pending;
   assign take = fill && pop && (count != 5'd0);
   assign head = buffer[read_pointer];
   assign empty = (count == 5'd0);
+  assign request = (slot == 4'd10) && !pending && (count < 5'(DEPTH));
 
   // REQUESTS
   // One request per symbol, registered on slot 10 so that it is high on slot 0, and only while
@@ -39,7 +42,7 @@ module tcm_staging (
       pending <= 1'b0;
     end else begin
       ob_req <= 1'b0;
-      if (slot == 4'd10 && !pending && count < 5'(DEPTH)) begin
+      if (request) begin
         ob_req <= 1'b1;
         pending <= 1'b1;
       end else if (ob_valid) begin
@@ -78,5 +81,9 @@ module tcm_staging (
       end
     end
   end
+
+  // CLOCK REQUEST
+  assign active = ob_req | ob_valid | pop | (fill & request) |
+                  (!fill & (pending | (|read_pointer) | (|write_pointer) | (|count)));
 
 endmodule
