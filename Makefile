@@ -18,7 +18,7 @@ SDC := constraints/common.sdc constraints/async_inputs.sdc constraints/synth.sdc
 SIGNOFF := signoff run signoff/$(TOP).toml -j 8
 
 .DELETE_ON_ERROR:
-.PHONY: all rtl-lint sim units synth floorplan place picture check early floorplan-check equivalence cts route final views signoff clean FORCE
+.PHONY: all rtl-lint gating-proof sim units synth floorplan place picture check early floorplan-check equivalence cts route final views signoff clean FORCE
 all: place
 
 include tools/tools.mk
@@ -58,6 +58,11 @@ rtl-lint:
 	  > $(B)/lint.log 2>&1 \
 	  || { cat $(B)/lint.log; exit 1; }
 	@! grep -A4 -E '^%(Warning|Error)[^:]*: rtl/' $(B)/lint.log
+
+# The byte-rate units' clock requests: in any state and with any inputs, no register and no macro request
+# of the unit changes while its output active is low.
+gating-proof:
+	python3 scripts/gating_proof.py --work $(B)/gating_proof $(RTL_FILES)
 
 sim: $(foreach test,$(TESTS),$(B)/sim/$(test).log)
 
