@@ -456,7 +456,8 @@ each register-file word and each pipeline stage with its own enable, which
 synthesis turns into gates, and in every SRAM wrapper one gate for the macro
 clock (A_CLK and A_BIST_CLK share it) and one for the dout capture flops.
 
-Level-1 enables, registered in gate_ctrl:
+Level-1 enables from gate_ctrl. Every term is registered there except the
+active outputs of the byte-rate units:
 
 =======================================  ==================================================
 unit                                     enable
@@ -464,8 +465,9 @@ unit                                     enable
 fe_if, timebase, ctrl_regs, gate_ctrl    always on
 eq                                       samples_present or seg_lock or a coefficient
                                          read or mbist_on
-trellis, deint, rs, intlv, tcm           field_known or frame_lock, held four cycles
+trellis                                  field_known or frame_lock, held four cycles
                                          after frame_lock drops, or mbist_on
+deint, rs, intlv, tcm                    the unit's active, while the trellis term holds
 rrc datapath                             as trellis, or started, or mbist_on
 mbist                                    mbist_en registered once, or mbist_on
 port group                               held at 1
@@ -482,6 +484,47 @@ from lock on, so that the zero symbols sent before the start flush its
 history. A coefficient read opens the eq gate for its duration. The target is
 90% or more of all flops behind a gate. Our own count on the frozen routed
 netlist is 95.6%, with 87.6% behind two levels and 745 level-2 gates.
+
+deint, rs and intlv handle one byte in 44 cycles and tcm one symbol in 11, so
+their gates open only in the cycles in which the unit asks for its clock. Each
+of these units drives an output active, an OR of its own flops and of its
+input strobes (byte_valid, dint_valid, cwb_rd_req, ob_req, out_stb,
+lock_pulse and the like). active is 1 in every cycle at whose end one of the
+unit's registers or SRAM requests would change. gate_ctrl takes the AND of
+active and the registered lock window, so a unit sees the same clock edges as
+with the window alone, less those that change nothing.
+
+- active goes straight into the gate. The latch of sg13g2_slgcp_1 holds it
+  through the high phase. On the layout with these enables, after the routing
+  stage's repair and with global-routing parasitics, the gating checks of the
+  four gates keep 3.19 ns or more of setup slack at the slow corner.
+- A register without an enable asks for the clock while its next value
+  differs from its present one. This covers the lane shift register of the
+  codeword buffer port and the started, muted and settled flags of tcm.
+- The read flags of the SRAM wrappers are not visible at their ports. deint,
+  rs and intlv therefore each keep a flag reading with the same next value and
+  reset as the OR of their wrappers' read flags, so that the clock runs in the
+  cycle in which the capture flops load.
+
+``make gating-proof`` proves this for each of the four units on its own RTL,
+from any state and with any inputs: while active is low, no register's next
+value differs from its present value, no gate inside the unit is enabled and
+no macro sees A_MEN or A_BIST_EN. It also proves that reading follows the
+wrapper flags. The proof runs as a one-step SAT problem in Yosys, and any
+failure, error or timeout fails the target.
+
+Share of the steady window's cycles in which each gate passed an edge,
+counted from its output toggles in the activity of our own power check on the
+routed netlist with these enables:
+
+=======  =============  ==============
+unit     workload_full  workload_track
+=======  =============  ==============
+deint    15.8%          15.8%
+rs       26.7%          20.4%
+intlv    15.7%          15.7%
+tcm      52.2%          52.2%
+=======  =============  ==============
 
 Each macro's clock is taken from the tree about 0.5 ns ahead of its registers,
 with A_CLK slew at or below 0.1 ns. That takes 0.5 ns off the macro input
