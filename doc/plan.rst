@@ -462,9 +462,13 @@ active outputs of the byte-rate units:
 =======================================  ==================================================
 unit                                     enable
 =======================================  ==================================================
-fe_if, timebase, ctrl_regs, gate_ctrl    always on
+fe_if, timebase, gate_ctrl               always on
+ctrl_regs transfer, configuration,       the group's own change condition, see below
+counters
 eq                                       samples_present or seg_lock or a coefficient
                                          read or mbist_on
+eq update path                           the eq enable, while ADAPT_FREEZE is clear and
+                                         for 44 cycles after it is set
 trellis                                  field_known or frame_lock, held four cycles
                                          after frame_lock drops, or mbist_on
 deint, rs, intlv, tcm                    the unit's active, while the trellis term holds
@@ -484,6 +488,28 @@ from lock on, so that the zero symbols sent before the start flush its
 history. A coefficient read opens the eq gate for its duration. The target is
 90% or more of all flops behind a gate. Our own count on the frozen routed
 netlist is 95.6%, with 87.6% behind two levels and 745 level-2 gates.
+
+The equalizer's update registers (the error registers, update products,
+feedback level operands and every coefficient) have a level-1 gate of their
+own beside the eq gate. Its enable is the eq enable and the eq's adapt_open,
+which is high while ADAPT_FREEZE is clear and for 44 cycles after it is set.
+Within one symbol of the freeze the error valid flags are cleared, so nothing
+stale is written when adaptation resumes, and the filter keeps reading the
+held coefficients. While no update is due, the feed-forward update
+multiplier's sample operand is zero, so that it stays still while the filter
+operands go on changing.
+
+ctrl_regs has three gates whose enables come straight from its own flops and
+from the AXI engine's toggles:
+
+- transfer (state, acknowledges, read data, coefficient read request, address
+  and write data): a reset request, a state other than IDLE, a toggle that
+  differs from its acknowledge, or a coefficient read request
+- configuration (CTRL, STEP and ENC_STATE): a register write
+- counters: a clear, or a non-zero step of any counter
+
+The toggles are aclk registers, whose edges are clk edges, so these enables
+have a full clk period like the registers they replace.
 
 deint, rs and intlv handle one byte in 44 cycles and tcm one symbol in 11, so
 their gates open only in the cycles in which the unit asks for its clock. Each
