@@ -467,8 +467,8 @@ ctrl_regs transfer, configuration,       the group's own change condition, see b
 counters
 eq                                       samples_present or seg_lock or a coefficient
                                          read or mbist_on
-eq update path                           the eq enable, while ADAPT_FREEZE is clear and
-                                         for 44 cycles after it is set
+eq update path                           samples_present or seg_lock or mbist_on, while
+                                         ADAPT_FREEZE is clear or an update is pending
 trellis                                  field_known or frame_lock, held four cycles
                                          after frame_lock drops, or mbist_on
 deint, rs, intlv, tcm                    the unit's active, while the trellis term holds
@@ -491,13 +491,15 @@ netlist is 95.6%, with 87.6% behind two levels and 745 level-2 gates.
 
 The equalizer's update registers (the error registers, update products,
 feedback level operands and every coefficient) have a level-1 gate of their
-own beside the eq gate. Its enable is the eq enable and the eq's adapt_open,
-which is high while ADAPT_FREEZE is clear and for 44 cycles after it is set.
-Within one symbol of the freeze the error valid flags are cleared, so nothing
-stale is written when adaptation resumes, and the filter keeps reading the
-held coefficients. While no update is due, the feed-forward update
-multiplier's sample operand is zero, so that it stays still while the filter
-operands go on changing.
+own beside the eq gate. Its enable is the eq enable without the coefficient
+read term, and the eq's adapt_open, which is high while ADAPT_FREEZE is clear
+or while either section still holds an error, product or delta valid flag.
+With the freeze set and every flag clear, no update register can change, and
+the filter keeps reading the held coefficients. A coefficient read opens only
+the eq gate, so the updates left pending when the samples stopped cannot
+write while the read runs in an arbitrary slot. While no update is due, the
+feed-forward update multiplier's sample operand is zero, so that it stays
+still while the filter operands go on changing.
 
 ctrl_regs has three gates whose enables come straight from its own flops and
 from the AXI engine's toggles:

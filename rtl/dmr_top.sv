@@ -124,10 +124,11 @@ module dmr_top #(
 
   // The equalizer's update path has a gate of its own, which a freeze closes.
   logic adapt_open;
+  logic adapt_enable;
 
   clock_gate u_gate_adapt (
     .clk(clk),
-    .enable(eq_enable & adapt_open),
+    .enable(adapt_enable),
     .test_enable(scan_en),
     .gclk(clk_adapt)
   );
@@ -573,7 +574,9 @@ module dmr_top #(
     .rs_active(rs_active),
     .intlv_active(intlv_active),
     .tcm_active(tcm_active),
+    .adapt_open(adapt_open),
     .eq_enable(eq_enable),
+    .adapt_enable(adapt_enable),
     .trellis_enable(trellis_enable),
     .deint_enable(deint_enable),
     .rs_enable(rs_enable),

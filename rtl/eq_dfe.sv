@@ -20,6 +20,7 @@ module eq_dfe #(
   input  logic [3:0]                    dfe_step,
   input  logic [3:0]                    train_step,
   input  logic                          adapt_freeze,
+  output logic                          update_pending,
   input  logic [15:0]                   sym_count,
   input  logic                          fix_valid,
   input  logic [15:0]                   fix_tag,
@@ -66,6 +67,8 @@ module eq_dfe #(
       delta_valid <= error_valid;
     end
   end
+
+  assign update_pending = error_valid | delta_valid;
 
   // TRELLIS OVERWRITE, STAGE 1: AGE OF THE SYMBOL
   logic [15:0] fix_age_full;

@@ -13,6 +13,7 @@ module eq_ffe (
   input  logic [3:0]         ffe_step,
   input  logic [3:0]         train_step,
   input  logic               adapt_freeze,
+  output logic               update_pending,
   output logic signed [19:0] ffe_sum,
   output logic [2:0][23:0]   coef_data
 );
@@ -54,6 +55,8 @@ module eq_ffe (
       product_step <= error_step;
     end
   end
+
+  assign update_pending = error_valid | product_valid;
 
   // LANES
   logic [LANES-1:0][9:0]         hist_data;

@@ -96,21 +96,13 @@ module eq_top #(
   end
 
   // ADAPTATION CLOCK
-  // The update registers keep their clock for four symbols after a freeze, so that the error valid
-  // flags are cleared before it stops and nothing stale is written when adaptation resumes.
-  logic [5:0] freeze_hold;
+  // While frozen, the update registers keep their clock until both sections have cleared their valid
+  // flags, so that nothing stale is written when adaptation resumes. With the flags clear and the freeze
+  // set, no update register can change.
+  logic ffe_pending;
+  logic dfe_pending;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      freeze_hold <= 6'd44;
-    end else if (!adapt_freeze) begin
-      freeze_hold <= 6'd44;
-    end else if (freeze_hold != 6'd0) begin
-      freeze_hold <= freeze_hold - 6'd1;
-    end
-  end
-
-  assign adapt_open = !adapt_freeze || freeze_hold != 6'd0;
+  assign adapt_open = !adapt_freeze || ffe_pending || dfe_pending;
 
   // SECTIONS
   logic signed [19:0]             ffe_sum;
@@ -137,6 +129,7 @@ module eq_top #(
     .ffe_step         (ffe_step),
     .train_step       (train_step),
     .adapt_freeze     (adapt_freeze),
+    .update_pending   (ffe_pending),
     .ffe_sum          (ffe_sum),
     .coef_data        (ffe_coef)
   );
@@ -160,6 +153,7 @@ module eq_top #(
     .dfe_step         (dfe_step),
     .train_step       (train_step),
     .adapt_freeze     (adapt_freeze),
+    .update_pending   (dfe_pending),
     .sym_count        (sym_count),
     .fix_valid        (fix_valid),
     .fix_tag          (fix_tag),

@@ -14,7 +14,9 @@ module gate_ctrl (
   input  logic rs_active,
   input  logic intlv_active,
   input  logic tcm_active,
+  input  logic adapt_open,
   output logic eq_enable,
+  output logic adapt_enable,
   output logic trellis_enable,
   output logic deint_enable,
   output logic rs_enable,
@@ -31,6 +33,7 @@ module gate_ctrl (
   logic rs_window;
   logic intlv_window;
   logic tcm_window;
+  logic adapt_window;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -54,6 +57,7 @@ module gate_ctrl (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       eq_enable <= 1'b0;
+      adapt_window <= 1'b0;
       trellis_enable <= 1'b0;
       deint_window <= 1'b0;
       rs_window <= 1'b0;
@@ -63,6 +67,7 @@ module gate_ctrl (
       mbist_enable <= 1'b0;
     end else begin
       eq_enable <= samples_present | seg_lock | coef_wake | mbist_on;
+      adapt_window <= samples_present | seg_lock | mbist_on;
       trellis_enable <= locked | mbist_on;
       deint_window <= locked | mbist_on;
       rs_window <= locked | mbist_on;
@@ -72,6 +77,11 @@ module gate_ctrl (
       mbist_enable <= mbist_request | mbist_on;
     end
   end
+
+  // EQUALIZER UPDATE PATH
+  // A coefficient read opens the eq gate but not this one, so that updates left pending when the
+  // samples stopped cannot write while the read runs in an arbitrary slot.
+  assign adapt_enable = adapt_window & adapt_open;
 
   // BYTE-RATE UNITS
   // Inside their window these units are clocked only in cycles in which they ask for it. Their requests
