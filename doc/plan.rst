@@ -370,29 +370,36 @@ symbol. A decision waits 8 cycles in the history before the first feedback tap
 reads it, and an assertion in eq_dfe checks that read.
 
 Every decision history entry is first written with the slicer's decision.
-trellis_dec overwrites the entry of symbol j, addressed by its sym_count tag,
-once that stream has two more symbols: 24 symbols later in mid-segment and 36
-across a segment sync. With the decoder pipeline the decision of symbol j
-arrives in the symbol period of j + 25 and j + 37 (both seen in
-workload_full), so taps from about 26 on read trellis decisions in
-mid-segment. Across the field sync the delay is 856 or 868 symbols, beyond the
-feedback span, so the taps read slicer decisions for the last symbols of data
-segment 311. trellis_dec returns decisions only from the lock field sync on.
-Segment sync symbols (once segment lock holds) and, while TRAIN_ENABLE is set,
-field sync positions 4 to 819 enter the history as their known levels. The
-middle PN63 counts as known only once the parity is known, from the field
-after lock. The precode symbols enter as slicer decisions.
+trellis_dec then writes back its own decision for data symbol j, addressed by
+its sym_count tag, once the stream of j has two more data symbols and all
+three were sliced with the frame position known (field_known) in one field.
+The second of them comes 24 symbols after j in mid-segment and 36 across a
+segment sync, and the write-back lands at the end of slot 6 of the period
+after it, the period of symbol j + 25 or j + 37. Across the field sync the
+distance is 856 or 868 symbols, beyond the feedback span, so those decisions
+are dropped and the taps read slicer decisions for the last symbols of data
+segment 311. Precode symbols are never written back. A write-back wins over a
+slicer write or a lane transfer to the same entry in the same cycle. On a
+stream's first steps after lock the decoder starts from equal metrics, so it
+can return a wrong level there.
+
+Segment sync symbols enter the history as their known levels from the symbol
+that declares segment lock on, which is the third sync itself. While
+TRAIN_ENABLE is set, field sync positions 4 to 819 enter as known levels too,
+the middle PN63 only once the parity is known, from the field after lock. The
+precode symbols enter as slicer decisions.
 
 The LMS update with e(n) runs in the symbol period after symbol n, from slot 2
-for the feed-forward taps and one cycle later for the feedback taps, and reads
-the history at the matching older position, so error and data always belong to
-the same symbol. The step is 2^-shift with the shifts from STEP. The training
-step applies to every symbol with a known level as above. The equalizer adapts
-decision-directed on every sample it receives, before lock too. ADAPT_FREEZE
-stops every update, training included, by holding the enables of the update
-registers, which synthesis turns into clock gates. After a core reset every
-coefficient is back at its reset value and adaptation starts again from the
-first sample.
+for the feed-forward taps and one cycle later for the feedback taps, and ends
+early in the period after that. It reads the histories at the matching older
+position, so e(n) is paired with x(n-k) and d(n-k) while samples arrive
+without a gap (section Gaps in the input gives the exceptions). The step is
+2^-shift with the shifts from STEP. The training step applies to every symbol
+with a known level as above. The equalizer adapts decision-directed on every
+sample that it slices, before lock too. ADAPT_FREEZE stops every update,
+training included, by holding the enables of the update registers, which
+synthesis turns into clock gates. After a core reset every coefficient is back
+at its reset value, and adaptation starts again from the second sample.
 
 Fixed timing between units:
 
@@ -407,6 +414,109 @@ tcm_enc to intlv (ob_req)              on slot 0 only, answer within 10 cycles
 coefficient readback (coef_rd_req)     acknowledge 2 to 12 cycles later
 tcm_enc to RRC (sym_valid)             one cycle after out_stb
 =====================================  ==============================================
+
+Equalizer arithmetic
+~~~~~~~~~~~~~~~~~~~~
+
+The equalizer computes in integers, and the rules below fix its outputs bit
+for bit. c_k and b_k are the 24-bit Q2.22 coefficients as FFE_COEF and
+DFE_COEF read them, x is the fe_sample value, and a decision history entry
+holds a level index L from 0 to 7, whose nominal sample value is
+32v + 40 = 8(8L - 23). Every division rounds down.
+
+Each product uses bits 23:8 of its coefficient. The sum of symbol n is formed
+in units of 1/64 sample with an offset of 216.5 sample units (13,856) and
+wraps at 20 bits::
+
+   S(n) = 13856 + sum of floor(floor(c_k / 256) x(n-k) / 256),  k = 0 to 31
+                - sum of floor(floor(b_k / 256) (8 L(n-k) - 23) / 32),  k = 1 to DFE_TAPS
+
+   S(n) taken as a signed 20-bit value,  q = floor(S(n) / 64)
+
+q is floor(y + 216.5) for the equalizer output y in sample units. The slicer
+and the error follow from q:
+
+=========  ================================================================
+quantity   rule
+=========  ================================================================
+decision   0 for q < 0, 7 for q > 511, floor(q / 64) otherwise
+reference  r = the known level where one applies, the decision otherwise
+error      e = q - 64r - 32, saturated to -2,048 and 2,047
+=========  ================================================================
+
+The decision thresholds therefore lie at y = 64L - 216.5 for L = 1 to 7, half
+a unit below the midpoints between the nominal levels. The error is
+floor(y - (32v + 40) + 0.5) for the reference level v, so a value halfway
+between two units rounds up.
+
+The update with e(n) uses the shift s from STEP, the training shift when the
+symbol's reference is a known level, and saturates every coefficient at 24
+bits:
+
+============  =================================================================
+section       new coefficient
+============  =================================================================
+feed-forward  c_k - floor(e(n) x(n-k) 2^(8-s) + 0.5)
+feedback      b_k + floor((g (8 L(n-k) - 23) + 8) / 16), where g is e(n) 2^(15-s)
+              saturated to 19 bits (-262,144 to 262,143)
+============  =================================================================
+
+Without the saturation of g the feedback change is floor(e(n) w 2^(8-s) + 0.5)
+for the sample value w of the entry, the same law as in the feed-forward
+section. g saturates only for shifts below 8. After a core reset the
+feed-forward history holds 0 and the decision history level 3 (sample value
+8).
+
+y(n) uses coefficients updated with the errors up to e(n-3). Feed-forward taps
+with k mod 11 = 9 or 10 (9, 10, 20, 21, 31) and feedback taps with
+k mod 11 = 10 or 0 (10, 11, 21, 22 and so on, up to 54 and 55 at 64 taps) see
+only the errors up to e(n-4). The filter reads them in the same slot in which
+the update with e(n-3) writes them, and the read comes first. Both delays
+count symbol periods, including periods without a sample.
+
+A write-back reaches a feedback read that comes after it. For entry j this is
+the filter read from tap 26 on and the update read from tap 24 on when the
+write-back lands in period j + 25, and from taps 38 and 36 on when it lands in
+period j + 37.
+
+MSE is updated at the end of slot 6 of every period with a slice::
+
+   MSE = MSE - floor(MSE / 256) + e^2,  e^2 counted as 65535 unless -255 <= e <= 255
+
+Gaps in the input
+~~~~~~~~~~~~~~~~~
+
+A symbol period without a sample slices nothing, and neither history nor the
+tag index advances. A single missing fe_valid leaves the equalizer's clock
+running, and the next sample is filtered as if the missing one had never been
+sent. The updates with the last error before the gap, e(n), run in the period
+without a sample and early in the next one, and read both histories one
+position short: every tap pairs e(n) with x(n-k-1) and d(n-k-1). The feedback taps with
+k mod 11 = 10 read their data for e(n-1) in slot 1 of that period and pair it
+with d(n-k-2) in the same way. Each missing sample therefore costs one
+misaligned update per tap and two on those feedback taps, and lock drops at
+that sample anyway.
+
+The level-1 enable of the equalizer is registered from sample presence, so its
+gate closes when fe_valid pulses are more than 22 cycles apart (two or more
+missing samples), unless a coefficient read or BIST holds it open. Counting
+edges from the one at which the west port register takes the last sample, the
+last equalizer edge is edge 24. The updates of e(n) still due then, to the
+feed-forward taps with k mod 11 = 9 or 10 and the feedback taps with
+k mod 11 = 0, 1 or 10, wait for the gate.
+
+When the next sample arrives, the enable rises at edge 2 of that sample and
+the first equalizer edge is its edge 3, after the slot 0 in which the sample
+would have entered the history. The first sample after an idle stretch or a core reset is
+therefore neither stored, filtered nor adapted on, and equalization starts
+with the second. The waiting updates are written in slots 1 to 3 of the first
+sample's period, where the feedback taps with k mod 11 = 10 pair e(n) with
+d(n-k-2). The histories keep what they held before the stretch.
+
+A coefficient read during the stretch opens the eq gate in whatever slot the
+read comes, but not the gate of the update registers, whose enable has no
+read term (section Clocking). The waiting updates keep waiting, and a read
+never changes a coefficient.
 
 Memory map
 ----------
