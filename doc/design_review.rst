@@ -222,6 +222,33 @@ dmr_top specification or dmr_top interface.
      - The sign-off slack and clock checks pass the port budgets against the
        mean arrival in every mode and corner. The maxima (2.9 ns slow,
        1.3 ns fast) are set from the routed database's clock latencies.
+   * - E1
+     - The plan said that the equalizer adapts on every sample it receives.
+       Its level-1 enable is registered from sample presence, so after an
+       idle stretch or a core reset the gate first clocks at edge 3 of the
+       first sample, after that sample's slot 0. The sample is neither
+       stored, filtered nor adapted on.
+     - low
+     - Specified as built (dmr_top specification, section Gaps in the
+       input). The chip sees a start-up effect of one sample, long before
+       segment lock can come, and no requirement asks for more.
+     - Every run with traffic starts from idle after reset. The bench's
+       equalizer model starts at the second sample and matches fe_error on
+       every symbol, and all 96 coefficients where the runs read them.
+   * - E2
+     - The plan said that error and data always belong to the same symbol.
+       In the period without a sample after the last one before a gap
+       neither history advances, so the updates with that error e(n) pair
+       it with x(n-k-1) and d(n-k-1), and the feedback taps with
+       k mod 11 = 10 do the same for e(n-1).
+     - low
+     - Specified as built (dmr_top specification, section Gaps in the
+       input). A dropped sample costs one misaligned update per tap (two on
+       those feedback taps), and lock drops at that sample anyway. No
+       requirement asks for more.
+     - Not covered by a bench run. The equalizer model ends at the dropped
+       sample of relock, and no run stops its samples after traffic. The
+       rule follows from the slot schedule of eq_ffe and eq_dfe.
 
 Most rows rest on a bench run that compares the output with the bit-exact
 model. The state comparison and repair (R4, S1) and the start without preload
