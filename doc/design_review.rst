@@ -4,7 +4,10 @@ dmr_top design review
 The design was reviewed by working concrete cases through it step by step and
 recomputing its budgets. Only faults that could be shown with a failing case
 were kept. Rows R1 to R13 were found in the plan before design work began,
-rows S1 to S5 in a second pass over the design. Each fix is now part of the
+rows S1 to S5 in a second pass over the design. Rows E1 and E2 came from the
+bit-exact equalizer model of the bench, and rows G1 to G6 from a review of the
+clock gating changed for tracking power, in which the cases were worked
+through the changed Clocking section and the RTL. Each fix is now part of the
 dmr_top specification or dmr_top interface.
 
 .. list-table::
@@ -249,6 +252,146 @@ dmr_top specification or dmr_top interface.
      - Not covered by a bench run. The equalizer model ends at the dropped
        sample of relock, and no run stops its samples after traffic. The
        rule follows from the slot schedule of eq_ffe and eq_dfe.
+   * - G1
+     - The update gate can close with the error valid flags still set, when
+       the eq clock runs in short bursts. If the input stops while the
+       equalizer adapts, the eq gate passes its last edge 24 edges after the
+       port register takes the last fe_valid, one before the slot-1 edge and
+       two before the slot-2 edge that would clear the flags. Both
+       error_valid flags, product_valid and delta_valid stay at 1, as they
+       did before the change. ADAPT_FREEZE is then set and the host reads
+       coefficients. A read opens the eq gate from two edges after coef_wake
+       rises to two edges after coef_rd_ack, which can be only six edges, and
+       the 44-cycle hold after a freeze counted eq edges alone. In the failing run nine reads of
+       FFE tap 5 open the eq gate at slot 3 and are acknowledged at slot 6,
+       so each passes slots 3 to 8 only. The hold ran out in the eighth read
+       with every flag still set. The tenth read passes slots 1 and 2, where
+       the design without the gate clears the flags, but the update gate
+       stays closed. Once ADAPT_FREEZE is cleared, the next read's eq edges
+       write the held update products into the taps of the slots before
+       slot 1, because write_en is product_valid with the freeze clear. The
+       readback then differs in 16 FFE and 29 DFE words of 96. By the same
+       reasoning fe_valid held high while frozen lets the hold run out with
+       the slot counter at 0, which was not run.
+     - medium
+     - Fixed as follows. The gate stays open while any update can still
+       happen: adapt_open is the freeze clear or any of the error_valid,
+       product_valid and delta_valid flags, and the 44-cycle hold is gone.
+       With ADAPT_FREEZE set and the four flags at 0 no update register has
+       a different next value. The error registers load only with
+       error_valid, the level operands only with the freeze clear, and every
+       coefficient write needs the freeze clear. The flags are flops on the
+       update clock, so the enable stays a one-period path. The update
+       gate's enable also lost the coefficient read term, so a read in idle
+       no longer lets pending updates write (which the design before the
+       change did too).
+     - The failing case was shown by a testbench around dmr_top outside the
+       repository, against a copy whose update gate takes eq_enable alone;
+       the fixed enable matched that copy in every read phase tried.
+       Bench coverage: see the freeze run in dmr_top bench.
+   * - G2
+     - Case worked through. The latch of sg13g2_slgcp_1 is transparent while
+       clk is low and closes at the rising edge, so every new enable is timed
+       from the launching rising edge to the next rising edge at the gate's
+       own CLK pin. wr_toggle and rd_toggle change at aclk edges, which are
+       clk edges, so a toggle set at edge 2m opens the transfer gate for edge
+       2m+1 (IDLE to WRITE or READ, address and data taken). From then on
+       state != IDLE holds it, and write_now opens the configuration gate for
+       edge 2m+2, the edge at which the old design wrote. The counter enable
+       comes from the registered steps and the clear. ADAPT_FREEZE is a
+       configuration flop and reaches u_gate_adapt through adapt_open and
+       eq_enable. A clear written at edge U opens that gate for edge U+1,
+       the first edge at which the update registers see it. The gates sit at
+       the root, so the clock reaches their CLK pin about 1 ns before the
+       aclk leaves that launch the toggles.
+     - none
+     - None needed, because each enable is a one-period path that met with
+       margin.
+     - Our timing of the route stage's database with these enables
+       (global-routing parasitics, propagated clocks, slow corner) gives setup slack from
+       aclk of +5.35 ns at u_gate_transfer, +5.85 ns at u_gate_config and
+       +3.24 ns at u_gate_counter, +4.25 ns at u_gate_adapt from any start,
+       and hold slack of +0.57 to +0.79 ns at the fast corner. Every bench
+       run with register traffic passes through the transfer gate, and the
+       change records a passing bench, which was not rerun here.
+   * - G3
+     - Case worked through. A freeze at edge F while samples arrive: the
+       first slot-1 edge, at most 11 edges later, loads the FFE error_valid
+       with 0 and the first slot-2 edge does the same in eq_dfe.
+       product_valid and delta_valid follow one edge later, so every flag is
+       0 by edge F+13 and the gate closes after that edge. Coefficient writes
+       and the level operands stop at F+1 in both designs, because they take
+       the freeze directly. A clear at edge U makes adapt_open high in the
+       cycle after U, so edge U+1 is passed. A freeze that ends before the
+       flags clear never closes the gate. The zeroed sample
+       operand of the FFE update multiplier only matters while update_en is
+       low, when update_product does not load.
+     - none
+     - None needed, because the gate closes only after the flags have
+       cleared and opens in the cycle that the clear needs.
+     - The review's testbench of G1 froze and released adaptation at each
+       of the 22 slot and aclk phases, with 0, 20, 60 and 200 cycles between
+       the two writes and then for 50 symbols, and read back all 96
+       coefficients identical to the copy without the gate.
+   * - G4
+     - Case worked through. The last byte of a codeword arrives with
+       dint_valid in cycle t, which is a term of active. The edge after t+1
+       (receive_valid) loads the syndromes with that byte, syndrome_done and
+       busy. The edge after t+2 (syndrome_done) takes nonzero and raises
+       check, and the edge after t+3 (check) starts the key equation. From
+       there decode != DEC_IDLE and the keyeq, Chien and Forney terms hold
+       the clock, and the correction holds it through fix_state, the SRAM
+       requests, return_fix, reading and corrected_inc. The syndrome
+       registers load only with receive_valid, so they hold while the clock
+       is off. At a lock loss at edge L, cancel differs from !frame_lock in
+       the next cycle, rises at L+1, and cancel with tracking or busy clears
+       every stage at L+2, inside the window that passes edges up to L+5. On
+       relock cancel needs no edge while lock_pulse is high and falls at the
+       next one.
+     - none
+     - None needed, because an edge is removed only when active is low, and
+       the proof shows that nothing changes then.
+     - make gating-proof, rerun for this review on 1f757a4 (4 passed, 15 s),
+       covers deint, rs_dec, intlv and tcm_enc from any state and inputs.
+       workload_full (ten errors in every codeword), uncorrectable and
+       relock run the decoder and the loss on the RTL.
+   * - G5
+     - Case worked through. mbist_on rises two edges after mbist_en and the
+       windows one edge later, while bist_active rises only at LEAD, so each
+       byte-rate window is open before bist_active enters active. The units
+       run through LEAD, RUN and DRAIN, and the last capture falls in DRAIN,
+       where reading would hold the clock as well. The windows close two
+       edges after bist_active falls. eq and its update
+       gate follow eq_enable, which contains mbist_on, and have no macros.
+       In shift every gate that the change adds or feeds is open through SCE
+       on scan_en. In
+       capture with scan_en low they follow their functional enables, which
+       come from scanned flops like those of the level-2 gates.
+     - none
+     - None needed, because bist_active lies inside the window and is a term
+       of every byte-rate active.
+     - mbist and mbist_fail on the RTL and on the routed netlist, scan shift
+       in the own checks. Neither was rerun for this review.
+   * - G6
+     - Case worked through. A core reset with gates closed clears every
+       flop with a reset and gate_ctrl's windows asynchronously, so the
+       byte-rate units see the same edges as before, and flops without a
+       reset keep their value in both designs. ctrl_regs keeps its transfer
+       gate open through the reset requests, so the acknowledges clear one
+       edge after core_req_last as before. A coefficient read while frozen
+       takes the held words through the slot multiplexer on the eq clock,
+       which coef_wake opens. The codeword buffer read for intlv keeps its 4
+       cycles, because read_request, the SRAM requests, reading, return_read
+       and read_valid each hold rs's clock and arrive holds intlv's. In
+       tcm_enc out_stb, the four stage bits and sym_valid carry the symbol
+       pipeline, and started, muted and settled ask through their next
+       value, so a FORCE_MUTE or MEM_VALID write reaches muted at the same
+       edge as before inside the window.
+     - none
+     - None needed, because each unit's edges are either those of its old
+       window or edges at which nothing would change.
+     - make gating-proof (this review), reset_core, reset_axi, relock,
+       no_preload and workload_full. The bench runs were not rerun here.
 
 Most rows rest on a bench run that compares the output with the bit-exact
 model. The state comparison and repair (R4, S1) and the start without preload
