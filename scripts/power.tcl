@@ -45,17 +45,53 @@ proc say {text} {
 # WORKLOADS
 # Standard-cell power is the total less the macros' share; the activity of each workload covers only its
 # steady window, which the simulation's activity file starts at. Every pin must take its activity from
-# the file, or the figures would rest on the tool's guesses.
+# its workload's own file, or the figures would rest on the tool's guesses or on the workload read
+# before. A workload that is missing or cannot be read is a fault, never a skipped budget.
 set groups {Sequential Combinational Clock Macro Pad Total}
+set needed {workload_full workload_track workload_idle}
 set faults {}
 array set power {}
 array set units {}
+array set files {}
 foreach entry $::env(POWER_ACTIVITY) {
   lassign [split $entry =] workload file
-  read_saif -scope $::env(POWER_SCOPE) $file
+  set files($workload) $file
+}
+set workloads {}
+set read 0
+foreach workload $needed {
+  if {![info exists files($workload)]} {
+    lappend faults "power: no activity file for $workload"
+    continue
+  }
+  set file $files($workload)
+  if {![file readable $file] || [file size $file] == 0} {
+    lappend faults "power: the activity file of $workload ($file) is missing or empty"
+    continue
+  }
+
+  # Activities stay from the workload read before, so they are cleared first. The tool clears no output
+  # or clock port (87 pins), so those count for a later workload with the activity of the one before.
+  if {$read} {
+    unset_power_activity -pins [get_pins -hierarchical *]
+    unset_power_activity -input_ports [all_inputs -no_clocks]
+  }
+  set read 1
+  if {[catch { read_saif -scope $::env(POWER_SCOPE) $file } error]} {
+    lappend faults "power: $workload: $file cannot be read ([string trim $error])"
+    continue
+  }
   with_output_to_variable annotation { report_activity_annotation }
-  if {[regexp {unannotated\s+(\d+)} $annotation -> missing] && $missing > 0} {
-    lappend faults "$workload: $missing pins without activity from $file"
+  if {![regexp {saif\s+(\d+)} $annotation -> annotated] || ![regexp {unannotated\s+(\d+)} $annotation -> missing]} {
+    lappend faults "power: $workload: the annotation report cannot be read: [string trim $annotation]"
+    continue
+  }
+  set pins [expr {$annotated + $missing}]
+  say [format "power: %s annotates %d of %d pins (%.2f%%) from %s" $workload $annotated $pins \
+    [expr {100.0 * $annotated / max($pins, 1)}] $file]
+  if {$missing > 0} {
+    lappend faults "power: $workload: $missing pins without activity from $file"
+    continue
   }
   set values [sta::design_power [sta::cmd_scene]]
   foreach group $groups index {1 2 3 4 5 0} {
@@ -96,13 +132,18 @@ foreach unit [lsort -unique [lmap key [array names units] { lindex [split $key ,
 say ""
 
 # BUDGETS
-foreach {workload limit} {workload_idle 15.0 workload_track 50.0} {
-  if {![info exists power($workload,cells)] || ![info exists power(workload_full,cells)]} continue
+# Each budget has the key under which signoff/pending may list its miss.
+foreach {workload limit key} {workload_idle 15.0 power_idle workload_track 50.0 power_tracking} {
+  if {![info exists power($workload,cells)] || ![info exists power(workload_full,cells)]} {
+    lappend faults "$key: no figure for $workload or workload_full, so the budget cannot be judged"
+    continue
+  }
   set ratio [expr {100.0 * $power($workload,cells) / $power(workload_full,cells)}]
   set verdict [expr {$ratio <= $limit ? "met" : "MISSED"}]
-  if {$ratio > $limit} { lappend faults "$workload above its budget" }
+  if {$ratio > $limit} { lappend faults [format "%s: %s takes %.1f%% of full-load power, over its budget of %.0f%%" $key $workload $ratio $limit] }
   say [format "power: %s / workload_full = %.1f%% of standard-cell power (limit %.0f%%), %s" $workload $ratio $limit $verdict]
 }
 foreach fault $faults { say "power: FAULT $fault" }
+say [expr {[llength $faults] ? "POWER FAIL" : "POWER PASS"}]
 close $report
 if {[llength $faults]} { exit 1 }
