@@ -14,6 +14,9 @@ SRAM = "RM_IHPSG13_1P_512x16_c2_bm_bist"
 SRAM_LEF = os.path.expandvars(f"$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lef/{SRAM}.lef")
 
 UTILIZATION = (0.48, 0.60)     # cells and macros over the core, after placement and repair
+ROUTED_UTILIZATION = (0.50, 0.54)   # the plan's 52%, once the tree and repair are in
+FILL = "sg13g2_fill_"
+LIMITS = "signoff/dmr_top.limits.toml"
 ASPECT = 1.6
 HALO = 20.0
 CHAINS = 16
@@ -132,6 +135,7 @@ def box(component, cells):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("def_file")
+    parser.add_argument("--routed", action="store_true", help="the routed DEF: frozen outline, no scan trace")
     args = parser.parse_args()
 
     cells = read_lef(sorted(glob.glob(f"{PLATFORM}/sg13g2_stdcell.lef")) + [SRAM_LEF])
@@ -151,12 +155,30 @@ def main():
     aspect = width / height
     report.check("outline", [] if abs(aspect - ASPECT) < 0.01 else [f"die {width:.0f} x {height:.0f} um is {aspect:.3f}:1"],
                  f"{width:.0f} x {height:.0f} um, {aspect:.3f}:1")
-    area = sum(cells[c["master"]]["size"][0] * cells[c["master"]]["size"][1] for c in components.values())
+    area = sum(cells[c["master"]]["size"][0] * cells[c["master"]]["size"][1] for c in components.values()
+               if not c["master"].startswith(FILL))
     core = (core_ux - core_lx) * (core_uy - core_ly)
     utilization = area / core
-    low, high = UTILIZATION
+    low, high = ROUTED_UTILIZATION if args.routed else UTILIZATION
     report.check("utilization", [] if low <= utilization <= high else [f"{100 * utilization:.1f}% lies outside {100 * low:.0f} to {100 * high:.0f}%"],
                  f"{100 * utilization:.1f}%")
+
+    # FROZEN OUTLINE
+    # The routed core must have the Makefile's CORE_SIZE, and the die the area of the locked goal.
+    if args.routed:
+        frozen = re.search(r"^CORE_SIZE :=[ \t]*(\S+)[ \t]+(\S+)", open("Makefile").read(), re.M)
+        with open(LIMITS, "rb") as stream:
+            goal = next((g for g in tomllib.load(stream).get("goal", []) if g.get("figure") == "die_area_um2"), None)
+        faults = []
+        if not frozen:
+            faults.append("the Makefile gives no CORE_SIZE")
+        elif abs(core_ux - core_lx - float(frozen.group(1))) > 0.005 or abs(core_uy - core_ly - float(frozen.group(2))) > 0.005:
+            faults.append(f"core {core_ux - core_lx:.2f} x {core_uy - core_ly:.2f} um, CORE_SIZE is {frozen.group(1)} x {frozen.group(2)} um")
+        if goal is None:
+            faults.append(f"{LIMITS} has no die_area_um2 goal")
+        elif not goal["min"] <= width * height <= goal["max"]:
+            faults.append(f"die area {width * height:,.0f} um2 lies outside {goal['min']:,} to {goal['max']:,} um2")
+        report.check("frozen outline", faults, f"core {core_ux - core_lx:.2f} x {core_uy - core_ly:.2f} um, die {width:.2f} x {height:.2f} um = {width * height:,.0f} um2")
 
     # MACROS
     keys = {}
@@ -245,6 +267,10 @@ def main():
     report.check("feed points", faults, figure + (f", as {SIGNOFF} gives" if frozen else "; the outline is not frozen yet"))
 
     # SCAN CHAINS
+    # Traced on the placed DEF only. The routed chains are shifted by the scan simulation.
+    if args.routed:
+        print(f"{report.passed} passed, {report.failed} failed")
+        return 1 if report.failed else 0
     drivers = {}
     for net, connections in design["nets"].items():
         for component, pin in connections:
