@@ -365,6 +365,18 @@ The timing models include the block's own clock tree, so their input hold and ou
 of a chip clock that arrives at our ports with the insertion delay given above. Against a chip clock
 that is not balanced to it, they ask for 1.3 to 2.4 ns of input hold at the slow corner
 (fe_sample[0], over the table's slews). The kit's
-extraction rules hold a single nominal model, so one SPEF serves every corner. We have not checked
-whether the models already contain the functional SDC's derate and clock uncertainty, which the chip
-would then apply a second time.
+extraction rules hold a single nominal model, so one SPEF serves every corner.
+
+The setup and hold arcs of the models already contain the functional SDC's 5% derates. The
+clock-to-output and clock tree arcs are nominal, and no arc contains clock uncertainty. The chip
+therefore applies its own uncertainty and its cell and net derates, which leave setup and hold checks
+alone, and counts nothing twice.
+
+Every figure of a model must agree with the flat timing of the routed block at the same corner
+within 10 ps: input setup and hold and the earliest and latest clock-to-output of each bit and edge,
+and the earliest and latest clock tree path of clk and aclk. The flat timing reads the hand-off
+netlist, SPEF and constraints, with every port delay at 0 and without the uncertainty that the
+models leave out. The tolerance covers the interpolation between the tables' load columns of 1.1 and
+23.4 fF around the chip's 10 fF, which moved clock-to-output by up to 3 ps in the record Hand-off
+view checks, and it is small against the 50 ps of hold and 250 ps of setup uncertainty that the chip
+adds.
