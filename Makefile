@@ -18,7 +18,7 @@ SDC := constraints/common.sdc constraints/async_inputs.sdc constraints/synth.sdc
 SIGNOFF := signoff run signoff/$(TOP).toml -j 8
 
 .DELETE_ON_ERROR:
-.PHONY: all rtl-lint sim units synth floorplan place picture check early floorplan-check equivalence cts route final views signoff clean FORCE
+.PHONY: all rtl-lint sim units synth floorplan place picture check early floorplan-check equivalence cts route final views views-check signoff clean FORCE
 all: place
 
 include tools/tools.mk
@@ -117,23 +117,47 @@ floorplan-check: $(B)/3_detail_place.rpt
 
 equivalence: $(B)/equivalence/report.json
 
-signoff: $(B)/final.def $(B)/final.gds
-	$(SIGNOFF)
+# The sign-off command runs first and whole, then our own checks and those of the hand-off views on the
+# routed design with its extracted parasitics, also when its verdict is not PASS. Its printout stays
+# beside its folder, and the summary judges both. A failed check would leave the .pass file and report of
+# an earlier run in place, so those are removed first. SIGNOFF_OUT and SIGNOFF_ONLY serve short trials,
+# which end in a PARTIAL verdict and so fail too.
+SIGNOFF_OUT ?= build/signoff/$(TOP)
+SIGNOFF_ONLY ?=
+SIGNOFF_SPEF = $(SIGNOFF_OUT)/parasitics/$(1).spef
+SIGNOFF_CHECKS = $(foreach check,scan_shift xprop bist_mbist bist_mbist_fail gating_share power clock_skew_slow \
+  clock_skew_fast outline,$(check)=build/checks/final/$(check)) \
+  $(foreach check,lef $(foreach corner,$(VIEW_CORNERS),timing_model_$(corner)) netlist,views_$(check)=$(V)/$(check))
+
+signoff: $(B)/final.def $(B)/final.gds views
+	@mkdir -p $(dir $(SIGNOFF_OUT))
+	-$(SIGNOFF) --out $(SIGNOFF_OUT) $(SIGNOFF_ONLY) 2>&1 | tee $(SIGNOFF_OUT).log
+	rm -f $(foreach folder,build/checks/final $(V),$(folder)/*.pass $(folder)/*.rpt $(folder)/*.log)
+	-$(MAKE) -k own-checks views-check CHECK_STAGE=final SIGNOFF_OUT=$(SIGNOFF_OUT) \
+	  CHECK_SPEF=$(call SIGNOFF_SPEF,typ_1p20V_25C) \
+	  CHECK_SPEF_SLOW=$(call SIGNOFF_SPEF,slow_1p08V_125C) CHECK_SPEF_FAST=$(call SIGNOFF_SPEF,fast_1p32V_m40C)
+	python3 scripts/signoff_summary.py --log $(SIGNOFF_OUT).log $(SIGNOFF_CHECKS) > $(B)/signoff_summary.txt; \
+	  status=$$?; cat $(B)/signoff_summary.txt; exit $$status
 
 clean:
 	rm -rf $(B) build/signoff
 
 # OWN CHECKS
-# Scan shift, unknowns after reset, memory BIST, clock gating, workload power and the clock tree, on one
-# stage's netlist and layout: the placed design by default, the routed one with CHECK_STAGE=final. Each
-# run copies its inputs to build/checks/STAGE first, so that a stage rebuilt meanwhile cannot mix two
-# designs. CHECK_BENCH can name another copy of the bench.
+# Scan shift, unknowns after reset, memory BIST, clock gating, workload power, the clock tree and the
+# outline, on one stage's netlist and layout: the placed design by default, the routed one with
+# CHECK_STAGE=final. Each run copies its inputs to build/checks/STAGE first, so that a stage rebuilt
+# meanwhile cannot mix two designs. CHECK_SPEF is the typical corner's parasitics, for power, and
+# CHECK_SPEF_SLOW and CHECK_SPEF_FAST those of the clock tree's corners. CHECK_BENCH can name another copy
+# of the bench.
 CHECK_STAGE ?= 3_detail_place
 CHECK_NETLIST ?= $(B)/$(CHECK_STAGE).v
 CHECK_DEF ?= $(B)/$(CHECK_STAGE).def
 CHECK_SPEF ?= $(wildcard $(B)/$(CHECK_STAGE).spef)
+CHECK_SPEF_SLOW ?= $(CHECK_SPEF)
+CHECK_SPEF_FAST ?= $(CHECK_SPEF)
 C := build/checks/$(CHECK_STAGE)
 CHECK_PARASITICS := $(if $(CHECK_SPEF),$(C)/parasitics.spef)
+CHECK_CORNER_PARASITICS := $(if $(CHECK_SPEF_SLOW),$(C)/parasitics_slow.spef) $(if $(CHECK_SPEF_FAST),$(C)/parasitics_fast.spef)
 CHECK_LIBERTY := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 CHECK_PACKAGES := $(filter %_pkg.sv,$(RTL_FILES))
 CHECK_BENCH ?= $(BENCH_FILES)
@@ -141,8 +165,8 @@ MACRO_MODEL := tb/models/RM_IHPSG13_1P_512x16_c2_bm_bist.sv
 WORKLOADS := workload_full workload_track workload_idle
 CLK_PERIOD_PS := $(shell python3 -c 'import json; print(1000 * json.load(open("design.json"))["clocks"][0]["period_ns"])')
 
-.PHONY: own-checks scan-sim xprop bist-sim gating-share power clock-skew
-own-checks: scan-sim xprop bist-sim gating-share power clock-skew
+.PHONY: own-checks scan-sim xprop bist-sim gating-share power clock-skew outline
+own-checks: scan-sim xprop bist-sim gating-share power clock-skew outline
 
 scan-sim: $(C)/scan_shift.pass
 
@@ -154,16 +178,21 @@ gating-share: $(C)/gating_share.pass
 
 power: $(C)/power.pass
 
-clock-skew: $(C)/clock_skew.pass
+clock-skew: $(C)/clock_skew_slow.pass $(C)/clock_skew_fast.pass
+
+outline: $(C)/outline.pass
 
 # The netlist, layout and parasitics are copied together, and their checksums kept in inputs.txt.
-CHECK_COPIES := $(C)/netlist.v $(C)/layout.def $(CHECK_PARASITICS)
-$(CHECK_COPIES) &: $(CHECK_NETLIST) $(CHECK_DEF) $(CHECK_SPEF)
+CHECK_COPIES := $(C)/netlist.v $(C)/layout.def $(CHECK_PARASITICS) $(CHECK_CORNER_PARASITICS)
+$(CHECK_COPIES) &: $(CHECK_NETLIST) $(CHECK_DEF) $(CHECK_SPEF) $(CHECK_SPEF_SLOW) $(CHECK_SPEF_FAST)
 	@mkdir -p $(C)
 	cp $(CHECK_NETLIST) $(C)/netlist.v
 	cp $(CHECK_DEF) $(C)/layout.def
 	$(if $(CHECK_SPEF),cp $(CHECK_SPEF) $(C)/parasitics.spef)
-	{ echo "copies of $(CHECK_NETLIST) $(CHECK_DEF) $(CHECK_SPEF)"; sha256sum $(CHECK_COPIES); } > $(C)/inputs.txt
+	$(if $(CHECK_SPEF_SLOW),cp $(CHECK_SPEF_SLOW) $(C)/parasitics_slow.spef)
+	$(if $(CHECK_SPEF_FAST),cp $(CHECK_SPEF_FAST) $(C)/parasitics_fast.spef)
+	{ echo "copies of $(CHECK_NETLIST) $(CHECK_DEF) $(CHECK_SPEF) $(CHECK_SPEF_SLOW) $(CHECK_SPEF_FAST)"; \
+	  sha256sum $(CHECK_COPIES); } > $(C)/inputs.txt
 
 # Cell models from the Liberty functions. Registers change 100 ps after their clock edge, so that one
 # behind more of the tree's zero-delay buffers than its neighbour still samples the neighbour's old value.
@@ -186,9 +215,51 @@ $(C)/power.pass: $(C)/layout.def $(CHECK_PARASITICS) $(foreach workload,$(WORKLO
 	@cat $(C)/power.rpt
 	@touch $@
 
-$(C)/clock_skew.pass: $(C)/layout.def $(CHECK_PARASITICS) scripts/clock_skew.tcl
-	SKEW_DEF=$(C)/layout.def SKEW_SPEF="$(CHECK_PARASITICS)" SKEW_REPORT=$(C)/clock_skew.rpt \
-	  openroad -no_init -threads 4 -exit scripts/clock_skew.tcl > $(C)/clock_skew.log 2>&1 \
-	  || { tail -20 $(C)/clock_skew.log; exit 1; }
-	@cat $(C)/clock_skew.rpt
+# The clock tree at the slow and the fast corner, each with its own parasitics.
+$(C)/clock_skew_%.pass: $(C)/layout.def $(CHECK_CORNER_PARASITICS) scripts/clock_skew.tcl doc/interface.rst
+	SKEW_CORNER=$* SKEW_DEF=$(C)/layout.def SKEW_SPEF="$(filter %_$*.spef,$(CHECK_CORNER_PARASITICS))" \
+	  SKEW_REPORT=$(C)/clock_skew_$*.rpt \
+	  openroad -no_init -threads 4 -exit scripts/clock_skew.tcl > $(C)/clock_skew_$*.log 2>&1 \
+	  || { tail -20 $(C)/clock_skew_$*.log; exit 1; }
+	@cat $(C)/clock_skew_$*.rpt
+	@touch $@
+
+# Outline, utilization, macros, pin sides and layers on the stage's DEF. The routed one is also held to
+# the frozen core size and die area.
+$(C)/outline.pass: $(C)/layout.def scripts/check_floorplan.py
+	python3 scripts/check_floorplan.py $(if $(filter final 6_final,$(CHECK_STAGE)),--routed) $(C)/layout.def \
+	  > $(C)/outline.rpt 2>&1 || { cat $(C)/outline.rpt; exit 1; }
+	@cat $(C)/outline.rpt
+	@touch $@
+
+# HAND-OFF VIEWS
+# The abstract against the routed DEF, each timing model against flat timing of the routed block at its
+# corner (the flat side first, in a session of its own), and the netlist and SPEF against what the
+# sign-off run in SIGNOFF_OUT read.
+V := build/checks/views
+.PHONY: views-check
+views-check: $(V)/lef.pass $(foreach corner,$(VIEW_CORNERS),$(V)/timing_model_$(corner).pass) $(V)/netlist.pass
+
+$(V)/lef.pass: $(B)/views/$(TOP).lef $(B)/final.def scripts/check_lef.py
+	@mkdir -p $(V)
+	python3 scripts/check_lef.py $(B)/views/$(TOP).lef $(B)/final.def > $(V)/lef.log 2>&1 || { cat $(V)/lef.log; exit 1; }
+	@cat $(V)/lef.log
+	@touch $@
+
+MODEL_CHECK = MODEL_CORNER=$* MODEL_LIB=$(B)/views/$(TOP)_$*.lib MODEL_NETLIST=$(B)/views/$(TOP).v \
+  MODEL_SPEF=$(B)/views/$(TOP).spef MODEL_SDC=$(B)/views/$(TOP).sdc MODEL_FIGURES=$(V)/timing_model_$* \
+  sta -no_init -exit scripts/check_timing_model.tcl
+
+$(V)/timing_model_%.pass: $(B)/views/$(TOP)_%.lib $(VIEWS_ROUTED) scripts/check_timing_model.tcl doc/interface.rst
+	@mkdir -p $(V)
+	MODEL_SIDE=flat $(MODEL_CHECK) > $(V)/timing_model_$*.flat.log 2>&1 || { tail -5 $(V)/timing_model_$*.flat.log; exit 1; }
+	MODEL_SIDE=model $(MODEL_CHECK) > $(V)/timing_model_$*.log 2>&1 || { grep '^timing model\|^TIMING\|rror' $(V)/timing_model_$*.log; exit 1; }
+	@grep '^timing model\|^TIMING' $(V)/timing_model_$*.log
+	@touch $@
+
+$(V)/netlist.pass: $(B)/views/$(TOP).v $(B)/views/$(TOP).spef $(SIGNOFF_OUT)/layout/final.v scripts/check_netlist_views.py
+	@mkdir -p $(V)
+	python3 scripts/check_netlist_views.py $(B)/views/$(TOP).v $(B)/views/$(TOP).spef --signoff $(SIGNOFF_OUT) \
+	  --def-file $(B)/final.def > $(V)/netlist.log 2>&1 || { cat $(V)/netlist.log; exit 1; }
+	@cat $(V)/netlist.log
 	@touch $@

@@ -1,12 +1,21 @@
 Own checks
 ==========
 
-Sign-off measures most targets itself. Six make targets of ours cover the rest, on the netlist and
+Sign-off measures most targets itself. Seven make targets of ours cover the rest, on the netlist and
 layout of one stage: the placed design by default, the routed one with ``CHECK_STAGE=final``. A run
-copies the netlist, DEF and SPEF to ``build/checks/STAGE`` together and keeps their checksums in
+copies the netlist, DEF and SPEF files to ``build/checks/STAGE`` together and keeps their checksums in
 ``inputs.txt`` there, because the layout stages were rebuilt several times while we worked. A check
-that misses its target fails, and its report stays beside the missing ``.pass`` file. ``make
-own-checks`` runs all six.
+that misses its target fails, and its report stays beside the missing ``.pass`` file. A check that
+cannot judge (a missing or unreadable input, a report it cannot parse) fails too. ``make own-checks``
+runs all seven.
+
+``make signoff`` runs them on the routed design after the whole sign-off run, also when its verdict is
+not PASS, with the parasitics that run extracted: the typical corner's for power, the slow and fast
+corners' for the clock tree. It adds the checks of the hand-off views (``runs/views.rst``) and writes
+``build/dmr_top/signoff_summary.txt``, one line for the verdict and one for each check: pass, FAIL, or
+pending when ``signoff/pending`` lists the check's key or every key its FAULT lines name
+(``power_idle``, ``power_tracking``). make fails unless the verdict is PASS or OPEN and no own check
+fails.
 
 ================  ================================================================  ======================================
 Target            What it does                                                      Passes when
@@ -18,10 +27,20 @@ Target            What it does                                                  
                   four AXI transfers for 4,000 cycles in four states                falling clock edge after the release
 ``bist-sim``      runs the bench's ``mbist`` and ``mbist_fail`` on the netlist      both end in ``BENCH PASS``
 ``gating-share``  follows every flop's clock back to its port and counts the gates  at least 90% behind a gate
-``power``         takes each workload's activity over its steady window from the    idle/full at most 15%, track/full at
-                  bench on the netlist, and reports power at the typical corner     most 50%, every pin annotated
+``power``         takes each workload's activity over its steady window from the    all three workloads read, every pin
+                  bench on the netlist, and reports power at the typical corner     annotated from its own workload's
+                                                                                    file, idle/full at most 15%,
+                                                                                    track/full at most 50%
 ``clock-skew``    reports insertion delay by clock and gating level at the slow     each clock has a tree, every register
-                  corner                                                            lies within 0.3 ns of its clock's mean
+                  and the fast corner, and the arrival at the port registers        lies within 0.3 ns of its clock's
+                                                                                    mean, port registers within the
+                                                                                    insertion delay and spread of the
+                                                                                    interface document, section Clock
+                                                                                    latency
+``outline``       holds the stage's DEF to the floorplan targets as                 ``floorplan-check``'s targets, and
+                  ``floorplan-check`` does; on the routed DEF without fill cells,   on the routed DEF utilization 50 to
+                  without the scan trace, and with the frozen outline               54%, core equal to ``CORE_SIZE``,
+                                                                                    die area within the locked goal
 ================  ================================================================  ======================================
 
 The simulations run in four states on the netlist with cell models that ``scripts/liberty_models.py``
@@ -32,6 +51,48 @@ Verilator with the same models on the earlier 96-tap netlist of 76,231 cells (76
 
 Results
 -------
+
+The routed design that the flow of ``c044968`` builds gives the frozen netlist and DEF again (netlist
+``8ebdd18b66bd``, DEF ``2a70e03803fc``). We ran ``make signoff SIGNOFF_ONLY="--only parasitics"
+SIGNOFF_OUT=build/signoff_test`` on it, so the own checks read that run's SPEFs (typical
+``f0f06eaea09b``, slow ``16b77065d2a0``, fast ``ae3a039ac06d``):
+
+=================  ==========================================================================  =======
+Check              routed design, sign-off run's parasitics                                    target
+=================  ==========================================================================  =======
+scan-sim           16 chains, 1,346 shifts, 0 mismatches                                       met
+xprop              all 25 control outputs known in all 4,000 samples after reset               met
+bist-sim           both runs pass, 10,252 cycles                                               met
+gating-share       95.6% behind a gate, 87.6% behind two levels, 745 level-2 gates             met
+power, idle        12.8% of full (4.63 of 36.25 mW), every pin of each workload annotated      met
+power, track       60.7% of full (22.01 of 36.25 mW)                                           pending
+clock-skew, slow   clk registers 2.450 to 2.637 ns, aclk 2.679 to 2.684 ns; port registers     met
+                   clk 2.508 to 2.566 ns (0.030 ns from their mean), aclk 2.679 to 2.684 ns,
+                   against 2.9 ns and 0.3 ns
+clock-skew, fast   clk registers 0.965 to 1.063 ns, aclk 1.134 to 1.140 ns; port registers     met
+                   clk 1.003 to 1.013 ns (0.006 ns), aclk 1.134 to 1.140 ns, against 1.3 ns
+outline            utilization 51.9%, core 2,269.44 x 1,409.94 um, die 3,280,127 um2           met
+=================  ==========================================================================  =======
+
+The port registers are the 39 clk registers behind the ``fe_`` and ``uc_`` ports and 107 aclk registers
+at the AXI ports, found by tracing from each port to the first or last register. The clock tree at
+the slow corner now reads the slow SPEF with its maximum RC, where the earlier runs below read the
+typical SPEF with slow cells, so the arrivals lie about 0.09 ns later than in the frozen design's row.
+The summary of that trial ended::
+
+    power                    pending  power_tracking: workload_track takes 60.7% of full-load power, ...
+    clock_skew_slow          pass     CLOCK TREE PASS
+    clock_skew_fast          pass     CLOCK TREE PASS
+    outline                  pass     8 passed, 0 failed
+    views_lef                pass     LEF PASS
+    views_timing_model_slow  FAIL     s_axi_arvalid hold fall: model 1.9391 ns, flat 1.9099 ns
+    ...
+    own checks  10 passed, 1 pending, 3 failed
+    RESULT FAIL: the sign-off verdict is not PASS or OPEN, 3 own checks failed
+
+A run with ``--only`` is no sign-off, so its PARTIAL verdict fails ``make signoff`` as it should. The
+three failures are the hand-off timing models (``runs/views.rst``). The trial took about 10 minutes on a
+shared machine, about 2.5 of them the extraction.
 
 The frozen design is the routed netlist and DEF that the flow of ``7c8c7bb`` builds (netlist
 ``8ebdd18b66bd``, DEF ``2a70e03803fc``), with sign-off run F4's typical SPEF (``84323354e09d``) and the bench
@@ -246,6 +307,19 @@ gating-share  ``--bypass u_gate_eq.u_cell``, which moves 3,547 clock       60.2%
               pins to clk
 power         the simulator's activity files before their names are        62,791 pins without activity, FAIL
               made plain
+power         workload_idle left out, and track's file without the         no activity file for workload_idle,
+              1,071 entries of u_rrc                                       ``workload_track: 3258 pins without
+                                                                           activity``, both budgets not judged,
+                                                                           POWER FAIL
+power         full's file cut after 5 MB, and an empty file for track      ``workload_full: ... cannot be read
+                                                                           (STA-0169)``, ``the activity file of
+                                                                           workload_track ... is missing or
+                                                                           empty``, POWER FAIL
+clock-skew    a copy of the interface document with 2.4 ns at the slow     the clk port register of fe_error[6]
+              corner for clk (``SKEW_INTERFACE``)                          at 2.566 ns, over the insertion delay
+                                                                           of 2.4 ns, CLOCK TREE FAIL
+outline       a copy of the routed DEF with the die 10 um wider            ``die area 3,294,453 um2 lies outside
+                                                                           3,278,500 to 3,281,800 um2``, FAIL
 clock-skew    the placed design, and the tree stage's database with        no clock tree; 3 levels over 0.1 ns
               ``SKEW_LIMIT=0.1``
 ============  ===========================================================  ======================================
@@ -253,7 +327,11 @@ clock-skew    the placed design, and the tree stage's database with        no cl
 The power check first ran without the annotation test and reported figures from the escaped files,
 with every register's activity guessed by the tool and the clocks of the untreed design propagated
 (idle 11.9%, track 98.8%). That is why it now fails on any pin without activity and keeps the clocks
-ideal until a tree exists.
+ideal until a tree exists. It also skipped a budget when a workload's figure was missing, and read
+each workload over the activities of the one before, so a file that lacked pins would have passed
+with the earlier workload's activity on them. It now clears the activities between workloads and fails
+on a missing, empty or unreadable file, and on a budget it cannot judge. The tool does not clear the
+85 output and 2 clock ports, so for track and idle those keep the activity of the workload before.
 
 Misses and open points
 ----------------------
@@ -267,3 +345,8 @@ Misses and open points
   pessimistic where a multiplexer's select is unknown and both inputs agree, which showed no unknown
   beyond ``scan_out``.
 - Scan is checked in shift only, with no capture cycle.
+- The outline check does not trace the scan chains on the routed DEF. There the trace reports seven
+  faults, the first ``chain 0 does not end at scan_out[0]``, while the scan simulation shifts all 16
+  chains of the routed netlist clean. We have not found where the trace goes wrong after routing.
+- The whole ``make signoff`` has not been run, because the whole sign-off run takes about 65 minutes;
+  only the trial with ``--only parasitics`` above.

@@ -66,9 +66,16 @@ the floorplan and scan targets (`make floorplan-check`). It ends with a line
 `make final` builds the clock tree, routing, fill, the routed layout's report and GDS from the placed
 design, and `make views` the hand-off views (abstract LEF, timing models of the slow, typical and fast
 corners, netlist, SPEF and SDC) in `build/dmr_top/views/`; the whole flow from the RTL takes under three
-minutes. `make signoff` runs the whole sign-off (about 65 minutes, most of it the DRC deck's extra rules);
-`make own-checks CHECK_STAGE=final CHECK_SPEF=FILE` runs the project's own checks on the routed netlist.
-Build output goes to `build/`, which is never committed.
+minutes. Build output goes to `build/`, which is never committed.
+
+`make signoff` builds the routed layout, GDS and views, runs the whole sign-off (about 65 minutes, most of
+it the DRC deck's extra rules) and then, whatever its verdict, the project's own checks on the routed
+netlist with the parasitics that sign-off extracted at each corner: scan shift, unknowns after reset,
+memory BIST, gating share, workload power, clock insertion delay and port register spread, outline and
+utilization, and the checks of the hand-off views (`make views-check`). It writes
+`build/dmr_top/signoff_summary.txt` with the sign-off verdict and the state of each own check, and fails
+unless the verdict is PASS or OPEN and every own check passes or has its key in `signoff/pending`. The
+own checks alone run with `make own-checks CHECK_STAGE=final CHECK_SPEF=FILE`.
 
 ## Tools
 
