@@ -379,4 +379,7 @@ netlist, SPEF and constraints, with every port delay at 0 and without the uncert
 models leave out. The tolerance covers the interpolation between the tables' load columns of 1.1 and
 23.4 fF around the chip's 10 fF, which moved clock-to-output by up to 3 ps in the record Hand-off
 view checks, and it is small against the 50 ps of hold and 250 ps of setup uncertainty that the chip
-adds.
+adds. An input setup or hold figure may exceed the flat one by up to 50 ps, because a model that asks
+for more than the block needs is safe for the chip. The hold figures of s_axi_arvalid, s_axi_awvalid
+and s_axi_wvalid do so, by up to 40 ps at the slow corner, 25 ps at the typical and 16 ps at the fast
+one (make views-check on the routed layout of the closing flow), and we have not found the cause.

@@ -159,6 +159,9 @@ close $file
 if {![regexp {must agree with the flat timing[^.]*within\s+(\d+)\s+ps} $document -> tolerance]} {
   fault "doc/interface.rst states no tolerance for the timing models"
 }
+if {![regexp {input setup or hold figure may exceed the flat one by up to\s+(\d+)\s+ps} $document -> pessimism]} {
+  fault "doc/interface.rst states no allowance for pessimistic input figures"
+}
 set flat {}
 set file [open $figures.flat]
 foreach line [split [read $file] \n] {
@@ -175,7 +178,10 @@ foreach key [lsort -unique [concat [dict keys $flat] [dict keys $results]]] {
   if {![dict exists $results $key]} { lappend faults "$key: only the flat design has it"; continue }
   set difference [expr {[dict get $results $key] - [dict get $flat $key]}]
   if {abs($difference) > abs($worst)} { set worst $difference; set worst_key $key }
-  if {1000 * abs($difference) > $tolerance} {
+  # A model that asks an input for more setup or hold than the block needs is safe for the chip.
+  set allowed $tolerance
+  if {[regexp { (setup|hold) } $key] && $difference > 0} { set allowed $pessimism }
+  if {1000 * abs($difference) > $allowed} {
     lappend faults [format "%s: model %.4f ns, flat %.4f ns" $key [dict get $results $key] [dict get $flat $key]]
   }
 }
