@@ -58,7 +58,8 @@ The tests run with
     bash .ci/run
 
 which is what CI runs: the lock check, the bench on the RTL with coverage and mutants (`make check`),
-the unit benches (`make units`), synthesis, the layout through detailed placement (`make place`),
+the unit benches (`make units`), the proof of the byte-rate units' clock enables (`make gating-proof`),
+synthesis, the layout through detailed placement (`make place`),
 equivalence of the placed netlist with the RTL, the early sign-off run on the placed DEF, and
 the floorplan and scan targets (`make floorplan-check`). It ends with a line
 `N passed, M failed`.
