@@ -48,15 +48,15 @@ Tracking still missed its limit after that fix, at 66.9% of full load on the rou
 with sign-off's typical SPEF. A breakdown of that run by cell shows where the clock power goes
 (tracking, mW):
 
-==========================================================  =====  =====
-part                                                        cells  mW
-==========================================================  =====  =====
-tree from the root and the level-1 gates to the gates       947    13.2
-level-2 gates' clock pins                                   1,884  4.0
-sixteen-times root buffer behind each level-2 gate          1,869  1.8
-registers                                                   10,150 9.7
-other logic                                                 -      3.8
-==========================================================  =====  =====
+==========================================================  ======  =====
+part                                                        cells   mW
+==========================================================  ======  =====
+tree from the root and the level-1 gates to the gates       947     13.2
+level-2 gates' clock pins                                   1,884   4.0
+sixteen-times root buffer behind each level-2 gate          1,869   1.8
+registers                                                   10,150  9.7
+other logic                                                 -       3.8
+==========================================================  ======  =====
 
 Synthesis had split each enable group at the gate's fanout limit of eight, so 395 enables needed 1,848
 gates of four or five flops each. Every one of those gates is a sink of the tree below an open level-1
@@ -105,3 +105,83 @@ The next steps, in order of gain:
 - level-1 enables that follow each byte-rate unit's work, not frame lock alone
 - gates for the control registers, whose counters and configuration run in every cycle
 - fewer registers clocked in every cycle in the equalizer's filter pipeline
+
+Gating for the tracking budget
+------------------------------
+
+Both budgets are shares of full load, so a milliwatt saved only in tracking gains about 2.8 points, one
+saved in every workload about 1.1 points, and one saved only at full load makes both shares worse. We
+began from a breakdown of the routed design of the frozen RTL by unit and by level-1 clock domain
+(``scripts/power_cells.tcl`` and ``scripts/power_breakdown.py``, typical corner, the flow's own SPEF,
+fresh activity of all three workloads). Tree and logic cells count to the units of the registers they
+reach first. mW, full load / tracking:
+
+===========  ==============  ==============  =================================================
+unit         before          after           what changed
+===========  ==============  ==============  =================================================
+eq           21.69 / 7.55    22.05 / 6.85    update path behind its own gate, operand held
+trellis      2.90 / 2.88     3.06 / 3.03     nothing
+rrc          3.02 / 3.02     2.98 / 2.98     nothing
+ctrl_regs    2.00 / 1.99     0.11 / 0.11     three gates with their own enables
+tcm          1.58 / 1.58     0.97 / 0.97     level-1 enable from the unit's active, open 52%
+rs           1.29 / 1.16     0.49 / 0.30     level-1 enable from active, open 20 to 27%
+intlv        1.17 / 1.17     0.26 / 0.26     level-1 enable from active, open 16%
+deint        1.01 / 1.01     0.23 / 0.23     level-1 enable from active, open 16%
+root tree    3.44 / 3.44     1.55 / 1.55     ctrl_regs left the root
+===========  ==============  ==============  =================================================
+
+"Before" is the frozen RTL (``015e106``), "after" the RTL of ``1f757a4`` with the port register strips;
+both from the flow of their commit. What runs in tracking without being needed there was the
+byte-rate units' clock (they work on one byte in 44 cycles), the control registers' clock, and the
+feed-forward update multipliers, which toggled with the filter operands although no update was due.
+The equalizer's filter, the trellis decoder and the RRC run in every cycle in both workloads by their
+schedule, and together with the clock trees behind their gates they are 13 mW of the 16.6 mW of
+tracking after the changes.
+
+Three attempts, each judged on the routed design (the flow takes three minutes to GDS, so we judged at
+routing rather than at placement) with fresh activity of all three workloads:
+
+1. Control registers and the equalizer's update path. ctrl_regs got three explicit gates, the
+   update registers a level-1 gate that a freeze closes, and the feed-forward update multiplier a
+   sample operand held at zero while no update is due. The operand needed a keep on its net, because
+   synthesis moved the zeroing behind the multiplier and left it toggling (0.50 mW in tracking
+   before and after that first try).
+2. Level-1 enables that follow the byte-rate units' work. deint, rs, intlv and tcm drive an active
+   output that the gate takes straight, and ``make gating-proof`` proves for each unit that nothing
+   changes while it is low.
+3. The clock tree. (a) The 13 level-1 gates of the RTL placed in a row at the clock pin, so that the
+   always-running trunk ends there. (b) A looser skew bound for the tree builder, 0.5 ns. (c) A leaf
+   slew aim of 170 ps instead of the library's 84 ps.
+
+==========================================  =========  ========  ======  ======  =========  =========
+run                                         full mW    track mW  track   idle    setup ns   hold ns
+==========================================  =========  ========  ======  ======  =========  =========
+frozen RTL                                  36.50      22.19     60.8%   12.8%   +1.029     +0.101
+1, first try (operand not kept)             35.47      20.87     58.8%   9.0%    +1.035     +0.100
+1                                           34.91      19.67     56.3%   8.4%    +0.828     +0.100
+1 with the port register strips             34.94      19.49     55.8%   8.4%    +0.883     +0.100
+1 and 2                                     32.02      16.60     51.9%   8.7%    +1.154     +0.100
+1 and 2, update gate fix (G1)               31.96      16.69     52.2%   9.2%    +0.982     +0.100
+3a, gates at the clock pin                  32.07      16.62     51.8%   8.3%    +0.781     +0.101
+3b, skew bound 0.5 ns                       -          -         -       -       +1.154     +0.100
+3c, leaf slew 170 ps                        31.63      16.47     52.1%   9.1%    +0.991     +0.100
+==========================================  =========  ========  ======  ======  =========  =========
+
+Setup and hold are the route stage's figures after repair (slow corner, fast corner). 3b built the
+same tree as the bound of 0.15 ns (2,453 buffers, 14 levels, same slacks), so its power was not measured. The same RTL
+moves by about 0.3 points between layouts, as the port strips' row shows.
+
+Attempt 3 did not gain. With the gates at the pin, the trunk still reaches the 51 flops that stay on
+the root clock (fe_if, gate_ctrl, the reset synchronizers, the control registers' step and request
+flops and timebase), and the tree builder pads their branch to the latency of the deepest gated tree:
+93 buffers at up to 14 levels, 0.8 mW in every workload. The skew bound did not change the tree,
+because the builder balances gated branches against the rest in any case. A slower leaf slew made the
+tree deeper and longer (2,603 buffers, 373 mm of wire against 353), since the fanout limit of eight
+still sets the leaf count. 3a and 3c stay out of the flow.
+
+The budget is missed by about two points. What limits it is the clock and pipeline of the units that
+run in every cycle in both workloads: the equalizer's filter pipeline (341 registers clocked in every
+cycle and the tree behind its gate, 3.2 mW), the trellis decoder (its stages 1 to 9 fill ten of every
+eleven cycles, 3.0 mW) and the RRC (3.0 mW), and the balanced tree's padding to the root flops. A
+further step would change that architecture: fewer, wider filter lanes that idle in part of each
+symbol, or a shallower tree with the equalizer's lanes placed together.
