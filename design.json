@@ -88,6 +88,7 @@
       "+test=relock",
       "+test=reset_core",
       "+test=reset_axi",
+      "+test=gate_edges",
       "+test=mbist",
       "+test=mbist_fail"
     ]
