@@ -11,7 +11,16 @@ bench                    all          control
 =======================  ===========  ===========
 ``3faf8e6``              28 of 30     15 of 20
 ``46d9b68``              28 of 30     16 of 20
+``1f757a4``, gated RTL   27 of 30     15 of 20
+with ``gate_edges``      27 of 30     15 of 20
 =======================  ===========  ===========
+
+The last two rows are runs on the RTL with the new clock gates, first with the bench as it was and then
+with the run ``gate_edges`` and the relock counter check below. Both leave the same eight survivors.
+Two of them are new with the gates and are clock requests: ``rs_chien.sv:100`` (``last_delayed`` stuck
+at 0 in the Chien search's active) and ``eq_top.sv:113`` (``freeze_hold != 0`` stuck at 1, so the
+update gate never closes). We have not checked them by hand. The others are the survivors below under
+new numbers.
 
 Each survivor below was applied by hand to a copy of the RTL and run through every bench run. For 6 and
 22 we also compared every ``uc_sample``, ``fe_error``, AXI read value and BIST result of the mutated
@@ -102,3 +111,96 @@ Because the new checks follow the equalizer from its first sample, we also ran s
 runs with this bench (``signoff run signoff/dmr_top.toml --only gatesim``, 2.3 min). All 11 runs
 passed on the synthesized netlist from three random starts and from all ones. The routed netlist was
 not built for that run, so its half of the check did not run.
+
+Clock gating cases
+------------------
+
+The equalizer's update path, the control register groups and the byte-rate units now have gates of
+their own. We added the run ``gate_edges`` and a counter check to ``relock`` for the cases where a
+gate could lose an edge that the function needs.
+
+``gate_edges`` has the channel of ``workload_full`` (multipath, noise of RMS 3) and adapts from
+the first sample. It sets and clears CTRL.ADAPT_FREEZE eleven times, with the set on a different slot
+of the symbol each time and the clear too:
+
+=================  ==================================================================
+freeze length      where
+=================  ==================================================================
+12, 22, 26, 30     before segment lock (cycles), the gate stays open
+44 and 46 cycles   before segment lock, at the point where the gate closes
+2,994 cycles       across segment lock, all 96 coefficients read back with the gate closed
+1,406 cycles       during training on the lock field sync segment
+16, 20, 92 cycles  on data after frame lock
+=================  ==================================================================
+
+The bench cannot read the CTRL register inside the design, because sign-off's bench rules forbid it.
+It pins each write instead. AWVALID and WVALID go up two edges ahead of an idle port, the handshake
+falls on a chosen aclk edge, and the bench fails if READY is not there. The register then changes 4
+clk edges after the handshake, and the equalizer model takes the freeze from that edge. Both numbers
+come from the RTL, and the model one edge early or late fails (below). An error
+enters the updates only if ADAPT_FREEZE is clear at the edge that takes it (end of slot 1 for the
+feed-forward taps, slot 2 for the feedback taps). Each tap's write also needs it clear at its own
+edge. The run compares ``fe_error`` on all 7,028 symbols with ``fe_error_valid``, all 96
+coefficients with the gate closed and at the end, and MSE at the end.
+
+The same run gives five codewords after lock a single byte error. Codewords 261, 263 and 264 have it
+at byte 206, and 262 and 265 at byte 0. Every other codeword is clean. A codeword is counted about
+1,150 cycles after its last byte reaches the input, and the next one comes a segment later. The
+bench reads RS_CORRECTED and RS_UNCORRECTABLE 4,576 cycles after each last byte and expects exactly
+1 to 5 and 0.
+
+In ``relock`` the last byte of codeword 261 reaches the input 1,056 cycles before the dropped
+sample. The lock loss cuts that codeword in the decoder. The counters were cleared just before, and
+the relock's first codeword has not yet got its last byte when they are read after the new output
+start. Both must read 0. The run did not read them before.
+
+Results (Verilator and the simulator, four-state, registers from 0):
+
+- all 12 runs pass in both (``make sim``)
+- ``signoff run signoff/dmr_top.toml --only bench,coverage,mutants``: bench 16 of 16 items in
+  67 s, 95.8% of lines and 94.4% of branches, mutants 27 of 30 and 15 of 20 in 410 s
+
+Each new check was seen to fail on a bad input, in copies of the bench or RTL in the build folder:
+
+==========================================================  ==========  ============================================
+bad input                                                   run         what failed
+==========================================================  ==========  ============================================
+model freeze one edge late                                  gate_edges  ``fe_error`` from cycle 21,860, all 96
+                                                                        coefficients with the gate closed
+model freeze one edge early                                 gate_edges  ``fe_error`` from cycle 21,739, all 96
+                                                                        coefficients with the gate closed
+model without the freezes                                   gate_edges  ``fe_error`` from cycle 21,739, all 96
+                                                                        coefficients with the gate closed
+Chien search never finds position 206                       gate_edges  RS_CORRECTED 0 for 1, RS_UNCORRECTABLE 1
+                                                                        (also ``workload_full``)
+Chien search never finds position 0                         gate_edges  RS_CORRECTED 1 for 2 after codeword 262
+decoder not cancelled by the fall of frame_lock (rs_dec)    relock      RS_CORRECTED 10 for 0
+==========================================================  ==========  ============================================
+
+From the run with the model one edge late::
+
+     fe_error mismatch 1 at cycle 21860: sample slot 1983 (input symbol 15 of its segment): expected -2, got -3
+   ERROR cycle 23019: gate closed: FFE coefficient 0 reads 0x3fea29 at cycle 21025, the model has 0x3fe9d7
+   ERROR cycle 23019: gate closed: 96 coefficients differ from the equalizer model
+
+A freeze of 10 cycles does not match the model. That length needs the clear's AW and W up while
+the set's response is still pending, so that the second handshake falls on the aclk edge after the
+first response. If the freeze ends just before a slot-2 edge, the feedback error taken before the
+freeze stays valid. The two writes after the clear then use the level operand that each feedback
+lane has held since the freeze began (``level_en`` is ``!adapt_freeze``). That level belongs to the lane's
+tap 9. We confirmed this with a copy of the model that uses that level for those two writes. It then
+matches bit for bit, and the affected taps are 10, 11, 21, 22, 32, 33, 43, 44, 54 and 55. The plan
+says that nothing stale is written when adaptation resumes, so this is an RTL question. A 10-cycle freeze that
+spans the slot-2 edge but not the slot-1 edge matches the model. Neither is in ``gate_edges``, which
+would fail on the first. Every freeze of 11 cycles or more spans a slot-2 edge,
+which clears the flag. All freezes in the run are 12 cycles or longer.
+
+Not covered:
+
+- Bytes 0 and 206 of the codewords decoded in a run never reach the output within 100,000 cycles.
+  Byte 206 of codewords 261 to 266 sits on interleaver branches 49 to 44, and byte 0 on 51 to 46,
+  about that many segments late. Their correction is seen only through RS_CORRECTED. The output
+  check covers the bytes of those codewords on branches 0 to 5.
+- With ``syndrome_done`` taken out of the rs clock request, every run still passes. The zero check
+  then waits for the next byte's edge, 44 cycles later, and the counts and output stay the same.
+- The netlist runs (``--only gatesim``) were not repeated with this bench.
