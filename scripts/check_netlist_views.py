@@ -50,8 +50,14 @@ if named != options.def_file:
 
 views, nets = read_netlist(options.netlist)
 reference, _ = read_netlist(f"{options.signoff}/layout/final.v")
-print(f"netlist: {len(views)} instances in {options.netlist}, {len(reference)} in {options.signoff}/layout/final.v")
-for name in sorted(set(views) ^ set(reference))[:10]:
+# Antenna diodes have no function, and sign-off's simulation netlist leaves them out; the hand-off netlist
+# keeps them for the chip's LVS. They are counted apart, on both sides.
+DIODES = re.compile(r"^sg13g2_antenna")
+diodes = {name for name, (master, _) in views.items() if DIODES.match(master)}
+reference_diodes = {name for name, (master, _) in reference.items() if DIODES.match(master)}
+print(f"netlist: {len(views)} instances in {options.netlist}, {len(reference)} in {options.signoff}/layout/final.v; "
+      f"antenna diodes {len(diodes)} and {len(reference_diodes)}, compared apart")
+for name in sorted((set(views) - diodes) ^ (set(reference) - reference_diodes))[:10]:
     faults.append(f"instance {name} is only in {options.netlist if name in views else 'the sign-off netlist'}")
 differing = [name for name in views if name in reference and views[name] != reference[name]]
 for name in differing[:10]:
