@@ -6,21 +6,25 @@ and 14 of them. On the frozen RTL with the bench of ``46d9b68`` it caught 28 and
 signoff/dmr_top.toml --only bench,coverage,mutants``, 6 min). The same run passed all 11 bench runs in
 47 s and measured 95.8% of lines and 94.6% of branches.
 
-=======================  ===========  ===========
-bench                    all          control
-=======================  ===========  ===========
-``3faf8e6``              28 of 30     15 of 20
-``46d9b68``              28 of 30     16 of 20
-``1f757a4``, gated RTL   27 of 30     15 of 20
-with ``gate_edges``      27 of 30     15 of 20
-=======================  ===========  ===========
+===========================  ===========  ===========
+bench                        all          control
+===========================  ===========  ===========
+``3faf8e6``                  28 of 30     15 of 20
+``46d9b68``                  28 of 30     16 of 20
+``1f757a4``, gated RTL       27 of 30     15 of 20
+with ``gate_edges``          27 of 30     15 of 20
+``f87845c``, closing run F7  27 of 30     16 of 20
+===========================  ===========  ===========
 
-The last two rows are runs on the RTL with the new clock gates, first with the bench as it was and then
-with the run ``gate_edges`` and the relock counter check below. Both leave the same eight survivors.
-Two of them are new with the gates and are clock requests: ``rs_chien.sv:100`` (``last_delayed`` stuck
-at 0 in the Chien search's active) and ``eq_top.sv:113`` (``freeze_hold != 0`` stuck at 1, so the
-update gate never closes). We have not checked them by hand. The others are the survivors below under
-new numbers.
+The rows from ``1f757a4`` on are runs on the RTL with the new clock gates, first with the bench as it
+was, then with the run ``gate_edges`` and the relock counter check, and last the closing run F7 on the
+final RTL, whose draw the table below follows. F7's survivors are 6, 23 and 31 over all modules and 92,
+101, 103 and 111 in control logic. 23, 101, 103 and 111 are the earlier 22, 100, 102 and 110 under new
+numbers, because the gated RTL changed the draw. Survivor 31 is new with the gates: ``rs_chien.sv:100``,
+``last_delayed`` stuck at 0 in the Chien search's clock request. No port changes with it in any run, but
+``make gating-proof`` fails on it (``register u_chien.last_delayed changes``, run on a copy of the RTL
+with the mutant applied by hand), so the proof is the better test for it. The mutant of the 44-cycle hold
+after a freeze (``eq_top.sv:113``, a survivor of the runs on ``1f757a4``) is gone with the hold.
 
 Each survivor below was applied by hand to a copy of the RTL and run through every bench run. For 6 and
 22 we also compared every ``uc_sample``, ``fe_error``, AXI read value and BIST result of the mutated
@@ -38,25 +42,29 @@ mutant  draw      change                                               why no ru
                                                                        cycles after the lock field sync. Only then
                                                                        could RS_CORRECTED see them. A run ends 70,000
                                                                        cycles after that field sync.
-22      all       ``tcm_sync.sv:99``, ``PN63[index[5:0]]`` inverted    It changes only the output's own field sync
+23      all       ``tcm_sync.sv:99``, ``PN63[index[5:0]]`` inverted    It changes only the output's own field sync
                                                                        segment, which comes 52 segments (476,000 cycles)
                                                                        after the output start.
+31      all       ``rs_chien.sv:100``, ``last_delayed`` stuck at 0 in  The unit's clock can stop while ``last_delayed``
+                  the search's clock request (``active``)              is still to change. No port changed in any run,
+                                                                       and we have not traced how late it clears.
+                                                                       ``make gating-proof`` fails on it.
 92      control   ``eq_slice.sv:192``, ``slot_slice`` inverted         ``slice_known`` then differs only in the cycle of
                                                                        slot 5, and its readers sample it at slots 1 and
                                                                        2, so no port can change.
-100     control   ``tcm_enc.sv:189``, ``field_end`` loaded in every    Its inputs change only at ``stage[1]`` or on lock
+101     control   ``tcm_enc.sv:190``, ``field_end`` loaded in every    Its inputs change only at ``stage[1]`` or on lock
                   cycle                                                loss, and a lock loss clears the export first, so
                                                                        the outputs stay the same.
-102     control   ``mbist.sv:82``, background cleared in idle          Idle is left only through the branch that clears
+103     control   ``mbist.sv:82``, background cleared in idle          Idle is left only through the branch that clears
                   without ``mbist_en``                                 the background in both versions.
-110     control   ``rs_dec.sv:127``, ``nonzero`` stuck at 1            A power-saving skip: a clean codeword runs through
+111     control   ``rs_dec.sv:128``, ``nonzero`` stuck at 1            A power-saving skip: a clean codeword runs through
                                                                        the key equation and the search, finds no root and
                                                                        corrects nothing. The deadline assertion held.
 ======  ========  ===================================================  ==================================================
 
-Survivors 6 and 22 would need runs of about 410,000 and 530,000 cycles, more than the 100,000 that
-the bench allows. The other four change no port as far as we can see, but sign-off's proof did not
-finish on them, so they count as survivors.
+Survivors 6 and 23 would need runs of about 410,000 and 530,000 cycles, more than the 100,000 that
+the bench allows. 92, 101, 103 and 111 change no port as far as we can see, and 31 is caught by the
+gating proof, but sign-off's proof did not finish on them, so they count as survivors.
 
 Equalizer model
 ---------------

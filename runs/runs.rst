@@ -23,6 +23,10 @@ R5   GDS on P4, chains re-stitched (F3)  +0.440    0       +0.088     0         
 R6   GDS on P5, frozen core (F4, F5)     +0.944    0       +0.076     0         0    51,489  1,072,359
 T1   P5 with a west region for eq        +0.030    0       +0.100     7,393     -    -       -
 R7   GDS on P5, port register strips     +0.993    0       +0.061     0         0    51,778  1,073,508
+T2   P6 with level-1 gates at the pin    +0.781    0       +0.101     -         -    -       -
+T3   P6 with a leaf slew of 170 ps       +0.991    0       +0.100     -         -    -       -
+R8   GDS on P6, gated RTL (F6)           +0.840    0       +0.084     0         0    52,272  1,071,995
+R9   GDS on P7, closing run (F7)         +1.045    0       +0.074     0         0    51,950  1,077,055
 ===  ==================================  ========  ======  =========  ========  ===  ======  ==========
 
 The setup ends that bound C1 to C4 are the level-1 gates' SCE pins, which the layout SDC times from
@@ -36,6 +40,14 @@ R7 is P5 with the port registers of the ``fe_*``, ``uc_*`` and ``s_axi_*`` group
 their edges. Its slack comes from a sign-off run of the slack, clocks and electrical checks alone, and its
 DRC column counts the router's markers, because the KLayout deck was not run.
 
+P6 is the RTL with the new clock gates for the tracking budget (``4d9632a``: control register gates,
+the equalizer's update-path gate, the byte-rate units' clock requests), with the port register strips.
+P7 adds the feedback level operand fix (``7140f96``), the last RTL change. T2 and T3 are two of the
+clock tree attempts of ``clock_gating.rst``, on the RTL of ``1f757a4`` (P6 before the update gate
+fix). Their slack comes from the route stage's log; they gained no power, and their overflow and DRC
+were not read. R8 and R9 are the trial and the closing
+``make signoff`` of ``closing.rst``.
+
 Records:
 
 - ``placement_trial.rst``: the first placements, the size lever and the outline.
@@ -45,3 +57,6 @@ Records:
 - ``own_checks.rst``: scan shift, unknowns after reset, BIST, gating share, power and clock skew.
 - ``mutants.rst``: the mutants that no bench run catches, and why.
 - ``port_registers.rst``: R7, how the port registers are found and held near their pins.
+- ``views.rst``: the checks of the hand-off views.
+- ``closing.rst``: R8 and R9, the trial and the closing ``make signoff``.
+- ``release-1.0.rst``: the release run.

@@ -1,0 +1,96 @@
+Closing runs
+============
+
+``make signoff`` builds the layout, GDS and hand-off views, runs the sign-off command whole and then our
+own checks and the view checks on the routed design with the parasitics that sign-off extracted. F6 was
+a trial on the design with the new clock gates, F7 the closing run from a clean checkout.
+
+F6, trial
+---------
+
+Commit ``4d9632a``, in the working build folder, 69 minutes. Sign-off passed 29 checks and failed two::
+
+    ERROR faults       2 of 3 items passed, 48 s
+            error tcm_unmute_without_refill: patch exited with 1: 1 out of 1 hunk FAILED
+    FAIL  record       20 of 22 items passed, 0 s
+            fail excepted_endpoints: 13642, recorded as 13632 (within 0.02)
+            fail power_mw: 28.701, recorded as 32.388 (within 0.648)
+    SIGNOFF FAIL dmr_top (not signed off): 29 passed; failed: faults, record
+
+Our own checks passed but for two, besides the tracking budget that stands in ``signoff/pending``::
+
+    clock_skew_slow          FAIL     clk level 1: a register -0.364 ns from the mean 2.317 ns
+    views_netlist            FAIL     instance ANTENNA_1 is only in build/dmr_top/views/dmr_top.v
+
+- The planted fault ``tcm_unmute_without_refill`` no longer applied, because tcm_enc now computes
+  ``muted_next`` for its clock request. The patch was rebuilt against the new text with the same bug,
+  and the unit bench catches it again (``--only faults``, 3 of 3).
+- The record check failed on figures that the new gates moved: sign-off's power falls from 32.4 to
+  28.7 mW, and ten more endpoints fall under the exceptions, which we have not traced one by one. F7
+  runs with ``--record``.
+- The view check compared the hand-off netlist with sign-off's simulation netlist, which leaves out the
+  antenna diode on the clk port that the router added. Diodes are now counted apart on both sides.
+- Our clock check holds every register to 0.3 ns of its clock's mean. The new gates left the level-1
+  domains' means between 2.105 ns (eq) and 2.589 ns (mbist) at the slow corner, registers from 1.953 to
+  2.748 ns, where the frozen design's lay within 2.360 to 2.547 ns. Sign-off's slack passes in every
+  mode and corner, and the port registers lie within 0.043 ns of their mean, so the rule's miss stands
+  in ``signoff/pending`` with its figures. We have not found why the tree builder balances the new
+  domains this far apart.
+
+Between F6 and F7 the bench also gained eleven freezes of 10 cycles, and the feedback level operands now
+follow while an update is pending under a freeze (the equalizer model showed stale levels after such a
+freeze).
+
+F6's sign-off figures: setup +0.840 ns (slow), hold +0.084 ns (fast), clock latency 2.235 ns, port skew
+0.043 ns, clock slew 68 ps, IR drop 0.30% at 28.7 mW, 52,272 placed cells, 51.9% utilization, DRC 0,
+coverage 95.8% of lines and 94.3% of branches, mutants 27 of 30 and 16 of 20.
+
+F7, closing run
+---------------
+
+Commit ``f87845c`` from a clean clone, with an empty build folder:
+``make signoff SIGNOFF_ONLY=--record``, 55 minutes for the flow, sign-off, own checks and view checks.
+Sign-off's lock check found no locked limits beside the clone and reads N/A there; ``signoff lock`` in
+the working tree passes. The last lines of the run::
+
+    PASS  drc          3 of 3 items passed, 2675 s
+    PASS  goals        4 of 4 items passed, 0 s
+    PASS  faults       3 of 3 items passed, 38 s
+    N/A   record       20 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS dmr_top: 29 passed; not applicable: lock, frozen, rebuilt, levels, record
+
+    scan_shift               pass     SCAN PASS: 16 chains, 1346 shifts
+    xprop                    pass     XPROP PASS: 25 control outputs known in all 4000 samples after reset
+    bist_mbist               pass     BENCH PASS
+    bist_mbist_fail          pass     BENCH PASS
+    gating_share             pass     gating: 98.2% of 10155 flops behind at least one gate (target at least 90%)
+    power                    pending  power_tracking: workload_track takes 52.0% of full-load power, over its budget of 50%
+    clock_skew_slow          pass     CLOCK TREE PASS
+    clock_skew_fast          pass     CLOCK TREE PASS
+    outline                  pass     8 passed, 0 failed
+    views_lef                pass     LEF PASS
+    views_timing_model_slow  pass     TIMING MODEL PASS
+    views_timing_model_typ   pass     TIMING MODEL PASS
+    views_timing_model_fast  pass     TIMING MODEL PASS
+    views_netlist            pass     NETLIST PASS
+
+    own checks  13 passed, 1 pending, 0 failed
+    RESULT PASS
+
+=============================  ===============================  ===============================
+figure                         F6 (``4d9632a``)                 F7 (``f87845c``)
+=============================  ===============================  ===============================
+setup, slow corner             +0.840 ns                        +1.045 ns
+hold, fast corner              +0.084 ns                        +0.074 ns
+clk registers, slow corner     1.953 to 2.748 ns                2.446 to 2.660 ns
+port skew (sign-off)           0.043 ns                         0.073 ns
+sign-off power, IR drop        28.7 mW, 0.30%                   28.9 mW, 0.32%
+placed cells, utilization      52,272, 51.9%                    51,950, 52.1%
+synthesized cells              41,633                           41,901
+tracking, idle (own check)     52.4%, pending row               52.0%, 10.2%
+=============================  ===============================  ===============================
+
+The clock spread that failed our check in F6 is within 0.214 ns in F7. The two layouts differ by the
+feedback level operand fix alone, so the tree builder's balancing of the level-1 domains depends on
+the placement more than we expected; the check stays as it is and will show it if it recurs. Its
+pending row was removed, since nothing fails under it.
