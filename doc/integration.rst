@@ -63,10 +63,10 @@ VDD   80.08, 580.08, 1,180.08, 1,680.08, 2,180.08    north, south
 VSS   30.08, 630.08, 1,130.08, 1,730.08, 2,230.08    north, south
 ====  =============================================  ==============
 
-.. figure from sign-off run F5
+.. figure from sign-off run F7
 
-With these feeds run F5 found 0.31% drop on VDD and 0.36% on VSS at 32.4 mW,
-against a limit of 1.6% at full load.
+With these feeds the closing run F7 found 0.30% drop on VDD and 0.32% on VSS
+at 28.9 mW, against a limit of 1.6% at full load.
 
 The abstract blocks Metal1 to TopMetal1 over the whole block, so the chip
 connects its grid to the strap ends at the north and south edges only. It may
@@ -101,17 +101,18 @@ registers, and the AXI master's with that of the block's aclk port registers.
 The maximum insertion delay is 2.9 ns at the slow corner and 1.3 ns at the
 fast corner for both clocks (dmr_top interface, section Clock latency).
 
-.. figure from sign-off run F4 (layout of run R6)
+.. figure from the closing run F7 (layout of run R9)
 
-On the routed layout of run R6 the ``fe_`` input registers see clk at 2.54 to
-2.57 ns, uc_sample[0]'s register at 2.51 ns and the AXI input registers aclk
-at 2.68 ns, at the slow corner. Every port register lies within 0.073 ns of its
-clock's mean.
+On the routed layout of the closing run F7 the ``fe_`` and ``uc_`` port
+registers see clk at 2.552 to 2.643 ns and the AXI port registers aclk at
+2.619 to 2.630 ns at the slow corner, and 1.022 to 1.044 ns and 1.104 to
+1.111 ns at the fast corner. Sign-off holds every port register within
+0.073 ns of its clock's mean.
 
-.. figure from sign-off run F5
+.. figure from sign-off run F7
 
-Sign-off run F5 measured +0.944 ns of setup slack at the slow corner and
-+0.076 ns of hold slack at the fast corner, over all modes.
+Sign-off run F7 measured +1.045 ns of setup slack at the slow corner and
++0.074 ns of hold slack at the fast corner, over all modes.
 
 Resets
 ------
@@ -160,9 +161,10 @@ Every flop is a scan flop on one of 16 chains, stitched by location after
 global placement. A chain never changes clock, and every chain starts and ends
 near the south pins and ends on a flop with a functional reset.
 
-.. figure from make floorplan-check on the placed design of commit 8b66e6c
+.. figure from the scan shift check of the closing run F7
 
-Chain 0 holds the 121 aclk flops, and chains 1 to 15 hold 669 clk flops each.
+Chain 0 holds the 121 aclk flops, and chains 1 to 15 hold 669 clk flops each
+(668 in chain 8).
 
 The shift check (``make scan-sim``) shifted a pseudo-random stream through
 every chain of the frozen routed netlist without a mismatch. Capture has not
@@ -226,33 +228,32 @@ Power
 The three workloads of the specification, standard cells only, at the typical
 corner:
 
-.. figure from make power CHECK_STAGE=final, flow of 7c8c7bb with sign-off run F4's typical SPEF
+.. figure from the power check of the closing run F7, its typical SPEF
 
 ========  ====================================  =======  ========  ======
 workload  condition                             mW       of full   budget
 ========  ====================================  =======  ========  ======
-full      multipath, 10 byte errors corrected   36.25    100%      100%
+full      multipath, 10 byte errors corrected   31.87    100%      100%
           per codeword, adaptation on
-tracking  clean signal, ADAPT_FREEZE set, no    22.01    60.7%     50%
+tracking  clean signal, ADAPT_FREEZE set, no    16.57    52.0%     50%
           RS errors
-idle      no input lock, output muted           4.63     12.8%     15%
+idle      no input lock, output muted           3.26     10.2%     15%
 ========  ====================================  =======  ========  ======
 
-.. figure from sign-off run F5
+.. figure from sign-off run F7
 
-Sign-off's own power check gives 32.4 mW for the full-load workload. Macro
+Sign-off's own power check gives 28.9 mW for the full-load workload. Macro
 power rests on the project's behavioural macro model and is an estimate only.
 
 Open items
 ----------
 
-.. figures from make power CHECK_STAGE=final, as in the power table
+.. figures from the power check of the closing run F7, as in the power table
 
-- Tracking power misses its budget (60.7% against 50%). The registers and
-  logic alone already take 50.3% of their full-load power.
-- The clock latencies and the port register spread above come from the layout
-  of run R6. The port register strips of run R7 moved those registers, and R7
-  had a sign-off run of the slack, clock and electrical checks only.
+- Tracking power misses its budget (52.0% against 50%). The equalizer's
+  filter, the trellis decoder and the RRC run in every cycle in both
+  workloads, and with the clock trees behind their gates they take about
+  13 mW of the 16.6 mW of tracking.
 - No skew between the clk and aclk ports is budgeted beyond the clock
   uncertainty.
 - The timing models share one nominal SPEF, and the fast model pairs cells at

@@ -333,15 +333,13 @@ slow    2.9 ns                                2.9 ns
 fast    1.3 ns                                1.3 ns
 ======  ====================================  =====================
 
-The limits leave about 0.2 ns above the largest register latency of each
-clock on the routed database with extracted parasitics (report_clock_latency,
-layout of sign-off run F4, its SPEF of each corner): clk 1.82 to 2.64 ns and
-aclk 2.42 to 2.68 ns at the slow corner, clk 0.72 to 1.06 ns and aclk 1.03 to
-1.14 ns at the fast corner. The lowest clk figures are the SRAM clocks, which
-the tree sets about 0.5 ns early on purpose. At the slow corner the ``fe_`` input
-registers lie at 2.54 to 2.57 ns, uc_sample[0]'s register at 2.51 ns and the
-AXI input registers at 2.68 ns. Sign-off holds every port register within
-0.08 ns of its clock's mean (0.073 ns in F4).
+The limits were set about 0.2 ns above the largest register latency of each
+clock on the routed database of sign-off run F4. In the closing run F7 (our
+clock check with that run's SPEF of each corner) the port registers lie at
+2.552 to 2.643 ns (clk) and 2.619 to 2.630 ns (aclk) at the slow corner, and at
+1.022 to 1.044 ns and 1.104 to 1.111 ns at the fast corner. The SRAM clocks lie
+about 0.5 ns earlier on purpose (2.00 ns at the slow corner). Sign-off holds
+every port register within 0.08 ns of its clock's mean (0.073 ns in F7).
 
 Hand-off views
 ~~~~~~~~~~~~~~
@@ -381,5 +379,5 @@ models leave out. The tolerance covers the interpolation between the tables' loa
 view checks, and it is small against the 50 ps of hold and 250 ps of setup uncertainty that the chip
 adds. An input setup or hold figure may exceed the flat one by up to 50 ps, because a model that asks
 for more than the block needs is safe for the chip. The hold figures of s_axi_arvalid, s_axi_awvalid
-and s_axi_wvalid do so, by up to 40 ps at the slow corner, 25 ps at the typical and 16 ps at the fast
-one (make views-check on the routed layout of the closing flow), and we have not found the cause.
+and s_axi_wvalid do so, by up to 40.4 ps at the slow corner, 25.5 ps at the typical and 16.3 ps at the
+fast one (view checks of the closing run F7), and we have not found the cause.

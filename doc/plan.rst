@@ -596,8 +596,9 @@ lock_pulse, and keep their clock for four cycles after frame_lock drops, which
 clears their outputs and drains the SRAM requests already issued. The rrc runs
 from lock on, so that the zero symbols sent before the start flush its
 history. A coefficient read opens the eq gate for its duration. The target is
-90% or more of all flops behind a gate. Our own count on the frozen routed
-netlist is 95.6%, with 87.6% behind two levels and 745 level-2 gates.
+90% or more of all flops behind a gate. Our own count on the routed netlist
+of the closing run F7 is 98.2%, with 87.6% behind two levels and 747 level-2
+gates.
 
 The equalizer's update registers (the error registers, update products,
 feedback level operands and every coefficient) have a level-1 gate of their
@@ -696,11 +697,14 @@ idle       no input lock, output muted        fe_if, timebase, ctrl,   15%     w
                                               enables, no SRAM
 =========  =================================  =======================  ======  ==============
 
-Budgets are shares of the full-load standard-cell power. On the frozen routed
-design with extracted parasitics, full load takes 36.2 mW, idle 12.8% of it
-and tracking 60.7%, which misses its budget. Registers and logic alone take
-50.3% in tracking, so the clock tree that runs in every open unit decides the
-miss.
+Budgets are shares of the full-load standard-cell power. On the routed design
+of the closing run F7 with its extracted parasitics, full load takes 31.9 mW,
+idle 10.2% of it and tracking 52.0%, which misses its budget. The equalizer's
+filter, the trellis decoder and the RRC run in every cycle in both workloads,
+and with the clock trees behind their gates they take about 13 mW of the
+16.6 mW of tracking. The gating that brought tracking down from 60.7% and the
+attempts that did not gain are recorded in the run record Clock gates that
+synthesis did not infer, section Gating for the tracking budget.
 
 Resets
 ------
@@ -792,21 +796,24 @@ bits and 33 samples of 10 bits, 64 feedback coefficients of 24 bits and 66
 decisions of 3 bits). The hold delay cells, roughly 1,000 to 2,000, still
 count in the area before the outline is fixed.
 
-The RTL is frozen since commit ``015e106``, and from there on an RTL change needs a reason from a
-report, a review or a failing test. At freeze the design measures:
+The RTL was frozen at commit ``015e106``, and from there on an RTL change needed a reason from a
+report, a review or a failing test. It changed after that for the tracking power budget (the power
+report's breakdown), for the faults that the review of that gating change and the bench's equalizer
+model found, and it is frozen again since ``7140f96``. The outline did not change. At the first freeze
+and in the closing run F7 the design measures:
 
-=========================================  ======================================
-figure                                     value
-=========================================  ======================================
-synthesized cells                          41,470 and 13 macros
-synthesized standard-cell area             813,490 um2, 960,819 um2 after scan swap
-routed cells (no fill)                     51,489
-routed standard-cell area                  1,072,359 um2
-macro area                                 589,021 um2
-die                                        2,289.60 x 1,432.62 um (1.598:1)
-core                                       2,269.44 x 1,409.94 um (3.200 mm2)
-routed utilization (cells and macros)      51.9%
-=========================================  ======================================
+=========================================  ===================================  ==================
+figure                                     ``015e106``                          ``7140f96`` (F7)
+=========================================  ===================================  ==================
+synthesized cells                          41,470 and 13 macros                 41,901
+synthesized standard-cell area             813,490 um2, 960,819 after scan      817,726 um2, 965,128
+routed cells (no fill)                     51,489                               51,950
+routed standard-cell area                  1,072,359 um2                        1,077,055 um2
+macro area                                 589,021 um2                          589,021 um2
+die                                        2,289.60 x 1,432.62 um (1.598:1)     the same
+core                                       2,269.44 x 1,409.94 um (3.200 mm2)   the same
+routed utilization (cells and macros)      51.9%                                52.1%
+=========================================  ===================================  ==================
 
 The core size is fixed in the Makefile (``CORE_SIZE``). It was chosen so that the routed block, with its
 tree, repair buffers and scan cells, sits at 52%, and the floorplan no longer sizes the core from the

@@ -6,50 +6,60 @@ trellis-encodes them again and sends a root-raised-cosine shaped copy to the upc
 segments after it arrived. It is built in IHP SG13G2 at 118.4 MHz (11 cycles a symbol), with 13
 512x16 SRAM macros, an AXI4-Lite register interface and memory BIST. The specification is
 [doc/plan.rst](doc/plan.rst), the ports and registers are in [doc/interface.rst](doc/interface.rst),
-and the review of the plan is in [doc/design_review.rst](doc/design_review.rst).
+the review of the plan is in [doc/design_review.rst](doc/design_review.rst), and the notes for chip
+integration are in [doc/integration.rst](doc/integration.rst).
 
 ![routed layout](doc/layout.png)
 
-The picture shows the routed block without its fill cells: the north and south macro rows, the logic
-between them and the TopMetal1 straps of the power grid.
+The picture shows the routed block of run F7 without its fill cells: the north and south macro rows,
+the logic between them and the TopMetal1 straps of the power grid.
 
-**Status: sign-off passes, one power budget is missed.** The RTL is frozen since `015e106` and the
-outline with it. The whole sign-off run F5 checks the design to GDS in every mode and ends
-`SIGNOFF PASS`. Clean-signal tracking power, which sign-off does not measure, misses its budget in our
-own check and stands in `signoff/pending`, so the block does not yet meet every target.
+**Status: sign-off passes; one power budget is missed, so the block is not signed off against every
+target.** `make signoff` of commit `f87845c` from a clean checkout (run F7) ends `SIGNOFF PASS`, and our
+own checks pass with one exception: clean-signal tracking power, which sign-off does not measure,
+takes 52.0% of full load against a budget of 50%. It stands in `signoff/pending` after three recorded
+attempts. The RTL is frozen again since `7140f96`; it changed after the first freeze (`015e106`) for
+the tracking budget and for the faults that the review of that change found. The release is tagged
+`v1.0`; its record is [runs/release-1.0.rst](runs/release-1.0.rst).
 
 ## Targets and results
 
-Layout and sign-off figures come from the whole sign-off run F5 on the layout that the flow of commit
-`7c8c7bb` builds, with the RTL of `015e106` and the bench of `3faf8e6`. The table of runs is
-[runs/runs.rst](runs/runs.rst), the own checks are in [runs/own_checks.rst](runs/own_checks.rst) and the
-power work in [runs/clock_gating.rst](runs/clock_gating.rst).
+Every figure below comes from the closing run F7: `make signoff SIGNOFF_ONLY=--record` of commit
+`f87845c` from a clean checkout, which runs the whole sign-off and then our own checks with the
+parasitics it extracted. Later commits change only documents and run records. The record of the run
+is [runs/closing.rst](runs/closing.rst), the table of runs [runs/runs.rst](runs/runs.rst), the own
+checks [runs/own_checks.rst](runs/own_checks.rst) and the power work
+[runs/clock_gating.rst](runs/clock_gating.rst).
 
-| target | required | measured | state |
+| target | required | measured (run F7) | state |
 |---|---|---|---|
-| setup, every mode | met at slow 1.08 V 125 C, 5% OCV, 250 ps uncertainty | +0.944 ns worst (func and mbist, slow corner; shift +23.03 ns) | met |
-| hold, every mode | met at slow and fast, 50 ps uncertainty | +0.076 ns worst (fast corner), +0.268 ns at slow | met |
+| setup, every mode | met at slow 1.08 V 125 C, 5% OCV, 250 ps uncertainty | +1.045 ns worst (func and mbist, slow corner; shift +22.51 ns) | met |
+| hold, every mode | met at slow and fast, 50 ps uncertainty | +0.074 ns worst (fast corner), +0.269 ns at slow | met |
 | port budgets | west 5.5 ns, east 3.4 ns, AXI 8.4 ns, scan half the period | held by the sign-off slack and SDC checks; port registers within 0.073 ns of their clock's mean | met |
-| throughput | one symbol per 11 cycles | 11.0000 cycles per output symbol (bench, workload_full) | met |
+| clock insertion at the port registers | at most 2.9 ns slow, 1.3 ns fast, spread 0.3 ns (interface) | clk 2.552 to 2.643 ns, aclk 2.619 to 2.630 ns slow; 1.044 and 1.111 ns at most fast | met |
+| throughput | one symbol per 11 cycles | 11 cycles per output symbol (bench, workload_full) | met |
 | slicer error latency | at most 22 cycles from its sample | 6 cycles (bench, every symbol) | met |
 | decision to the next symbol's first feedback tap | within 11 cycles | 11 cycles (RTL assertion) | met |
 | total delay beyond the interleaver pair | constant, at most 3 data segments | 54 segments + 5 cycles, constant: 2.754 segments beyond 10,608 bytes | met |
-| outline | 1.6:1, long side east-west, 52% utilization | die 2,289.60 x 1,432.62 um (1.598:1), core 2,269.44 x 1,409.94 um; 51.9% after routing | met |
+| outline | 1.6:1, long side east-west, 52% utilization | die 2,289.60 x 1,432.62 um (1.598:1, 3,280,127 um2, locked goal), core 2,269.44 x 1,409.94 um; 52.1% after routing | met |
 | layers | Metal1 to TopMetal1 | nothing on TopMetal2 (sign-off routing check) | met |
-| clock gating | at least 90% of flops behind gates | 95.6%, 87.6% behind two levels (own check, routed netlist) | met |
+| clock gating | at least 90% of flops behind gates | 98.2%, 87.6% behind two levels (own check, routed netlist) | met |
 | SRAM enables | each macro enabled only on cycles that access it | assertion in the macro model in every bench run | met in simulation |
-| idle power | at most 15% of full-load standard-cell power | 12.8% (4.63 of 36.25 mW; own check, extracted parasitics) | met |
-| clean-signal tracking power | at most 50% | 60.7% (22.01 of 36.25 mW; own check, extracted parasitics) | **missed** |
-| static IR drop | at most 2% per rail at 1.25 x full load (1.6% at full load) | 0.31% on VDD, 0.36% on VSS at 32.4 mW | met |
+| idle power | at most 15% of full-load standard-cell power | 10.2% (3.26 of 31.87 mW; own check, extracted parasitics) | met |
+| clean-signal tracking power | at most 50% | 52.0% (16.57 of 31.87 mW; own check, extracted parasitics) | **missed** |
+| static IR drop | at most 2% per rail at 1.25 x full load (1.6% at full load) | 0.30% on VDD, 0.32% on VSS at 28.9 mW | met |
 | DRC, LVS, antennas | clean, no waiver | no marker (main and extra rules), LVS clean, no antenna violation | met |
-| gate simulation, RTL comparison | sign-off gatesim and rtl | both pass; 293 of 31,731 compare points of rtl rest on random cycles | met |
-| coverage and mutants | 90% of lines and branches; 26 of 30 and 14 of 20 mutants | 95.8% lines, 94.6% branches; 28 of 30 and 15 of 20 (survivors in runs/mutants.rst) | met |
+| gate simulation, RTL comparison | sign-off gatesim and rtl | both pass; 291 of 31,746 compare points of rtl rest on random cycles | met |
+| coverage and mutants | 90% of lines and branches; 26 of 30 and 14 of 20 mutants | 95.8% lines, 94.4% branches; 27 of 30 and 16 of 20 (survivors in runs/mutants.rst) | met |
 | test | scan shift through every chain, BIST on the final netlist | 16 chains shift clean, both BIST runs pass on the routed netlist (own checks) | met |
-| size | about 32,000 placed instances (estimate) | 51,489 placed cells at `DFE_TAPS = 64`, 41,470 synthesized | recorded in runs/placement_trial.rst |
+| hand-off views | LEF, Liberty, netlist, SPEF, SDC from the routed database | all built; LEF, timing models and netlist checked against the routed block (runs/views.rst) | met |
+| size | about 32,000 placed instances (estimate) | 51,950 placed cells at `DFE_TAPS = 64`, 41,901 synthesized | recorded in runs/placement_trial.rst |
 
-Tracking misses because the clock tree of every open unit runs in each cycle (8.8 mW of 22.0 mW), and
-the registers and logic alone already take 50.3% of their full-load power. The analysis and the next
-steps are in [runs/clock_gating.rst](runs/clock_gating.rst).
+Tracking came down from 60.7% to 52.0% with gates on the control registers and the equalizer's update
+path and with level-1 clock enables that follow the byte-rate units' work. It still misses because
+the equalizer's filter, the trellis decoder and the RRC run in every cycle in both workloads and, with
+the clock trees behind their gates, take about 13 mW of the 16.6 mW of tracking. The attempts and
+their figures are in [runs/clock_gating.rst](runs/clock_gating.rst).
 
 ## Building and testing
 
