@@ -165,9 +165,12 @@ frozen RTL                                  36.50      22.19     60.8%   12.8%  
 3a, gates at the clock pin                  32.07      16.62     51.8%   8.3%    +0.781     +0.101
 3b, skew bound 0.5 ns                       -          -         -       -       +1.154     +0.100
 3c, leaf slew 170 ps                        31.63      16.47     52.1%   9.1%    +0.991     +0.100
+closing run F7 (``f87845c``)                31.87      16.57     52.0%   10.2%   +0.905     +0.100
 ==========================================  =========  ========  ======  ======  =========  =========
 
-Setup and hold are the route stage's figures after repair (slow corner, fast corner). 3b built the
+Setup and hold are the route stage's figures after repair (slow corner, fast corner). The power of
+the closing run F7 was read with its sign-off run's typical SPEF, the others with the flow's own; F7's
+sign-off slack is +1.045 ns and +0.074 ns. 3b built the
 same tree as the bound of 0.15 ns (2,453 buffers, 14 levels, same slacks), so its power was not measured. The same RTL
 moves by about 0.3 points between layouts, as the port strips' row shows.
 
