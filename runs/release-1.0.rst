@@ -82,3 +82,12 @@ Not met and not run
   needs; the cause is not known (dmr_top interface, section Hand-off views).
 - Scan is checked in shift only; no capture simulation and no pattern set were run.
 - Macro power rests on the macro model and is an estimate.
+
+The tag itself
+--------------
+
+``make signoff`` of the tag ``v1.0`` from a clean clone with an empty build folder (run F9, 55 minutes)
+built the same routed DEF as F7 byte for byte and gave the same figures: ``SIGNOFF PASS dmr_top: 30
+passed; not applicable: lock, frozen, rebuilt, levels``, with the record check comparing all 22 figures
+against F7's, and ``own checks  13 passed, 1 pending, 0 failed``, ``RESULT PASS``, with the same power
+report (tracking 52.0%, idle 10.2%). This section was added after the tag.

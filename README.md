@@ -79,7 +79,7 @@ design, and `make views` the hand-off views (abstract LEF, timing models of the 
 corners, netlist, SPEF and SDC) in `build/dmr_top/views/`; the whole flow from the RTL takes under three
 minutes. Build output goes to `build/`, which is never committed.
 
-`make signoff` builds the routed layout, GDS and views, runs the whole sign-off (about 65 minutes, most of
+`make signoff` builds the routed layout, GDS and views, runs the whole sign-off (about an hour with the own checks, most of
 it the DRC deck's extra rules) and then, whatever its verdict, the project's own checks on the routed
 netlist with the parasitics that sign-off extracted at each corner: scan shift, unknowns after reset,
 memory BIST, gating share, workload power, clock insertion delay and port register spread, outline and
