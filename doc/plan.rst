@@ -325,7 +325,14 @@ coefficients h[0..48], scaled by 512::
 
 For each new symbol n it forms A = sum over i = 0..24 of h[2i] s(n - i), then
 B = sum over i = 0..23 of h[2i+1] s(n - i). Each result is (acc + 16) >>> 5,
-saturated to -2048 to 2047. A leaves at the end of the next slot 3 after the
+saturated to -2048 to 2047. Four lanes of six history entries each form
+both sums in the six cycles after the symbol arrives. In each of these cycles
+a lane looks its entry's products for A and B up in constant tables, indexed
+by the step and the entry's level, and adds them to its two accumulators in
+the same cycle: there is no product or level register between the history
+and the accumulators, so the accumulators are the only lane registers, loaded
+in six cycles of 11. The lane sums follow in two adder levels and the results
+wait for the next symbol, as before. A leaves at the end of the next slot 3 after the
 symbol and B at the end of the following slot 8, so uc_valid is high on two
 cycles in every 11, 5 and 6 cycles apart. The cadence comes from the slot
 counter and runs while muted and idle.
@@ -579,8 +586,12 @@ eq                                       samples_present or seg_lock or a coeffi
                                          read or mbist_on
 eq update path                           samples_present or seg_lock or mbist_on, while
                                          ADAPT_FREEZE is clear or an update is pending
+eq histories                             the eq term without the coefficient read,
+                                         while the eq's history_active is high
 trellis                                  field_known or frame_lock, held four cycles
                                          after frame_lock drops, or mbist_on
+trellis stores                           the trellis term, while the trellis's
+                                         store_active is high
 deint, rs, intlv, tcm                    the unit's active, while the trellis term holds
 rrc datapath                             as trellis, or started, or mbist_on
 mbist                                    mbist_en registered once, or mbist_on
@@ -624,6 +635,40 @@ from the AXI engine's toggles:
 The toggles are aclk registers, whose edges are clk edges, so these enables
 have a full clk period like the registers they replace.
 
+Store domains
+~~~~~~~~~~~~~
+
+Most register groups of the trellis decoder and the equalizer's histories are
+loaded in two or three cycles of every 11, but their gates sat on a level-1
+clock that ran in every cycle, so the tree to those gates and the gates' own
+clock pins ran in every cycle too. Each of these units therefore has a second
+level-1 gate, the store gate, for the registers that load only in fixed steps
+of the symbol schedule, and its enable follows those steps.
+
+- trellis_dec, store side: the per-stream labels, metrics, survivors and path
+  flags, the byte reorder buffer with its slot labels, full flags and read
+  counters, and the state export register. They load in steps 2, 5 and 9 of a
+  symbol's schedule (the stream's state is read in step 2 and written back in
+  step 5, the decision leaves in step 9) and are cleared while frame lock or
+  the reorder buffer's arming is low. store_active is the OR of the step flops
+  2, 5 and 9 and of a clear that would change a flag or counter. The working
+  registers of the add-compare-select steps, the schedule and the output
+  registers (fix, byte_valid, byte_data, byte_index, export_valid) stay on the
+  trellis gate.
+- eq, history side: the feed-forward sample history (loaded at slot 0 of a
+  sample) and the feedback decision history (the slicer's decision, the lane
+  transfers and the trellis write-back). history_active is the OR of those
+  load strobes. The filter operands, products, sums and the slicer stay on the
+  eq gate, and the update path keeps its own gate. A coefficient read does not
+  open the history gate, since it reads no history.
+
+Both active signals are ORs of the unit's own flops and of its input strobes,
+and go straight into the gate like the byte-rate units' active (below). The
+gate_ctrl window ANDed with them is the window of the unit's other gate, so a
+store register sees the same clock edges as before, less those that change
+nothing. In mbist and scan shift the windows and SCE open the store gates as
+they open every other gate.
+
 deint, rs and intlv handle one byte in 44 cycles and tcm one symbol in 11, so
 their gates open only in the cycles in which the unit asks for its clock. Each
 of these units drives an output active, an OR of its own flops and of its
@@ -648,7 +693,9 @@ with the window alone, less those that change nothing.
 ``make gating-proof`` proves this for each of the four units on its own RTL,
 from any state and with any inputs: while active is low, no register's next
 value differs from its present value, no gate inside the unit is enabled and
-no macro sees A_MEN or A_BIST_EN. It also proves that reading follows the
+no macro sees A_MEN or A_BIST_EN. It proves the same for the store sides of
+trellis_dec and eq_top: while store_active (history_active) is low, no
+register on the store clock changes. It also proves that reading follows the
 wrapper flags. The proof runs as a one-step SAT problem in Yosys, and any
 failure, error or timeout fails the target.
 
@@ -704,7 +751,11 @@ filter, the trellis decoder and the RRC run in every cycle in both workloads,
 and with the clock trees behind their gates they take about 13 mW of the
 16.6 mW of tracking. The gating that brought tracking down from 60.7% and the
 attempts that did not gain are recorded in the run record Clock gates that
-synthesis did not infer, section Gating for the tracking budget.
+synthesis did not infer, section Gating for the tracking budget. For release 1.1 the store
+domains and the RRC's direct accumulation (sections Store domains and Output
+shaping) take the clock out of the cycles in which those registers do not
+load; the target is 48.5% or less, since the same RTL moved about 0.3 points
+between layouts.
 
 Resets
 ------
@@ -875,6 +926,10 @@ edge against 3,604 tracks: flat synthesis names only the registers by unit, so
 their logic stayed outside. On the frozen routed layout the equalizer's
 registers centre at x = 1,488 um and the trellis decoder's at 537 um, beside
 the deint macros, and the densest 250 um tile holds 64%.
+
+The store gates of trellis_dec and eq are level-1 gates like the others and
+are placed by the placer beside their loads. The outline, the pin sides and
+positions and the supply taps do not change with them.
 
 The power grid uses Metal1 rails, Metal5 horizontal straps and TopMetal1
 vertical straps. The Metal5 straps cross the macros to reach their Metal4
