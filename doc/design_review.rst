@@ -7,7 +7,9 @@ were kept. Rows R1 to R13 were found in the plan before design work began,
 rows S1 to S5 in a second pass over the design. Rows E1 and E2 came from the
 bit-exact equalizer model of the bench, and rows G1 to G6 from a review of the
 clock gating changed for tracking power, in which the cases were worked
-through the changed Clocking section and the RTL. Each fix is now part of the
+through the changed Clocking section and the RTL. Rows H1 to H8 came from a
+review of the store domains and the RRC change for release 1.1, worked
+through the requirements and the changed plan alone, before the RTL. Each fix is now part of the
 dmr_top specification or dmr_top interface.
 
 .. list-table::
@@ -392,6 +394,84 @@ dmr_top specification or dmr_top interface.
        window or edges at which nothing would change.
      - make gating-proof (this review), reset_core, reset_axi, relock,
        no_preload and workload_full. The bench runs were not rerun here.
+
+   * - H1
+     - A coefficient read holds the eq gate open at edge 2 of the first
+       sample after a gap or a core reset. The filter takes that sample, but
+       a history window without the read term would leave it out of the
+       feed-forward history, so the two histories would disagree for the next
+       32 samples.
+     - high
+     - The history window is the eq window, read term included. A history
+       register then sees every eq edge on which it loads and no other, so
+       it behaves as it did on the eq gate in every case.
+     - make gating-proof (no history register changes while history_active
+       is low, shown failing without the write-back term). The bench has no
+       run that sweeps a read over a returning sample; the fixed window
+       makes the history's edges those of the design before the change.
+   * - H2
+     - The saving comes off full load as well as tracking, so 50% needs
+       about 1.3 mW and 48.5% about 2.2 mW saved in both, more than a
+       tracking-only estimate suggests.
+     - medium
+     - Each attempt judged on the routed design with fresh activity of all
+       three workloads.
+     - Run record Clock gates that synthesis did not infer, section Store
+       domains for release 1.1.
+   * - H3
+     - The RRC text left open that step 1 loads rather than adds, which
+       cycles the steps take, why 23 entries serve 25 terms, and whether the
+       tables toggle in the five idle cycles.
+     - low
+     - Specified (section Output shaping): steps 1 to 6 after the symbol
+       enters the history, step 1 loads, h[0] = h[48] = 0, level 0 outside
+       the steps.
+     - Every traffic run compares uc_sample A and B with the bench's RRC
+       model, zero flush and start included. Slack of the lookup path in
+       sign-off's slow corner.
+   * - H4
+     - Two more level-1 gates could deepen the tree past the interface's
+       insertion limits, and their requests enter the gate latches
+       unregistered over long distances.
+     - medium
+     - None needed if the checks pass.
+     - Own clock tree check at both corners on the routed design (port
+       registers within the interface limits and 0.3 ns of their mean), and
+       sign-off's slack, which includes the gating checks, in every mode
+       and corner.
+   * - H5
+     - The plan said the mbist windows open the store gates. They open only
+       on a store request, which never comes in mbist.
+     - low
+     - Text corrected (section Clocking, Store domains). No SRAM sits behind
+       either store gate.
+     - Both memory BIST runs on the routed netlist, and the scan shift
+       check through all 16 chains.
+   * - H6
+     - Both store gates stay shut through a core reset, so the store
+       registers keep their reset values only through an asynchronous reset.
+     - low
+     - As built: every store register has an asynchronous reset or none, as
+       before the change.
+     - reset_core (reset in mid-traffic, model comparison after it) and the
+       unknowns-after-reset check on the routed netlist.
+   * - H7
+     - The trellis clear term must cover every store register, data
+       included, and the plan did not say in which steps the reorder buffer's
+       counters and flags change.
+     - low
+     - Specified (section Store domains). store_active covers steps 2, 5
+       and 9 and every clear.
+     - make gating-proof covers every register on the store clock, data
+       included. relock drops lock in traffic and compares the output after
+       the relock.
+   * - H8
+     - The plan did not say whether the change is a new RTL freeze or an
+       ECO on the frozen database.
+     - low
+     - A new RTL freeze with a full flow and sign-off (section Sizes and
+       margins).
+     - The closing run of release 1.1.
 
 Most rows rest on a bench run that compares the output with the bit-exact
 model. The state comparison and repair (R4, S1) and the start without preload

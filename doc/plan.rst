@@ -325,14 +325,19 @@ coefficients h[0..48], scaled by 512::
 
 For each new symbol n it forms A = sum over i = 0..24 of h[2i] s(n - i), then
 B = sum over i = 0..23 of h[2i+1] s(n - i). Each result is (acc + 16) >>> 5,
-saturated to -2048 to 2047. Four lanes of six history entries each form
-both sums in the six cycles after the symbol arrives. In each of these cycles
-a lane looks its entry's products for A and B up in constant tables, indexed
-by the step and the entry's level, and adds them to its two accumulators in
-the same cycle: there is no product or level register between the history
-and the accumulators, so the accumulators are the only lane registers, loaded
-in six cycles of 11. The lane sums follow in two adder levels and the results
-wait for the next symbol, as before. A leaves at the end of the next slot 3 after the
+saturated to -2048 to 2047. Since h[0] and h[48] are zero, A never needs the
+newest symbol and B needs it only through h[1], which is added when the next
+symbol arrives, so 23 history entries serve both sums. Four lanes of six
+entries form them in steps 1 to 6, the six cycles after the symbol enters the
+history. In each step a lane looks its entry's products for A and B up in
+constant tables, indexed by the step and the entry's level, and adds them to
+its two accumulators in the same cycle. Step 1 loads the accumulators with
+the product and the rounding constant (lane 0 only) instead of adding. There
+is no product or level register between the history and the accumulators,
+so the accumulators are the only lane registers, loaded in six cycles of 11,
+and outside the six steps the lookup sees level 0, so that the tables stay
+still. The lane sums follow in two adder levels in cycles 9 and 10, and the
+results wait for the next symbol, as before. A leaves at the end of the next slot 3 after the
 symbol and B at the end of the following slot 8, so uc_valid is high on two
 cycles in every 11, 5 and 6 cycles apart. The cadence comes from the slot
 counter and runs while muted and idle.
@@ -574,7 +579,8 @@ synthesis turns into gates, and in every SRAM wrapper one gate for the macro
 clock (A_CLK and A_BIST_CLK share it) and one for the dout capture flops.
 
 Level-1 enables from gate_ctrl. Every term is registered there except the
-active outputs of the byte-rate units:
+active outputs of the byte-rate units and the store requests of the trellis
+decoder and the equalizer:
 
 =======================================  ==================================================
 unit                                     enable
@@ -586,8 +592,8 @@ eq                                       samples_present or seg_lock or a coeffi
                                          read or mbist_on
 eq update path                           samples_present or seg_lock or mbist_on, while
                                          ADAPT_FREEZE is clear or an update is pending
-eq histories                             the eq term without the coefficient read,
-                                         while the eq's history_active is high
+eq histories                             the eq term, while the eq's history_active
+                                         is high
 trellis                                  field_known or frame_lock, held four cycles
                                          after frame_lock drops, or mbist_on
 trellis stores                           the trellis term, while the trellis's
@@ -648,10 +654,14 @@ of the symbol schedule, and its enable follows those steps.
 - trellis_dec, store side: the per-stream labels, metrics, survivors and path
   flags, the byte reorder buffer with its slot labels, full flags and read
   counters, and the state export register. They load in steps 2, 5 and 9 of a
-  symbol's schedule (the stream's state is read in step 2 and written back in
-  step 5, the decision leaves in step 9) and are cleared while frame lock or
-  the reorder buffer's arming is low. store_active is the OR of the step flops
-  2, 5 and 9 and of a clear that would change a flag or counter. The working
+  symbol's schedule, that is in the cycles after the step flops stage[2],
+  stage[5] and stage[9] of the schedule shift register are set. The labels,
+  path flags and the reorder buffer's write slot load in step 2, the metrics
+  and survivors and the buffer's read counter and full flags in step 5, and
+  the reorder buffer's data, its full flags and the state export in step 9.
+  The flags and read counters are also cleared while frame lock or the
+  reorder buffer's arming is low. store_active is the OR of those three step
+  flops and of a clear that would change a flag or counter. The working
   registers of the add-compare-select steps, the schedule and the output
   registers (fix, byte_valid, byte_data, byte_index, export_valid) stay on the
   trellis gate.
@@ -662,12 +672,25 @@ of the symbol schedule, and its enable follows those steps.
   eq gate, and the update path keeps its own gate. A coefficient read does not
   open the history gate, since it reads no history.
 
+A history word loads once in 11 symbols, but its data input used to follow the
+lane's read multiplexer and the sample input, which change in every cycle, and
+a flop's input stage takes power on every such change. The history's write
+data is therefore held at zero outside its load cycles: the feed-forward
+sample by the slot-0 shift strobe, and the feedback levels by the transfer,
+slicer and write-back strobes, each with a keep attribute so that synthesis
+cannot move the AND behind the flops' own multiplexers. The filter operands
+still take the unmasked values.
+
 Both active signals are ORs of the unit's own flops and of its input strobes,
 and go straight into the gate like the byte-rate units' active (below). The
-gate_ctrl window ANDed with them is the window of the unit's other gate, so a
-store register sees the same clock edges as before, less those that change
-nothing. In mbist and scan shift the windows and SCE open the store gates as
-they open every other gate.
+gate_ctrl window ANDed with them is the window of the unit's other gate,
+coefficient read term included, so a store register sees the same clock
+edges as before, less those that change nothing, and behaves as before in
+every case. Every store register has an asynchronous reset or none, as
+before, so both store gates can stay shut through a reset. In scan shift SCE
+opens both gates. In mbist the windows are open but the units ask for no
+store clock, since no store loads there and no SRAM sits behind either
+gate.
 
 deint, rs and intlv handle one byte in 44 cycles and tcm one symbol in 11, so
 their gates open only in the cycles in which the unit asks for its clock. Each
