@@ -84,6 +84,8 @@ module dmr_top #(
   logic clk_eq;
   logic clk_adapt;
   logic clk_trellis;
+  logic clk_trellis_store;
+  logic clk_history;
   logic clk_deint;
   logic clk_rs;
   logic clk_intlv;
@@ -92,6 +94,8 @@ module dmr_top #(
   logic clk_mbist;
   logic eq_enable;
   logic trellis_enable;
+  logic trellis_store_enable;
+  logic history_enable;
   logic deint_enable;
   logic rs_enable;
   logic intlv_enable;
@@ -124,6 +128,8 @@ module dmr_top #(
 
   // The equalizer's update path has a gate of its own, which a freeze closes.
   logic adapt_open;
+  logic history_active;
+  logic trellis_store_active;
   logic adapt_enable;
 
   clock_gate u_gate_adapt (
@@ -133,11 +139,25 @@ module dmr_top #(
     .gclk(clk_adapt)
   );
 
+  clock_gate u_gate_history (
+    .clk(clk),
+    .enable(history_enable),
+    .test_enable(scan_en),
+    .gclk(clk_history)
+  );
+
   clock_gate u_gate_trellis (
     .clk(clk),
     .enable(trellis_enable),
     .test_enable(scan_en),
     .gclk(clk_trellis)
+  );
+
+  clock_gate u_gate_trellis_store (
+    .clk(clk),
+    .enable(trellis_store_enable),
+    .test_enable(scan_en),
+    .gclk(clk_trellis_store)
   );
 
   clock_gate u_gate_deint (
@@ -278,6 +298,7 @@ module dmr_top #(
     .DFE_TAPS(DFE_TAPS)
   ) u_eq (
     .clk(clk_eq),
+    .clk_hist(clk_history),
     .clk_adapt(clk_adapt),
     .rst_n(core_rst_n),
     .sym_stb(sym_stb),
@@ -316,7 +337,8 @@ module dmr_top #(
     .coef_rd_ack(coef_rd_ack),
     .coef_rd_data(coef_rd_data),
     .mse(mse),
-    .adapt_open(adapt_open)
+    .adapt_open(adapt_open),
+    .history_active(history_active)
   );
 
   // TRELLIS DECODER
@@ -328,6 +350,7 @@ module dmr_top #(
 
   trellis_dec u_trellis (
     .clk(clk_trellis),
+    .clk_store(clk_trellis_store),
     .rst_n(core_rst_n),
     .eq_valid(eq_valid),
     .eq_soft(eq_soft),
@@ -344,7 +367,8 @@ module dmr_top #(
     .byte_data(byte_data),
     .byte_index(byte_index),
     .export_valid(export_valid),
-    .export_state(export_state)
+    .export_state(export_state),
+    .store_active(trellis_store_active)
   );
 
   // MEMORY BIST BUS
@@ -575,9 +599,13 @@ module dmr_top #(
     .intlv_active(intlv_active),
     .tcm_active(tcm_active),
     .adapt_open(adapt_open),
+    .history_active(history_active),
+    .trellis_store_active(trellis_store_active),
     .eq_enable(eq_enable),
     .adapt_enable(adapt_enable),
+    .history_enable(history_enable),
     .trellis_enable(trellis_enable),
+    .trellis_store_enable(trellis_store_enable),
     .deint_enable(deint_enable),
     .rs_enable(rs_enable),
     .intlv_enable(intlv_enable),

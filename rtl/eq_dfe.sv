@@ -5,6 +5,7 @@ module eq_dfe #(
   parameter int GROUPS = (LANES + 3) / 4
 ) (
   input  logic                          clk,
+  input  logic                          clk_hist,
   input  logic                          clk_adapt,
   input  logic                          rst_n,
   input  logic [10:0]                   slot_hot,
@@ -26,7 +27,8 @@ module eq_dfe #(
   input  logic [15:0]                   fix_tag,
   input  logic [2:0]                    fix_level,
   output logic signed [GROUPS-1:0][19:0] dfe_sum,
-  output logic [LANES-1:0][23:0]        coef_data
+  output logic [LANES-1:0][23:0]        coef_data,
+  output logic                          history_load
 );
 
   localparam int LAST_TAPS = DFE_TAPS - 11 * (LANES - 1);
@@ -159,11 +161,12 @@ module eq_dfe #(
   logic [2:0]                    tail_far;
 
   assign transfer_en = slot_hot[2] && period_live;
+  assign history_load = transfer_en || decision_we || fix_entry_valid;
 
   if (LAST_TAPS >= 10) begin : g_tail
     logic [TAIL-1:0][2:0] tail;
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge clk_hist or negedge rst_n) begin
       if (!rst_n) begin
         tail <= {TAIL{3'd3}};
       end else if (transfer_en) begin
@@ -195,6 +198,7 @@ module eq_dfe #(
         .TAPS(TAPS)
       ) u_lane (
         .clk         (clk),
+        .clk_hist    (clk_hist),
         .clk_adapt   (clk_adapt),
         .rst_n       (rst_n),
         .slot_hot    (slot_hot),
@@ -219,6 +223,7 @@ module eq_dfe #(
         .TAPS(TAPS)
       ) u_lane (
         .clk         (clk),
+        .clk_hist    (clk_hist),
         .clk_adapt   (clk_adapt),
         .rst_n       (rst_n),
         .slot_hot    (slot_hot),

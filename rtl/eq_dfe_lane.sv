@@ -3,6 +3,7 @@ module eq_dfe_lane #(
   parameter int TAPS = 11
 ) (
   input  logic               clk,
+  input  logic               clk_hist,         // decision history, clocked only on its loads
   input  logic               clk_adapt,        // update path, stopped while adaptation is frozen
   input  logic               rst_n,
   input  logic [10:0]        slot_hot,
@@ -46,7 +47,7 @@ module eq_dfe_lane #(
   // HISTORY REGISTER FILE
   // A trellis decision wins over a transfer or a slicer decision to the same entry.
   for (genvar i = 0; i < 11; i++) begin : g_hist
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge clk_hist or negedge rst_n) begin
       if (!rst_n) begin
         hist_word[i] <= RESET_LEVEL;
       end else if (fix_en && fix_hot[i]) begin

@@ -1,6 +1,7 @@
 // Feed-forward section of 32 taps in three lanes.
 module eq_ffe (
   input  logic               clk,
+  input  logic               clk_hist,
   input  logic               clk_adapt,
   input  logic               rst_n,
   input  logic [10:0]        slot_hot,
@@ -95,6 +96,7 @@ module eq_ffe (
       .LANE(l)
     ) u_lane (
       .clk           (clk),
+      .clk_hist      (clk_hist),
       .clk_adapt     (clk_adapt),
       .rst_n         (rst_n),
       .slot_hot      (slot_hot),

@@ -3,6 +3,7 @@ module eq_ffe_lane #(
   parameter int LANE = 0
 ) (
   input  logic               clk,
+  input  logic               clk_hist,         // sample history, clocked only on its loads
   input  logic               clk_adapt,        // update path, stopped while adaptation is frozen
   input  logic               rst_n,
   input  logic [10:0]        slot_hot,
@@ -43,7 +44,7 @@ module eq_ffe_lane #(
 
   // HISTORY REGISTER FILE
   for (genvar i = 0; i < 11; i++) begin : g_hist
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge clk_hist or negedge rst_n) begin
       if (!rst_n) begin
         hist_word[i] <= '0;
       end else if (shift_en && hist_hot[i]) begin

@@ -3,6 +3,7 @@ module eq_top #(
   parameter int DFE_TAPS = 96
 ) (
   input  logic        clk,
+  input  logic        clk_hist,
   input  logic        clk_adapt,
   input  logic        rst_n,
   input  logic        sym_stb,
@@ -41,7 +42,8 @@ module eq_top #(
   output logic        coef_rd_ack,
   output logic [23:0] coef_rd_data,
   output logic [23:0] mse,
-  output logic        adapt_open
+  output logic        adapt_open,
+  output logic        history_active
 );
 
   localparam int DFE_LANES = (DFE_TAPS + 10) / 11;
@@ -101,6 +103,7 @@ module eq_top #(
   // set, no update register can change.
   logic ffe_pending;
   logic dfe_pending;
+  logic dfe_history_load;
 
   assign adapt_open = !adapt_freeze || ffe_pending || dfe_pending;
 
@@ -117,6 +120,7 @@ module eq_top #(
 
   eq_ffe u_ffe (
     .clk              (clk),
+    .clk_hist         (clk_hist),
     .clk_adapt        (clk_adapt),
     .rst_n            (rst_n),
     .slot_hot         (slot_hot),
@@ -138,6 +142,7 @@ module eq_top #(
     .DFE_TAPS(DFE_TAPS)
   ) u_dfe (
     .clk              (clk),
+    .clk_hist         (clk_hist),
     .clk_adapt        (clk_adapt),
     .rst_n            (rst_n),
     .slot_hot         (slot_hot),
@@ -159,8 +164,12 @@ module eq_top #(
     .fix_tag          (fix_tag),
     .fix_level        (fix_level),
     .dfe_sum          (dfe_sum),
-    .coef_data        (dfe_coef)
+    .coef_data        (dfe_coef),
+    .history_load     (dfe_history_load)
   );
+
+  // HISTORY CLOCK REQUEST
+  assign history_active = (slot_hot[0] && sym_stb) || dfe_history_load;
 
   eq_slice #(
     .GROUPS(GROUPS)

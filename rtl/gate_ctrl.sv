@@ -15,9 +15,13 @@ module gate_ctrl (
   input  logic intlv_active,
   input  logic tcm_active,
   input  logic adapt_open,
+  input  logic history_active,
+  input  logic trellis_store_active,
   output logic eq_enable,
   output logic adapt_enable,
+  output logic history_enable,
   output logic trellis_enable,
+  output logic trellis_store_enable,
   output logic deint_enable,
   output logic rs_enable,
   output logic intlv_enable,
@@ -82,6 +86,14 @@ module gate_ctrl (
   // A coefficient read opens the eq gate but not this one, so that updates left pending when the
   // samples stopped cannot write while the read runs in an arbitrary slot.
   assign adapt_enable = adapt_window & adapt_open;
+
+  // STORE SIDES
+  // The equalizer's histories and the trellis decoder's stores load in a few steps of each symbol, and
+  // their units ask for the clock in those cycles only. The history keeps the eq window with its read
+  // term: a read that opens the eq gate for a sample's slot 0 lets the filter take that sample, so the
+  // history must take it too.
+  assign history_enable = eq_enable & history_active;
+  assign trellis_store_enable = trellis_enable & trellis_store_active;
 
   // BYTE-RATE UNITS
   // Inside their window these units are clocked only in cycles in which they ask for it. Their requests

@@ -1,6 +1,7 @@
 // Shared add-compare-select engine with per-stream metrics, survivors and a two-step traceback.
 module trellis_acs (
   input  logic        clk,
+  input  logic        clk_store,     // per-stream store, clocked in the steps that load it
   input  logic        rst_n,
   input  logic [8:1]  stage,         // one-hot step of the symbol schedule
   input  logic [11:0] soft_value,          // held through the schedule
@@ -134,7 +135,7 @@ module trellis_acs (
   end
 
   // WRITE BACK
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk_store or negedge rst_n) begin
     if (!rst_n) begin
       for (int e = 0; e < STREAMS; e++) begin
         for (int n = 0; n < 8; n++) begin

@@ -1,6 +1,7 @@
 // Byte assembly per stream and in-order release through a reorder buffer.
 module trellis_bytes (
   input  logic        clk,
+  input  logic        clk_store,     // labels and reorder buffer, clocked in the steps that load them
   input  logic        rst_n,
   input  logic        frame_lock,
   input  logic        label,         // step 2 of a data symbol
@@ -12,7 +13,8 @@ module trellis_bytes (
   input  logic        release_slot,  // one release chance per symbol
   output logic        byte_valid,
   output logic [7:0]  byte_data,
-  output logic [15:0] byte_index
+  output logic [15:0] byte_index,
+  output logic        clear_pending  // a flag or counter that a lost lock or arming would clear
 );
 
   // Every open byte takes slot n mod 18 in the order of its first symbol. The buffer size
@@ -37,7 +39,7 @@ module trellis_bytes (
   assign slot_now = field_start ? 5'd0 : next_free_slot;
   assign armed_next = armed || (field_start && frame_lock);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk_store or negedge rst_n) begin
     if (!rst_n) begin
       armed <= 1'b0;
     end else if (!frame_lock) begin
@@ -47,7 +49,7 @@ module trellis_bytes (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk_store or negedge rst_n) begin
     if (!rst_n) begin
       next_free_slot <= '0;
       for (int e = 0; e < STREAMS; e++) begin
@@ -83,7 +85,7 @@ module trellis_bytes (
   logic write_tracked;
   logic [1:0] write_dibit;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk_store or negedge rst_n) begin
     if (!rst_n) begin
       write_slot <= '0;
       write_tracked <= 1'b0;
@@ -108,7 +110,7 @@ module trellis_bytes (
   assign write_enable = decide && write_tracked && armed;
   assign read_enable = release_slot && armed && buffer_full[read_slot];
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_store) begin
     if (write_enable) begin
       case (write_dibit)
         2'd0: buffer_data[write_slot][7:6] <= dibit;
@@ -119,7 +121,7 @@ module trellis_bytes (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk_store or negedge rst_n) begin
     if (!rst_n) begin
       buffer_full <= '0;
       read_slot <= '0;
@@ -139,6 +141,10 @@ module trellis_bytes (
       end
     end
   end
+
+  // CLOCK REQUEST
+  assign clear_pending = (!frame_lock && (armed || write_tracked || (|input_tracked) || (|decision_tracked)))
+                         || (!armed && ((|buffer_full) || read_slot != 5'd0 || read_index != 16'd0));
 
   // OUTPUT
   always_ff @(posedge clk or negedge rst_n) begin

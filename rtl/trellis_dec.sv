@@ -1,6 +1,7 @@
 // Decoder of the 12 interleaved trellis codes with level feedback, byte output and state export.
 module trellis_dec (
   input  logic        clk,
+  input  logic        clk_store,
   input  logic        rst_n,
   input  logic        eq_valid,
   input  logic [11:0] eq_soft,
@@ -19,7 +20,8 @@ module trellis_dec (
   output logic [7:0]  byte_data,
   output logic [15:0] byte_index,
   output logic        export_valid,
-  output logic [35:0] export_state
+  output logic [35:0] export_state,
+  output logic        store_active
 );
 
   localparam int STREAMS = 12;
@@ -135,6 +137,7 @@ module trellis_dec (
 
   trellis_acs u_acs (
     .clk(clk),
+    .clk_store(clk_store),
     .rst_n(rst_n),
     .stage(stage[8:1]),
     .soft_value(soft_value),
@@ -147,7 +150,7 @@ module trellis_dec (
 
   assign fresh = !stream_tracked[stream];
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk_store or negedge rst_n) begin
     if (!rst_n) begin
       for (int e = 0; e < STREAMS; e++) stream_tracked[e] <= 1'b0;
     end else if (stage[2]) begin
@@ -171,14 +174,20 @@ module trellis_dec (
       feedback_ok <= 1'b0;
       long_count <= '0;
       field_count <= '0;
+    end else if (stage[2]) begin
+      feedback_ok <= known && (known_history[stream] == 2'b11);
+      long_count <= 2'(gap_history[stream][0]) + 2'(long_gap);
+      field_count <= 2'(gap_history[stream][1]) + 2'(field_gap);
+    end
+  end
+
+  always_ff @(posedge clk_store or negedge rst_n) begin
+    if (!rst_n) begin
       for (int e = 0; e < STREAMS; e++) begin
         known_history[e] <= '0;
         gap_history[e] <= '0;
       end
     end else if (stage[2]) begin
-      feedback_ok <= known && (known_history[stream] == 2'b11);
-      long_count <= 2'(gap_history[stream][0]) + 2'(long_gap);
-      field_count <= 2'(gap_history[stream][1]) + 2'(field_gap);
       known_history[stream] <= {known_history[stream][0], known && !precode_step};
       gap_history[stream] <= {field_gap, long_gap};
     end
@@ -215,8 +224,11 @@ module trellis_dec (
   end
 
   // BYTES
+  logic bytes_clear_pending;
+
   trellis_bytes u_bytes (
     .clk(clk),
+    .clk_store(clk_store),
     .rst_n(rst_n),
     .frame_lock(frame_lock),
     .label(stage[2] && !precode_step),
@@ -228,7 +240,8 @@ module trellis_dec (
     .release_slot(stage[5]),
     .byte_valid(byte_valid),
     .byte_data(byte_data),
-    .byte_index(byte_index)
+    .byte_index(byte_index),
+    .clear_pending(bytes_clear_pending)
   );
 
   // STATE EXPORT
@@ -239,7 +252,6 @@ module trellis_dec (
     if (!rst_n) begin
       export_armed <= 1'b0;
       export_valid <= 1'b0;
-      export_state <= '0;
     end else begin
       export_valid <= 1'b0;
       if (!frame_lock) begin
@@ -250,11 +262,20 @@ module trellis_dec (
         export_armed <= 1'b0;
         export_valid <= export_armed;
       end
-      if (stage[9] && export_capture) begin
-        export_state[3 * stream +: 3] <= decided_state;
-      end
     end
   end
+
+  always_ff @(posedge clk_store or negedge rst_n) begin
+    if (!rst_n) begin
+      export_state <= '0;
+    end else if (stage[9] && export_capture) begin
+      export_state[3 * stream +: 3] <= decided_state;
+    end
+  end
+
+  // STORE CLOCK REQUEST
+  // The store side loads in steps 2, 5 and 9 only, and on the clears of the reorder buffer's flags.
+  assign store_active = stage[2] | stage[5] | stage[9] | bytes_clear_pending;
 
   // CHECKS
   bytes_in_order : assert property (@(posedge clk)
