@@ -68,8 +68,8 @@ module rrc (
   end
 
   // SCHEDULE
-  // phase 1..6 select taps, products follow one cycle later and the
-  // accumulators one more, and the lane sums are taken in phases 9 and 10.
+  // phase 1..6 add one history entry per lane, and the lane sums are taken
+  // in phases 9 and 10.
   logic [3:0] phase;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -84,26 +84,15 @@ module rrc (
     end
   end
 
-  logic       select_valid;
-  logic [2:0] select_step;
-  logic       product_valid;
-  logic       product_first;
+  logic       add_valid;
+  logic [2:0] add_step;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      select_valid <= 1'b0;
-      select_step <= 3'd0;
-      product_valid <= 1'b0;
-      product_first <= 1'b0;
-    end else begin
-      select_valid <= (phase >= 4'd1) && (phase <= 4'(STEPS));
-      select_step <= 3'(phase - 4'd1);
-      product_valid <= select_valid;
-      product_first <= select_valid && (select_step == 3'd0);
-    end
-  end
+  assign add_valid = (phase >= 4'd1) && (phase <= 4'(STEPS));
+  assign add_step = 3'(phase - 4'd1);
 
   // LANES
+  // Each product is looked up and added in the same cycle, so the
+  // accumulators are the only registers of a lane.
   logic signed [ACC_BITS-1:0] acc_a [LANES];
   logic signed [ACC_BITS-1:0] acc_b [LANES];
 
@@ -117,30 +106,25 @@ module rrc (
     logic signed [ACC_BITS-1:0] start_a;
     logic signed [ACC_BITS-1:0] start_b;
 
-    always_ff @(posedge clk) begin
-      if ((phase >= 4'd1) && (phase <= 4'(STEPS))) begin
-        code <= 4'd0;
-        for (int step = 0; step < STEPS; step++) begin
-          if (lane * STEPS + step < HISTORY && 4'(step + 1) == phase) code <= history[lane * STEPS + step];
-        end
+    // The lookup sees level 0 outside the six steps, so that the tables stay still.
+    always_comb begin
+      code = 4'd0;
+      for (int step = 0; step < STEPS; step++) begin
+        if (add_valid && lane * STEPS + step < HISTORY && 3'(step) == add_step) code = history[lane * STEPS + step];
       end
     end
 
-    always_ff @(posedge clk) begin
-      if (select_valid) begin
-        product_a <= code[3] ? TABLE_A[{select_step, code[2:0]} * 16 +: 16] : 16'sd0;
-        product_b <= code[3] ? TABLE_B[{select_step, code[2:0]} * 16 +: 16] : 16'sd0;
-      end
-    end
+    assign product_a = code[3] ? TABLE_A[{add_step, code[2:0]} * 16 +: 16] : 16'sd0;
+    assign product_b = code[3] ? TABLE_B[{add_step, code[2:0]} * 16 +: 16] : 16'sd0;
 
     // lane 0 carries the rounding constant
     assign start_a = (lane == 0) ? ACC_BITS'(16) : '0;
     assign start_b = (lane == 0) ? ACC_BITS'(16) : '0;
 
     always_ff @(posedge clk) begin
-      if (product_valid) begin
-        acc_a[lane] <= (product_first ? start_a : acc_a[lane]) + ACC_BITS'(product_a);
-        acc_b[lane] <= (product_first ? start_b : acc_b[lane]) + ACC_BITS'(product_b);
+      if (add_valid) begin
+        acc_a[lane] <= (phase == 4'd1 ? start_a : acc_a[lane]) + ACC_BITS'(product_a);
+        acc_b[lane] <= (phase == 4'd1 ? start_b : acc_b[lane]) + ACC_BITS'(product_b);
       end
     end
   end
