@@ -46,14 +46,21 @@ module eq_dfe_lane #(
 
   // HISTORY REGISTER FILE
   // A trellis decision wins over a transfer or a slicer decision to the same entry.
+  // The write data is held at zero outside its strobes, as in the feed-forward lanes.
+  (* keep *) logic [2:0] fix_input;
+  (* keep *) logic [2:0] load_input;
+
+  assign fix_input = fix_level & {3{fix_en}};
+  assign load_input = load_level & {3{load_en}};
+
   for (genvar i = 0; i < 11; i++) begin : g_hist
     always_ff @(posedge clk_hist or negedge rst_n) begin
       if (!rst_n) begin
         hist_word[i] <= RESET_LEVEL;
       end else if (fix_en && fix_hot[i]) begin
-        hist_word[i] <= fix_level;
+        hist_word[i] <= fix_input;
       end else if (load_en && load_hot[i]) begin
-        hist_word[i] <= load_level;
+        hist_word[i] <= load_input;
       end
     end
   end

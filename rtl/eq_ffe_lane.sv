@@ -43,12 +43,18 @@ module eq_ffe_lane #(
   assign lane_data = slot_hot[0] ? prev_data : hist_data;
 
   // HISTORY REGISTER FILE
+  // The write data is held at zero outside the shift, so that the words' inputs stay still while the
+  // read multiplexer turns. The keep stops synthesis from moving the AND behind the enable multiplexers.
+  (* keep *) logic [9:0] hist_input;
+
+  assign hist_input = lane_data & {10{shift_en}};
+
   for (genvar i = 0; i < 11; i++) begin : g_hist
     always_ff @(posedge clk_hist or negedge rst_n) begin
       if (!rst_n) begin
         hist_word[i] <= '0;
       end else if (shift_en && hist_hot[i]) begin
-        hist_word[i] <= lane_data;
+        hist_word[i] <= hist_input;
       end
     end
   end
