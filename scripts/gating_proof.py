@@ -7,7 +7,16 @@ import subprocess
 import sys
 import time
 
-UNITS = ("deint", "rs_dec", "intlv", "tcm_enc")
+# Each unit, the clock whose registers the proof covers, and the request that must be high for any of
+# them to change. Registers on the unit's other clock inputs are left to the unit's other gate.
+UNITS = {
+    "deint": ("clk", "active"),
+    "rs_dec": ("clk", "active"),
+    "intlv": ("clk", "active"),
+    "tcm_enc": ("clk", "active"),
+    "trellis_dec": ("clk_store", "store_active"),
+    "eq_top": ("clk_hist", "history_active"),
+}
 GATE_CELL = "sg13g2_slgcp_1"
 MACRO_CELL = "RM_IHPSG13_1P_512x16_c2_bm_bist"
 
@@ -40,7 +49,15 @@ def prove_unit(unit, files, work):
     with open(stubs, "w") as handle:
         handle.write(CELL_STUBS)
     ys.run_pass("read_verilog -lib %s" % stubs, design)
-    ys.run_pass("read_slang --ignore-assertions --top %s %s" % (unit, " ".join(files)), design)
+    # The equalizer is proved at the top level's filter size.
+    overrides = ""
+    if unit == "eq_top":
+        top = [name for name in files if name.endswith("/dmr_top.sv")]
+        match = re.search(r"parameter\s+int\s+DFE_TAPS\s*=\s*(\d+)", open(top[0]).read()) if top else None
+        if not match:
+            raise SystemExit("eq_top: no DFE_TAPS in dmr_top")
+        overrides = " -G DFE_TAPS=%s" % match.group(1)
+    ys.run_pass("read_slang --ignore-assertions --top %s%s %s" % (unit, overrides, " ".join(files)), design)
     ys.run_pass("hierarchy -check -top %s" % unit, design)
     ys.run_pass("proc", design)
     ys.run_pass("flatten", design)
@@ -72,8 +89,12 @@ def prove_unit(unit, files, work):
         names = {text(bit.wire.name) for bit in signal.bits() if bit.is_wire()}
         return names.pop() if len(names) == 1 else "/".join(sorted(names))
 
-    clock = port("clk")
+    clock_name, active_name = UNITS[unit]
+    clock = port(clock_name)
     reset = port("rst_n")
+    port(active_name)
+    other_clocks = {key(port(text(name))) for name in module.ports
+                    if text(name).startswith("clk") and text(name) != clock_name}
 
     # INNER GATES AND MACROS
     cells = list(module.cells_.values())
@@ -93,6 +114,7 @@ def prove_unit(unit, files, work):
     # Asynchronous reset and load must come from rst_n, which the proof holds high, so the next value is D.
     registers = []
     gated_bits = 0
+    other_bits = 0
     for cell in cells:
         kind = cell.type.str()
         if kind not in ("$dff", "$adff", "$aldff"):
@@ -115,6 +137,8 @@ def prove_unit(unit, files, work):
             registers.append((wire_name(pin(cell, "Q")), cell, reset_value))
         elif key(clock_signal) in gated_clocks:
             gated_bits += width
+        elif key(clock_signal) in other_clocks:
+            other_bits += width
         else:
             raise SystemExit("%s: register %s has an unknown clock" % (unit, wire_name(pin(cell, "Q"))))
 
@@ -143,7 +167,7 @@ def prove_unit(unit, files, work):
 
     mirror = [entry for entry in registers if entry[0] == MIRROR]
     mirrored = [entry for entry in registers if entry[0].endswith(MIRRORED)]
-    assumptions = ["-set rst_n 1", "-set active 0"]
+    assumptions = ["-set rst_n 1", "-set %s 0" % active_name]
     if module.wire(ys.IdString("\\test_enable")) is not None:
         assumptions.append("-set test_enable 0")
     step = None
@@ -172,6 +196,9 @@ def prove_unit(unit, files, work):
         "register_bits": sum(pin(cell, "Q").size() for _, cell, _ in registers),
         "registers": len(registers),
         "gated_bits": gated_bits,
+        "other_bits": other_bits,
+        "clock": clock_name,
+        "active": active_name,
         "gates": len(gates),
         "macros": len(macros),
         "failures": [],
@@ -222,8 +249,8 @@ def prove_unit(unit, files, work):
 
 # DRIVER
 def main():
-    parser = argparse.ArgumentParser(description="Prove that each byte-rate unit needs no clock edge while "
-                                                 "its output active is low")
+    parser = argparse.ArgumentParser(description="Prove that each unit's gated clock needs no edge while "
+                                                 "the unit's clock request is low")
     parser.add_argument("--units", nargs="+", default=list(UNITS), choices=UNITS)
     parser.add_argument("--work", default="build/gating_proof")
     parser.add_argument("--timeout", type=int, default=900, help="seconds for one unit")
@@ -260,10 +287,12 @@ def main():
             failed += 1
             print("gating proof %s: FAIL, %s (log in %s)" % (unit, problem, work))
             continue
-        print("gating proof %s: %d register bits on the unit clock, %d behind %d inner gates, %d macros%s: %s "
-              "(%.0f s)" % (unit, result["register_bits"], result["gated_bits"], result["gates"], result["macros"],
-                            ", " + result["mirror"] if "mirror" in result else "",
-                            "PASS" if result["pass"] else "FAIL", seconds))
+        print("gating proof %s: %d register bits on %s while %s is low, %d behind %d inner gates, %d macros, "
+              "%d on other clocks%s: %s (%.0f s)"
+              % (unit, result["register_bits"], result["clock"], result["active"], result["gated_bits"],
+                 result["gates"], result["macros"], result["other_bits"],
+                 ", " + result["mirror"] if "mirror" in result else "", "PASS" if result["pass"] else "FAIL",
+                 seconds))
         for failure in result["failures"]:
             print("  %s" % failure)
         if not result["pass"]:
