@@ -18,7 +18,7 @@ SDC := constraints/common.sdc constraints/async_inputs.sdc constraints/synth.sdc
 SIGNOFF := signoff run signoff/$(TOP).toml -j 8
 
 .DELETE_ON_ERROR:
-.PHONY: all rtl-lint gating-proof sim units synth floorplan place picture check early floorplan-check equivalence cts route final views views-check signoff clean FORCE
+.PHONY: all rtl-lint gating-proof store-equivalence sim units synth floorplan place picture check early floorplan-check equivalence cts route final views views-check signoff clean FORCE
 all: place
 
 include tools/tools.mk
@@ -66,6 +66,12 @@ rtl-lint:
 # of the unit changes while its output active is low.
 gating-proof:
 	python3 scripts/gating_proof.py --work $(B)/gating_proof $(RTL_FILES)
+
+# The store sides against the design of release 1.0, with each store clock tied to its unit clock. It needs
+# that commit in the clone's history.
+STORE_REFERENCE ?= d5f6b11
+store-equivalence:
+	python3 scripts/store_equivalence.py --reference $(STORE_REFERENCE) --work $(B)/store_equivalence $(RTL_FILES)
 
 sim: $(foreach test,$(TESTS),$(B)/sim/$(test).log)
 
