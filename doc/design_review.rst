@@ -9,7 +9,9 @@ bit-exact equalizer model of the bench, and rows G1 to G6 from a review of the
 clock gating changed for tracking power, in which the cases were worked
 through the changed Clocking section and the RTL. Rows H1 to H8 came from a
 review of the store domains and the RRC change for release 1.1, worked
-through the requirements and the changed plan alone, before the RTL. Each fix is now part of the
+through the requirements and the changed plan alone, before the RTL, and rows
+J1 to J5 from a second such review of the history write data and the
+rewritten text. Each fix is now part of the
 dmr_top specification or dmr_top interface.
 
 .. list-table::
@@ -472,6 +474,50 @@ dmr_top specification or dmr_top interface.
      - A new RTL freeze with a full flow and sign-off (section Sizes and
        margins).
      - The closing run of release 1.1.
+
+   * - J1
+     - Nothing showed that the masked history data can never be written
+       where a sample or level belongs: a load with a term that its mask
+       lacks, a write-back decoded from a held tag, a read that opens the
+       eq gate for a returning sample (E1, H1), or an update operand that
+       reads the masked value would all store a zero, which no flag shows.
+     - medium
+     - Each mask is exactly the strobe that loads the words from its source,
+       and the update operands read the stored words.
+     - make store-equivalence: eq_top and trellis_dec are equal to release
+       1.0 with each store clock tied to its unit clock (11,438 and 3,104
+       compare points), shown failing with the write-back mask on the
+       transfer strobe. With make gating-proof this makes each store side
+       behave as before in every case.
+   * - J2
+     - Cases worked that hold: a slicer write and a write-back never share
+       a cycle, slot 0 without sym_stb loads nothing, a core reset, a
+       coefficient read, scan shift and memory BIST.
+     - none
+     - None needed.
+     - make store-equivalence, reset_core, scan shift and both memory BIST
+       runs on the routed netlist.
+   * - J3
+     - The plan gave the keep attribute the wrong reason, and said every
+       history word loads once in 11 symbols, which is not true of the
+       newest decision entry.
+     - low
+     - Text corrected (section Store domains).
+     - None needed.
+   * - J4
+     - The mask sits on the slicer-to-history path of the decision loop and
+       on the write-back data from the trellis decoder, about 950 um away.
+     - low
+     - None needed if timing passes.
+     - Sign-off's setup and hold in every mode at both corners.
+   * - J5
+     - The RRC text did not say which symbol the 23 entries hold while A(n)
+       and B(n) form, nor where 2 s(n), the rounding and the saturation of
+       B come in.
+     - low
+     - Specified (section Output shaping).
+     - Every traffic run compares uc_sample A and B with the bench's RRC
+       model.
 
 Most rows rest on a bench run that compares the output with the bit-exact
 model. The state comparison and repair (R4, S1) and the start without preload

@@ -325,19 +325,21 @@ coefficients h[0..48], scaled by 512::
 
 For each new symbol n it forms A = sum over i = 0..24 of h[2i] s(n - i), then
 B = sum over i = 0..23 of h[2i+1] s(n - i). Each result is (acc + 16) >>> 5,
-saturated to -2048 to 2047. Since h[0] and h[48] are zero, A never needs the
-newest symbol and B needs it only through h[1], which is added when the next
-symbol arrives, so 23 history entries serve both sums. Four lanes of six
-entries form them in steps 1 to 6, the six cycles after the symbol enters the
-history. In each step a lane looks its entry's products for A and B up in
-constant tables, indexed by the step and the entry's level, and adds them to
-its two accumulators in the same cycle. Step 1 loads the accumulators with
-the product and the rounding constant (lane 0 only) instead of adding. There
-is no product or level register between the history and the accumulators,
-so the accumulators are the only lane registers, loaded in six cycles of 11,
-and outside the six steps the lookup sees level 0, so that the tables stay
-still. The lane sums follow in two adder levels in cycles 9 and 10, and the
-results wait for the next symbol, as before. A leaves at the end of the next slot 3 after the
+saturated to -2048 to 2047. Since h[0] and h[48] are zero, A(n) needs only
+s(n-1) to s(n-23), and B(n) needs s(n) only through h[1] = 2, so 23 history
+entries serve both sums. While s(n-1) is the newest entry, four lanes of six
+entries form A(n) and B(n) without its term 2 s(n) in steps 1 to 6, the six
+cycles after s(n-1) entered the history (the 24th lane position adds 0). In
+each step a lane looks its entry's products for A and B up in constant tables,
+indexed by the step and the entry's level, and adds them to its two
+accumulators in the same cycle. Step 1 loads the accumulators with the
+product and the rounding constant (lane 0 only) instead of adding. There is
+no product or level register between the history and the accumulators, so
+the accumulators are the only lane registers, loaded in six cycles of 11, and
+outside the six steps the lookup sees the value 0, so that the tables stay
+still. The lane sums follow in two adder levels in the 9th and 10th cycle
+after the history load. When s(n) arrives, A(n) is rounded and saturated,
+and B(n) takes 2 s(n) from the arriving value before its rounding. A leaves at the end of the next slot 3 after the
 symbol and B at the end of the following slot 8, so uc_valid is high on two
 cycles in every 11, 5 and 6 cycles apart. The cadence comes from the slot
 counter and runs while muted and idle.
@@ -672,14 +674,15 @@ of the symbol schedule, and its enable follows those steps.
   eq gate, and the update path keeps its own gate. A coefficient read does not
   open the history gate, since it reads no history.
 
-A history word loads once in 11 symbols, but its data input used to follow the
-lane's read multiplexer and the sample input, which change in every cycle, and
-a flop's input stage takes power on every such change. The history's write
-data is therefore held at zero outside its load cycles: the feed-forward
-sample by the slot-0 shift strobe, and the feedback levels by the transfer,
-slicer and write-back strobes, each with a keep attribute so that synthesis
-cannot move the AND behind the flops' own multiplexers. The filter operands
-still take the unmasked values.
+A history word loads at most once a symbol, most of them once in 11, but its
+data input used to follow the lane's read multiplexer and the sample input,
+which change in every cycle, and a flop's input stage takes power on every
+such change. The history's write data is therefore held at zero outside its
+load cycles: the feed-forward sample by the slot-0 shift strobe, and the
+feedback levels by the transfer, slicer and write-back strobes, each exactly
+the strobe that loads the words from that source. A keep attribute on each
+masked net stops synthesis from removing the AND as redundant. The filter
+and update operands still read the unmasked values and the stored words.
 
 Both active signals are ORs of the unit's own flops and of its input strobes,
 and go straight into the gate like the byte-rate units' active (below). The
