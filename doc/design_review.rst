@@ -408,9 +408,11 @@ dmr_top specification or dmr_top interface.
        register then sees every eq edge on which it loads and no other, so
        it behaves as it did on the eq gate in every case.
      - make gating-proof (no history register changes while history_active
-       is low, shown failing without the write-back term). The bench has no
-       run that sweeps a read over a returning sample; the fixed window
-       makes the history's edges those of the design before the change.
+       is low, shown failing without the write-back term) and make
+       store-equivalence (eq_top equal to release 1.0 with the history clock
+       tied to the eq clock). Together they make the history's behaviour
+       that of release 1.0 in every case. The bench has no run that sweeps
+       a read over a returning sample.
    * - H2
      - The saving comes off full load as well as tracking, so 50% needs
        about 1.3 mW and 48.5% about 2.2 mW saved in both, more than a

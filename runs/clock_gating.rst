@@ -188,3 +188,85 @@ cycle and the tree behind its gate, 3.2 mW), the trellis decoder (its stages 1 t
 eleven cycles, 3.0 mW) and the RRC (3.0 mW), and the balanced tree's padding to the root flops. A
 further step would change that architecture: fewer, wider filter lanes that idle in part of each
 symbol, or a shallower tree with the equalizer's lanes placed together.
+
+Store domains for release 1.1
+-----------------------------
+
+Release 1.0 left tracking at 52.0% of full load. Both budgets are shares of full load, so from there
+50% takes about 1.3 mW saved in every workload and 48.5% about 2.2 mW. We broke the routed design of
+release 1.0 (flow of ``d5f6b11``, the flow's own SPEF, fresh activity of all three workloads) down by
+unit, by level-1 domain and by class, with ``scripts/power_cells.tcl`` and
+``scripts/power_breakdown.py``. On that layout tracking takes 16.71 of 32.09 mW (52.1%).
+
+Tracking by class, mW (left: release 1.0; right: attempt 2 below):
+
+=================================================  =======  =========
+class                                              1.0      attempt 2
+=================================================  =======  =========
+registers behind a level-2 gate                    4.05     2.48
+logic                                              3.44     3.17
+tree from a level-1 gate to its sinks              2.91     2.22
+registers clocked in every cycle of their window   2.64     2.38
+tree above the level-1 gates                       1.26     1.19
+tree behind the level-2 gates                      0.80     0.63
+level-2 gates' clock pins                          0.79     0.45
+registers on the root clock                        0.63     0.63
+=================================================  =======  =========
+
+Tracking and full load by level-1 domain, mW:
+
+======================  ==============  ==============
+domain                  1.0             attempt 2
+======================  ==============  ==============
+eq                      5.51 / 4.29     3.84 / 2.81
+eq histories            -               0.48 / 0.43
+eq update path          8.87 / 0.02     8.98 / 0.03
+trellis                 2.74 / 2.73     0.81 / 0.80
+trellis stores          -               0.85 / 0.85
+rrc                     2.18 / 2.18     1.18 / 1.18
+root clock and trunk    1.95 / 1.94     1.84 / 1.84
+tcm                     0.84 / 0.84     0.92 / 0.92
+logic, all domains      8.58 / 3.45     8.16 / 3.18
+======================  ==============  ==============
+
+What ran in tracking without being needed there:
+
+- the trellis decoder's store side: 196 level-2 gates, 175 of them over four flops or fewer (the
+  reorder buffer, the per-stream labels and path flags) and twelve over the per-stream metrics and
+  survivors, all on a tree that ran in every cycle, while they load in steps 2, 5 and 9 of the 11
+- the equalizer's 77 history gates on the eq tree in every cycle, although each history word loads at
+  most once a symbol
+- the 495 history flops' data inputs, which followed the lane read multiplexers in every cycle: 1.9 to
+  2.5 uW a flop, 1.04 mW in all, in a flop that is clocked once in 11 symbols
+- the RRC's product and level registers, 144 flops loaded in six cycles of 11, and its table lookups,
+  which also turned in the five idle cycles
+
+The equalizer's filter pipeline (321 flops clocked in every cycle, with its multipliers and the tree
+behind its gate) and the trunk are needed in tracking as they are.
+
+Attempts, each judged on the routed design with fresh activity of all three workloads and the flow's
+own SPEF:
+
+1. Store domains and the RRC. trellis_dec and eq_top each get a second level-1 gate for their store
+   side, enabled by the unit's own request (``store_active``, ``history_active``) within the unit's
+   window, and the RRC adds its table products straight into the lane accumulators. The review of the
+   plan (design review rows H1 to H8) found that the history window needed the coefficient read term,
+   and the RRC's lookups now see the value 0 outside the six steps; the second row has both.
+2. History write data held at zero outside its load strobes, on top of attempt 1.
+
+==========================================  =========  ========  ======  ======  =========  =========
+run                                         full mW    track mW  track   idle    setup ns   hold ns
+==========================================  =========  ========  ======  ======  =========  =========
+release 1.0 (flow of ``d5f6b11``)           32.09      16.71     52.1%   10.3%   +0.905     +0.100
+1, store domains and RRC                    30.30      14.87     49.1%   11.6%   +1.001     +0.102
+1, with the review's fixes                  30.32      15.00     49.5%   11.9%   +1.090     +0.101
+2, history write data held                  28.48      13.27     46.6%   10.6%   +0.890     +0.100
+==========================================  =========  ========  ======  ======  =========  =========
+
+Setup and hold are the route stage's figures after repair (slow corner, fast corner). In attempt 1 the
+tree above the level-1 gates grew from 1.31 to 1.59 mW with two more gates to reach, and idle rose to
+11.6%; on attempt 2's layout it was 1.21 mW again, so the change is the tree builder's, not the
+design's. The clock network in tracking moved from 5.15 to 5.23 mW between the two layouts of
+attempt 1 with nothing but the review's fixes between them, which is the scale of layout noise here.
+Attempt 2 leaves 3.4 points of margin to the budget on the flow's parasitics. The closing run's figures
+with sign-off's parasitics are in the run record Closing run F10.
