@@ -14,6 +14,7 @@ bench                        all          control
 ``1f757a4``, gated RTL       27 of 30     15 of 20
 with ``gate_edges``          27 of 30     15 of 20
 ``f87845c``, closing run F7  27 of 30     16 of 20
+``6e65f8c``, release 1.1 RTL  27 of 30     16 of 20
 ===========================  ===========  ===========
 
 The rows from ``1f757a4`` on are runs on the RTL with the new clock gates, first with the bench as it
@@ -25,6 +26,12 @@ numbers, because the gated RTL changed the draw. Survivor 31 is new with the gat
 ``make gating-proof`` fails on it (``register u_chien.last_delayed changes``, run on a copy of the RTL
 with the mutant applied by hand), so the proof is the better test for it. The mutant of the 44-cycle hold
 after a freeze (``eq_top.sv:113``, a survivor of the runs on ``1f757a4``) is gone with the hold.
+
+The store domains of release 1.1 changed the draw again (``signoff run signoff/dmr_top.toml --only
+lock,design,bench,coverage,mutants`` on the RTL of ``6e65f8c`` with the locked bench, 8.5 min). Its
+survivors are the same seven mutations under new numbers: 7, 22 and 31 over all modules (the earlier
+6, 23 and 31) and 92, 102, 104 and 112 in control logic (the earlier 92, 101, 103 and 111). The table
+below keeps the numbers of F7. No mutation survives that the bench caught before.
 
 Each survivor below was applied by hand to a copy of the RTL and run through every bench run. For 6 and
 22 we also compared every ``uc_sample``, ``fe_error``, AXI read value and BIST result of the mutated
