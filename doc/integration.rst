@@ -63,10 +63,12 @@ VDD   80.08, 580.08, 1,180.08, 1,680.08, 2,180.08    north, south
 VSS   30.08, 630.08, 1,130.08, 1,730.08, 2,230.08    north, south
 ====  =============================================  ==============
 
-.. figure from sign-off run F7
+.. figure from the release bars F11, on the layout of the closing run F10
 
-With these feeds the closing run F7 found 0.30% drop on VDD and 0.32% on VSS
-at 28.9 mW, against a limit of 1.6% at full load.
+With these feeds sign-off found 0.285% drop on VDD and 0.286% on VSS at its
+own power estimate of 25.94 mW. The limit is 2% at 1.25 times the full-load
+power, 35.34 mW with our full-load workload (28.27 mW). Scaled linearly to
+that power, the drop is 0.39% on either rail.
 
 The abstract blocks Metal1 to TopMetal1 over the whole block, so the chip
 connects its grid to the strap ends at the north and south edges only. It may
@@ -101,18 +103,18 @@ registers, and the AXI master's with that of the block's aclk port registers.
 The maximum insertion delay is 2.9 ns at the slow corner and 1.3 ns at the
 fast corner for both clocks (dmr_top interface, section Clock latency).
 
-.. figure from the closing run F7 (layout of run R9)
+.. figure from the closing run F10 (layout of run R10)
 
-On the routed layout of the closing run F7 the ``fe_`` and ``uc_`` port
-registers see clk at 2.552 to 2.643 ns and the AXI port registers aclk at
-2.619 to 2.630 ns at the slow corner, and 1.022 to 1.044 ns and 1.104 to
-1.111 ns at the fast corner. Sign-off holds every port register within
-0.073 ns of its clock's mean.
+On the routed layout of the closing run F10 the ``fe_`` and ``uc_`` port
+registers see clk at 2.408 to 2.476 ns and the AXI port registers aclk at
+2.519 to 2.527 ns at the slow corner, and 0.986 to 1.009 ns and 1.065 to
+1.070 ns at the fast corner. Sign-off holds every port register within
+0.046 ns of its clock's mean (release bars F11 on the same layout).
 
-.. figure from sign-off run F7
+.. figure from sign-off run F10
 
-Sign-off run F7 measured +1.045 ns of setup slack at the slow corner and
-+0.074 ns of hold slack at the fast corner, over all modes.
+Sign-off run F10 measured +0.913 ns of setup slack at the slow corner and
++0.057 ns of hold slack at the fast corner, over all modes.
 
 Resets
 ------
@@ -161,10 +163,10 @@ Every flop is a scan flop on one of 16 chains, stitched by location after
 global placement. A chain never changes clock, and every chain starts and ends
 near the south pins and ends on a flop with a functional reset.
 
-.. figure from the scan shift check of the closing run F7
+.. figure from the scan shift check of the closing run F10
 
-Chain 0 holds the 121 aclk flops, and chains 1 to 15 hold 669 clk flops each
-(668 in chain 8).
+Chain 0 holds the 121 aclk flops, and chains 1 to 15 hold 659 clk flops each
+(658 in one chain).
 
 The shift check (``make scan-sim``) shifted a pseudo-random stream through
 every chain of the frozen routed netlist without a mismatch. Capture has not
@@ -228,32 +230,26 @@ Power
 The three workloads of the specification, standard cells only, at the typical
 corner:
 
-.. figure from the power check of the closing run F7, its typical SPEF
+.. figure from the power check of the closing run F10, its typical SPEF
 
 ========  ====================================  =======  ========  ======
 workload  condition                             mW       of full   budget
 ========  ====================================  =======  ========  ======
-full      multipath, 10 byte errors corrected   31.87    100%      100%
+full      multipath, 10 byte errors corrected   28.27    100%      100%
           per codeword, adaptation on
-tracking  clean signal, ADAPT_FREEZE set, no    16.57    52.0%     50%
+tracking  clean signal, ADAPT_FREEZE set, no    13.15    46.5%     50%
           RS errors
-idle      no input lock, output muted           3.26     10.2%     15%
+idle      no input lock, output muted           2.99     10.6%     15%
 ========  ====================================  =======  ========  ======
 
-.. figure from sign-off run F7
+.. figure from sign-off run F10
 
-Sign-off's own power check gives 28.9 mW for the full-load workload. Macro
+Sign-off's own power check gives 25.94 mW for the full-load workload. Macro
 power rests on the project's behavioural macro model and is an estimate only.
 
 Open items
 ----------
 
-.. figures from the power check of the closing run F7, as in the power table
-
-- Tracking power misses its budget (52.0% against 50%). The equalizer's
-  filter, the trellis decoder and the RRC run in every cycle in both
-  workloads, and with the clock trees behind their gates they take about
-  13 mW of the 16.6 mW of tracking.
 - No skew between the clk and aclk ports is budgeted beyond the clock
   uncertainty.
 - The timing models share one nominal SPEF, and the fast model pairs cells at

@@ -616,8 +616,8 @@ clears their outputs and drains the SRAM requests already issued. The rrc runs
 from lock on, so that the zero symbols sent before the start flush its
 history. A coefficient read opens the eq gate for its duration. The target is
 90% or more of all flops behind a gate. Our own count on the routed netlist
-of the closing run F7 is 98.2%, with 87.6% behind two levels and 747 level-2
-gates.
+of the closing run F10 is 98.2% of 10,005 flops, with 87.5% behind two levels
+and 742 level-2 gates.
 
 The equalizer's update registers (the error registers, update products,
 feedback level operands and every coefficient) have a level-1 gate of their
@@ -771,17 +771,16 @@ idle       no input lock, output muted        fe_if, timebase, ctrl,   15%     w
 =========  =================================  =======================  ======  ==============
 
 Budgets are shares of the full-load standard-cell power. On the routed design
-of the closing run F7 with its extracted parasitics, full load takes 31.9 mW,
-idle 10.2% of it and tracking 52.0%, which misses its budget. The equalizer's
-filter, the trellis decoder and the RRC run in every cycle in both workloads,
-and with the clock trees behind their gates they take about 13 mW of the
-16.6 mW of tracking. The gating that brought tracking down from 60.7% and the
-attempts that did not gain are recorded in the run record Clock gates that
-synthesis did not infer, section Gating for the tracking budget. For release 1.1 the store
-domains and the RRC's direct accumulation (sections Store domains and Output
-shaping) take the clock out of the cycles in which those registers do not
-load; the target is 48.5% or less, since the same RTL moved about 0.3 points
-between layouts.
+of the closing run F10 with its extracted parasitics, full load takes
+28.27 mW, idle 10.6% of it and tracking 46.5%. Release 1.0 took 52.0% in
+tracking. The store domains, the held history write data and the RRC's direct
+accumulation (sections Store domains and Output shaping) took the clock and
+the input toggles out of the cycles in which those registers do not load,
+about 3.4 mW in every workload. We aimed at 48.5% or less, since the same RTL
+moved about 0.3 points between layouts, and F10 leaves 3.5 points of margin.
+The gating work and its attempts are recorded in the run record Clock gates
+that synthesis did not infer, sections Gating for the tracking budget and
+Store domains for release 1.1.
 
 Resets
 ------
@@ -876,21 +875,31 @@ count in the area before the outline is fixed.
 The RTL was frozen at commit ``015e106``, and from there on an RTL change needed a reason from a
 report, a review or a failing test. It changed after that for the tracking power budget (the power
 report's breakdown), for the faults that the review of that gating change and the bench's equalizer
-model found, and it is frozen again since ``7140f96``. The outline did not change. At the first freeze
-and in the closing run F7 the design measures:
+model found, and it was frozen again at ``7140f96`` for release 1.0. For release 1.1 it changed for
+the tracking budget once more (the store domains, the held history write data and the RRC lanes, each
+from the power breakdown, with the fixes of review rows H1 and H3), and it is frozen again since
+``6e65f8c``. This is a new freeze with a full flow and sign-off, not an ECO on the routed database of
+release 1.0. The outline did not change. At the first freeze and in the closing runs of the two
+releases the design measures:
 
-=========================================  ===================================  ==================
-figure                                     ``015e106``                          ``7140f96`` (F7)
-=========================================  ===================================  ==================
-synthesized cells                          41,470 and 13 macros                 41,901
-synthesized standard-cell area             813,490 um2, 960,819 after scan      817,726 um2, 965,128
-routed cells (no fill)                     51,489                               51,950
-routed standard-cell area                  1,072,359 um2                        1,077,055 um2
-macro area                                 589,021 um2                          589,021 um2
-die                                        2,289.60 x 1,432.62 um (1.598:1)     the same
-core                                       2,269.44 x 1,409.94 um (3.200 mm2)   the same
-routed utilization (cells and macros)      51.9%                                52.1%
-=========================================  ===================================  ==================
+=========================================  ===================================  ==================  ==================
+figure                                     ``015e106``                          ``7140f96`` (F7)    ``6e65f8c`` (F10)
+=========================================  ===================================  ==================  ==================
+synthesized cells                          41,470 and 13 macros                 41,901              41,728
+registers                                  10,143                               10,155              10,005
+synthesized standard-cell area             813,490 um2, 960,819 after scan      817,726 um2,        809,712 um2,
+                                                                                965,128             954,937
+routed cells (no fill)                     51,489                               51,950              51,609
+routed standard-cell area                  1,072,359 um2                        1,077,055 um2       1,059,791 um2
+macro area                                 589,021 um2                          589,021 um2         589,021 um2
+die                                        2,289.60 x 1,432.62 um (1.598:1)     the same            the same
+core                                       2,269.44 x 1,409.94 um (3.200 mm2)   the same            the same
+routed utilization (cells and macros)      51.9%                                52.1%               51.5%
+=========================================  ===================================  ==================  ==================
+
+Release 1.1 sits 0.6 points below 52%. The RRC lost its 144 product and level registers, 150 flops in
+all. The synthesized area with scan fell by 10,191 um2 and the routed cells by 17,264 um2, the rest
+being fewer tree and repair buffers. The core stays at its frozen size, since the outline is locked.
 
 The core size is fixed in the Makefile (``CORE_SIZE``). It was chosen so that the routed block, with its
 tree, repair buffers and scan cells, sits at 52%, and the floorplan no longer sizes the core from the

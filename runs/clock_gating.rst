@@ -261,6 +261,7 @@ release 1.0 (flow of ``d5f6b11``)           32.09      16.71     52.1%   10.3%  
 1, store domains and RRC                    30.30      14.87     49.1%   11.6%   +1.001     +0.102
 1, with the review's fixes                  30.32      15.00     49.5%   11.9%   +1.090     +0.101
 2, history write data held                  28.48      13.27     46.6%   10.6%   +0.890     +0.100
+closing run F10 (``098ade9``)               28.27      13.15     46.5%   10.6%   +0.890     +0.100
 ==========================================  =========  ========  ======  ======  =========  =========
 
 Setup and hold are the route stage's figures after repair (slow corner, fast corner). In attempt 1 the
@@ -268,5 +269,7 @@ tree above the level-1 gates grew from 1.31 to 1.59 mW with two more gates to re
 11.6%; on attempt 2's layout it was 1.21 mW again, so the change is the tree builder's, not the
 design's. The clock network in tracking moved from 5.15 to 5.23 mW between the two layouts of
 attempt 1 with nothing but the review's fixes between them, which is the scale of layout noise here.
-Attempt 2 leaves 3.4 points of margin to the budget on the flow's parasitics. The closing run's figures
-with sign-off's parasitics are in the run record Closing run F10.
+Attempt 2 leaves 3.4 points of margin to the budget on the flow's parasitics. The closing run F10 built
+the same layout byte for byte from a clean clone, and with its sign-off run's typical SPEF tracking takes
+46.5% and idle 10.6% (record Closing runs, section F10; its sign-off slack is +0.913 ns and +0.057 ns),
+which leaves 3.5 points of margin. A third attempt was not needed.

@@ -3,7 +3,8 @@ Closing runs
 
 ``make signoff`` builds the layout, GDS and hand-off views, runs the sign-off command whole and then our
 own checks and the view checks on the routed design with the parasitics that sign-off extracted. F6 was
-a trial on the design with the new clock gates, F7 the closing run from a clean checkout.
+a trial on the design with the new clock gates, F7 the closing run of release 1.0 from a clean checkout,
+and F10 that of release 1.1.
 
 F6, trial
 ---------
@@ -94,3 +95,68 @@ The clock spread that failed our check in F6 is within 0.214 ns in F7. The two l
 feedback level operand fix alone, so the tree builder's balancing of the level-1 domains depends on
 the placement more than we expected; the check stays as it is and will show it if it recurs. Its
 pending row was removed, since nothing fails under it.
+
+F10, closing run of release 1.1
+-------------------------------
+
+Commit ``098ade9`` (RTL frozen at ``6e65f8c``) from a clean clone with the locked limits beside it and an
+empty build folder: ``make signoff SIGNOFF_ONLY=--record``, 53 minutes for the flow, sign-off, own checks
+and view checks. The lock is compared in this run. The last lines::
+
+    PASS  drc          3 of 3 items passed, 2651 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        4 of 4 items passed, 0 s
+    PASS  faults       3 of 3 items passed, 40 s
+    N/A   record       20 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS dmr_top: 30 passed; not applicable: frozen, rebuilt, levels, record
+
+    scan_shift               pass     SCAN PASS: 16 chains, 1326 shifts
+    xprop                    pass     XPROP PASS: 25 control outputs known in all 4000 samples after reset
+    bist_mbist               pass     BENCH PASS
+    bist_mbist_fail          pass     BENCH PASS
+    gating_share             pass     gating: 98.2% of 10005 flops behind at least one gate (target at least 90%)
+    power                    pass     POWER PASS
+    clock_skew_slow          pass     CLOCK TREE PASS
+    clock_skew_fast          pass     CLOCK TREE PASS
+    outline                  pass     8 passed, 0 failed
+    views_lef                pass     LEF PASS
+    views_timing_model_slow  pass     TIMING MODEL PASS
+    views_timing_model_typ   pass     TIMING MODEL PASS
+    views_timing_model_fast  pass     TIMING MODEL PASS
+    views_netlist            pass     NETLIST PASS
+
+    own checks  14 passed, 0 pending, 0 failed
+    RESULT PASS
+
+The routed DEF is byte for byte that of attempt 2 in the working build folder (record Clock gates that
+synthesis did not infer, section Store domains for release 1.1). The release bars F11 ran on the same
+clone and build afterwards and emptied F10's sign-off folder, so the per-rail drop, the clock figures and
+the worst paths below come from F11's reports of the same layout; its setup, hold, power and cell figures
+equal F10's.
+
+=============================  ===============================  ===============================
+figure                         F7 (``f87845c``, release 1.0)    F10 (``098ade9``, release 1.1)
+=============================  ===============================  ===============================
+setup, slow corner             +1.045 ns                        +0.913 ns
+hold, fast corner              +0.074 ns                        +0.057 ns
+hold, slow corner              +0.269 ns                        +0.281 ns
+clk registers, slow corner     2.446 to 2.660 ns                2.303 to 2.508 ns
+port skew (sign-off)           0.073 ns                         0.046 ns
+sign-off power, IR drop        28.9 mW, 0.32%                   25.9 mW, 0.29%
+placed cells, utilization      51,950, 52.1%                    51,609, 51.5%
+synthesized cells, registers   41,901, 10,155                   41,728, 10,005
+tracking, idle (own check)     52.0%, 10.2% of 31.87 mW         46.5%, 10.6% of 28.27 mW
+=============================  ===============================  ===============================
+
+Setup and hold stay met in every mode and corner, with less margin than F7: the worst setup path moved
+by 0.13 ns with the new layout, and the worst hold path (fast corner, ``u_intlv.address_byte[6]`` to
+``u_rs.u_chien.evaluator_sum[2]``, between two byte-rate units that the release did not change) has 17 ps
+less than F7's. The flow repairs hold to 0.100 ns on its own parasitics, and sign-off's extraction
+reads the worst path at +0.057 ns. No path from or to a store side is among the paths that sign-off's
+setup and hold reports list for the functional mode at the slow and fast corners.
+
+Static IR drop at sign-off's power, 25.94 mW: 0.285% on VDD and 0.286% on VSS. The limit is 2% at 1.25
+times the full-load power, and our full-load workload measures 28.27 mW, so that is 35.34 mW. The drop
+of a static resistive grid scales with the current, so at 35.34 mW it is 0.285% x 35.34 / 25.94 =
+0.39% on either rail; we scaled it and did not rerun the analysis at that power.
+

@@ -52,6 +52,57 @@ Verilator with the same models on the earlier 96-tap netlist of 76,231 cells (76
 Results
 -------
 
+Closing run F10
+~~~~~~~~~~~~~~~
+
+``make signoff`` of commit ``098ade9`` (release 1.1, RTL of ``6e65f8c``) from a clean clone
+(runs/closing.rst) ran every check on the routed design with the parasitics that its sign-off run
+extracted:
+
+=================  ==========================================================================  =======
+Check              routed design of ``098ade9``, run F10's parasitics                          target
+=================  ==========================================================================  =======
+scan-sim           16 chains (121 aclk flops, 658 or 659 clk flops each), 1,326 shifts,        met
+                   0 mismatches
+xprop              all 25 control outputs known in all 4,000 samples after reset               met
+bist-sim           mbist passes in 10,252 cycles, mbist_fail flags the planted macros          met
+gating-share       98.2% of 10,005 flops behind a gate, 87.5% behind two levels, 742 level-2   met
+                   gates
+power, idle        10.6% of full (2.99 of 28.27 mW), every pin of each workload annotated      met
+power, track       46.5% of full (13.15 of 28.27 mW)                                           met
+clock-skew, slow   clk registers 2.303 to 2.508 ns, aclk 2.519 to 2.527 ns; port registers     met
+                   clk 2.408 to 2.476 ns (0.051 ns from their mean), aclk 2.519 to 2.527 ns,
+                   against 2.9 ns and 0.3 ns
+clock-skew, fast   port registers clk 0.986 to 1.009 ns (0.013 ns), aclk 1.065 to 1.070 ns,    met
+                   against 1.3 ns
+outline            utilization 51.5%, core 2,269.44 x 1,409.94 um, die 3,280,127 um2           met
+=================  ==========================================================================  =======
+
+Power report of the three workloads (typical corner, extracted parasitics, steady window of each
+workload's run on the routed netlist)::
+
+    power: workload_full annotates 192758 of 192758 pins (100.00%) from build/checks/final/activity/workload_full.saif
+    power: workload_track annotates 192758 of 192758 pins (100.00%) from build/checks/final/activity/workload_track.saif
+    power: workload_idle annotates 192758 of 192758 pins (100.00%) from build/checks/final/activity/workload_idle.saif
+    power: typical corner, clocks propagated, parasitics extracted (build/checks/final/parasitics.spef), in mW
+    workload         sequential combinational    clock   macros  std cells
+    workload_full        14.080         8.040    6.154    0.018     28.273
+    workload_track        5.495         3.118    4.540    0.018     13.153
+    workload_idle         0.906         0.608    1.473    0.001      2.987
+    power: workload_idle / workload_full = 10.6% of standard-cell power (limit 15%), met
+    power: workload_track / workload_full = 46.5% of standard-cell power (limit 50%), met
+    POWER PASS
+
+Memory BIST on the routed netlist, both runs of the bench::
+
+    bist_mbist.log:NOTE: mbist_done at cycle 13406, mbist_fail 0
+    bist_mbist.log:FIGURE mbist_cycles 10252
+    bist_mbist.log:BENCH PASS
+    bist_mbist_fail.log:NOTE: mbist_done at cycle 10306, mbist_fail 1
+    bist_mbist_fail.log:NOTE: mbist_done at cycle 20641, mbist_fail 1
+    bist_mbist_fail.log:FIGURE mbist_cycles 10252
+    bist_mbist_fail.log:BENCH PASS
+
 Closing run F7
 ~~~~~~~~~~~~~~
 

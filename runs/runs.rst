@@ -27,6 +27,9 @@ T2   P6 with level-1 gates at the pin    +0.781    0       +0.101     -         
 T3   P6 with a leaf slew of 170 ps       +0.991    0       +0.100     -         -    -       -
 R8   GDS on P6, gated RTL (F6)           +0.840    0       +0.084     0         0    52,272  1,071,995
 R9   GDS on P7, closing run (F7)         +1.045    0       +0.074     0         0    51,950  1,077,055
+T4   store domains and RRC               +1.001    0       +0.102     -         -    -       -
+T5   T4 with the review's fixes          +1.090    0       +0.101     -         -    -       -
+R10  GDS on P8, closing run 1.1 (F10)    +0.913    0       +0.057     0         0    51,609  1,059,791
 ===  ==================================  ========  ======  =========  ========  ===  ======  ==========
 
 The setup ends that bound C1 to C4 are the level-1 gates' SCE pins, which the layout SDC times from
@@ -48,6 +51,11 @@ fix). Their slack comes from the route stage's log; they gained no power, and th
 were not read. R8 and R9 are the trial and the closing
 ``make signoff`` of ``closing.rst``.
 
+T4 and T5 are attempt 1 for release 1.1 in ``clock_gating.rst`` (store domains and the RRC lanes, then
+with the review's fixes), slack from the route stage's log. P8 is the RTL frozen at ``6e65f8c``, attempt
+2 (history write data held), whose flow gave R10's layout byte for byte. R10 is the closing
+``make signoff`` of release 1.1.
+
 Records:
 
 - ``placement_trial.rst``: the first placements, the size lever and the outline.
@@ -58,5 +66,6 @@ Records:
 - ``mutants.rst``: the mutants that no bench run catches, and why.
 - ``port_registers.rst``: R7, how the port registers are found and held near their pins.
 - ``views.rst``: the checks of the hand-off views.
-- ``closing.rst``: R8 and R9, the trial and the closing ``make signoff``.
-- ``release-1.0.rst``: the release run.
+- ``closing.rst``: R8 and R9, the trial and the closing ``make signoff`` of 1.0, and R10, that of 1.1.
+- ``release-1.0.rst``: the release run of 1.0.
+- ``release-1.1.rst``: the release run of 1.1.
