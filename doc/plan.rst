@@ -727,16 +727,21 @@ failure, error or timeout fails the target.
 
 Share of the steady window's cycles in which each gate passed an edge,
 counted from its output toggles in the activity of our own power check on the
-routed netlist with these enables:
+routed netlist of the closing run F10:
 
-=======  =============  ==============
-unit     workload_full  workload_track
-=======  =============  ==============
-deint    15.8%          15.8%
-rs       26.7%          20.4%
-intlv    15.7%          15.7%
-tcm      52.2%          52.2%
-=======  =============  ==============
+==============  =============  ==============
+gate            workload_full  workload_track
+==============  =============  ==============
+deint           15.8%          15.8%
+rs              26.7%          20.4%
+intlv           15.7%          15.7%
+tcm             52.2%          52.2%
+trellis stores  27.1%          27.1%
+eq histories    36.3%          36.3%
+==============  =============  ==============
+
+The trellis store gate opens in 3 cycles of 11 and the history gate in 4, as
+their load steps give.
 
 Each macro's clock is taken from the tree about 0.5 ns ahead of its registers,
 with A_CLK slew at or below 0.1 ns. That takes 0.5 ns off the macro input
