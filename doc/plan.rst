@@ -721,7 +721,9 @@ from any state and with any inputs: while active is low, no register's next
 value differs from its present value, no gate inside the unit is enabled and
 no macro sees A_MEN or A_BIST_EN. It proves the same for the store sides of
 trellis_dec and eq_top: while store_active (history_active) is low, no
-register on the store clock changes. It also proves that reading follows the
+register on the store clock changes. ``make store-equivalence`` proves both
+units equal to release 1.0 with each store clock tied to its unit clock, so a
+store side sees the same loads as before in every case. It also proves that reading follows the
 wrapper flags. The proof runs as a one-step SAT problem in Yosys, and any
 failure, error or timeout fails the target.
 
