@@ -40,7 +40,7 @@ is [runs/closing.rst](runs/closing.rst), the table of runs [runs/runs.rst](runs/
 checks [runs/own_checks.rst](runs/own_checks.rst) and the power work
 [runs/clock_gating.rst](runs/clock_gating.rst).
 
-| target | required | measured (run F7) | state |
+| target | required | measured (run F10) | state |
 |---|---|---|---|
 | setup, every mode | met at slow 1.08 V 125 C, 5% OCV, 250 ps uncertainty | +0.913 ns worst (func and mbist, slow corner; shift +22.68 ns) | met |
 | hold, every mode | met at slow and fast, 50 ps uncertainty | +0.057 ns worst (fast corner), +0.281 ns at slow | met |
