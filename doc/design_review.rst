@@ -11,7 +11,8 @@ through the changed Clocking section and the RTL. Rows H1 to H8 came from a
 review of the store domains and the RRC change for release 1.1, worked
 through the requirements and the changed plan alone, before the RTL, and rows
 J1 to J5 from a second such review of the history write data and the
-rewritten text. Each fix is now part of the
+rewritten text. Row U1 came from the unit bench of ``tcm_sync``, written from
+ATSC A/53 and the plan. Each fix is now part of the
 dmr_top specification or dmr_top interface.
 
 .. list-table::
@@ -520,6 +521,21 @@ dmr_top specification or dmr_top interface.
      - Specified (section Output shaping).
      - Every traffic run compares uc_sample A and B with the bench's RRC
        model.
+   * - U1
+     - PN511 and PN63 came out in the reverse of A/53's order, because the
+       package's generators ran with the reciprocal polynomials and sent
+       the preload from its first stage. The design agreed with itself and
+       with the top-level bench, which takes its levels from the same
+       package, but a station's field sync would not match the training
+       reference or the parity correlation, and a receiver would not find
+       the output's field sync.
+     - high
+     - Generators sent from the last stage with the A/53 polynomials, and
+       the first bits of both sequences listed (section Framing).
+     - The ``tcm_sync`` unit bench builds both sequences from the listed
+       bits and the polynomials, checks every field sync position of both
+       parities, and fails on the earlier package. Every top-level run
+       trains and locks on the corrected field sync.
 
 Most rows rest on a bench run that compares the output with the bit-exact
 model. The state comparison and repair (R4, S1) and the start without preload

@@ -88,12 +88,21 @@ positions   content
             previous field
 ==========  ================================================================
 
-PN and mode bits map 0 to -5 and 1 to +5. Both PN generators are Fibonacci
-LFSRs that output the MSB of the state, shift left and take the XOR of their
-taps into the LSB. PN511 uses x^9+x^7+x^6+x^4+x^3+x+1 from the seed 010000000
-and PN63 uses x^6+x+1 from the seed 100111. The package ``dmr_pkg`` holds the
-generators and the known levels of positions 4 to 819, and the RTL and the
-testbench both use it.
+PN and mode bits map 0 to -5 and 1 to +5. The sequences are those of ATSC A/53
+Part 2, sent in the order that the standard lists them. PN511 comes from
+x^9+x^7+x^6+x^4+x^3+x+1 with the preload 010000000 and PN63 from x^6+x+1 with
+the preload 100111. The standard sends each from the register's last stage, so
+the preload comes out backwards first and the sequences begin:
+
+=====  ==============================================
+PN511  0000 0001 0111 1111 1100 1010 1010 1110 ...
+PN63   1110 0100 1011 0111 0110 0110 1010 1111 ...
+=====  ==============================================
+
+The package ``dmr_pkg`` holds the generators and the known levels of positions
+4 to 819, and the RTL and the testbench both use it. The unit bench of
+``tcm_sync`` builds the sequences on its own from the listed bits and the
+generator polynomials.
 
 The field parity is 0 in a field whose middle PN63 is not inverted and 1
 otherwise. It alternates every field.

@@ -25,6 +25,8 @@ package dmr_pkg;
   localparam int FRAME_LOCK_SYMBOL = 700;
 
   // SEQUENCES
+  // A/53 sends each sequence from the register's last stage, so the preload comes out backwards first
+  // (PN511 starts 0000 0001 0111 1111, PN63 starts 1110 0100 1011).
   // Bit i (0 first) of the PN511 sequence.
   function automatic bit pn511_bit(input int index);
     bit [8:0] state;
@@ -32,8 +34,8 @@ package dmr_pkg;
     state = 9'b010000000;
     result = 1'b0;
     for (int i = 0; i <= index; i++) begin
-      result = state[8];
-      state = {state[7:0], state[8] ^ state[6] ^ state[5] ^ state[3] ^ state[2] ^ state[0]};
+      result = state[0];
+      state = {state[7] ^ state[6] ^ state[4] ^ state[3] ^ state[1] ^ state[0], state[8:1]};
     end
     return result;
   endfunction
@@ -45,8 +47,8 @@ package dmr_pkg;
     state = 6'b100111;
     result = 1'b0;
     for (int i = 0; i <= index; i++) begin
-      result = state[5];
-      state = {state[4:0], state[5] ^ state[0]};
+      result = state[0];
+      state = {state[1] ^ state[0], state[5:1]};
     end
     return result;
   endfunction
