@@ -68,10 +68,12 @@ gating-proof:
 	python3 scripts/gating_proof.py --work $(B)/gating_proof $(RTL_FILES)
 
 # The store sides against the design of release 1.0, with each store clock tied to its unit clock. It needs
-# that commit in the clone's history.
+# that commit in the clone's history. Both sides take the package from this design, because its field sync
+# sequences were corrected after release 1.0.
 STORE_REFERENCE ?= d5f6b11
 store-equivalence:
-	python3 scripts/store_equivalence.py --reference $(STORE_REFERENCE) --work $(B)/store_equivalence $(RTL_FILES)
+	python3 scripts/store_equivalence.py --reference $(STORE_REFERENCE) --work $(B)/store_equivalence \
+	  --shared rtl/dmr_pkg.sv $(RTL_FILES)
 
 sim: $(foreach test,$(TESTS),$(B)/sim/$(test).log)
 

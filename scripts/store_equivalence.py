@@ -54,6 +54,8 @@ def main():
     parser.add_argument("--units", nargs="+", default=list(UNITS), choices=list(UNITS))
     parser.add_argument("--timeout", type=int, default=900)
     parser.add_argument("--revised", default=".", help="folder that holds the revised files (a copy, for a test)")
+    parser.add_argument("--shared", action="append", default=[],
+                        help="files that both sides take from the revised design (the package of constants)")
     parser.add_argument("files", nargs="+")
     options = parser.parse_args()
 
@@ -62,6 +64,9 @@ def main():
     os.makedirs(reference_dir, exist_ok=True)
     reference = []
     for name in options.files:
+        if name in options.shared:
+            reference.append(os.path.abspath(os.path.join(options.revised, name)))
+            continue
         show = subprocess.run(["git", "show", "%s:%s" % (options.reference, name)], capture_output=True, text=True)
         if show.returncode != 0:
             print("store equivalence: FAIL, %s not at %s" % (name, options.reference))
