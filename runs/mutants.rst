@@ -73,6 +73,56 @@ Survivors 6 and 23 would need runs of about 410,000 and 530,000 cycles, more tha
 the bench allows. 92, 101, 103 and 111 change no port as far as we can see, and 31 is caught by the
 gating proof, but sign-off's proof did not finish on them, so they count as survivors.
 
+Unit benches
+------------
+
+Three survivors now have unit benches under ``tests/units/`` that catch them (``make units``). They
+count for our own checks, not in sign-off's draw, which runs the top-level bench only. Each bench was
+written from the specification and ATSC A/53, and each mutation was applied by hand to a copy of the
+RTL of ``fed43a5`` and run through the unit's bench:
+
+======  ===================  ===================================================================
+mutant  bench                first lines of the failing run
+======  ===================  ===================================================================
+6       ``trellis_bytes``    ``ERROR at cycle 9873: byte 0 data 0x25, expected 0x65``, and the
+                             first byte of 9 more streams after the first lock and of 9 after the
+                             second (29 checks failed)
+23      ``tcm_sync``         ``ERROR at cycle 23978: sync_positive 0, expected 1 at segment 0
+                             symbol 515 parity 1``, 756 checks failed (every PN63 position of
+                             four field sync segments)
+111     ``rs_dec``           ``ERROR at cycle 13913: busy high with no decode due (last byte at
+                             cycle 13905, clean codeword)``, then ``active`` high 17 cycles after
+                             the last event with no decode due, 562 checks failed
+======  ===================  ===================================================================
+
+Each bench also failed on a second bad input (``trellis_bytes``: the second dibit written into bits 3
+and 2, 51,484 checks; ``tcm_sync``: the precode index one too high, 48 checks; ``rs_dec``: the Chien
+search started only below 10 errors, 85 checks), and the ``tcm_sync`` bench stops at its own check of
+the listed A/53 bits when one of them is wrong.
+
+The ``tcm_sync`` bench builds PN511 and PN63 from the first bits that A/53 lists and the generator
+polynomials, not from the package. On the package of release 1.0 and of ``098ade9`` it failed at
+symbol 5 of the field sync segment: the sequences came out in the reverse of the standard's order.
+The top-level bench takes its field sync from the same package, so it could not see this. The
+package was corrected in ``fed43a5`` (design review row U1).
+
+What the unit benches leave open:
+
+- ``tcm_sync``: with ``load_level`` always one cycle after ``load_index`` and the inputs held, as
+  ``tcm_enc`` drives them, neither register enable changes a port. Only the bench's case with loose
+  inputs sees them.
+- ``trellis_bytes``: dropping the ``!armed`` term of ``clear_pending`` changes only the length of the
+  clear request, which the plan does not give, so the bench passes with it. The gating proof covers
+  the term. A ``release_slot`` in the first cycle without lock would still release a byte, because the
+  read enable does not look at ``frame_lock``. ``trellis_dec`` never drives that case, and the bench
+  does not test it.
+- ``rs_dec``: the plan does not specify ``busy``, and ``dmr_top`` does not use it. The bench holds it
+  to the RTL's own rule with 8 cycles of margin. The slowest decode took exactly the plan's budget of
+  671 cycles from the last byte, with nothing to spare. The field wrap of the byte index (64,584) and
+  the BIST path were not run.
+- 31, 92, 101 and 103 have no unit bench. 31 fails the gating proof, and the other three change no
+  port of their unit under the inputs that the design gives it.
+
 Equalizer model
 ---------------
 
