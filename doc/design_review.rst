@@ -12,7 +12,8 @@ review of the store domains and the RRC change for release 1.1, worked
 through the requirements and the changed plan alone, before the RTL, and rows
 J1 to J5 from a second such review of the history write data and the
 rewritten text. Row U1 came from the unit bench of ``tcm_sync``, written from
-ATSC A/53 and the plan. Each fix is now part of the
+ATSC A/53 and the plan, and row U2 from a netlist run of sign-off that started
+from random flop states. Each fix is now part of the
 dmr_top specification or dmr_top interface.
 
 .. list-table::
@@ -536,6 +537,20 @@ dmr_top specification or dmr_top interface.
        bits and the polynomials, checks every field sync position of both
        parities, and fails on the earlier package. Every top-level run
        trains and locks on the corrected field sync.
+   * - U2
+     - A core reset that falls in a BIST march clears A_BIST_EN at the edge
+       where the internal reset asserts, while the macros are still clocked
+       with BIST accesses. At power-up from random states, bist_active can
+       load 1 and be cleared in that same edge. The macro model stopped
+       sign-off's netlist runs from one random start on the routed netlist
+       of ``fed43a5``, at the third clock edge.
+     - medium
+     - Every macro clock gate is closed from the edge at which the core
+       reset asserts until it releases (section Resets).
+     - Unit bench ``dmr_top`` (core resets at 22 phases of a running march
+       and 33 offsets around its start, then a whole march), which stops on
+       the macro model's check without the hold. Sign-off's netlist runs
+       from random starts.
 
 Most rows rest on a bench run that compares the output with the bit-exact
 model. The state comparison and repair (R4, S1) and the start without preload

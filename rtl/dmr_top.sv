@@ -56,8 +56,10 @@ module dmr_top #(
   logic axi_req;
   logic axi_req_next;
   logic axi_rst_n;
+  logic macro_hold;
   /* verilator lint_off UNUSEDSIGNAL */
   logic core_req_next;
+  logic axi_hold;
   /* verilator lint_on UNUSEDSIGNAL */
 
   reset_sync u_core_reset (
@@ -66,6 +68,7 @@ module dmr_top #(
     .test_mode(test_mode),
     .req(core_req),
     .req_next(core_req_next),
+    .hold(macro_hold),
     .rst_n_out(core_rst_n)
   );
 
@@ -75,6 +78,7 @@ module dmr_top #(
     .test_mode(test_mode),
     .req(axi_req),
     .req_next(axi_req_next),
+    .hold(axi_hold),
     .rst_n_out(axi_rst_n)
   );
 
@@ -396,6 +400,7 @@ module dmr_top #(
     .clk(clk_deint),
     .rst_n(core_rst_n),
     .test_enable(scan_en),
+    .macro_hold(macro_hold),
     .byte_valid(byte_valid),
     .byte_data(byte_data),
     .byte_index(byte_index),
@@ -431,6 +436,7 @@ module dmr_top #(
     .clk(clk_rs),
     .rst_n(core_rst_n),
     .test_enable(scan_en),
+    .macro_hold(macro_hold),
     .dint_valid(dint_valid),
     .dint_data(dint_data),
     .dint_index(dint_index),
@@ -468,6 +474,7 @@ module dmr_top #(
     .clk(clk_intlv),
     .rst_n(core_rst_n),
     .test_enable(scan_en),
+    .macro_hold(macro_hold),
     .slot(slot),
     .ob_restart(ob_restart),
     .ob_start_u(ob_start_u),

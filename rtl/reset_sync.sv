@@ -5,6 +5,7 @@ module reset_sync (
   input  logic test_mode,
   output logic req,
   output logic req_next,
+  output logic hold,           // internal reset asserted, or asserting at the next edge
   output logic rst_n_out
 );
 
@@ -38,6 +39,11 @@ module reset_sync (
   end
 
   assign rst_n_out = test_mode ? rst_n_in : ~reset_active;
+
+  // MACRO HOLD
+  // The SRAM clock gates close from the edge at which the internal reset asserts. A reset in a BIST
+  // march clears A_BIST_EN at that edge, and the macro must not be clocked with it.
+  assign hold = !test_mode && (reset_active || (held && delay[3]));
 
   // REQUEST
   // Rises with the synchronized input and drops two cycles after the

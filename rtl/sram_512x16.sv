@@ -3,6 +3,7 @@ module sram_512x16 (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        test_enable,
+  input  logic        hold,          // core reset asserted or asserting at the next edge
   input  logic        men,
   input  logic        wen,
   input  logic        ren,
@@ -26,7 +27,7 @@ module sram_512x16 (
   // MACRO CLOCK
   clock_gate u_macro_gate (
     .clk(clk),
-    .enable(men | bist_active),
+    .enable((men | bist_active) & !hold),
     .test_enable(test_enable),
     .gclk(macro_clk)
   );
