@@ -70,6 +70,7 @@ module rs_dec_tb;
     .clk(clk_rs),
     .rst_n(rst_n),
     .test_enable(test_enable),
+    .macro_hold(1'b0),
     .dint_valid(dint_valid),
     .dint_data(dint_data),
     .dint_index(dint_index),
