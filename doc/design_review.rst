@@ -540,17 +540,21 @@ dmr_top specification or dmr_top interface.
    * - U2
      - A core reset that falls in a BIST march clears A_BIST_EN at the edge
        where the internal reset asserts, while the macros are still clocked
-       with BIST accesses. At power-up from random states, bist_active can
-       load 1 and be cleared in that same edge. The macro model stopped
-       sign-off's netlist runs from one random start on the routed netlist
-       of ``fed43a5``, at the third clock edge.
+       with BIST accesses. Before the first reset has asserted, the flops
+       hold random states, and bist_active can load 1 and be cleared in that
+       same edge, or change in an edge that clocks a functional access. The
+       macro model stopped sign-off's netlist runs from one random start on
+       the routed netlist of ``fed43a5`` (third edge), and with the reset
+       hold alone from another (second edge).
      - medium
      - Every macro clock gate is closed from the edge at which the core
-       reset asserts until it releases (section Resets).
+       reset asserts until it releases, and in the edge at which
+       bist_active changes (section Resets).
      - Unit bench ``dmr_top`` (core resets at 22 phases of a running march
        and 33 offsets around its start, then a whole march), which stops on
-       the macro model's check without the hold. Sign-off's netlist runs
-       from random starts.
+       the macro model's check without the reset hold. Sign-off's netlist
+       runs from random starts, and our runs of the routed netlist from
+       further random starts (record Closing runs).
 
 Most rows rest on a bench run that compares the output with the bit-exact
 model. The state comparison and repair (R4, S1) and the start without preload

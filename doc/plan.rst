@@ -820,13 +820,16 @@ domain whose flops are being cleared. Because assertion is synchronous, the
 clocks must run during reset and each reset must stay low for at least 8
 cycles of its clock. test_mode makes each internal reset follow its raw input.
 
-The core reset_sync also drives a hold signal, high from the edge at which the
-internal reset asserts until it releases, that closes the clock gate of every
-SRAM macro. The reset clears A_BIST_EN at that edge when it falls in a BIST
-march, and the macro datasheet allows no access in the cycle before or after
-A_BIST_EN changes. The same edge follows a power-up from random flop states. The
-last functional write before a core reset can be lost this way, which the
-stale contents after a reset already allow. test_mode turns the hold off.
+The macro datasheet allows no access in the cycle before or after A_BIST_EN
+changes, so every SRAM clock gate is held shut in two cases. The core
+reset_sync drives a hold from the edge at which the internal reset asserts
+until it releases, because the reset clears A_BIST_EN at that edge when it
+falls in a BIST march (test_mode turns this hold off). mbist drives a second
+hold in the cycle before bist_active changes. Its own sequence never accesses a
+macro there, but after a power-up, before the reset has asserted, the flops
+hold random states and a functional access can meet a change of bist_active.
+The last functional write before a core reset can be lost, which the stale
+contents after a reset already allow.
 
 .. list-table:: One domain reset alone
    :header-rows: 1

@@ -56,6 +56,8 @@ module dmr_top #(
   logic axi_req;
   logic axi_req_next;
   logic axi_rst_n;
+  logic core_hold;
+  logic bist_change;
   logic macro_hold;
   /* verilator lint_off UNUSEDSIGNAL */
   logic core_req_next;
@@ -68,7 +70,7 @@ module dmr_top #(
     .test_mode(test_mode),
     .req(core_req),
     .req_next(core_req_next),
-    .hold(macro_hold),
+    .hold(core_hold),
     .rst_n_out(core_rst_n)
   );
 
@@ -81,6 +83,8 @@ module dmr_top #(
     .hold(axi_hold),
     .rst_n_out(axi_rst_n)
   );
+
+  assign macro_hold = core_hold | bist_change;
 
   // CLOCK GATES
   logic clk_port_first;
@@ -567,6 +571,7 @@ module dmr_top #(
     .bist_dout({intlv_bist_dout, rs_bist_dout, deint_bist_dout}),
     .mbist_on(mbist_on),
     .bist_active(bist_active),
+    .bist_change(bist_change),
     .bist_men(bist_men),
     .bist_wen(bist_wen),
     .bist_ren(bist_ren),

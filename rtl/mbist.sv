@@ -6,6 +6,7 @@ module mbist (
   input  logic [12:0][15:0] bist_dout,
   output logic              mbist_on,
   output logic              bist_active,
+  output logic              bist_change,   // bist_active changes at the next edge
   output logic              bist_men,
   output logic              bist_wen,
   output logic              bist_ren,
@@ -148,6 +149,10 @@ module mbist (
   logic [15:0] pattern;
 
   assign issue = (state == RUN) && enabled;
+
+  // The macro clock gates close in the edge at which A_BIST_EN changes. Legal sequences never access
+  // a macro there, but flops that start at random before the reset can.
+  assign bist_change = ((state == LEAD) || (state == RUN) || (state == DRAIN)) != bist_active;
   assign pattern = background ? (op_value ? 16'hAAAA : 16'h5555) : (op_value ? 16'hFFFF : 16'h0000);
 
   always_ff @(posedge clk or negedge rst_n) begin
