@@ -63,12 +63,12 @@ VDD   80.08, 580.08, 1,180.08, 1,680.08, 2,180.08    north, south
 VSS   30.08, 630.08, 1,130.08, 1,730.08, 2,230.08    north, south
 ====  =============================================  ==============
 
-.. figure from the release bars F11, on the layout of the closing run F10
+.. figure from the release bars F14, on the layout of the closing run F13
 
-With these feeds sign-off found 0.285% drop on VDD and 0.286% on VSS at its
-own power estimate of 25.94 mW. The limit is 2% at 1.25 times the full-load
-power, 35.34 mW with our full-load workload (28.27 mW). Scaled linearly to
-that power, the drop is 0.39% on either rail.
+With these feeds sign-off found 0.271% drop on VDD and 0.280% on VSS at its
+own power estimate of 26.26 mW. The limit is 2% at 1.25 times the full-load
+power, 35.72 mW with our full-load workload (28.57 mW). Scaled linearly to
+that power, the drop is 0.38% on either rail.
 
 The abstract blocks Metal1 to TopMetal1 over the whole block, so the chip
 connects its grid to the strap ends at the north and south edges only. It may
@@ -103,18 +103,18 @@ registers, and the AXI master's with that of the block's aclk port registers.
 The maximum insertion delay is 2.9 ns at the slow corner and 1.3 ns at the
 fast corner for both clocks (dmr_top interface, section Clock latency).
 
-.. figure from the closing run F10 (layout of run R10)
+.. figure from the closing run F13 (layout of run R12)
 
-On the routed layout of the closing run F10 the ``fe_`` and ``uc_`` port
-registers see clk at 2.408 to 2.476 ns and the AXI port registers aclk at
-2.519 to 2.527 ns at the slow corner, and 0.986 to 1.009 ns and 1.065 to
-1.070 ns at the fast corner. Sign-off holds every port register within
-0.046 ns of its clock's mean (release bars F11 on the same layout).
+On the routed layout of the closing run F13 the ``fe_`` and ``uc_`` port
+registers see clk at 2.582 to 2.606 ns and the AXI port registers aclk at
+2.706 to 2.715 ns at the slow corner, and 1.037 to 1.048 ns and 1.143 to
+1.149 ns at the fast corner. Sign-off holds every port register within
+0.067 ns of its clock's mean (release bars F14 on the same layout).
 
-.. figure from sign-off run F10
+.. figure from sign-off run F13
 
-Sign-off run F10 measured +0.913 ns of setup slack at the slow corner and
-+0.057 ns of hold slack at the fast corner, over all modes.
+Sign-off run F13 measured +1.034 ns of setup slack at the slow corner and
++0.086 ns of hold slack at the fast corner, over all modes.
 
 Resets
 ------
@@ -163,7 +163,7 @@ Every flop is a scan flop on one of 16 chains, stitched by location after
 global placement. A chain never changes clock, and every chain starts and ends
 near the south pins and ends on a flop with a functional reset.
 
-.. figure from the scan shift check of the closing run F10
+.. figure from the scan shift check of the closing run F13
 
 Chain 0 holds the 121 aclk flops, and chains 1 to 15 hold 659 clk flops each
 (658 in one chain).
@@ -230,21 +230,21 @@ Power
 The three workloads of the specification, standard cells only, at the typical
 corner:
 
-.. figure from the power check of the closing run F10, its typical SPEF
+.. figure from the power check of the closing run F13, its typical SPEF
 
 ========  ====================================  =======  ========  ======
 workload  condition                             mW       of full   budget
 ========  ====================================  =======  ========  ======
-full      multipath, 10 byte errors corrected   28.27    100%      100%
+full      multipath, 10 byte errors corrected   28.57    100%      100%
           per codeword, adaptation on
-tracking  clean signal, ADAPT_FREEZE set, no    13.15    46.5%     50%
+tracking  clean signal, ADAPT_FREEZE set, no    13.44    47.0%     50%
           RS errors
-idle      no input lock, output muted           2.99     10.6%     15%
+idle      no input lock, output muted           3.23     11.3%     15%
 ========  ====================================  =======  ========  ======
 
-.. figure from sign-off run F10
+.. figure from sign-off run F13
 
-Sign-off's own power check gives 25.94 mW for the full-load workload. Macro
+Sign-off's own power check gives 26.26 mW for the full-load workload. Macro
 power rests on the project's behavioural macro model and is an estimate only.
 
 Open items

@@ -334,13 +334,13 @@ fast    1.3 ns                                1.3 ns
 ======  ====================================  =====================
 
 The limits were set about 0.2 ns above the largest register latency of each
-clock on the routed database of sign-off run F4. In the closing run F10 of
+clock on the routed database of sign-off run F4. In the closing run F13 of
 release 1.1 (our clock check with that run's SPEF of each corner) the port
-registers lie at 2.408 to 2.476 ns (clk) and 2.519 to 2.527 ns (aclk) at the
-slow corner, and at 0.986 to 1.009 ns and 1.065 to 1.070 ns at the fast corner.
-The SRAM clocks lie about 0.5 ns earlier on purpose (1.89 ns on average at the
+registers lie at 2.582 to 2.606 ns (clk) and 2.706 to 2.715 ns (aclk) at the
+slow corner, and at 1.037 to 1.048 ns and 1.143 to 1.149 ns at the fast corner.
+The SRAM clocks lie about 0.5 ns earlier on purpose (2.12 ns on average at the
 slow corner). Sign-off holds every port register within 0.08 ns of its clock's
-mean (0.046 ns in the release bars F11 on F10's layout).
+mean (0.067 ns in the release bars F14 on F13's layout).
 
 Hand-off views
 ~~~~~~~~~~~~~~
@@ -380,5 +380,5 @@ models leave out. The tolerance covers the interpolation between the tables' loa
 view checks, and it is small against the 50 ps of hold and 250 ps of setup uncertainty that the chip
 adds. An input setup or hold figure may exceed the flat one by up to 50 ps, because a model that asks
 for more than the block needs is safe for the chip. The hold figures of s_axi_arvalid, s_axi_awvalid
-and s_axi_wvalid do so, by up to 40.3 ps at the slow corner, 25.6 ps at the typical and 16.4 ps at the
-fast one (view checks of the closing run F10), and we have not found the cause.
+and s_axi_wvalid do so, by up to 40.6 ps at the slow corner, 25.5 ps at the typical and 16.2 ps at the
+fast one (view checks of the closing run F13), and we have not found the cause.

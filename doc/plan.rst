@@ -625,7 +625,7 @@ clears their outputs and drains the SRAM requests already issued. The rrc runs
 from lock on, so that the zero symbols sent before the start flush its
 history. A coefficient read opens the eq gate for its duration. The target is
 90% or more of all flops behind a gate. Our own count on the routed netlist
-of the closing run F10 is 98.2% of 10,005 flops, with 87.5% behind two levels
+of the closing run F13 is 98.2% of 10,005 flops, with 87.5% behind two levels
 and 742 level-2 gates.
 
 The equalizer's update registers (the error registers, update products,
@@ -787,13 +787,13 @@ idle       no input lock, output muted        fe_if, timebase, ctrl,   15%     w
 =========  =================================  =======================  ======  ==============
 
 Budgets are shares of the full-load standard-cell power. On the routed design
-of the closing run F10 with its extracted parasitics, full load takes
-28.27 mW, idle 10.6% of it and tracking 46.5%. Release 1.0 took 52.0% in
+of the closing run F13 with its extracted parasitics, full load takes
+28.57 mW, idle 11.3% of it and tracking 47.0%. Release 1.0 took 52.0% in
 tracking. The store domains, the held history write data and the RRC's direct
 accumulation (sections Store domains and Output shaping) took the clock and
 the input toggles out of the cycles in which those registers do not load,
 about 3.4 mW in every workload. We aimed at 48.5% or less, since the same RTL
-moved about 0.3 points between layouts, and F10 leaves 3.5 points of margin.
+moved about 0.3 points between layouts, and F13 leaves 3.0 points of margin.
 The gating work and its attempts are recorded in the run record Clock gates
 that synthesis did not infer, sections Gating for the tracking budget and
 Store domains for release 1.1.

@@ -262,6 +262,8 @@ release 1.0 (flow of ``d5f6b11``)           32.09      16.71     52.1%   10.3%  
 1, with the review's fixes                  30.32      15.00     49.5%   11.9%   +1.090     +0.101
 2, history write data held                  28.48      13.27     46.6%   10.6%   +0.890     +0.100
 closing run F10 (``098ade9``)               28.27      13.15     46.5%   10.6%   +0.890     +0.100
+run F12 (``db3b683``), A/53 sequences       28.76      13.37     46.5%   10.5%   +0.934     +0.101
+closing run F13 (``5b738f9``)               28.57      13.44     47.0%   11.3%   +0.990     +0.101
 ==========================================  =========  ========  ======  ======  =========  =========
 
 Setup and hold are the route stage's figures after repair (slow corner, fast corner). In attempt 1 the
@@ -273,3 +275,9 @@ Attempt 2 leaves 3.4 points of margin to the budget on the flow's parasitics. Th
 the same layout byte for byte from a clean clone, and with its sign-off run's typical SPEF tracking takes
 46.5% and idle 10.6% (record Closing runs, section F10; its sign-off slack is +0.913 ns and +0.057 ns),
 which leaves 3.5 points of margin. A third attempt was not needed.
+
+Two fixes followed F10 (design review rows U1 and U2): the field sync sequences in A/53 order and the
+SRAM clock gate holds. Neither touches a clock that runs in tracking, and the closing run F13 of release
+1.1 measures 47.0% in tracking and 11.3% idle (record Closing runs, section F13), 3.0 points inside
+the budget. Its clock network takes 0.22 mW more than F10's in every workload with a deeper tree, and
+idle moved from 10.6% to 11.3% with it.

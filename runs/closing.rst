@@ -4,7 +4,8 @@ Closing runs
 ``make signoff`` builds the layout, GDS and hand-off views, runs the sign-off command whole and then our
 own checks and the view checks on the routed design with the parasitics that sign-off extracted. F6 was
 a trial on the design with the new clock gates, F7 the closing run of release 1.0 from a clean checkout,
-and F10 that of release 1.1.
+and F10 the first closing run of release 1.1. Two faults found after F10 changed the RTL (design review
+rows U1 and U2): F12 failed on the second, and F13 is the closing run of release 1.1.
 
 F6, trial
 ---------
@@ -160,3 +161,107 @@ times the full-load power, and our full-load workload measures 28.27 mW, so that
 of a static resistive grid scales with the current, so at 35.34 mW it is 0.285% x 35.34 / 25.94 =
 0.39% on either rail; we scaled it and did not rerun the analysis at that power.
 
+F12, field sync sequences in A/53 order
+---------------------------------------
+
+Commit ``db3b683`` (the package's PN511 and PN63 corrected in ``fed43a5``, review row U1) from a clean
+clone with the locked limits beside it: ``make signoff SIGNOFF_ONLY=--record``, 64 minutes. Sign-off
+failed one check::
+
+    FAIL  gatesim      12 of 24 items passed, 1395 s
+            fail final/test=workload_full: fails from seed1: %Error: RM_IHPSG13_1P_512x16_c2_bm_bist.sv:112:
+            Assertion failed in dmr_tb.dut.u_u_deint.g_ram[5].u_ram.u_macro: ... access in the cycle before
+            A_BIST_EN changed
+    SIGNOFF FAIL dmr_top (not signed off): 29 passed; failed: gatesim; not applicable: frozen, rebuilt, levels, record
+
+    own checks  14 passed, 0 pending, 0 failed
+    RESULT FAIL: the sign-off verdict is not PASS or OPEN
+
+All twelve runs on the routed netlist failed from the first of the three random starts, at the third
+clock edge, and passed from the other two and from all ones. The synthesized netlist passed from all
+four. We rebuilt sign-off's netlist bench with a trace and a copy of the macro model that prints each
+change of A_BIST_EN. At that edge the internal reset asserts for the first time, while bist_active,
+random at power-up, loads 1 and is cleared by the reset in the same time step, and deint's macro 5 and
+rs_dec's buffer are clocked with a functional A_MEN from random state. A reset in a running BIST march
+does the same from legal states: the new unit bench ``dmr_top`` stopped on the macro model's check in
+its first case (reset 300 cycles into a march) on this RTL.
+
+The fix in ``dac3681`` closes every SRAM clock gate from the edge at which the core reset asserts until
+it releases. Sign-off's netlist runs alone on its layout (``signoff run --only gatesim``) then failed
+from the third random start at the second edge: bist_active rose from random mbist state in an edge that
+clocked a functional access, with no reset involved. ``5b738f9`` also closes the gates in the edge at
+which bist_active changes, which the BIST sequence itself never uses for an access. The same run then
+passed 24 of 24.
+
+Our own probe ran the netlist bench of each of these layouts on ``reset_axi`` from 40 further random
+starts (seeds 1 to 40, the first 12 s of each run, about 17,000 cycles, enough for the reset and the
+first lock):
+
+=====================================  ====================  ========================================
+layout                                 starts with an error  where
+=====================================  ====================  ========================================
+``db3b683`` (F12)                      2 of 40               seed 1 and 16, third edge (before and
+                                                             after an A_BIST_EN change)
+``dac3681``, reset hold                2 of 40               seeds 3 and 5, second edge
+``5b738f9``, both holds                0 of 40               -
+=====================================  ====================  ========================================
+
+Seeds 41 to 200 on the layout of ``5b738f9`` gave no error either. The probe reuses sign-off's compiled
+bench and is not a check of the project.
+
+Apart from gatesim, F12's figures were: setup +1.029 ns and hold +0.089 ns (fast corner), 52,103 placed
+cells, tracking 46.5% and idle 10.5% of 28.76 mW, IR drop 0.276% at 26.46 mW.
+
+
+F13, closing run of release 1.1
+-------------------------------
+
+Commit ``5b738f9`` (RTL frozen there) from a clean clone with the locked limits beside it and an empty
+build folder: ``make signoff SIGNOFF_ONLY=--record``, 63 minutes for the flow, sign-off, own checks and
+view checks. The lock is compared in this run. The last lines::
+
+    PASS  gatesim      24 of 24 items passed, 1502 s
+    PASS  mutants      2 of 2 items passed, 1960 s
+    PASS  drc          3 of 3 items passed, 2869 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        4 of 4 items passed, 0 s
+    PASS  faults       3 of 3 items passed, 241 s
+    N/A   record       20 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS dmr_top: 30 passed; not applicable: frozen, rebuilt, levels, record
+
+    own checks  14 passed, 0 pending, 0 failed
+    RESULT PASS
+
+Every own check and view check passed, as listed in the record Own checks, section Closing run F13. The
+routed DEF is byte for byte that of ``make final`` on the same RTL in the working build folder, whose
+netlist passed sign-off's netlist runs alone before F13 was started. The release bars F14 ran on the
+same clone and build afterwards (record Release 1.1).
+
+=============================  ===============================  ===============================
+figure                         F10 (``098ade9``)                F13 (``5b738f9``, release 1.1)
+=============================  ===============================  ===============================
+setup, slow corner             +0.913 ns                        +1.034 ns
+hold, fast corner              +0.057 ns                        +0.086 ns
+hold, slow corner              +0.281 ns                        +0.276 ns
+clk registers, slow corner     2.303 to 2.508 ns                2.539 to 2.731 ns
+port skew (sign-off)           0.046 ns                         0.067 ns
+sign-off power, IR drop        25.9 mW, 0.29%                   26.3 mW, 0.280%
+placed cells, utilization      51,609, 51.5%                    52,464, 51.8%
+synthesized cells, registers   41,728, 10,005                   41,654, 10,005
+tracking, idle (own check)     46.5%, 10.6% of 28.27 mW         47.0%, 11.3% of 28.57 mW
+=============================  ===============================  ===============================
+
+The worst setup path runs from ``u_fe_if.slot[3]`` to a product register of the first feedback lane
+(+1.034 ns, slow corner), and the worst hold path from the input ``s_axi_wdata[25]`` to
+``u_ctrl_axi.wr_data[25]`` (+0.086 ns, fast corner, with the port's hold budget). The placed cell count
+grew by 855 over F10, of which the synthesized netlist accounts for none (74 fewer cells): the clock tree
+and the repairs of this layout added them, with utilization 0.3 points higher.
+
+Static IR drop at sign-off's power, 26.26 mW: 0.271% on VDD and 0.280% on VSS (F14's report of the same
+layout). The limit is 2% at 1.25 times the full-load power, and our full-load workload measures
+28.57 mW, so that is 35.72 mW. The drop of a static resistive grid scales with the current, so at
+35.72 mW it is 0.280% x 35.72 / 26.26 = 0.38% on the worse rail; we scaled it and did not rerun
+the analysis at that power.
+
+Sign-off's netlist runs start from three random flop states and all ones. Our probe on this layout from
+200 further random starts is described in section F12.

@@ -14,7 +14,8 @@ bench                        all          control
 ``1f757a4``, gated RTL       27 of 30     15 of 20
 with ``gate_edges``          27 of 30     15 of 20
 ``f87845c``, closing run F7  27 of 30     16 of 20
-``6e65f8c``, release 1.1 RTL  27 of 30     16 of 20
+``6e65f8c``, store domains   27 of 30     16 of 20
+``5b738f9``, release 1.1     27 of 30     16 of 20
 ===========================  ===========  ===========
 
 The rows from ``1f757a4`` on are runs on the RTL with the new clock gates, first with the bench as it
@@ -31,7 +32,9 @@ The store domains of release 1.1 changed the draw again (``signoff run signoff/d
 lock,design,bench,coverage,mutants`` on the RTL of ``6e65f8c`` with the locked bench, 8.5 min). Its
 survivors are the same seven mutations under new numbers: 7, 22 and 31 over all modules (the earlier
 6, 23 and 31) and 92, 102, 104 and 112 in control logic (the earlier 92, 101, 103 and 111). The table
-below keeps the numbers of F7. No mutation survives that the bench caught before.
+below keeps the numbers of F7. No mutation survives that the bench caught before. The closing run F13
+on ``5b738f9`` drew the same seven under the same numbers as ``6e65f8c``; 104 and 112 now sit one line
+lower (``mbist.sv:83``, ``rs_dec.sv:129``), where the new ports moved them.
 
 Each survivor below was applied by hand to a copy of the RTL and run through every bench run. For 6 and
 22 we also compared every ``uc_sample``, ``fe_error``, AXI read value and BIST result of the mutated

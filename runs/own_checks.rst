@@ -52,6 +52,64 @@ Verilator with the same models on the earlier 96-tap netlist of 76,231 cells (76
 Results
 -------
 
+Closing run F13
+~~~~~~~~~~~~~~~
+
+``make signoff`` of commit ``5b738f9`` (release 1.1, RTL frozen there) from a clean clone
+(runs/closing.rst) ran every check on the routed design with the parasitics that its sign-off run
+extracted:
+
+=================  ==========================================================================  =======
+Check              routed design of ``5b738f9``, run F13's parasitics                          target
+=================  ==========================================================================  =======
+scan-sim           16 chains (121 aclk flops, 658 or 659 clk flops each), 1,326 shifts,        met
+                   0 mismatches
+xprop              all 25 control outputs known in all 4,000 samples after reset               met
+bist-sim           mbist passes in 10,252 cycles, mbist_fail flags the planted macros          met
+gating-share       98.2% of 10,005 flops behind a gate, 87.5% behind two levels, 742 level-2   met
+                   gates
+power, idle        11.3% of full (3.23 of 28.57 mW), every pin of each workload annotated      met
+power, track       47.0% of full (13.44 of 28.57 mW)                                           met
+clock-skew, slow   clk registers 2.539 to 2.731 ns, aclk 2.706 to 2.715 ns; port registers     met
+                   clk 2.582 to 2.606 ns (0.012 ns from their mean), aclk 2.706 to 2.715 ns,
+                   against 2.9 ns and 0.3 ns
+clock-skew, fast   port registers clk 1.037 to 1.048 ns (0.006 ns), aclk 1.143 to 1.149 ns,    met
+                   against 1.3 ns
+outline            utilization 51.8%, core 2,269.44 x 1,409.94 um, die 3,280,127 um2           met
+=================  ==========================================================================  =======
+
+Power report of the three workloads (typical corner, extracted parasitics, steady window of each
+workload's run on the routed netlist)::
+
+    power: workload_full annotates 194474 of 194474 pins (100.00%) from build/checks/final/activity/workload_full.saif
+    power: workload_track annotates 194474 of 194474 pins (100.00%) from build/checks/final/activity/workload_track.saif
+    power: workload_idle annotates 194474 of 194474 pins (100.00%) from build/checks/final/activity/workload_idle.saif
+    power: typical corner, clocks propagated, parasitics extracted (build/checks/final/parasitics.spef), in mW
+    workload         sequential combinational    clock   macros  std cells
+    workload_full        14.047         8.151    6.375    0.018     28.574
+    workload_track        5.482         3.197    4.759    0.018     13.438
+    workload_idle         0.903         0.634    1.689    0.001      3.227
+    power: workload_idle / workload_full = 11.3% of standard-cell power (limit 15%), met
+    power: workload_track / workload_full = 47.0% of standard-cell power (limit 50%), met
+    POWER PASS
+
+Against F10 the clock network takes 0.22 mW more in tracking and idle, and 0.22 mW more at full load:
+the tree of this layout is deeper (up to 17 buffers to a clk register), and its port registers sit
+0.15 to 0.19 ns later. The data path's sequential and combinational power moved by less than 0.12 mW.
+The RTL changes since F10 add 13 gate enable terms and the PN tables, so we take the difference as the
+tree builder's, as between the two layouts of attempt 1 (record Clock gates that synthesis did not
+infer).
+
+Memory BIST on the routed netlist, both runs of the bench::
+
+    bist_mbist.log:NOTE: mbist_done at cycle 13406, mbist_fail 0
+    bist_mbist.log:FIGURE mbist_cycles 10252
+    bist_mbist.log:BENCH PASS
+    bist_mbist_fail.log:NOTE: mbist_done at cycle 10306, mbist_fail 1
+    bist_mbist_fail.log:NOTE: mbist_done at cycle 20641, mbist_fail 1
+    bist_mbist_fail.log:FIGURE mbist_cycles 10252
+    bist_mbist_fail.log:BENCH PASS
+
 Closing run F10
 ~~~~~~~~~~~~~~~
 

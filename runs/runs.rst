@@ -30,6 +30,8 @@ R9   GDS on P7, closing run (F7)         +1.045    0       +0.074     0         
 T4   store domains and RRC               +1.001    0       +0.102     -         -    -       -
 T5   T4 with the review's fixes          +1.090    0       +0.101     -         -    -       -
 R10  GDS on P8, closing run 1.1 (F10)    +0.913    0       +0.057     0         0    51,609  1,059,791
+R11  GDS on P9, A/53 sequences (F12)     +1.029    0       +0.089     0         0    52,103  1,071,378
+R12  GDS on P10, closing run 1.1 (F13)   +1.034    0       +0.086     0         0    52,464  1,068,203
 ===  ==================================  ========  ======  =========  ========  ===  ======  ==========
 
 The setup ends that bound C1 to C4 are the level-1 gates' SCE pins, which the layout SDC times from
@@ -53,8 +55,13 @@ were not read. R8 and R9 are the trial and the closing
 
 T4 and T5 are attempt 1 for release 1.1 in ``clock_gating.rst`` (store domains and the RRC lanes, then
 with the review's fixes), slack from the route stage's log. P8 is the RTL frozen at ``6e65f8c``, attempt
-2 (history write data held), whose flow gave R10's layout byte for byte. R10 is the closing
+2 (history write data held), whose flow gave R10's layout byte for byte. R10 is the first closing
 ``make signoff`` of release 1.1.
+
+P9 is the RTL with PN511 and PN63 in A/53 order (``fed43a5``), and R11 its ``make signoff`` F12, which
+failed sign-off's netlist runs from one random start (record Closing runs, section F12). P10 adds the
+SRAM clock gate holds of ``dac3681`` and ``5b738f9``, and R12 is the closing ``make signoff`` F13 of
+release 1.1 on it.
 
 Records:
 
@@ -66,6 +73,6 @@ Records:
 - ``mutants.rst``: the mutants that no bench run catches, and why.
 - ``port_registers.rst``: R7, how the port registers are found and held near their pins.
 - ``views.rst``: the checks of the hand-off views.
-- ``closing.rst``: R8 and R9, the trial and the closing ``make signoff`` of 1.0, and R10, that of 1.1.
+- ``closing.rst``: R8 and R9, the trial and the closing ``make signoff`` of 1.0, and R10 to R12, those of 1.1.
 - ``release-1.0.rst``: the release run of 1.0.
 - ``release-1.1.rst``: the release run of 1.1.
