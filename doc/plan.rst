@@ -904,29 +904,32 @@ report, a review or a failing test. It changed after that for the tracking power
 report's breakdown), for the faults that the review of that gating change and the bench's equalizer
 model found, and it was frozen again at ``7140f96`` for release 1.0. For release 1.1 it changed for
 the tracking budget once more (the store domains, the held history write data and the RRC lanes, each
-from the power breakdown, with the fixes of review rows H1 and H3), and it is frozen again since
-``6e65f8c``. This is a new freeze with a full flow and sign-off, not an ECO on the routed database of
+from the power breakdown, with the fixes of review rows H1 and H3), then for the two faults of review
+rows U1 and U2, and it is frozen again at ``5b738f9``. This is a new freeze with a full flow and sign-off, not an ECO on the routed database of
 release 1.0. The outline did not change. At the first freeze and in the closing runs of the two
 releases the design measures:
 
 =========================================  ===================================  ==================  ==================
-figure                                     ``015e106``                          ``7140f96`` (F7)    ``6e65f8c`` (F10)
+figure                                     ``015e106``                          ``7140f96`` (F7)    ``5b738f9`` (F13)
 =========================================  ===================================  ==================  ==================
-synthesized cells                          41,470 and 13 macros                 41,901              41,728
+synthesized cells                          41,470 and 13 macros                 41,901              41,654
 registers                                  10,143                               10,155              10,005
-synthesized standard-cell area             813,490 um2, 960,819 after scan      817,726 um2,        809,712 um2,
-                                                                                965,128             954,937
-routed cells (no fill)                     51,489                               51,950              51,609
-routed standard-cell area                  1,072,359 um2                        1,077,055 um2       1,059,791 um2
+synthesized standard-cell area             813,490 um2, 960,819 after scan      817,726 um2,        808,502 um2,
+                                                                                965,128             953,727
+routed cells (no fill)                     51,489                               51,950              52,464
+routed standard-cell area                  1,072,359 um2                        1,077,055 um2       1,068,203 um2
 macro area                                 589,021 um2                          589,021 um2         589,021 um2
 die                                        2,289.60 x 1,432.62 um (1.598:1)     the same            the same
 core                                       2,269.44 x 1,409.94 um (3.200 mm2)   the same            the same
-routed utilization (cells and macros)      51.9%                                52.1%               51.5%
+routed utilization (cells and macros)      51.9%                                52.1%               51.8%
 =========================================  ===================================  ==================  ==================
 
-Release 1.1 sits 0.6 points below 52%. The RRC lost its 144 product and level registers, 150 flops in
-all. The synthesized area with scan fell by 10,191 um2 and the routed cells by 17,264 um2, the rest
-being fewer tree and repair buffers. The core stays at its frozen size, since the outline is locked.
+Release 1.1 sits 0.2 points below 52%. The RRC lost its 144 product and level registers, 150 flops in
+all. The synthesized area with scan fell by 11,401 um2 and the routed cells by 8,852 um2. In the first
+closing run F10 of release 1.1, whose synthesized area with scan was within 1,210 um2 of this one, the
+routed cells took 8,412 um2 less, so the tree and repair buffers of one layout against another move the
+routed area by about that much. The synthesized areas come from the cell outlines in the floorplan's
+DEF before and after the scan swap. The core stays at its frozen size, since the outline is locked.
 
 The core size is fixed in the Makefile (``CORE_SIZE``). It was chosen so that the routed block, with its
 tree, repair buffers and scan cells, sits at 52%, and the floorplan no longer sizes the core from the
