@@ -276,6 +276,17 @@ the same layout byte for byte from a clean clone, and with its sign-off run's ty
 46.5% and idle 10.6% (record Closing runs, section F10; its sign-off slack is +0.913 ns and +0.057 ns),
 which leaves 3.5 points of margin. A third attempt was not needed.
 
+The store sides are checked by two proofs, neither run in CI for the second. ``make gating-proof``
+proves that no store register of ``trellis_dec`` (1,805 bits on ``clk_store``) or ``eq_top`` (528 bits
+on ``clk_hist``, at the top level's filter size) changes while its request is low; it failed on copies of
+the RTL with the ``stage[9]`` term dropped from the trellis store request and with the fix term dropped
+from the history request. ``make store-equivalence`` proves both units equal to release 1.0 (``d5f6b11``)
+with each store clock tied to its unit clock: 11,438 compare points in ``eq_top`` and 3,104 in
+``trellis_dec``. It failed with the write-back mask on the transfer strobe and with the known history
+flag without its precode term. Since the field sync sequences changed (row U1), both sides take the
+package of the revised design; rerun on ``5b738f9`` it passed, and without the shared package ``eq_top``
+failed on 1 of 11,438 points, the slicer's reference level register (``u_slice.ref_positive``).
+
 Two fixes followed F10 (design review rows U1 and U2): the field sync sequences in A/53 order and the
 SRAM clock gate holds. Neither touches a clock that runs in tracking, and the closing run F13 of release
 1.1 measures 47.0% in tracking and 11.3% idle (record Closing runs, section F13), 3.0 points inside
