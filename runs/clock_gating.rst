@@ -276,7 +276,7 @@ the same layout byte for byte from a clean clone, and with its sign-off run's ty
 46.5% and idle 10.6% (record Closing runs, section F10; its sign-off slack is +0.913 ns and +0.057 ns),
 which leaves 3.5 points of margin. A third attempt was not needed.
 
-The store sides are checked by two proofs, neither run in CI for the second. ``make gating-proof``
+The store sides are checked by two proofs, of which CI runs the first. ``make gating-proof``
 proves that no store register of ``trellis_dec`` (1,805 bits on ``clk_store``) or ``eq_top`` (528 bits
 on ``clk_hist``, at the top level's filter size) changes while its request is low; it failed on copies of
 the RTL with the ``stage[9]`` term dropped from the trellis store request and with the fix term dropped
