@@ -91,9 +91,9 @@ A whose newest symbol is the output symbol at frame position P leaves
 at the same position, and its B 5 cycles later.
 
 uc_sample is 0, with the cadence unchanged, while STATUS.MUTED is set. MUTED
-is set while frame lock is low, while CTRL.MUTE is set, and from every lock
-until the start-up mute ends as given in the dmr_top specification, section
-Start-up and mute.
+is set while frame lock is low, while CTRL.MUTE is set, while the quality mute
+holds (section Quality mute), and from every lock until the start-up mute ends
+as given in the dmr_top specification, section Start-up and mute.
 
 AXI4-Lite
 ---------
@@ -163,11 +163,15 @@ address      name                access  reset       content
 0x024        ENC_STATE_LO        RW      0           encoder state bits [31:0]
 0x028        ENC_STATE_HI        RW      0           [3:0] encoder state bits [35:32]
 0x02C        MSE                 RO      0           [23:0] mean squared slicer error
+0x034        QUALITY             RW      0           [7:0] RUN_LIMIT of the quality mute,
+                                                     0 turns it off
 0x100+4k     FFE_COEF k          RO      below       feed-forward coefficient k = 0 to 31
 0x400+4k-4   DFE_COEF k          RO      0           feedback coefficient k = 1 to DFE_TAPS
 ===========  ==================  ======  ==========  =============================================
 
-Unlisted bits read 0. Coefficients are 24-bit two's complement in Q2.22
+Unlisted bits read 0. Address 0x030 stays unmapped, because the testbench
+of release 1.1, which must pass unchanged, writes all ones there and expects
+0 back. QUALITY takes the next word, which that testbench does not touch. Coefficients are 24-bit two's complement in Q2.22
 (0x400000 is 1.0), sign-extended to 32 bits. FFE_COEF 0 resets to 0x00400000
 (unity gain) and the other coefficients to 0. A feedback coefficient weights
 the nominal sample value of its decision (32v + 40) and is subtracted.
@@ -208,6 +212,7 @@ bit     STATUS field     meaning
 5       MBIST_DONE       same as mbist_done
 6       MBIST_FAIL       same as mbist_fail
 7       OUTPUT_STARTED   the output side has started since the last lock
+8       QUALITY_MUTE     the quality mute holds
 ======  ===============  ==================================================
 
 CLEAR_COUNTERS clears RS_CORRECTED, RS_UNCORRECTABLE, ENC_MISMATCH and
@@ -215,6 +220,71 @@ LOCK_LOSS. It leaves MSE and MBIST_FAIL_MAP alone. A codeword adds its number
 of corrected bytes (0 to 10) to RS_CORRECTED or, when the decoder finds more
 than 10 errors, 1 to RS_UNCORRECTABLE. MBIST_FAIL_MAP clears when a BIST run
 starts.
+
+Quality mute
+------------
+
+While frame lock holds, every codeword that the Reed-Solomon decoder cannot
+correct is still sent on, so a long run of them means that the equalizer has
+lost the channel although lock holds. The quality mute then silences the
+output as CTRL.MUTE does. QUALITY.RUN_LIMIT (N) sets the length of the runs
+that set and clear it, and N = 0 turns it off.
+
+Each codeword that the decoder finishes has one result, as the decoder
+reports it: decoded when it found the codeword clean or corrected it, and
+uncorrectable when it found more than 10 byte errors. A codeword with more
+than 10 errors that lies within 10 bytes of another codeword is corrected
+into that one and counts as decoded, as in any bounded-distance decoder.
+These are the results that RS_CORRECTED and RS_UNCORRECTABLE count, and the
+quality mute takes each one clk cycle before the counters do, at most 672
+cycles after the codeword's last byte leaves the deinterleaver. Results are
+thousands of cycles apart, so two never arrive in one cycle. With N not 0
+and frame lock high:
+
+- While the quality mute is clear, N uncorrectable codewords in a row set it.
+- While it is set, N decoded codewords in a row clear it.
+- A result of the other kind restarts the run, which then counts from 0.
+- The mute sets or clears at the clk edge that takes the Nth result of the
+  run, and the next run counts from 0 after that edge.
+
+The quality mute clears, and the run restarts, at the first clk edge at which
+the frame lock flop is low. A result taken at the edge at which frame lock
+falls still counts, so the mute can set there and clear at the next edge,
+and a STATUS read can see QUALITY_MUTE for that one cycle while FRAME_LOCK
+is already 0. A core reset clears the mute, the run and N when it asserts
+inside the block (section Resets), and results before then count. A write to
+QUALITY with WSTRB[0] set restarts the run at the clk edge at which QUALITY
+takes the value, and a written N of 0 also clears the mute there. A result
+taken at that same edge is lost. A write without WSTRB[0] changes nothing.
+With N = 0 no result is counted, QUALITY_MUTE stays 0 and the block behaves
+as it does without the quality mute.
+
+The quality mute joins the output mute (STATUS.MUTED) in the cycle after the
+edge at which it sets, and leaves it in the cycle after the edge at which it
+clears. CTRL.MUTE joins it one cycle later than its write, through the
+encoder. The output mute acts on the port registers as follows, with the
+uc_valid cadence unchanged:
+
+- Each output symbol enters the filter at the edge before the edge that loads
+  its sample A, and takes the output mute of the cycle before that edge as
+  its own.
+- Sample A, and sample B 5 cycles later, are loaded as 0 when their symbol's
+  own mute was set, or when the output mute is high in the cycle before the
+  edge that loads them.
+- uc_sample holds its value between loads, except that it goes to 0 at every
+  edge after a cycle in which the output mute is high.
+
+So after the quality mute sets at edge T, uc_sample is 0 from edge T + 1 on.
+After it clears at edge C, the first sample that carries again is the A of
+the first symbol that enters the filter at edge C + 1 or later.
+
+The interleaver spreads every codeword over 52 output segments, so after a
+clear the output still carries bytes of the last uncorrectable codewords, for
+up to 52 segments. Only N of 52 or more keeps them all off the air, which the
+run rule leaves to the user. Without a preload, the first codewords after
+every lock hold stale deinterleaver bytes and come out uncorrectable, so a
+small N can set the quality mute in the first segments after such a lock,
+while the start-up mute still holds the output.
 
 Where requests meet
 -------------------
@@ -273,6 +343,35 @@ Where requests meet
        rs_dec and intlv start their SRAM accesses then.
    * - CTRL.MUTE set in the cycle the start-up mute ends
      - MUTE wins. The output stays at 0 until MUTE is cleared.
+   * - QUALITY written with WSTRB[0] set while a run is counting
+     - The run restarts from 0 with the new N, and the quality mute keeps its
+       state, unless the new N is 0, which clears it. A result at the same
+       edge is lost. A result is known only within its decode window, so a
+       write that lands within that window may take effect before or after
+       the result, and either outcome is allowed.
+   * - the Nth result of a run at the edge at which frame lock drops, or
+       after rst_n falls
+     - The result counts. After lock loss the mute clears at the next edge,
+       and the output is muted by the lock loss in between. After rst_n the
+       core reset clears everything once it asserts inside the block.
+   * - CLEAR_COUNTERS while a run is counting
+     - No effect on the run, N or the quality mute.
+   * - CTRL.MUTE and the quality mute together
+     - The output is 0 while either holds. Clearing CTRL.MUTE leaves the
+       quality mute and its run as they are, and the quality mute never changes
+       CTRL.MUTE or its read-back.
+   * - quality mute during the start-up mute
+     - Runs count from frame lock on, also while the start-up mute holds. The
+       output carries only once every mute has ended.
+   * - mbist_en raised while the quality mute holds or a run counts
+     - BIST leaves N, the run and the quality mute as they are. Results that
+       the decoder still reports count as usual, and lock loss clears the
+       mute as always. The output is valid again only after a core reset and
+       a new lock, and the core reset also clears N.
+   * - a STATUS or QUALITY read while the quality mute sets or clears
+     - The read samples the register in one clk cycle while it is served
+       (between the AR handshake and RVALID), so a read that overlaps the
+       edge returns the value before or after it.
    * - coefficient read and update of that coefficient in one cycle
      - Order free. The read returns the value before or after that update.
    * - STEP, ADAPT_FREEZE or TRAIN_ENABLE written while adapting

@@ -319,6 +319,31 @@ that output at once. Software therefore clears MEM_VALID no earlier than 51
 segments after OUTPUT_STARTED, so that a relock falls back to the rule without
 preload.
 
+Quality mute
+~~~~~~~~~~~~
+
+Release 1.2 adds a mute for a channel that has gone bad while lock holds. Its rules and register are
+given in dmr_top interface, section Quality mute. It is built from three parts:
+
+- rs_dec toggles a new flag, decoded, at the edge at which a codeword's decode ends without failure
+  (a zero syndrome check, or the end of the correction), at the same edge that loads corrected_inc. A
+  toggle returns to nothing, so the unit's clock request needs no new term.
+- ctrl_regs holds QUALITY.RUN_LIMIT on its configuration gate, and the run count, the quality mute and
+  its copy of the decoded flag on its counter gate, whose enable gains the run's change condition: a
+  write of QUALITY with WSTRB[0], a decoded toggle not yet seen, the decoder's uncorrectable pulse, or
+  frame lock low while the mute or the count is not clear. The copy of the decoded flag follows every
+  toggle, also while N is 0 or lock is low, so the gate opens for one cycle a codeword. The
+  uncorrectable pulse is taken straight from rs_dec, so both kinds of result reach the run one cycle
+  ahead of the counters.
+- dmr_top adds the quality mute to the output mute that the rrc and STATUS.MUTED read, beside the
+  encoder's mute and the lock term. CTRL.MUTE keeps its path through tcm_enc.
+
+The run count is 8 bits and counts up to N - 1. It counts uncorrectable results while the mute is clear
+and decoded results while it is set, so one counter serves both runs. Results are thousands of cycles
+apart, and an assertion in ctrl_regs checks that the two kinds never meet in one cycle. Runs of the
+largest N take millions of cycles at the top, so a unit bench of ctrl_regs drives the decoded flag and
+the uncorrectable pulse directly and covers N up to 255.
+
 Output shaping
 --------------
 
@@ -640,14 +665,16 @@ write while the read runs in an arbitrary slot. While no update is due, the
 feed-forward update multiplier's sample operand is zero, so that it stays
 still while the filter operands go on changing.
 
-ctrl_regs has three gates whose enables come straight from its own flops and
-from the AXI engine's toggles:
+ctrl_regs has three gates whose enables come straight from its own flops, from
+the AXI engine's toggles and, for the counter gate, from the decoder's result
+flags and frame_lock:
 
 - transfer (state, acknowledges, read data, coefficient read request, address
   and write data): a reset request, a state other than IDLE, a toggle that
   differs from its acknowledge, or a coefficient read request
-- configuration (CTRL, STEP and ENC_STATE): a register write
-- counters: a clear, or a non-zero step of any counter
+- configuration (CTRL, STEP, ENC_STATE and QUALITY): a register write
+- counters: a clear, or a non-zero step of any counter, or a change of the
+  quality mute's run (section Quality mute)
 
 The toggles are aclk registers, whose edges are clk edges, so these enables
 have a full clk period like the registers they replace.
@@ -1003,3 +1030,48 @@ routed on TopMetal2. Supply enters from the chip grid at five TopMetal1 taps
 per rail on each of the north and south edges. The limit is 2% static drop at
 1.25 times full-load power, which is 1.6% at the full-load workload. Sign-off
 run F2 measured 0.37% on each rail at 41.8 mW.
+
+Release 1.2 as an ECO
+---------------------
+
+Release 1.2 adds the quality mute (section Quality mute) as a functional ECO on the routed database of
+release 1.1. The RTL, the testbench, the constraints, the layout scripts and the synthesis script of
+release 1.1 stay as they are, so that ``make final`` still builds its database. The RTL and bench
+changes are the patch ``eco/quality_mute.patch``, which make applies to a copy, and the ECO is the
+stage scripts in ``eco/`` on that database:
+
+- The fill is removed from the routed database of release 1.1.
+- The patched copy is synthesized by the project's synthesis script. Registers, clock gates and macros
+  keep their names, so the fan-in cone of each changed endpoint can be copied from the new netlist into
+  the database, back to the registers, gates, macros and ports that feed it. The changed endpoints are
+  the new flops, found by name, and the list in ``eco/endpoints.txt``: the read data bits that carry
+  QUALITY and STATUS bits 3 and 8, the output port registers and the symbol mute flag of the rrc, and
+  the enable of the ctrl_regs counter gate. Gates of the old cones that drive nothing afterwards are
+  removed.
+- New cells are placed at the mean of what they connect to and legalized with every other cell locked.
+  A new flop takes its clock from the nearest leaf of its unit's gate that has room under the fanout
+  limit of 8, and where every leaf is full, from a new leaf buffer beside the nearest leaf, on that
+  leaf's parent net. It takes its reset and scan enable from neighbours' nets, and enters the scan
+  chain of its clock ahead of the nearest scan flop.
+- Repair may change only the new cells and the nets that the edits touched. The touched nets are routed
+  again, and the rest of the wiring stays.
+
+We estimated the ECO's size from the patched synthesis and the cone extraction, before any layout of
+it. The patch adds 19 flops (10,024 registers against 10,005): RUN_LIMIT (8), the run count (8), the
+quality mute, the copy of the decoded flag and the decoded flag itself. The cones of the 42 changed
+endpoints hold 355 gates, the clock needs about three new leaf buffers, and about 140 gates of the old
+cones fall away. Repair adds a few hold buffers on the new scan links. The ECO's own sign-off goals
+follow from that:
+
+==============================  ==========  =========================================
+frozen figure                   estimate    goal
+==============================  ==========  =========================================
+cells added                     about 400   at most 450
+cells removed                   about 140   at most 160
+cells of release 1.1 moved      0           0
+cells of release 1.1 resized    0           0
+nets rerouted                   about 700   at most 1,000
+==============================  ==========  =========================================
+
+The ports, pins, pin order, outline and placement of release 1.1 stay as they are, and its clock tree
+gains only the new flops and leaf buffers.
