@@ -156,3 +156,60 @@ build/checks/%.raw: $$(C)/cells.v $$(CHECK_BENCH)
 # copy with the names plain.
 build/checks/%.saif: build/checks/%.raw
 	sed 's/\\\(.\)/\1/g' $< > $@
+
+# ECO OF RELEASE 1.2
+# Synthesis of the patched copy, and the ECO's layout stages on the routed database of release 1.1, each
+# leaving its log beside its database in $(E).
+$(E)/synth/synth.v: $(E)/stamps/synth
+	@mkdir -p $(@D)
+	$(SYNTH) tools/synth.tcl $(E)/synth $(TOP) $(ECO_RTL) > $(E)/synth/synth.log 2>&1 || { tail -20 $(E)/synth/synth.log; exit 1; }
+	@! grep -E '$(SYNTH_LOST)' $(E)/synth/synth.log
+	@grep -E 'FLOW-040' $(E)/synth/synth.log
+
+define eco_stage
+	BUILD_DIR=$(E) ECO_START=$(B)/6_final.odb $(PNR) -exit $(1) > $(E)/$(2).log 2>&1 || { tail -20 $(E)/$(2).log; exit 1; }
+	@! grep -E '$(PNR_LOST)' $(E)/$(2).log
+endef
+
+$(E)/0_eco_start.odb $(E)/0_eco_start.def $(E)/0_eco_start.v &: $(E)/stamps/eco_start
+	$(call eco_stage,eco/start.tcl,eco_start)
+
+$(E)/1_eco_edit.odb: $(E)/stamps/eco_edit
+	$(call eco_stage,eco/place.tcl,eco_place)
+	@grep '^eco:' $(E)/eco_place.log
+
+$(E)/5_route.odb: $(E)/stamps/eco_route
+	$(call eco_stage,eco/route.tcl,eco_route)
+
+$(E)/final.def $(E)/6_final.odb &: $(E)/stamps/eco_finish
+	$(call eco_stage,flow/finish.tcl,finish)
+
+$(E)/6_final.rpt: $(E)/stamps/eco_report
+	REPORT_STAGE=6_final BUILD_DIR=$(E) $(PNR) -exit flow/report_place.tcl > $(E)/report_final.log 2>&1 \
+	  || { tail -20 $(E)/report_final.log; exit 1; }
+	@! grep -E '$(PNR_LOST)' $(E)/report_final.log
+
+# The views of release 1.2 time the inputs of a gate that carry one signal one at a time, as sign-off and
+# the flat check do. Timed as switching together (the router's default), the hold multiplexers of the AXI
+# capture registers, whose select and its inverse meet in one gate, came out up to 40 ps early, and the
+# models of release 1.1 asked that much more hold of the three valid inputs.
+ECO_VIEWS_ROUTED := $(addprefix $(E)/views/$(TOP),.lef .v .sdc .spef)
+
+$(ECO_VIEWS_ROUTED) &: $(E)/stamps/eco_views
+	$(call eco_stage,flow/views.tcl,views)
+
+$(E)/views/$(TOP)_%.lib: $(ECO_VIEWS_ROUTED) flow/timing_model.tcl tools/timing_model.tcl
+	VIEW_CORNER=$* BUILD_DIR=$(E) $(PNR) -exit tools/timing_model.tcl > $(E)/timing_model_$*.log 2>&1 \
+	  || { tail -20 $(E)/timing_model_$*.log; exit 1; }
+	@! grep -E '$(PNR_LOST)' $(E)/timing_model_$*.log
+
+# Unit benches of the patched copy, among them those that the patch adds.
+eco-units: $(foreach unit,$(ECO_UNIT_NAMES),$(E)/units/$(unit).log)
+
+$(E)/units/%.log: $(ECO_SRC)/tests/units/%_tb.sv $(ECO_RTL) $(SIM_MODELS) tb/sram_preload_pkg.sv
+	@mkdir -p $(E)/units
+	$(UNIT_SIM) --binary --timing -j 4 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style --top-module $*_tb \
+	  --Mdir $(E)/units/$* -o $*_tb $(ECO_RTL) tb/sram_preload_pkg.sv $(SIM_MODELS) $< > $(E)/units/$*.build.log 2>&1 \
+	  || { tail -20 $(E)/units/$*.build.log; exit 1; }
+	$(E)/units/$*/$*_tb +verilator+quiet > $@ 2>&1 || { tail -5 $@; exit 1; }
+	@grep -q '^BENCH PASS' $@ && ! grep -q '^BENCH FAIL' $@ || { tail -5 $@; exit 1; }
