@@ -2,6 +2,7 @@ TOP := dmr_top
 export FLOW_HOME ?= /opt/orfs/flow
 export PDK_ROOT ?= /opt/pdk
 B := build/$(TOP)
+E := build/$(TOP)_eco
 
 # The core's width and height in um, fixed at RTL freeze. Left empty, the floorplan sizes the core from
 # the synthesized area.
@@ -14,11 +15,21 @@ BENCH_FILES := $(call design,["bench"]["files"])
 TESTS := $(patsubst +test=%,%,$(call design,["bench"]["plusargs"]))
 UNITS := $(patsubst tests/units/%_tb.sv,%,$(wildcard tests/units/*_tb.sv))
 SIM_MODELS := tb/cells/sg13g2_slgcp_1.v tb/models/RM_IHPSG13_1P_512x16_c2_bm_bist.sv
+
+# Release 1.2 adds the quality mute as an ECO on the routed database of release 1.1. Its RTL and bench
+# changes are a patch, which make applies to a copy of rtl/, tb/ and tests/ in $(E)/src, whose
+# design.json names the copy's files.
+ECO_PATCH := eco/quality_mute.patch
+ECO_SRC := $(E)/src
+ECO_RTL := $(addprefix $(ECO_SRC)/,$(RTL_FILES))
+ECO_BENCH := $(addprefix $(ECO_SRC)/,$(BENCH_FILES))
+ECO_UNIT_NAMES := $(UNITS) ctrl_regs
+ECO_UNITS := $(foreach unit,$(ECO_UNIT_NAMES),$(ECO_SRC)/tests/units/$(unit)_tb.sv)
 SDC := constraints/common.sdc constraints/async_inputs.sdc constraints/synth.sdc constraints/func.sdc constraints/mbist.sdc constraints/shift.sdc constraints/flow.sdc
 SIGNOFF := signoff run signoff/$(TOP).toml -j 8
 
 .DELETE_ON_ERROR:
-.PHONY: all rtl-lint gating-proof store-equivalence sim units synth floorplan place picture check early floorplan-check equivalence cts route final views views-check signoff clean FORCE
+.PHONY: all rtl-lint gating-proof store-equivalence sim units synth floorplan place picture check early floorplan-check equivalence cts route final views eco-views views-check signoff clean FORCE
 all: place
 
 include tools/tools.mk
@@ -26,10 +37,17 @@ include tools/tools.mk
 # CONTENT STAMPS
 # A stamp changes only when the content of its inputs changes, so that a fresh checkout, or an earlier
 # stage that gives the same result again, rebuilds nothing behind it.
-$(B)/stamps/%: FORCE
+define stamp
 	@mkdir -p $(@D)
 	@{ sha256sum $(filter-out FORCE,$^); echo "$(STAMP_$*)"; } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+$(B)/stamps/%: FORCE
+	$(stamp)
+
+$(E)/stamps/%: FORCE
+	$(stamp)
 
 STAMP_floorplan = $(CORE_SIZE)
 STAMP_cts = $(CTS_OPTIONS)
@@ -49,6 +67,14 @@ $(B)/stamps/report_final: $(B)/6_final.odb flow/setup.tcl flow/report_place.tcl
 $(B)/stamps/views: $(B)/6_final.odb flow/setup.tcl flow/views.tcl $(SDC)
 $(B)/stamps/equivalence: $(B)/3_detail_place.odb $(RTL_FILES) tools/equivalence.sh
 $(B)/stamps/sim: $(RTL_FILES) $(SIM_MODELS) $(BENCH_FILES)
+$(E)/stamps/synth: $(ECO_RTL) tools/synth.tcl $(SDC)
+$(E)/stamps/eco_start: $(B)/6_final.odb flow/setup.tcl eco/start.tcl
+$(E)/stamps/eco_edit: $(E)/0_eco_start.odb $(E)/eco_edits.tcl flow/setup.tcl eco/place.tcl $(SDC)
+$(E)/stamps/eco_route: $(E)/1_eco_edit.odb flow/setup.tcl eco/route.tcl
+$(E)/stamps/eco_finish: $(E)/5_route.odb flow/setup.tcl flow/finish.tcl
+$(E)/stamps/eco_report: $(E)/6_final.odb flow/setup.tcl flow/report_place.tcl
+$(E)/stamps/eco_views: $(E)/6_final.odb flow/setup.tcl flow/views.tcl $(SDC)
+$(E)/stamps/gds: $(E)/final.def flow/gds.py
 
 # STEPS
 # The cell and macro models come from the testbench, whose warnings are not the RTL's. The package's
@@ -89,7 +115,7 @@ cts: $(B)/4_cts.odb
 
 route: $(B)/5_route.odb
 
-final: $(B)/final.def $(B)/final.gds $(B)/6_final.rpt doc/layout.png
+final: $(B)/final.def $(B)/final.gds $(B)/6_final.rpt
 
 # Hand-off views beside the GDS and DEF: abstract, timing model of each corner, netlist, parasitics and
 # constraints.
@@ -97,17 +123,25 @@ VIEW_CORNERS := slow typ fast
 
 views: $(B)/views/$(TOP).lef $(foreach corner,$(VIEW_CORNERS),$(B)/views/$(TOP)_$(corner).lib)
 
+eco-views: $(E)/views/$(TOP).lef $(foreach corner,$(VIEW_CORNERS),$(E)/views/$(TOP)_$(corner).lib)
+
 picture: $(B)/3_detail_place.png
 
 $(B)/3_detail_place.png: $(B)/3_detail_place.odb flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(B)/3_detail_place.def PICTURE_PNG=$@ \
 	  openroad -gui -no_init flow/picture.tcl > $(B)/picture.log 2>&1
 
-# The routed layout, small, for the documents.
-doc/layout.png: $(B)/final.def flow/picture.tcl
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(B)/final.def PICTURE_PNG=$(B)/layout.png PICTURE_WIDTH=640 \
-	  openroad -gui -no_init flow/picture.tcl > $(B)/layout_picture.log 2>&1
-	cp $(B)/layout.png $@
+# The routed layout of the current release, small, for the documents, and the ECO's cells in their
+# region of it.
+doc/layout.png: $(E)/final.def flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(E)/final.def PICTURE_PNG=$(E)/layout.png PICTURE_WIDTH=640 \
+	  openroad -gui -no_init flow/picture.tcl > $(E)/layout_picture.log 2>&1
+	cp $(E)/layout.png $@
+
+runs/eco-1.png: $(E)/final.def $(E)/1_eco_edit.odb eco/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(E)/final.def PICTURE_ADDED=$(E)/eco_added.txt PICTURE_PNG=$(E)/eco.png \
+	  openroad -gui -no_init eco/picture.tcl > $(E)/eco_picture.log 2>&1
+	cp $(E)/eco.png $@
 
 # GDS
 # The DEF with the kit's cell and macro layouts, merged in KLayout.
@@ -120,6 +154,45 @@ $(B)/final.gds: $(B)/stamps/gds
 	  -rd lefs="$(PLATFORM)/lef/sg13g2_tech.lef $(PLATFORM)/lef/sg13g2_stdcell.lef $(SRAMS)/lef/$(MEMORY).lef" \
 	  -rd cells="$(PLATFORM)/gds/sg13g2_stdcell.gds $(SRAMS)/gds/$(MEMORY).gds" \
 	  -r flow/gds.py > $(B)/gds.log 2>&1 || { tail -20 $(B)/gds.log; exit 1; }
+
+# ECO
+# The patch applies to a fresh copy whenever it or the design changes. The edits come from the patched
+# copy's synthesis and the start database, and the stages run in $(E) as the rules in tools/ give them.
+.PHONY: eco-src eco-lint eco-check eco-units eco-frozen eco
+eco-src: $(ECO_SRC)/design.json
+
+$(ECO_SRC)/design.json $(ECO_RTL) $(ECO_BENCH) $(ECO_UNITS) &: $(ECO_PATCH) eco/prepare.py design.json $(RTL_FILES) \
+  $(BENCH_FILES) $(SIM_MODELS) $(wildcard tests/units/*_tb.sv)
+	python3 eco/prepare.py --patch $(ECO_PATCH) --out $(ECO_SRC)
+
+$(E)/eco_edits.tcl: $(E)/0_eco_start.v $(E)/0_eco_start.def $(E)/synth/synth.v eco/cones.py eco/endpoints.txt \
+  scripts/netlist.py
+	python3 eco/cones.py --start $(E)/0_eco_start.v --start-def $(E)/0_eco_start.def --synth $(E)/synth/synth.v \
+	  --endpoints eco/endpoints.txt --edits $@ --report $(E)/eco_report.txt
+
+eco: $(E)/final.def $(E)/final.gds $(E)/6_final.rpt doc/layout.png runs/eco-1.png
+
+# The exceptions of the ECO configuration's [frozen] table follow the edits, and are committed.
+eco-frozen: $(E)/eco_edits.tcl
+	python3 eco/frozen_except.py --edits $< --config signoff/$(TOP)_eco.toml
+
+$(E)/final.gds: $(E)/stamps/gds
+	klayout -zz -rd design=$(E)/final.def -rd gds=$@ -rd top=$(TOP) -rd tech=$(PLATFORM)/sg13g2.lyt \
+	  -rd lefs="$(PLATFORM)/lef/sg13g2_tech.lef $(PLATFORM)/lef/sg13g2_stdcell.lef $(SRAMS)/lef/$(MEMORY).lef" \
+	  -rd cells="$(PLATFORM)/gds/sg13g2_stdcell.gds $(SRAMS)/gds/$(MEMORY).gds" \
+	  -r flow/gds.py > $(E)/gds.log 2>&1 || { tail -20 $(E)/gds.log; exit 1; }
+
+# The patched RTL's lint, and the ECO configuration's design and bench checks on the copy.
+eco-lint: $(ECO_SRC)/design.json
+	@mkdir -p $(E)
+	verilator --lint-only -Wall -Wno-fatal -Wno-UNUSEDPARAM -Wno-SYNCASYNCNET --top-module $(TOP) $(ECO_RTL) \
+	  tb/sram_preload_pkg.sv $(SIM_MODELS) \
+	  > $(E)/lint.log 2>&1 \
+	  || { cat $(E)/lint.log; exit 1; }
+	@! grep -A4 -E '^%(Warning|Error)[^:]*: $(ECO_SRC)/rtl/' $(E)/lint.log
+
+eco-check: $(ECO_SRC)/design.json
+	signoff run signoff/$(TOP)_eco.toml -j 8 --only lock,design,bench --out build/signoff/$(TOP)_eco.check
 
 check:
 	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out build/signoff/$(TOP).check
@@ -137,23 +210,42 @@ equivalence: $(B)/equivalence/report.json
 # routed design with its extracted parasitics, also when its verdict is not PASS. Its printout stays
 # beside its folder, and the summary judges both. A failed check would leave the .pass file and report of
 # an earlier run in place, so those are removed first. SIGNOFF_OUT and SIGNOFF_ONLY serve short trials,
-# which end in a PARTIAL verdict and so fail too.
-SIGNOFF_OUT ?= build/signoff/$(TOP)
+# which end in a PARTIAL verdict and so fail too. The default is release 1.2, the ECO's layout with its
+# own configuration and the patched design and bench; RELEASE=1.1 signs off release 1.1 alone.
+RELEASE ?= 1.2
+ifeq ($(RELEASE),1.1)
+SIGNOFF_NAME := $(TOP)
+SIGNOFF_LAYOUT := $(B)
+SIGNOFF_STAGE := final
+SIGNOFF_SOURCES :=
+SIGNOFF_OVERRIDES :=
+else
+SIGNOFF_NAME := $(TOP)_eco
+SIGNOFF_LAYOUT := $(E)
+SIGNOFF_STAGE := eco_final
+SIGNOFF_SOURCES := $(ECO_SRC)/design.json
+SIGNOFF_OVERRIDES := RTL_FILES="$(ECO_RTL)" CHECK_BENCH="$(ECO_BENCH)"
+endif
+SIGNOFF_OUT ?= build/signoff/$(SIGNOFF_NAME)
 SIGNOFF_ONLY ?=
 SIGNOFF_SPEF = $(SIGNOFF_OUT)/parasitics/$(1).spef
+SIGNOFF_VIEWS := build/checks/$(SIGNOFF_STAGE)_views
 SIGNOFF_CHECKS = $(foreach check,scan_shift xprop bist_mbist bist_mbist_fail gating_share power clock_skew_slow \
-  clock_skew_fast outline,$(check)=build/checks/final/$(check)) \
-  $(foreach check,lef $(foreach corner,$(VIEW_CORNERS),timing_model_$(corner)) netlist,views_$(check)=$(V)/$(check))
+  clock_skew_fast outline,$(check)=build/checks/$(SIGNOFF_STAGE)/$(check)) \
+  $(foreach check,lef $(foreach corner,$(VIEW_CORNERS),timing_model_$(corner)) netlist,views_$(check)=$(SIGNOFF_VIEWS)/$(check))
 
-signoff: $(B)/final.def $(B)/final.gds views
+signoff: $(SIGNOFF_LAYOUT)/final.def $(SIGNOFF_LAYOUT)/final.gds $(SIGNOFF_LAYOUT)/views/$(TOP).lef \
+  $(foreach corner,$(VIEW_CORNERS),$(SIGNOFF_LAYOUT)/views/$(TOP)_$(corner).lib) $(SIGNOFF_SOURCES)
 	@mkdir -p $(dir $(SIGNOFF_OUT))
-	-$(SIGNOFF) --out $(SIGNOFF_OUT) $(SIGNOFF_ONLY) 2>&1 | tee $(SIGNOFF_OUT).log
-	rm -f $(foreach folder,build/checks/final $(V),$(folder)/*.pass $(folder)/*.rpt $(folder)/*.log)
-	-$(MAKE) -k own-checks views-check CHECK_STAGE=final SIGNOFF_OUT=$(SIGNOFF_OUT) \
+	-signoff run signoff/$(SIGNOFF_NAME).toml -j 8 --out $(SIGNOFF_OUT) $(SIGNOFF_ONLY) 2>&1 | tee $(SIGNOFF_OUT).log
+	rm -f $(foreach folder,build/checks/$(SIGNOFF_STAGE) $(SIGNOFF_VIEWS),$(folder)/*.pass $(folder)/*.rpt $(folder)/*.log)
+	-$(MAKE) -k own-checks views-check CHECK_STAGE=$(SIGNOFF_STAGE) SIGNOFF_OUT=$(SIGNOFF_OUT) \
+	  CHECK_NETLIST=$(SIGNOFF_LAYOUT)/final.v CHECK_DEF=$(SIGNOFF_LAYOUT)/final.def \
+	  VIEW_BUILD=$(SIGNOFF_LAYOUT) V=$(SIGNOFF_VIEWS) $(SIGNOFF_OVERRIDES) \
 	  CHECK_SPEF=$(call SIGNOFF_SPEF,typ_1p20V_25C) \
 	  CHECK_SPEF_SLOW=$(call SIGNOFF_SPEF,slow_1p08V_125C) CHECK_SPEF_FAST=$(call SIGNOFF_SPEF,fast_1p32V_m40C)
-	python3 scripts/signoff_summary.py --log $(SIGNOFF_OUT).log $(SIGNOFF_CHECKS) > $(B)/signoff_summary.txt; \
-	  status=$$?; cat $(B)/signoff_summary.txt; exit $$status
+	python3 scripts/signoff_summary.py --log $(SIGNOFF_OUT).log $(SIGNOFF_CHECKS) > $(SIGNOFF_LAYOUT)/signoff_summary.txt; \
+	  status=$$?; cat $(SIGNOFF_LAYOUT)/signoff_summary.txt; exit $$status
 
 clean:
 	rm -rf $(B) build/signoff
@@ -243,7 +335,7 @@ $(C)/clock_skew_%.pass: $(C)/layout.def $(CHECK_CORNER_PARASITICS) scripts/clock
 # Outline, utilization, macros, pin sides and layers on the stage's DEF. The routed one is also held to
 # the frozen core size and die area.
 $(C)/outline.pass: $(C)/layout.def scripts/check_floorplan.py
-	python3 scripts/check_floorplan.py $(if $(filter final 6_final,$(CHECK_STAGE)),--routed) $(C)/layout.def \
+	python3 scripts/check_floorplan.py $(if $(filter final 6_final eco_final,$(CHECK_STAGE)),--routed) $(C)/layout.def \
 	  > $(C)/outline.rpt 2>&1 || { cat $(C)/outline.rpt; exit 1; }
 	@cat $(C)/outline.rpt
 	@touch $@
@@ -252,30 +344,32 @@ $(C)/outline.pass: $(C)/layout.def scripts/check_floorplan.py
 # The abstract against the routed DEF, each timing model against flat timing of the routed block at its
 # corner (the flat side first, in a session of its own), and the netlist and SPEF against what the
 # sign-off run in SIGNOFF_OUT read.
-V := build/checks/views
+VIEW_BUILD ?= $(B)
+VB := $(VIEW_BUILD)/views/$(TOP)
+V ?= build/checks/views
 .PHONY: views-check
 views-check: $(V)/lef.pass $(foreach corner,$(VIEW_CORNERS),$(V)/timing_model_$(corner).pass) $(V)/netlist.pass
 
-$(V)/lef.pass: $(B)/views/$(TOP).lef $(B)/final.def scripts/check_lef.py
+$(V)/lef.pass: $(VB).lef $(VIEW_BUILD)/final.def scripts/check_lef.py
 	@mkdir -p $(V)
-	python3 scripts/check_lef.py $(B)/views/$(TOP).lef $(B)/final.def > $(V)/lef.log 2>&1 || { cat $(V)/lef.log; exit 1; }
+	python3 scripts/check_lef.py $(VB).lef $(VIEW_BUILD)/final.def > $(V)/lef.log 2>&1 || { cat $(V)/lef.log; exit 1; }
 	@cat $(V)/lef.log
 	@touch $@
 
-MODEL_CHECK = MODEL_CORNER=$* MODEL_LIB=$(B)/views/$(TOP)_$*.lib MODEL_NETLIST=$(B)/views/$(TOP).v \
-  MODEL_SPEF=$(B)/views/$(TOP).spef MODEL_SDC=$(B)/views/$(TOP).sdc MODEL_FIGURES=$(V)/timing_model_$* \
+MODEL_CHECK = MODEL_CORNER=$* MODEL_LIB=$(VB)_$*.lib MODEL_NETLIST=$(VB).v \
+  MODEL_SPEF=$(VB).spef MODEL_SDC=$(VB).sdc MODEL_FIGURES=$(V)/timing_model_$* \
   sta -no_init -exit scripts/check_timing_model.tcl
 
-$(V)/timing_model_%.pass: $(B)/views/$(TOP)_%.lib $(VIEWS_ROUTED) scripts/check_timing_model.tcl doc/interface.rst
+$(V)/timing_model_%.pass: $(VB)_%.lib $(addprefix $(VB),.lef .v .sdc .spef) scripts/check_timing_model.tcl doc/interface.rst
 	@mkdir -p $(V)
 	MODEL_SIDE=flat $(MODEL_CHECK) > $(V)/timing_model_$*.flat.log 2>&1 || { tail -5 $(V)/timing_model_$*.flat.log; exit 1; }
 	MODEL_SIDE=model $(MODEL_CHECK) > $(V)/timing_model_$*.log 2>&1 || { grep '^timing model\|^TIMING\|rror' $(V)/timing_model_$*.log; exit 1; }
 	@grep '^timing model\|^TIMING' $(V)/timing_model_$*.log
 	@touch $@
 
-$(V)/netlist.pass: $(B)/views/$(TOP).v $(B)/views/$(TOP).spef $(SIGNOFF_OUT)/layout/final.v scripts/check_netlist_views.py
+$(V)/netlist.pass: $(VB).v $(VB).spef $(SIGNOFF_OUT)/layout/final.v scripts/check_netlist_views.py
 	@mkdir -p $(V)
-	python3 scripts/check_netlist_views.py $(B)/views/$(TOP).v $(B)/views/$(TOP).spef --signoff $(SIGNOFF_OUT) \
-	  --def-file $(B)/final.def > $(V)/netlist.log 2>&1 || { cat $(V)/netlist.log; exit 1; }
+	python3 scripts/check_netlist_views.py $(VB).v $(VB).spef --signoff $(SIGNOFF_OUT) \
+	  --def-file $(VIEW_BUILD)/final.def > $(V)/netlist.log 2>&1 || { cat $(V)/netlist.log; exit 1; }
 	@cat $(V)/netlist.log
 	@touch $@
