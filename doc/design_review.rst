@@ -13,8 +13,10 @@ through the requirements and the changed plan alone, before the RTL, and rows
 J1 to J5 from a second such review of the history write data and the
 rewritten text. Row U1 came from the unit bench of ``tcm_sync``, written from
 ATSC A/53 and the plan, and row U2 from a netlist run of sign-off that started
-from random flop states. Each fix is now part of the
-dmr_top specification or dmr_top interface.
+from random flop states. Rows Q1 to Q10 came from a review of the quality mute
+of release 1.2, worked through the requirements and the changed specification
+alone, before its RTL was reviewed or its testbench written. Each fix is now
+part of the dmr_top specification or dmr_top interface.
 
 .. list-table::
    :header-rows: 1
@@ -555,6 +557,104 @@ dmr_top specification or dmr_top interface.
        the macro model's check without the reset hold. Sign-off's netlist
        runs from random starts, and our runs of the routed netlist from
        further random starts (record Closing runs).
+   * - Q1
+     - The first text of the quality mute said that it acts on uc_sample
+       from the next edge after it sets, and that after a clear the output
+       carries from the first sample whose symbol reached the filter after
+       the clear. A mute term read only at the port registers meets the
+       first rule and breaks the second (a clear at edge 4 of a symbol lets
+       its A and B out), and one read only per symbol does the opposite.
+     - high
+     - The port rule is written out (section Quality mute): each symbol
+       takes the output mute of the cycle before it enters the filter, a
+       sample is 0 when its symbol's mute was set or the output mute is high
+       in the cycle before its load, and uc_sample holds between loads.
+       The rrc of release 1.1 already works so.
+     - Runs reset_core, reset_axi and relock of the patched bench compare
+       every A and B with the model, whose output is zeroed over each muted
+       span, and pin the set and clear edges with STATUS reads. reset_core
+       writes N = 0 at a chosen edge between two symbols and fails with the
+       filter's timing shifted by 6 cycles or the edge moved by 5.
+   * - Q2
+     - The interleaver spreads each codeword over 52 output segments, so with
+       N below 52 the output after a clear still carries bytes of the last
+       uncorrectable codewords.
+     - medium
+     - None in the function, because the run rule is the change request's.
+       The interface states the effect and that N of 52 or more avoids it.
+     - Documented only.
+   * - Q3
+     - The request asks for the first free address, 0x030, and also that the
+       testbench of release 1.1 passes unchanged. That testbench writes all
+       ones to 0x030 and expects 0 back, so a register there fails it.
+     - high
+     - QUALITY at 0x034, which that testbench does not touch (it probes
+       0x030, 0x0FC, 0x180 and 0xFFC), with the reason in the interface.
+     - The testbench of release 1.1, unchanged, passes on the patched RTL
+       (make sim in the patched copy, and the bench check of the ECO
+       configuration).
+   * - Q4
+     - The edges at which QUALITY takes a write, a result reaches the run
+       and a read samples STATUS were not given, so a bench could not aim a
+       write at a result or predict a read around the set or clear edge.
+     - medium
+     - The result's window is given (at most 672 cycles after the
+       codeword's last byte), and where a write or a read meets a result
+       within it, or a read meets the set or clear edge, either outcome is
+       allowed.
+     - Unit bench ``ctrl_regs`` drives the write and the result into the
+       same edge, both kinds, and checks that the result is lost. The
+       top-level runs keep writes out of the result windows and accept any
+       edge inside a window.
+   * - Q5
+     - Top-level runs are limited to 100,000 cycles, about six codeword
+       results after lock, so N above 3 could not be set and cleared there,
+       and N = 254 or 255 nowhere.
+     - medium
+     - A unit bench of ctrl_regs drives the decoded flag and the
+       uncorrectable pulse directly (plan, section Quality mute).
+     - Unit bench ``ctrl_regs``: N = 1, 2, 3, 254 and 255, each set after
+       exactly N and cleared after exactly N, with restarts and alternation.
+   * - Q6
+     - A result taken at the edge at which frame lock falls sets the mute for
+       one cycle, and a result between rst_n falling and the internal reset
+       still counts. The text said lock loss and reset win.
+     - medium
+     - The interface states both cases as they are: the one-cycle
+       QUALITY_MUTE with FRAME_LOCK already 0, and the core reset acting
+       when it asserts inside the block.
+     - Unit bench ``ctrl_regs``: the Nth result at the lock's falling edge,
+       and a STATUS read timed into that cycle.
+   * - Q7
+     - The section restarted the run only on a write with WSTRB[0], while the
+       row of Where requests meet and the plan's gate term restarted it on
+       any write of QUALITY.
+     - medium
+     - WSTRB[0] in all three places; a write without it changes nothing.
+     - Unit bench ``ctrl_regs``: writes with and without WSTRB[0] in a run.
+   * - Q8
+     - Without a preload, the first codewords after every lock hold stale
+       deinterleaver bytes and come out uncorrectable, so a small N sets the
+       quality mute there and raises a false alarm in STATUS.
+     - low
+     - Stated in the interface. The output is still under the start-up mute
+       then.
+     - Documented only.
+   * - Q9
+     - Decoded and uncorrectable were defined by the number of byte errors,
+       while a codeword with more than 10 errors can be corrected into
+       another one and reported as decoded.
+     - low
+     - The results are defined as the decoder reports them.
+     - Documented only; the runs take the results from the decoder.
+   * - Q10
+     - Text left behind: the configuration gate's list without QUALITY, the
+       ctrl_regs enables said to come only from its own flops and the AXI
+       toggles, spacing figures for results that did not hold, and a BIST
+       row without the new lock.
+     - low
+     - Corrected in the plan and the interface.
+     - Documented only.
 
 Most rows rest on a bench run that compares the output with the bit-exact
 model. The state comparison and repair (R4, S1) and the start without preload
