@@ -141,7 +141,7 @@ build/checks/%/bist_mbist_fail.pass: build/checks/%/cells.v $$(CHECK_BENCH)
 # run starts its registers at 0, because the RTL's assertions fail in the first cycles from unknown.
 build/checks/%.raw: $$(C)/cells.v $$(CHECK_BENCH)
 	@mkdir -p $(@D)
-	$(CHECK_SIM) --x-initial 0 -timeout 1000000 --top $(BENCH_TOP) $(RTL_FILES) $(SIM_MODELS) $(CHECK_BENCH) +test=$(*F) \
+	$(CHECK_SIM) --x-initial 0 -timeout 1000000 --top $(BENCH_TOP) $(CHECK_RTL) $(SIM_MODELS) $(CHECK_BENCH) +test=$(*F) \
 	  > $(basename $@).window.log 2>&1 || true
 	@grep -q '^NOTE: run $(*F)' $(basename $@).window.log || { tail -5 $(basename $@).window.log; exit 1; }
 	start=$$(sed -n 's/.*output start at cycle \([0-9]*\).*/\1/p' $(basename $@).window.log); \
@@ -213,3 +213,22 @@ $(E)/units/%.log: $(ECO_SRC)/tests/units/%_tb.sv $(ECO_RTL) $(SIM_MODELS) tb/sra
 	  || { tail -20 $(E)/units/$*.build.log; exit 1; }
 	$(E)/units/$*/$*_tb +verilator+quiet > $@ 2>&1 || { tail -5 $@; exit 1; }
 	@grep -q '^BENCH PASS' $@ && ! grep -q '^BENCH FAIL' $@ || { tail -5 $@; exit 1; }
+
+# The testbench of release 1.1, as locked, on the patched RTL and on a netlist of release 1.2. With the
+# quality mute off it must pass unchanged.
+.PHONY: eco-locked-sim locked-bench
+eco-locked-sim: $(foreach test,$(TESTS),$(E)/locked_sim/$(test).log)
+
+$(E)/locked_sim/%.log: $(ECO_RTL) $(SIM_MODELS) $(BENCH_FILES)
+	@mkdir -p $(@D)
+	$(SIM) sim --x-initial 0 --top $(BENCH_TOP) --timescale 1ns/1ps --threads 4 --cache $(E)/locked_sim/cache \
+	  $(ECO_RTL) $(SIM_MODELS) $(BENCH_FILES) +test=$* > $@ 2>&1 || { tail -5 $@; exit 1; }
+	@tail -1 $@ | grep -q 'BENCH PASS' || { tail -5 $@; exit 1; }
+
+locked-bench: $$(foreach test,$$(TESTS),$$(C)/$$(test).locked.pass)
+
+build/checks/%.locked.pass: $$(C)/cells.v $$(BENCH_FILES)
+	$(CHECK_SIM) --top $(BENCH_TOP) $(CHECK_PACKAGES) $(BENCH_FILES) $(MACRO_MODEL) $(C)/cells.v $(C)/netlist.v \
+	  +test=$(notdir $*) > $(basename $@).log 2>&1 || { tail -5 $(basename $@).log; exit 1; }
+	@tail -1 $(basename $@).log | grep -q 'BENCH PASS' || { tail -5 $(basename $@).log; exit 1; }
+	@touch $@
