@@ -211,7 +211,8 @@ equivalence: $(B)/equivalence/report.json
 # beside its folder, and the summary judges both. A failed check would leave the .pass file and report of
 # an earlier run in place, so those are removed first. SIGNOFF_OUT and SIGNOFF_ONLY serve short trials,
 # which end in a PARTIAL verdict and so fail too. The default is release 1.2, the ECO's layout with its
-# own configuration and the patched design and bench; RELEASE=1.1 signs off release 1.1 alone.
+# own configuration and the patched design and bench, and also runs the testbench of release 1.1, as
+# locked, on the ECO's netlist; RELEASE=1.1 signs off release 1.1 alone.
 RELEASE ?= 1.2
 ifeq ($(RELEASE),1.1)
 SIGNOFF_NAME := $(TOP)
@@ -219,12 +220,14 @@ SIGNOFF_LAYOUT := $(B)
 SIGNOFF_STAGE := final
 SIGNOFF_SOURCES :=
 SIGNOFF_OVERRIDES :=
+SIGNOFF_LOCKED :=
 else
 SIGNOFF_NAME := $(TOP)_eco
 SIGNOFF_LAYOUT := $(E)
 SIGNOFF_STAGE := eco_final
 SIGNOFF_SOURCES := $(ECO_SRC)/design.json
-SIGNOFF_OVERRIDES := RTL_FILES="$(ECO_RTL)" CHECK_BENCH="$(ECO_BENCH)"
+SIGNOFF_OVERRIDES := CHECK_RTL="$(ECO_RTL)" CHECK_BENCH="$(ECO_BENCH)"
+SIGNOFF_LOCKED := $(foreach test,$(TESTS),locked_$(test)=build/checks/$(SIGNOFF_STAGE)/$(test).locked)
 endif
 SIGNOFF_OUT ?= build/signoff/$(SIGNOFF_NAME)
 SIGNOFF_ONLY ?=
@@ -232,14 +235,15 @@ SIGNOFF_SPEF = $(SIGNOFF_OUT)/parasitics/$(1).spef
 SIGNOFF_VIEWS := build/checks/$(SIGNOFF_STAGE)_views
 SIGNOFF_CHECKS = $(foreach check,scan_shift xprop bist_mbist bist_mbist_fail gating_share power clock_skew_slow \
   clock_skew_fast outline,$(check)=build/checks/$(SIGNOFF_STAGE)/$(check)) \
-  $(foreach check,lef $(foreach corner,$(VIEW_CORNERS),timing_model_$(corner)) netlist,views_$(check)=$(SIGNOFF_VIEWS)/$(check))
+  $(foreach check,lef $(foreach corner,$(VIEW_CORNERS),timing_model_$(corner)) netlist,views_$(check)=$(SIGNOFF_VIEWS)/$(check)) \
+  $(SIGNOFF_LOCKED)
 
 signoff: $(SIGNOFF_LAYOUT)/final.def $(SIGNOFF_LAYOUT)/final.gds $(SIGNOFF_LAYOUT)/views/$(TOP).lef \
   $(foreach corner,$(VIEW_CORNERS),$(SIGNOFF_LAYOUT)/views/$(TOP)_$(corner).lib) $(SIGNOFF_SOURCES)
 	@mkdir -p $(dir $(SIGNOFF_OUT))
 	-signoff run signoff/$(SIGNOFF_NAME).toml -j 8 --out $(SIGNOFF_OUT) $(SIGNOFF_ONLY) 2>&1 | tee $(SIGNOFF_OUT).log
 	rm -f $(foreach folder,build/checks/$(SIGNOFF_STAGE) $(SIGNOFF_VIEWS),$(folder)/*.pass $(folder)/*.rpt $(folder)/*.log)
-	-$(MAKE) -k own-checks views-check CHECK_STAGE=$(SIGNOFF_STAGE) SIGNOFF_OUT=$(SIGNOFF_OUT) \
+	-$(MAKE) -k own-checks views-check $(if $(SIGNOFF_LOCKED),locked-bench) CHECK_STAGE=$(SIGNOFF_STAGE) SIGNOFF_OUT=$(SIGNOFF_OUT) \
 	  CHECK_NETLIST=$(SIGNOFF_LAYOUT)/final.v CHECK_DEF=$(SIGNOFF_LAYOUT)/final.def \
 	  VIEW_BUILD=$(SIGNOFF_LAYOUT) V=$(SIGNOFF_VIEWS) $(SIGNOFF_OVERRIDES) \
 	  CHECK_SPEF=$(call SIGNOFF_SPEF,typ_1p20V_25C) \
@@ -267,7 +271,8 @@ C := build/checks/$(CHECK_STAGE)
 CHECK_PARASITICS := $(if $(CHECK_SPEF),$(C)/parasitics.spef)
 CHECK_CORNER_PARASITICS := $(if $(CHECK_SPEF_SLOW),$(C)/parasitics_slow.spef) $(if $(CHECK_SPEF_FAST),$(C)/parasitics_fast.spef)
 CHECK_LIBERTY := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib
-CHECK_PACKAGES := $(filter %_pkg.sv,$(RTL_FILES))
+CHECK_RTL ?= $(RTL_FILES)
+CHECK_PACKAGES := $(filter %_pkg.sv,$(CHECK_RTL))
 CHECK_BENCH ?= $(BENCH_FILES)
 MACRO_MODEL := tb/models/RM_IHPSG13_1P_512x16_c2_bm_bist.sv
 WORKLOADS := workload_full workload_track workload_idle

@@ -16,7 +16,7 @@ if out.exists():
     shutil.rmtree(out)
 out.mkdir(parents=True)
 for folder in ("rtl", "tb", "tests"):
-    shutil.copytree(folder, out / folder)
+    shutil.copytree(folder, out / folder, copy_function=shutil.copy)
 shutil.copy("design.json", out / "design.json")
 
 result = subprocess.run(["patch", "-p1", "--batch", "--forward", "--no-backup-if-mismatch", "-d", str(out),
