@@ -158,7 +158,7 @@ $(B)/final.gds: $(B)/stamps/gds
 # ECO
 # The patch applies to a fresh copy whenever it or the design changes. The edits come from the patched
 # copy's synthesis and the start database, and the stages run in $(E) as the rules in tools/ give them.
-.PHONY: eco-src eco-lint eco-check eco-units eco-frozen eco
+.PHONY: eco-src eco-lint eco-check eco-units eco-frozen eco-paths eco
 eco-src: $(ECO_SRC)/design.json
 
 $(ECO_SRC)/design.json $(ECO_RTL) $(ECO_BENCH) $(ECO_UNITS) &: $(ECO_PATCH) eco/prepare.py design.json $(RTL_FILES) \
@@ -181,6 +181,20 @@ $(E)/final.gds: $(E)/stamps/gds
 	  -rd lefs="$(PLATFORM)/lef/sg13g2_tech.lef $(PLATFORM)/lef/sg13g2_stdcell.lef $(SRAMS)/lef/$(MEMORY).lef" \
 	  -rd cells="$(PLATFORM)/gds/sg13g2_stdcell.gds $(SRAMS)/gds/$(MEMORY).gds" \
 	  -r flow/gds.py > $(E)/gds.log 2>&1 || { tail -20 $(E)/gds.log; exit 1; }
+
+# The worst paths through the ECO's cells, at the slow and fast corners, from the hand-off views and the
+# parasitics of the ECO's sign-off run.
+ECO_SIGNOFF_SPEF = build/signoff/$(TOP)_eco/parasitics/$(1).spef
+
+eco-paths: $(E)/paths_slow.rpt $(E)/paths_fast.rpt
+
+$(E)/paths_slow.rpt: $(E)/views/$(TOP).v $(call ECO_SIGNOFF_SPEF,slow_1p08V_125C) eco/paths.tcl
+	PATHS_CORNER=slow PATHS_SPEF=$(call ECO_SIGNOFF_SPEF,slow_1p08V_125C) PATHS_BUILD=$(E) PATHS_REPORT=$@ \
+	  sta -no_init -exit eco/paths.tcl > $(E)/paths_slow.log 2>&1 || { tail -5 $(E)/paths_slow.log; exit 1; }
+
+$(E)/paths_fast.rpt: $(E)/views/$(TOP).v $(call ECO_SIGNOFF_SPEF,fast_1p32V_m40C) eco/paths.tcl
+	PATHS_CORNER=fast PATHS_SPEF=$(call ECO_SIGNOFF_SPEF,fast_1p32V_m40C) PATHS_BUILD=$(E) PATHS_REPORT=$@ \
+	  sta -no_init -exit eco/paths.tcl > $(E)/paths_fast.log 2>&1 || { tail -5 $(E)/paths_fast.log; exit 1; }
 
 # The patched RTL's lint, and the ECO configuration's design and bench checks on the copy.
 eco-lint: $(ECO_SRC)/design.json
