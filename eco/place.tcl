@@ -90,7 +90,7 @@ puts "eco: [array size added] instances added, $rewired nets to route again"
 
 # PLACEMENT
 # Every cell of the database is locked while the new ones are legalized beside their logic.
-proc legalize_new {} {
+proc with_unchanged_locked {body} {
   set unchanged {}
   foreach inst [$::block getInsts] {
     set status [$inst getPlacementStatus]
@@ -99,11 +99,11 @@ proc legalize_new {} {
       lappend unchanged $inst $status
     }
   }
-  detailed_placement
+  uplevel 1 $body
   foreach {inst status} $unchanged { $inst setPlacementStatus $status }
 }
 
-legalize_new
+with_unchanged_locked { detailed_placement }
 global_route -end_incremental
 estimate_parasitics -global_routing
 puts [format "eco: after the edits, setup worst slack (slow) %.3f ns, hold worst slack (fast) %.3f ns" \
@@ -111,7 +111,8 @@ puts [format "eco: after the edits, setup worst slack (slow) %.3f ns, hold worst
 
 # REPAIR
 # Only the new cells and the nets that the edits touched may change: everything else of the database is
-# held as it is.
+# held as it is. Electrical repair moved an unchanged buffer by one site while its cells were only
+# marked untouchable, so they are locked too.
 set held {}
 foreach inst [$block getInsts] {
   if {![info exists added([$inst getName])] && ![$inst isDoNotTouch]} {
@@ -129,14 +130,16 @@ set before [llength [$block getInsts]]
 array set present {}
 foreach inst [$block getInsts] { set present([$inst getName]) 1 }
 global_route -start_incremental
-repair_design
-repair_timing -setup
-repair_timing -hold -hold_margin 0.1
+with_unchanged_locked {
+  repair_design
+  repair_timing -setup
+  repair_timing -hold -hold_margin 0.1
+}
 foreach inst [$block getInsts] {
   if {![info exists present([$inst getName])]} { set added([$inst getName]) 1 }
 }
 foreach object $held { $object setDoNotTouch 0 }
-legalize_new
+with_unchanged_locked { detailed_placement }
 global_route -end_incremental
 check_placement
 estimate_parasitics -global_routing

@@ -16,6 +16,7 @@ with ``gate_edges``          27 of 30     15 of 20
 ``f87845c``, closing run F7  27 of 30     16 of 20
 ``6e65f8c``, store domains   27 of 30     16 of 20
 ``5b738f9``, release 1.1     27 of 30     16 of 20
+release 1.2, patched copy    27 of 30     15 of 20
 ===========================  ===========  ===========
 
 The rows from ``1f757a4`` on are runs on the RTL with the new clock gates, first with the bench as it
@@ -272,3 +273,32 @@ Not covered:
 - With ``syndrome_done`` taken out of the rs clock request, every run still passes. The zero check
   then waits for the next byte's edge, 44 cycles later, and the counts and output stay the same.
 - The netlist runs (``--only gatesim``) were not repeated with this bench.
+
+Release 1.2
+-----------
+
+The patched copy of release 1.2 (RTL and bench of ``eco/quality_mute.patch``) changes the draw again
+(``signoff run signoff/dmr_top_eco.toml --only coverage,mutants``, before the closing run): 27 of 30
+and 15 of 20, against bars of 26 and 14. Its survivors are 7, 22 and 31 over all modules and 90, 93,
+103, 105 and 113 in control logic. Survivor 90 is new with the patch: ``ctrl_regs.sv``, bit 7 of the
+quality mute's run count stuck at 0, which only a run limit of 128 or more reaches, and the top-level
+runs reach about six codeword results. We applied each of five survivors by hand to a copy of the
+patched RTL and ran the unit bench named below in Verilator; each failed:
+
+=========  ================================================  ==================  ==========================================
+survivor   change                                            unit bench          first failure
+=========  ================================================  ==================  ==========================================
+7          ``trellis_bytes.sv:97``, phase_now[0] stuck at 1  ``trellis_bytes``   byte 0 data 0x25, expected 0x65
+22         ``tcm_sync.sv:99``, PN63 bit inverted             ``tcm_sync``        sync_positive 0, expected 1 at segment 0
+                                                                                 symbol 515 parity 1
+90         ``ctrl_regs.sv``, run_count[7] read as 0          ``ctrl_regs``       31,821 of 73,749 cycles differ from the
+                                                                                 reference (N = 254 and 255 never set)
+103        ``tcm_enc.sv:194``, field_end condition at 1      ``tcm_enc``         mismatch_inc 12 at output segment 262
+                                                                                 symbol 100, not at a field end
+113        ``rs_dec.sv:131``, nonzero stuck at 1             ``rs_dec``          busy high with no decode due (clean
+                                                                                 codeword)
+=========  ================================================  ==================  ==========================================
+
+Survivor 31 is the Chien search's clock request of release 1.1, which ``make gating-proof`` catches as
+before. Survivors 93 (``eq_slice.sv:192``, the slice slot condition inverted) and 105 (``mbist.sv:83``,
+the background's enable stuck at 1) were not applied by hand for this release.
