@@ -259,7 +259,7 @@ signoff: $(SIGNOFF_LAYOUT)/final.def $(SIGNOFF_LAYOUT)/final.gds $(SIGNOFF_LAYOU
 	rm -f $(foreach folder,build/checks/$(SIGNOFF_STAGE) $(SIGNOFF_VIEWS),$(folder)/*.pass $(folder)/*.rpt $(folder)/*.log)
 	-$(MAKE) -k own-checks views-check $(if $(SIGNOFF_LOCKED),locked-bench) CHECK_STAGE=$(SIGNOFF_STAGE) SIGNOFF_OUT=$(SIGNOFF_OUT) \
 	  CHECK_NETLIST=$(SIGNOFF_LAYOUT)/final.v CHECK_DEF=$(SIGNOFF_LAYOUT)/final.def \
-	  VIEW_BUILD=$(SIGNOFF_LAYOUT) V=$(SIGNOFF_VIEWS) $(SIGNOFF_OVERRIDES) \
+	  VIEW_BUILD=$(SIGNOFF_LAYOUT) VIEW_CONFIG=signoff/$(SIGNOFF_NAME).toml V=$(SIGNOFF_VIEWS) $(SIGNOFF_OVERRIDES) \
 	  CHECK_SPEF=$(call SIGNOFF_SPEF,typ_1p20V_25C) \
 	  CHECK_SPEF_SLOW=$(call SIGNOFF_SPEF,slow_1p08V_125C) CHECK_SPEF_FAST=$(call SIGNOFF_SPEF,fast_1p32V_m40C)
 	python3 scripts/signoff_summary.py --log $(SIGNOFF_OUT).log $(SIGNOFF_CHECKS) > $(SIGNOFF_LAYOUT)/signoff_summary.txt; \
@@ -364,6 +364,7 @@ $(C)/outline.pass: $(C)/layout.def scripts/check_floorplan.py
 # corner (the flat side first, in a session of its own), and the netlist and SPEF against what the
 # sign-off run in SIGNOFF_OUT read.
 VIEW_BUILD ?= $(B)
+VIEW_CONFIG ?= signoff/$(TOP).toml
 VB := $(VIEW_BUILD)/views/$(TOP)
 V ?= build/checks/views
 .PHONY: views-check
@@ -388,7 +389,7 @@ $(V)/timing_model_%.pass: $(VB)_%.lib $(addprefix $(VB),.lef .v .sdc .spef) scri
 
 $(V)/netlist.pass: $(VB).v $(VB).spef $(SIGNOFF_OUT)/layout/final.v scripts/check_netlist_views.py
 	@mkdir -p $(V)
-	python3 scripts/check_netlist_views.py $(VB).v $(VB).spef --signoff $(SIGNOFF_OUT) \
+	python3 scripts/check_netlist_views.py $(VB).v $(VB).spef --signoff $(SIGNOFF_OUT) --config $(VIEW_CONFIG) \
 	  --def-file $(VIEW_BUILD)/final.def > $(V)/netlist.log 2>&1 || { cat $(V)/netlist.log; exit 1; }
 	@cat $(V)/netlist.log
 	@touch $@
