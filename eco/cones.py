@@ -1,15 +1,4 @@
-"""Functional ECO edits: the changed registers' fan-in cones from the resynthesized netlist, for a placed
-and routed database.
-
-Reads the database's netlist and DEF, the resynthesized netlist of the patched RTL and the list of changed
-endpoints, and writes the edits as Tcl for eco/place.tcl, with a report. Registers, clock gates and macros
-keep their names in both netlists, so a cone is copied from the endpoint back to them. New flops take their
-clock from a leaf of the same gate, their reset from a neighbour's reset net and their scan enable from a
-neighbour's, and enter the nearest scan chain of their clock. Gates that drive nothing afterwards are
-removed.
-"""
 import argparse
-import math
 import re
 import sys
 from pathlib import Path
@@ -65,11 +54,6 @@ class Design:
             self.netlist.loads[net] = [load for load in self.netlist.loads.get(net, []) if load != (instance, pin)]
         return net
 
-    def connect_load(self, instance, pin, net):
-        self.netlist.pins[instance][pin] = net
-        self.netlist.loads.setdefault(net, []).append((instance, pin))
-
-
 
 ROOTS = {}
 
@@ -107,7 +91,8 @@ def centroid(points):
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser = argparse.ArgumentParser(description="Functional ECO edits: the changed endpoints' fan-in cones "
+                                     "from the resynthesized netlist, for a placed and routed database")
     parser.add_argument("--start", required=True, help="netlist of the start database")
     parser.add_argument("--start-def", required=True, help="DEF of the start database")
     parser.add_argument("--synth", required=True, help="resynthesized netlist of the patched RTL")

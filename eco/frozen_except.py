@@ -1,9 +1,9 @@
-"""Write the [frozen] exceptions of the ECO's sign-off configuration from the ECO's edits: the cells that the
-edits removed, and the flops and leaf buffers that they added to the clock tree."""
 import argparse
 import re
 
-parser = argparse.ArgumentParser(description=__doc__)
+parser = argparse.ArgumentParser(description="Write the [frozen] exceptions of the ECO's sign-off configuration "
+                                 "from the ECO's edits: the cells that they removed, and the flops and leaf "
+                                 "buffers that they added to the clock tree")
 parser.add_argument("--edits", required=True, help="the edits that eco/cones.py wrote")
 parser.add_argument("--config", required=True, help="the configuration whose exception list is rewritten")
 args = parser.parse_args()

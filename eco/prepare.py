@@ -1,4 +1,3 @@
-"""Copy the design and its benches, apply the ECO patch to the copy, and point the copy's design.json at it."""
 import argparse
 import json
 import shutil
@@ -6,7 +5,8 @@ import subprocess
 import sys
 from pathlib import Path
 
-parser = argparse.ArgumentParser(description=__doc__)
+parser = argparse.ArgumentParser(description="Copy the design and its benches, apply the ECO patch to the copy, "
+                                 "and point the copy's design.json at it")
 parser.add_argument("--patch", required=True)
 parser.add_argument("--out", required=True, help="folder of the copy, under the project root")
 args = parser.parse_args()
