@@ -478,6 +478,8 @@ models leave out. The tolerance covers the interpolation between the tables' loa
 23.4 fF around the chip's 10 fF, which moved clock-to-output by up to 3 ps in the record Hand-off
 view checks, and it is small against the 50 ps of hold and 250 ps of setup uncertainty that the chip
 adds. An input setup or hold figure may exceed the flat one by up to 50 ps, because a model that asks
-for more than the block needs is safe for the chip. The hold figures of s_axi_arvalid, s_axi_awvalid
-and s_axi_wvalid do so, by up to 40.6 ps at the slow corner, 25.5 ps at the typical and 16.2 ps at the
-fast one (view checks of the closing run F13), and we have not found the cause.
+for more than the block needs is safe for the chip. In release 1.1 the hold figures of s_axi_arvalid,
+s_axi_awvalid and s_axi_wvalid did so, by up to 40.6 ps at the slow corner (view checks of the closing
+run F13), because the model generator timed a multiplexer select and its inverse as switching together.
+The models of release 1.2 time them one at a time, as sign-off does, and every figure agrees within
+2.0 ps (view checks of the closing run F16).

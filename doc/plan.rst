@@ -1074,4 +1074,6 @@ nets rerouted                   about 700   at most 1,000
 ==============================  ==========  =========================================
 
 The ports, pins, pin order, outline and placement of release 1.1 stay as they are, and its clock tree
-gains only the new flops and leaf buffers.
+gains only the new flops and leaf buffers. The closing run F16 of release 1.2 measured 408 cells added
+(355 cone gates, 19 flops, 3 leaf buffers and 31 repair buffers), 138 removed, none of release 1.1 moved
+or resized, and 910 nets rerouted, with setup and hold slack unchanged (record ECO 1).

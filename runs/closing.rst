@@ -265,3 +265,9 @@ the analysis at that power.
 
 Sign-off's netlist runs start from three random flop states and all ones. Our probe on this layout from
 200 further random starts is described in section F12.
+
+Release 1.2
+-----------
+
+The closing runs of release 1.2, the trial F15 and the closing run F16 of the ECO's layout, are in the
+record ECO 1, and the release bars F17 in the record Release 1.2.

@@ -513,3 +513,14 @@ Misses and open points
   chains of the routed netlist clean. We have not found where the trace goes wrong after routing.
 - The whole ``make signoff`` has not been run, because the whole sign-off run takes about 65 minutes;
   only the trial with ``--only parasitics`` above.
+
+Release 1.2
+-----------
+
+On the ECO's layout, ``make signoff`` runs the same checks with the patched bench (bist, power) and the
+netlist of the ECO, and adds the twelve runs of the testbench of release 1.1, as locked, on that netlist
+(``build/checks/eco_final/TEST.locked``). In the closing run F16 all 26 passed: scan shift through the 16
+chains with the 19 new flops (1,360 shifts), unknowns, both BIST runs, gating share 98.2% of 10,024
+flops, idle 11.3% and tracking 47.0% of 28.58 mW, the clock tree at both corners, outline and
+utilization 51.9%, the four view checks and the twelve locked runs (record ECO 1). The outline check
+still leaves the routed chains to the scan simulation, as above.

@@ -32,6 +32,9 @@ T5   T4 with the review's fixes          +1.090    0       +0.101     -         
 R10  GDS on P8, closing run 1.1 (F10)    +0.913    0       +0.057     0         0    51,609  1,059,791
 R11  GDS on P9, A/53 sequences (F12)     +1.029    0       +0.089     0         0    52,103  1,071,378
 R12  GDS on P10, closing run 1.1 (F13)   +1.034    0       +0.086     0         0    52,464  1,068,203
+T6   ECO 1 on R12, sign-off in part      +1.034    0       +0.086     0         0    52,734  1,071,568
+R13  ECO 1 on R12, make signoff (F15)    +1.034    0       +0.086     0         0    52,734  1,071,568
+R14  ECO 1 on R12, closing 1.2 (F16)     +1.034    0       +0.086     0         0    52,734  1,071,568
 ===  ==================================  ========  ======  =========  ========  ===  ======  ==========
 
 The setup ends that bound C1 to C4 are the level-1 gates' SCE pins, which the layout SDC times from
@@ -63,6 +66,12 @@ failed sign-off's netlist runs from one random start (record Closing runs, secti
 SRAM clock gate holds of ``dac3681`` and ``5b738f9``, and R12 is the closing ``make signoff`` F13 of
 release 1.1 on it.
 
+T6, R13 and R14 are the ECO of release 1.2 (the quality mute) on the routed database of R12, recorded in
+``eco-1.rst``. T6 ran every layout, logic and timing check of sign-off and failed the extraction on 63
+nets whose new names read as bus bits. R13 is ``make signoff`` F15, which failed the frozen placement on
+one buffer that repair had moved and one view check. R14 is the closing ``make signoff`` F16 of release
+1.2, with 408 cells added, 138 removed and none of release 1.1 moved.
+
 Records:
 
 - ``placement_trial.rst``: the first placements, the size lever and the outline.
@@ -76,3 +85,5 @@ Records:
 - ``closing.rst``: R8 and R9, the trial and the closing ``make signoff`` of 1.0, and R10 to R12, those of 1.1.
 - ``release-1.0.rst``: the release run of 1.0.
 - ``release-1.1.rst``: the release run of 1.1.
+- ``eco-1.rst``: T6, R13 and R14, the ECO of release 1.2.
+- ``release-1.2.rst``: the release run of 1.2.

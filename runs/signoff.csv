@@ -19,3 +19,23 @@ dmr_top,setup_slack_ns,1.03405
 dmr_top,synth_cells,41654
 dmr_top,timed_endpoints,85703
 dmr_top,wire_length_um,3.02017e+06
+dmr_top_eco,bench_cycles,99000
+dmr_top_eco,bench_cycles_per_symbol,11
+dmr_top_eco,bench_fe_error_latency_cycles,6
+dmr_top_eco,bench_mbist_cycles,10252
+dmr_top_eco,bench_output_latency_cycles,5
+dmr_top_eco,bench_steady_from_ns,415209
+dmr_top_eco,bench_steady_to_ns,836068
+dmr_top_eco,cell_area_um2,1.07157e+06
+dmr_top_eco,core_area_um2,3.19977e+06
+dmr_top_eco,die_area_um2,3.28013e+06
+dmr_top_eco,excepted_endpoints,13668
+dmr_top_eco,exceptions,9
+dmr_top_eco,hold_slack_ns,0.086036
+dmr_top_eco,max_delays_ns,58.4459
+dmr_top_eco,period_ns,8.4459
+dmr_top_eco,power_mw,26.2694
+dmr_top_eco,setup_slack_ns,1.03405
+dmr_top_eco,synth_cells,41773
+dmr_top_eco,timed_endpoints,85874
+dmr_top_eco,wire_length_um,3.04352e+06

@@ -87,6 +87,43 @@ The netlist check counts 885 nets with a single pin and no port. Most are unused
 gates. Six are outputs of ``rebuffer*`` inverters on ``u_mbist.bist_din[10]`` to ``[15]`` that timing
 repair left without a load (``net2545`` and five more), and the SPEF leaves them out.
 
+Release 1.2
+-----------
+
+The hold pessimism of the three AXI valid inputs has its cause. The layout tool that writes the models
+times two inputs of one gate that carry the same signal as switching together, by default. Each valid
+input drives the select of the hold multiplexers of the AXI capture registers in ``u_ctrl_axi``
+(``wr_addr``, ``rd_addr``, ``wr_strb``), and in each ``sg13g2_a22oi_1`` of them the select reaches B2 and
+its inverse, one inverter later, reaches A1. Timed together, the early B2 to Y arc came out about 33 ps
+faster, with a sharper edge, so the earliest arrival at the capture flops and with it the models' hold
+figure moved by that much. OpenSTA's flat timing and sign-off time the inputs one at a time. Both
+sessions saw the same 14 hold endpoints (all ``u_ctrl_axi`` flops on aclk) and clock paths within 0.2
+ps. The slow corner's worst case, the falling ``s_axi_awvalid`` at ``u_ctrl_axi.wr_addr[3]``, from flat
+sessions of each tool on the views of release 1.1::
+
+    gate _58179_ B2 to Y delay    sta 0.1338 ns   layout tool 0.1007 ns (default)   0.1348 ns (one at a time)
+    hold figure                   sta 1.8723 ns   layout tool 1.9129 ns (= model)   1.8725 ns
+
+The views of release 1.2 are therefore written with that timing turned off (``tools/timing_model.tcl``).
+Written so from the views of release 1.1, the models' hold figures agreed with flat timing within 0.6 ps
+at every corner, and no setup, clock-to-output or clock tree figure moved. On the ECO's views of the
+closing run F16 of release 1.2, model less flat, in ps:
+
+======================  ==============  ==============  ==============
+figure                  slow            typical         fast
+======================  ==============  ==============  ==============
+setup                   -0.7 to +1.2    -0.4 to +1.3    -0.3 to +1.7
+hold                    -0.4 to +0.6    -0.3 to +0.4    -0.3 to +0.3
+clock-to-output, max    +0.3 to +2.0    0.0 to +1.2     0.0 to +0.8
+clock-to-output, min    -1.2 to +0.8    -1.0 to +0.1    -0.7 to +0.1
+clock tree paths        +0.1 to +0.4    -0.3 to +0.1    -0.1 to +0.1
+======================  ==============  ==============  ==============
+
+Every figure lies within the 10 ps tolerance, and the 50 ps allowance for pessimistic input figures is
+no longer used. The layout stages' own hold repair also ran with the default timing, which may have
+left the capture flops of the AXI inputs slightly less hold margin than it saw; sign-off's hold slack
+of those paths was not read separately.
+
 Seen to fail
 ------------
 
