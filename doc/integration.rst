@@ -63,11 +63,11 @@ VDD   80.08, 580.08, 1,180.08, 1,680.08, 2,180.08    north, south
 VSS   30.08, 630.08, 1,130.08, 1,730.08, 2,230.08    north, south
 ====  =============================================  ==============
 
-.. figure from the release bars F14, on the layout of the closing run F13
+.. figure from the release bars F17, on the layout of the closing run F16
 
-With these feeds sign-off found 0.271% drop on VDD and 0.280% on VSS at its
-own power estimate of 26.26 mW. The limit is 2% at 1.25 times the full-load
-power, 35.72 mW with our full-load workload (28.57 mW). Scaled linearly to
+With these feeds sign-off found 0.270% drop on VDD and 0.280% on VSS at its
+own power estimate of 26.27 mW. The limit is 2% at 1.25 times the full-load
+power, 35.73 mW with our full-load workload (28.58 mW). Scaled linearly to
 that power, the drop is 0.38% on either rail.
 
 The abstract blocks Metal1 to TopMetal1 over the whole block, so the chip
@@ -103,17 +103,17 @@ registers, and the AXI master's with that of the block's aclk port registers.
 The maximum insertion delay is 2.9 ns at the slow corner and 1.3 ns at the
 fast corner for both clocks (dmr_top interface, section Clock latency).
 
-.. figure from the closing run F13 (layout of run R12)
+.. figure from the closing run F16 of release 1.2 (layout of run R14)
 
-On the routed layout of the closing run F13 the ``fe_`` and ``uc_`` port
-registers see clk at 2.582 to 2.606 ns and the AXI port registers aclk at
-2.706 to 2.715 ns at the slow corner, and 1.037 to 1.048 ns and 1.143 to
+On the routed layout of release 1.2 (closing run F16) the ``fe_`` and ``uc_``
+port registers see clk at 2.583 to 2.620 ns and the AXI port registers aclk
+at 2.706 to 2.715 ns at the slow corner, and 1.037 to 1.054 ns and 1.143 to
 1.149 ns at the fast corner. Sign-off holds every port register within
-0.067 ns of its clock's mean (release bars F14 on the same layout).
+0.067 ns of its clock's mean (release bars F17 on the same layout).
 
-.. figure from sign-off run F13
+.. figure from sign-off run F16
 
-Sign-off run F13 measured +1.034 ns of setup slack at the slow corner and
+Sign-off run F16 measured +1.034 ns of setup slack at the slow corner and
 +0.086 ns of hold slack at the fast corner, over all modes.
 
 Resets
@@ -163,10 +163,11 @@ Every flop is a scan flop on one of 16 chains, stitched by location after
 global placement. A chain never changes clock, and every chain starts and ends
 near the south pins and ends on a flop with a functional reset.
 
-.. figure from the scan shift check of the closing run F13
+.. figure from the scan shift check of the closing run F16
 
-Chain 0 holds the 121 aclk flops, and chains 1 to 15 hold 659 clk flops each
-(658 in one chain).
+Chain 0 holds the 121 aclk flops, and chains 1 to 15 hold 658 to 676 clk
+flops. The 19 flops of the ECO of release 1.2 entered the chains of their
+neighbours, 17 of them chain 11.
 
 The shift check (``make scan-sim``) shifted a pseudo-random stream through
 every chain of the frozen routed netlist without a mismatch. Capture has not
@@ -215,7 +216,10 @@ its corner, so no corner's SRAM timing rests on another corner's model. All
 three share the nominal SPEF, so the slow and fast models carry no corner
 spread of the wires. The models cover functional mode only and include the
 block's clock trees, so their input hold and output delay hold for a chip
-clock with the insertion delay given above.
+clock with the insertion delay given above. The models of release 1.2 time
+the inputs of a gate that carry one signal one at a time, as sign-off does,
+and agree with flat timing within 2.0 ps (dmr_top interface, section Hand-off
+views).
 
 The models contain no derate. The hand-off SDC loses the functional mode's 5%
 derate, and a slow model rebuilt from an SDC with the derate added came out
@@ -230,21 +234,21 @@ Power
 The three workloads of the specification, standard cells only, at the typical
 corner:
 
-.. figure from the power check of the closing run F13, its typical SPEF
+.. figure from the power check of the closing run F16, its typical SPEF
 
 ========  ====================================  =======  ========  ======
 workload  condition                             mW       of full   budget
 ========  ====================================  =======  ========  ======
-full      multipath, 10 byte errors corrected   28.57    100%      100%
+full      multipath, 10 byte errors corrected   28.58    100%      100%
           per codeword, adaptation on
-tracking  clean signal, ADAPT_FREEZE set, no    13.44    47.0%     50%
+tracking  clean signal, ADAPT_FREEZE set, no    13.45    47.0%     50%
           RS errors
 idle      no input lock, output muted           3.23     11.3%     15%
 ========  ====================================  =======  ========  ======
 
-.. figure from sign-off run F13
+.. figure from sign-off run F16
 
-Sign-off's own power check gives 26.26 mW for the full-load workload. Macro
+Sign-off's own power check gives 26.27 mW for the full-load workload. Macro
 power rests on the project's behavioural macro model and is an estimate only.
 
 Open items
