@@ -1056,8 +1056,8 @@ stage scripts in ``eco/`` on that database:
 - Repair may change only the new cells and the nets that the edits touched. The touched nets are routed
   again, and the rest of the wiring stays.
 
-We estimated the ECO's size from the patched synthesis and the cone extraction, before any layout of
-it. The patch adds 19 flops (10,024 registers against 10,005): RUN_LIMIT (8), the run count (8), the
+We estimated the ECO's size from the patched synthesis and the cone extraction alone, before any
+sign-off run of the ECO's layout. The patch adds 19 flops (10,024 registers against 10,005): RUN_LIMIT (8), the run count (8), the
 quality mute, the copy of the decoded flag and the decoded flag itself. The cones of the 42 changed
 endpoints hold 355 gates, the clock needs about three new leaf buffers, and about 140 gates of the old
 cones fall away. Repair adds a few hold buffers on the new scan links. The ECO's own sign-off goals

@@ -190,3 +190,8 @@ changed wiring around them, within the limit of 2.9 ns and the spread of 0.3 ns.
 
 Not checked: the hold margin of the repaired scan links in shift mode beyond sign-off's shift-mode
 slack, which passed, and the ECO on a layout other than that of F13.
+
+After F16, ``eco/route.tcl`` gained an antenna repair loop (diodes, legalization with every other cell
+locked, and the router again, at most three times) that runs only while the antenna check finds a
+violation. On F16's layout the check found none, and the stage wrote the same routed DEF as in F16
+(sha256 ``fdf83c99a7b05a0a...``). The loop itself has not run on any layout.

@@ -5,8 +5,10 @@ Release 1.2 adds the quality mute to ``dmr_top`` (dmr_top interface, section Qua
 uncorrectable codewords mutes the output as CTRL.MUTE does, a run of N decoded codewords unmutes it, and
 N = 0, the reset value, leaves the block as release 1.1. It is made as a functional ECO on the routed
 database of release 1.1 (record ECO 1). Its design is release 1.1 (``5b738f9``) with
-``eco/quality_mute.patch`` applied, and its layout is built by ``make eco`` from commit ``3a99b72``; the
-commits after it change documents, run records, pictures and the ECO scripts' headers only. Release 1.1
+``eco/quality_mute.patch`` applied, and its layout is built by ``make eco`` from commit ``3a99b72``. The
+commits after it change documents, run records, pictures and the ECO scripts' headers, and add an antenna
+repair loop to the ECO's routing stage, which runs only on a violation and leaves F16's routed DEF as it
+was. Release 1.1
 signs off alone with ``make signoff RELEASE=1.1`` from the same commit, and release 1.0 rebuilds from
 ``d5f6b11``.
 

@@ -44,8 +44,9 @@ commit.
 Every figure below comes from the closing run F16: `make signoff SIGNOFF_ONLY=--record` of commit
 `3a99b72` from a clean checkout, which runs the whole sign-off on the ECO's layout and then our own checks
 with the parasitics it extracted. The per-rail IR drop and the port skew come from the release bars F17,
-which ran on the same build after F16. Later commits change only documents, run records, the pictures and
-the ECO scripts' headers, which change none of their output. The table of runs is
+which ran on the same build after F16. Later commits change documents, run records and pictures, the
+ECO scripts' headers, and add an antenna repair loop to the ECO's routing stage that runs only on a
+violation; on F16's layout that stage writes the same routed DEF. The table of runs is
 [runs/runs.rst](runs/runs.rst), the own checks of release 1.1 [runs/own_checks.rst](runs/own_checks.rst)
 and the power work [runs/clock_gating.rst](runs/clock_gating.rst).
 
