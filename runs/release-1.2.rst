@@ -89,5 +89,7 @@ Open
   segments, because the interleaver spreads each codeword (row Q2); the run rule is the change
   request's.
 - The new flops made chain 11 17 flops longer than the others (676 against 659).
+- Release 1.1 alone still signs off from this checkout: ``make signoff RELEASE=1.1`` (run F18 of
+  ``8772ea9``, our own build folder) ended SIGNOFF PASS dmr_top with all 14 own checks passing.
 - What release 1.1 left open stays open: scan is checked in shift only, macro power is an estimate,
   the store-side equivalence is not in CI, power-up from random states rests on sign-off's four starts.

@@ -35,6 +35,7 @@ R12  GDS on P10, closing run 1.1 (F13)   +1.034    0       +0.086     0         
 T6   ECO 1 on R12, sign-off in part      +1.034    0       +0.086     0         0    52,734  1,071,568
 R13  ECO 1 on R12, make signoff (F15)    +1.034    0       +0.086     0         0    52,734  1,071,568
 R14  ECO 1 on R12, closing 1.2 (F16)     +1.034    0       +0.086     0         0    52,734  1,071,568
+R15  R12 again, release 1.1 alone (F18)  +1.034    0       +0.086     0         0    52,464  1,068,203
 ===  ==================================  ========  ======  =========  ========  ===  ======  ==========
 
 The setup ends that bound C1 to C4 are the level-1 gates' SCE pins, which the layout SDC times from
@@ -70,7 +71,9 @@ T6, R13 and R14 are the ECO of release 1.2 (the quality mute) on the routed data
 ``eco-1.rst``. T6 ran every layout, logic and timing check of sign-off and failed the extraction on 63
 nets whose new names read as bus bits. R13 is ``make signoff`` F15, which failed the frozen placement on
 one buffer that repair had moved and one view check. R14 is the closing ``make signoff`` F16 of release
-1.2, with 408 cells added, 138 removed and none of release 1.1 moved.
+1.2, with 408 cells added, 138 removed and none of release 1.1 moved. R15 is ``make signoff RELEASE=1.1``
+(F18) of ``8772ea9`` in our own build folder, whose layout of release 1.1 equals F13's: SIGNOFF PASS
+with the record compared, and all 14 own checks passing.
 
 Records:
 

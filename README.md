@@ -35,7 +35,9 @@ checks, section Release 1.2).
 
 Release 1.1 (design of `5b738f9`, record [runs/release-1.1.rst](runs/release-1.1.rst)) signs off alone
 with `make signoff RELEASE=1.1`, from the same checkout, since its RTL, bench, constraints and scripts are
-unchanged. Release 1.0 rebuilds with `make signoff` from commit `d5f6b11`
+unchanged: run F18 of commit `8772ea9`, in our own build folder whose release 1.1 layout equals F13's
+byte for byte, ended `SIGNOFF PASS dmr_top` (31 passed, its record compared with F13's figures) with all
+14 own checks passing. Release 1.0 rebuilds with `make signoff` from commit `d5f6b11`
 ([runs/release-1.0.rst](runs/release-1.0.rst)). A clone may lack tags, so the releases are named here by
 commit.
 
