@@ -228,6 +228,36 @@ and aclk, and a slow model rebuilt without it differs only there. The chip
 therefore applies its own derate and uncertainty once. We made both rebuilds
 at the slow corner only, on the views that the flow of commit 8b66e6c builds.
 
+Spare cells
+-----------
+
+Release 1.3 carries 57 clusters of spare cells for fixes in metal only
+(dmr_top specification, section Spare cells). ``make spare`` writes their
+list beside the other views of ``build/dmr_top_spare``:
+
+=============================  =================================================================
+file                           what it holds
+=============================  =================================================================
+``views/dmr_top_spares.txt``   one line for each spare cell: name, cluster, cell, lower-left x
+                               and y in um, orientation, and each connected pin with its net
+=============================  =================================================================
+
+Each cluster holds two sg13g2_sdfrbpq_1, one sg13g2_dfrbpq_1, one
+sg13g2_slgcp_1, fourteen logic gates and buffers, and six sg13g2_tielo. Every
+input is tied low through the cluster's own tie cells and every output is
+open, so the spares are static. Their flops are held in reset, are on no
+clock tree and in no scan chain, and read 0 from power-up. The spares
+appear in the hand-off netlist, SPEF and LEF like any other cell, and the
+timing models do not see them.
+
+A fix in metal only keeps every cell and its place, fill included, and
+changes Metal1 to TopMetal1 and their vias. It takes the nearest spare of each
+kind whose output is still open, frees its inputs from the tie net, and
+joins it to the fix's nets. A spare flop takes its clock from a leaf of the
+right gate with room under the fanout limit of 8, or from the cluster's
+sg13g2_buf_4 as a new leaf. A fix too large for the nearest clusters needs
+new cells and every mask.
+
 Power
 -----
 
