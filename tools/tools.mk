@@ -232,3 +232,38 @@ build/checks/%.locked.pass: $$(C)/cells.v $$(BENCH_FILES)
 	  +test=$(notdir $*) > $(basename $@).log 2>&1 || { tail -5 $(basename $@).log; exit 1; }
 	@tail -1 $(basename $@).log | grep -q 'BENCH PASS' || { tail -5 $(basename $@).log; exit 1; }
 	@touch $@
+
+# SPARE CELLS OF RELEASE 1.3
+# The spare stage on the routed database of release 1.2, then the routing, fill and view stages of the
+# earlier releases, in $(S).
+define spare_stage
+	BUILD_DIR=$(S) SPARE_START=$(E)/6_final.odb $(PNR) -exit $(1) > $(S)/$(2).log 2>&1 || { tail -20 $(S)/$(2).log; exit 1; }
+	@! grep -E '$(PNR_LOST)' $(S)/$(2).log
+endef
+
+$(S)/1_eco_edit.odb: $(S)/stamps/spare
+	$(call spare_stage,eco/spare.tcl,spare)
+	@grep '^spare:' $(S)/spare.log
+
+$(S)/5_route.odb: $(S)/stamps/spare_route
+	$(call spare_stage,eco/route.tcl,spare_route)
+
+$(S)/final.def $(S)/6_final.odb &: $(S)/stamps/spare_finish
+	$(call spare_stage,flow/finish.tcl,finish)
+
+$(S)/6_final.rpt: $(S)/stamps/spare_report
+	$(call spare_stage,eco/spare_report.tcl,report_final)
+
+SPARE_VIEWS_ROUTED := $(addprefix $(S)/views/$(TOP),.lef .v .sdc .spef)
+
+$(SPARE_VIEWS_ROUTED) &: $(S)/stamps/spare_views
+	$(call spare_stage,flow/views.tcl,views)
+
+$(S)/views/$(TOP)_%.lib: $(SPARE_VIEWS_ROUTED) flow/timing_model.tcl tools/timing_model.tcl
+	VIEW_CORNER=$* BUILD_DIR=$(S) $(PNR) -exit tools/timing_model.tcl > $(S)/timing_model_$*.log 2>&1 \
+	  || { tail -20 $(S)/timing_model_$*.log; exit 1; }
+	@! grep -E '$(PNR_LOST)' $(S)/timing_model_$*.log
+
+$(S)/views/$(TOP)_spares.txt: $(S)/stamps/spare_list
+	$(call spare_stage,eco/spare_list.tcl,spare_list)
+	@grep '^spare list:' $(S)/spare_list.log
