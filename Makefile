@@ -3,6 +3,7 @@ export FLOW_HOME ?= /opt/orfs/flow
 export PDK_ROOT ?= /opt/pdk
 B := build/$(TOP)
 E := build/$(TOP)_eco
+S := build/$(TOP)_spare
 
 # The core's width and height in um, fixed at RTL freeze. Left empty, the floorplan sizes the core from
 # the synthesized area.
@@ -29,7 +30,7 @@ SDC := constraints/common.sdc constraints/async_inputs.sdc constraints/synth.sdc
 SIGNOFF := signoff run signoff/$(TOP).toml -j 8
 
 .DELETE_ON_ERROR:
-.PHONY: all rtl-lint gating-proof store-equivalence sim units synth floorplan place picture check early floorplan-check equivalence cts route final views eco-views views-check signoff clean FORCE
+.PHONY: all rtl-lint gating-proof store-equivalence sim units synth floorplan place picture check early floorplan-check equivalence cts route final views eco-views spare-views views-check signoff clean FORCE
 all: place
 
 include tools/tools.mk
@@ -47,6 +48,9 @@ $(B)/stamps/%: FORCE
 	$(stamp)
 
 $(E)/stamps/%: FORCE
+	$(stamp)
+
+$(S)/stamps/%: FORCE
 	$(stamp)
 
 STAMP_floorplan = $(CORE_SIZE)
@@ -75,6 +79,13 @@ $(E)/stamps/eco_finish: $(E)/5_route.odb flow/setup.tcl flow/finish.tcl
 $(E)/stamps/eco_report: $(E)/6_final.odb flow/setup.tcl flow/report_place.tcl
 $(E)/stamps/eco_views: $(E)/6_final.odb flow/setup.tcl flow/views.tcl $(SDC)
 $(E)/stamps/gds: $(E)/final.def flow/gds.py
+$(S)/stamps/spare: $(E)/6_final.odb flow/setup.tcl eco/spare.tcl
+$(S)/stamps/spare_route: $(S)/1_eco_edit.odb flow/setup.tcl eco/route.tcl
+$(S)/stamps/spare_finish: $(S)/5_route.odb flow/setup.tcl flow/finish.tcl
+$(S)/stamps/spare_report: $(S)/6_final.odb flow/setup.tcl flow/report_place.tcl eco/spare_report.tcl
+$(S)/stamps/spare_views: $(S)/6_final.odb flow/setup.tcl flow/views.tcl $(SDC)
+$(S)/stamps/spare_list: $(S)/6_final.odb flow/setup.tcl eco/spare_list.tcl
+$(S)/stamps/gds: $(S)/final.def flow/gds.py
 
 # STEPS
 # The cell and macro models come from the testbench, whose warnings are not the RTL's. The package's
@@ -125,23 +136,31 @@ views: $(B)/views/$(TOP).lef $(foreach corner,$(VIEW_CORNERS),$(B)/views/$(TOP)_
 
 eco-views: $(E)/views/$(TOP).lef $(foreach corner,$(VIEW_CORNERS),$(E)/views/$(TOP)_$(corner).lib)
 
+spare-views: $(S)/views/$(TOP).lef $(foreach corner,$(VIEW_CORNERS),$(S)/views/$(TOP)_$(corner).lib) $(S)/views/$(TOP)_spares.txt
+
 picture: $(B)/3_detail_place.png
 
 $(B)/3_detail_place.png: $(B)/3_detail_place.odb flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(B)/3_detail_place.def PICTURE_PNG=$@ \
 	  openroad -gui -no_init flow/picture.tcl > $(B)/picture.log 2>&1
 
-# The routed layout of the current release, small, for the documents, and the ECO's cells in their
-# region of it.
-doc/layout.png: $(E)/final.def flow/picture.tcl
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(E)/final.def PICTURE_PNG=$(E)/layout.png PICTURE_WIDTH=640 \
-	  openroad -gui -no_init flow/picture.tcl > $(E)/layout_picture.log 2>&1
-	cp $(E)/layout.png $@
+# The routed layout of the current release, small, for the documents, the cells of release 1.2's ECO in
+# their region of it, and the spare cells of release 1.3 over the whole core.
+doc/layout.png: $(S)/final.def flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(S)/final.def PICTURE_PNG=$(S)/layout.png PICTURE_WIDTH=640 \
+	  openroad -gui -no_init flow/picture.tcl > $(S)/layout_picture.log 2>&1
+	cp $(S)/layout.png $@
 
 runs/eco-1.png: $(E)/final.def $(E)/1_eco_edit.odb eco/picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(E)/final.def PICTURE_ADDED=$(E)/eco_added.txt PICTURE_PNG=$(E)/eco.png \
 	  openroad -gui -no_init eco/picture.tcl > $(E)/eco_picture.log 2>&1
 	cp $(E)/eco.png $@
+
+runs/spare-cells.png: $(S)/final.def $(S)/views/$(TOP)_spares.txt eco/picture.tcl
+	awk '!/^#/ { print $$1 }' $(S)/views/$(TOP)_spares.txt > $(S)/spare_names.txt
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(S)/final.def PICTURE_ADDED=$(S)/spare_names.txt PICTURE_PNG=$(S)/spare.png \
+	  openroad -gui -no_init eco/picture.tcl > $(S)/spare_picture.log 2>&1
+	cp $(S)/spare.png $@
 
 # GDS
 # The DEF with the kit's cell and macro layouts, merged in KLayout.
@@ -149,11 +168,15 @@ PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
 SRAMS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 MEMORY := RM_IHPSG13_1P_512x16_c2_bm_bist
 
-$(B)/final.gds: $(B)/stamps/gds
-	klayout -zz -rd design=$(B)/final.def -rd gds=$@ -rd top=$(TOP) -rd tech=$(PLATFORM)/sg13g2.lyt \
+define merge_gds
+	klayout -zz -rd design=$(1)/final.def -rd gds=$(1)/final.gds -rd top=$(TOP) -rd tech=$(PLATFORM)/sg13g2.lyt \
 	  -rd lefs="$(PLATFORM)/lef/sg13g2_tech.lef $(PLATFORM)/lef/sg13g2_stdcell.lef $(SRAMS)/lef/$(MEMORY).lef" \
 	  -rd cells="$(PLATFORM)/gds/sg13g2_stdcell.gds $(SRAMS)/gds/$(MEMORY).gds" \
-	  -r flow/gds.py > $(B)/gds.log 2>&1 || { tail -20 $(B)/gds.log; exit 1; }
+	  -r flow/gds.py > $(1)/gds.log 2>&1 || { tail -20 $(1)/gds.log; exit 1; }
+endef
+
+$(B)/final.gds: $(B)/stamps/gds
+	$(call merge_gds,$(B))
 
 # ECO
 # The patch applies to a fresh copy whenever it or the design changes. The edits come from the patched
@@ -170,17 +193,14 @@ $(E)/eco_edits.tcl: $(E)/0_eco_start.v $(E)/0_eco_start.def $(E)/synth/synth.v e
 	python3 eco/cones.py --start $(E)/0_eco_start.v --start-def $(E)/0_eco_start.def --synth $(E)/synth/synth.v \
 	  --endpoints eco/endpoints.txt --edits $@ --report $(E)/eco_report.txt
 
-eco: $(E)/final.def $(E)/final.gds $(E)/6_final.rpt doc/layout.png runs/eco-1.png
+eco: $(E)/final.def $(E)/final.gds $(E)/6_final.rpt runs/eco-1.png
 
 # The exceptions of the ECO configuration's [frozen] table follow the edits, and are committed.
 eco-frozen: $(E)/eco_edits.tcl
 	python3 eco/frozen_except.py --edits $< --config signoff/$(TOP)_eco.toml
 
 $(E)/final.gds: $(E)/stamps/gds
-	klayout -zz -rd design=$(E)/final.def -rd gds=$@ -rd top=$(TOP) -rd tech=$(PLATFORM)/sg13g2.lyt \
-	  -rd lefs="$(PLATFORM)/lef/sg13g2_tech.lef $(PLATFORM)/lef/sg13g2_stdcell.lef $(SRAMS)/lef/$(MEMORY).lef" \
-	  -rd cells="$(PLATFORM)/gds/sg13g2_stdcell.gds $(SRAMS)/gds/$(MEMORY).gds" \
-	  -r flow/gds.py > $(E)/gds.log 2>&1 || { tail -20 $(E)/gds.log; exit 1; }
+	$(call merge_gds,$(E))
 
 # The worst paths through the ECO's cells, at the slow and fast corners, from the hand-off views and the
 # parasitics of the ECO's sign-off run.
@@ -208,6 +228,15 @@ eco-lint: $(ECO_SRC)/design.json
 eco-check: $(ECO_SRC)/design.json
 	signoff run signoff/$(TOP)_eco.toml -j 8 --only lock,design,bench --out build/signoff/$(TOP)_eco.check
 
+# SPARE CELLS
+# Release 1.3: spare clusters on the routed database of release 1.2, in $(S) as the rules in tools/ give
+# the stages, with a hand-off list of the spares beside the other views.
+.PHONY: spare
+spare: $(S)/final.def $(S)/final.gds $(S)/6_final.rpt $(S)/views/$(TOP)_spares.txt doc/layout.png runs/spare-cells.png
+
+$(S)/final.gds: $(S)/stamps/gds
+	$(call merge_gds,$(S))
+
 check:
 	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out build/signoff/$(TOP).check
 
@@ -224,10 +253,10 @@ equivalence: $(B)/equivalence/report.json
 # routed design with its extracted parasitics, also when its verdict is not PASS. Its printout stays
 # beside its folder, and the summary judges both. A failed check would leave the .pass file and report of
 # an earlier run in place, so those are removed first. SIGNOFF_OUT and SIGNOFF_ONLY serve short trials,
-# which end in a PARTIAL verdict and so fail too. The default is release 1.2, the ECO's layout with its
-# own configuration and the patched design and bench, and also runs the testbench of release 1.1, as
-# locked, on the ECO's netlist; RELEASE=1.1 signs off release 1.1 alone.
-RELEASE ?= 1.2
+# which end in a PARTIAL verdict and so fail too. The default is release 1.3, the spare layout with its
+# own configuration and the patched design and bench of release 1.2, and also runs the testbench of
+# release 1.1, as locked, on its netlist; RELEASE=1.2 and RELEASE=1.1 sign off those releases alone.
+RELEASE ?= 1.3
 ifeq ($(RELEASE),1.1)
 SIGNOFF_NAME := $(TOP)
 SIGNOFF_LAYOUT := $(B)
@@ -235,11 +264,18 @@ SIGNOFF_STAGE := final
 SIGNOFF_SOURCES :=
 SIGNOFF_OVERRIDES :=
 SIGNOFF_LOCKED :=
-else
+else ifeq ($(RELEASE),1.2)
 SIGNOFF_NAME := $(TOP)_eco
 SIGNOFF_LAYOUT := $(E)
 SIGNOFF_STAGE := eco_final
 SIGNOFF_SOURCES := $(ECO_SRC)/design.json
+SIGNOFF_OVERRIDES := CHECK_RTL="$(ECO_RTL)" CHECK_BENCH="$(ECO_BENCH)"
+SIGNOFF_LOCKED := $(foreach test,$(TESTS),locked_$(test)=build/checks/$(SIGNOFF_STAGE)/$(test).locked)
+else
+SIGNOFF_NAME := $(TOP)_spare
+SIGNOFF_LAYOUT := $(S)
+SIGNOFF_STAGE := spare_final
+SIGNOFF_SOURCES := $(ECO_SRC)/design.json $(S)/views/$(TOP)_spares.txt
 SIGNOFF_OVERRIDES := CHECK_RTL="$(ECO_RTL)" CHECK_BENCH="$(ECO_BENCH)"
 SIGNOFF_LOCKED := $(foreach test,$(TESTS),locked_$(test)=build/checks/$(SIGNOFF_STAGE)/$(test).locked)
 endif
@@ -354,7 +390,7 @@ $(C)/clock_skew_%.pass: $(C)/layout.def $(CHECK_CORNER_PARASITICS) scripts/clock
 # Outline, utilization, macros, pin sides and layers on the stage's DEF. The routed one is also held to
 # the frozen core size and die area.
 $(C)/outline.pass: $(C)/layout.def scripts/check_floorplan.py
-	python3 scripts/check_floorplan.py $(if $(filter final 6_final eco_final,$(CHECK_STAGE)),--routed) $(C)/layout.def \
+	python3 scripts/check_floorplan.py $(if $(filter final 6_final eco_final spare_final,$(CHECK_STAGE)),--routed) $(C)/layout.def \
 	  > $(C)/outline.rpt 2>&1 || { cat $(C)/outline.rpt; exit 1; }
 	@cat $(C)/outline.rpt
 	@touch $@
