@@ -15,8 +15,11 @@ rewritten text. Row U1 came from the unit bench of ``tcm_sync``, written from
 ATSC A/53 and the plan, and row U2 from a netlist run of sign-off that started
 from random flop states. Rows Q1 to Q10 came from a review of the quality mute
 of release 1.2, worked through the requirements and the changed specification
-alone, before its RTL was reviewed or its testbench written. Each fix is now
-part of the dmr_top specification or dmr_top interface.
+alone, before its RTL was reviewed or its testbench written. Rows T1 to T8
+came from a review of the spare cells of release 1.3, worked through the
+requirements and the changed specification alone, with the kit's Liberty for
+the numbers. Each fix is now part of the dmr_top specification, dmr_top
+interface or dmr_top integration.
 
 .. list-table::
    :header-rows: 1
@@ -654,6 +657,80 @@ part of the dmr_top specification or dmr_top interface.
        row without the new lock.
      - low
      - Corrected in the plan and the interface.
+     - Documented only.
+   * - T1
+     - A spare flop put on an existing leaf breaks the 150 ps clock slew at
+       the typical corner: sg13g2_slgcp_1 reaches 150 ps at 34.7 fF, eight
+       flop clock pins take 23.5 fF, and a spare 261 um away adds 45 fF
+       (287 ps).
+     - high
+     - The specification lets a leaf take a spare flop only within the slew
+       limit (about 40 um from a full leaf), and clocks spare flops through
+       the cluster's own clock gate or buffer.
+     - Documented only for release 1.3, which clocks no spare. The clock
+       slew of a fix is release 1.4's clocks check.
+   * - T2
+     - A sg13g2_buf_4 on a full leaf's parent net clocks the new flop with
+       the ungated clock where a gate drives the leaf itself, so the flop
+       captures while the enable is low. A new enable group had no rule for
+       the spare gate's SCE, so its flops would not shift.
+     - high
+     - The cluster's clock gate is wired as a copy of the neighbours' gate
+       (CLK, enable and scan-enable nets), and the buffer serves ungated
+       clocks only.
+     - Documented only. Release 1.4's rtl check and scan shift run.
+   * - T3
+     - The reach was sized on sg13g2_a22oi_1, but sg13g2_o21ai_1 is weaker
+       (0.56 ns and 0.65 ns slew at 200 um), and a spare can lie up to
+       68 um beyond the cluster's centre (0.68 ns at 266 um). A level added
+       to release 1.2's worst path this way leaves about -0.03 ns.
+     - medium
+     - The derivation uses o21ai_1 and the distance to the spare itself, and
+       states that a fix on a path with under about 1.1 ns of slack takes a
+       nearer spare or is timed first.
+     - Recomputed from the slow Liberty. Documented only.
+   * - T4
+     - A fix takes its cells from one cluster, since the next is usually
+       beyond the reach. Two new flops on a gated clock can need a clock
+       leaf, a hold cell on each scan link and a buffer where a reset or
+       scan-enable net is full, but the cluster held two buffers and no
+       delay cell.
+     - medium
+     - Each cluster gains a sg13g2_dlygate4sd3_1 and a second sg13g2_buf_2
+       (26 cells, 23,787 um2 in all).
+     - The spare stage's count and the goal cells_added = 1,482 of the spare
+       configuration, in its sign-off runs.
+   * - T5
+     - Only the frozen check had exceptions for the spares, while 1,026
+       gates have constant open outputs, 171 registers a constant clock and
+       684 timing pins are on unclocked cells.
+     - medium
+     - The specification states which checks need the exception and why the
+       others do not.
+     - Trial runs T7 and T8 and the closing run: structure, equiv, rtl,
+       constrained and frozen on the spare layout, with only frozen's
+       exception.
+   * - T6
+     - Keeping the fill exactly conflicts with rerouting, if the fill
+       includes metal fill on the routing layers.
+     - medium
+     - The specification says the flow draws no metal fill, so the fill
+       kept is the filler cells.
+     - Documented only. Release 1.4's frozen check of the base layers.
+   * - T7
+     - Antenna diodes are cells, so a metal-only fix cannot add one, and a
+       spare input on about 230 um of Metal2 exceeds the ratio of 200.
+     - low
+     - Release 1.4 mends antennas by jumpers to a higher layer.
+     - Documented only. Release 1.4's antenna check.
+   * - T8
+     - dont_touch lives only in the database, so a flow that reads the DEF
+       or netlist again deletes the spares as dead logic, and the note said
+       the abstract shows the spares.
+     - low
+     - The integration notes ask for dont_touch on ``spare_*`` downstream and
+       no longer place the spares in the abstract. A fix clears the mark on
+       the spare and tie net it uses.
      - Documented only.
 
 Most rows rest on a bench run that compares the output with the bit-exact

@@ -243,20 +243,24 @@ file                           what it holds
 =============================  =================================================================
 
 Each cluster holds two sg13g2_sdfrbpq_1, one sg13g2_dfrbpq_1, one
-sg13g2_slgcp_1, fourteen logic gates and buffers, and six sg13g2_tielo. Every
-input is tied low through the cluster's own tie cells and every output is
-open, so the spares are static. Their flops are held in reset, are on no
-clock tree and in no scan chain, and read 0 from power-up. The spares
-appear in the hand-off netlist, SPEF and LEF like any other cell, and the
-timing models do not see them.
+sg13g2_slgcp_1, sixteen logic gates, buffers and a delay cell, and six
+sg13g2_tielo. Every input is tied low through the cluster's own tie cells and
+every output is open, so the spares are static. Their flops are held in
+reset, are on no clock tree and in no scan chain, and read 0 from power-up.
+The spares are in the hand-off netlist and SPEF like any other cell. The
+abstract and the timing models do not show them.
 
-A fix in metal only keeps every cell and its place, fill included, and
-changes Metal1 to TopMetal1 and their vias. It takes the nearest spare of each
-kind whose output is still open, frees its inputs from the tie net, and
-joins it to the fix's nets. A spare flop takes its clock from a leaf of the
-right gate with room under the fanout limit of 8, or from the cluster's
-sg13g2_buf_4 as a new leaf. A fix too large for the nearest clusters needs
-new cells and every mask.
+The spares are marked dont_touch in the database only. A flow that reads the
+hand-off DEF or netlist again must set dont_touch on every ``spare_*`` cell and
+net before any step that removes logic without loads, or it deletes them.
+
+A fix in metal only keeps every cell and its place, filler cells included,
+and changes Metal1 to TopMetal1 and their vias. It takes the nearest spare of
+each kind whose output is still open, frees its inputs from the tie net, and
+joins it to the fix's nets. Spare flops of a gated clock take their clock
+from the cluster's clock gate, set up as a copy of their neighbours' gate, and
+those of an ungated clock from the cluster's sg13g2_buf_4 as a new leaf. A
+fix too large for the nearest cluster needs new cells and every mask.
 
 Power
 -----

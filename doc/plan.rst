@@ -1093,44 +1093,52 @@ ECO 1 copied 355 gates. By kind they were 75 inverters, 86 and-or-invert gates (
 8 a21oi), 69 NAND gates of two to four inputs, 50 NOR gates, 19 o21ai, 19 XOR and XNOR gates, 24 AND and
 OR gates and 13 buffers, and it added 19 flops and 3 clock leaf buffers (sg13g2_buf_4). Scaled to a fix
 of about ten gates and two flops, that is two inverters, two and-or-invert gates, two NAND and one or two
-NOR gates, half an o21ai, half an XOR, and less than one of the rest. A cluster holds:
+NOR gates, half an o21ai, half an XOR, and less than one of the rest. A fix in metal only takes its
+cells from one cluster, because the next cluster is usually farther than the reach below, so a cluster
+also holds what the clock, reset, scan and hold of two new flops can need:
 
-==================  =====  ==========================================================================
-cell                count  reason
-==================  =====  ==========================================================================
-sg13g2_inv_1        2      the most frequent gate of ECO 1 (21%), also turns a NAND or NOR into AND
-                           or OR
-sg13g2_a22oi_1      2      and-or-invert, the second most frequent (19% as a22oi alone)
-sg13g2_nand2_1      2      NAND gates were 19%
-sg13g2_nor2_1       2      NOR gates were 14%
-sg13g2_o21ai_1      1      or-and-invert, 5%
-sg13g2_xor2_1       1      XOR and XNOR were 5%, and a fix of a count or a parity needs one of each
-sg13g2_xnor2_1      1
-sg13g2_mux2_1       1      a select or a hold path in one cell, where gates would take three
-sg13g2_buf_2        1      a buffer for a long or loaded net, the size repair used most in ECO 1
-sg13g2_buf_4        1      a new clock leaf, as in ECO 1, or a strong data buffer
-sg13g2_sdfrbpq_1    2      the two flops of the fix, of the design's own kind, so that each can join
-                           a scan chain as ECO 1's did
-sg13g2_dfrbpq_1     1      a reset flop without scan, for a stage that must stay off the chains (a
-                           synchronizer's first stage) or as a third flop
-sg13g2_slgcp_1      1      a clock gate of the design's kind, for a new enable group
-sg13g2_tielo        6      ties for the cluster's 46 inputs, at most 8 on each (Liberty's fanout
-                           limit)
-==================  =====  ==========================================================================
+====================  =====  ========================================================================
+cell                  count  reason
+====================  =====  ========================================================================
+sg13g2_inv_1          2      the most frequent gate of ECO 1 (21%), also turns a NAND or NOR into AND
+                             or OR
+sg13g2_a22oi_1        2      and-or-invert, the second most frequent (19% as a22oi alone)
+sg13g2_nand2_1        2      NAND gates were 19%
+sg13g2_nor2_1         2      NOR gates were 14%
+sg13g2_o21ai_1        1      or-and-invert, 5%
+sg13g2_xor2_1         1      XOR and XNOR were 5%, and a fix of a count or a parity needs one of each
+sg13g2_xnor2_1        1
+sg13g2_mux2_1         1      a select or a hold path in one cell, where gates would take three
+sg13g2_buf_2          2      a long or loaded net, or a reset or scan-enable branch where the nearest
+                             such net already has 8 loads
+sg13g2_buf_4          1      a new clock leaf, as in ECO 1, or a strong data buffer
+sg13g2_dlygate4sd3_1  1      hold on a new scan link at the fast corner, which ECO 1 needed
+sg13g2_sdfrbpq_1      2      the two flops of the fix, of the design's own kind, so that each can join
+                             a scan chain as ECO 1's did
+sg13g2_dfrbpq_1       1      a reset flop without scan, for a stage that must stay off the chains (a
+                             synchronizer's first stage) or as a third flop
+sg13g2_slgcp_1        1      a clock gate of the design's kind, for the new flops of a gated clock
+sg13g2_tielo          6      ties for the cluster's 48 inputs, 8 on each (Liberty's fanout limit)
+====================  =====  ========================================================================
 
-A cluster is 24 cells, 391.9 um2 and 103.7 um of row (348.4 um2 without its ties).
+A cluster is 26 cells, 417.3 um2 and 110.4 um of row (373.7 um2 without its ties).
 
 Reach and places
 ~~~~~~~~~~~~~~~~
 
 A fix takes a spare from the cluster nearest its logic, so a spare's output wire runs about as far as
-the cluster is from that logic, and the driving net gains the same length on the way in. We size that
-distance at the slow corner with the flow's wire estimate (0.173 fF and 2.07 ohm for each um). The
-weakest spare, sg13g2_a22oi_1 rising, then drives 200 um of wire (34.6 fF) and two loads (about 6 fF)
-in 0.48 ns with a 0.55 ns slew, against 0.32 ns and 0.33 ns on a local 23 fF net. The wire's own delay is
-7 ps. The Liberty limits (2.5 ns and 0.3 pF) are far off, and the added 0.16 to 0.25 ns is a quarter of
-release 1.2's worst setup slack (+1.034 ns). The driving net's 35 fF more costs an x1 inverter about
-0.15 ns. So every standard cell must lie within 200 um (Manhattan) of a cluster's centre.
+the spare is from that logic, and the driving net gains the same length on the way in. We size that
+distance at the slow corner with the flow's wire estimate (0.173 fF and 2.07 ohm for each um) and an
+input slew of 0.1 ns. The weakest spare, sg13g2_o21ai_1 rising, drives a local 23 fF net in 0.37 ns with
+a 0.39 ns slew. With 200 um of wire (34.6 fF) and two loads (about 6 fF) that becomes 0.56 ns and 0.65 ns,
+and with 266 um 0.68 ns and 0.81 ns. The wire's own delay is under 10 ps, and the Liberty limits (2.5 ns
+and 0.3 pF) are far off. The driving net's added wire costs an x1 inverter 0.08 to 0.13 ns more. We
+take 200 um (Manhattan) from every standard cell to a cluster's centre as the reach. Within its cluster a
+spare lies up to 68 um from the centre, so a spare of each kind lies within 266 um of any cell, and a
+fix pays at most about 0.45 ns at the spare and its driver against local cells. Release 1.2's worst
+setup slack is +1.034 ns, so a fix that adds a level to a path with less than about 1.1 ns of slack must
+take a nearer spare or be timed before it is made. A reach of 140 um would need about twice the clusters
+and 4.5% of the cell area.
 
 The clusters are found by query of the free sites of release 1.2's routed database, fill removed:
 
@@ -1152,28 +1160,42 @@ The clusters are found by query of the free sites of release 1.2's routed databa
   tracking), one at the output mute and rrc, and one at the AXI read data.
 
 The query placed 49 clusters on the lattice, 3 for coverage and 5 beside ECO 1's logic, 57 in all. The
-farthest standard cell lies 198.0 um from a cluster's centre. A cluster's box measures 51.9 to 124.5 um
-(width plus height, median 70.4 um), so no spare is more than 63 um from its centre.
+farthest standard cell lies 198.0 um from a cluster's centre. A cluster's box measures 53.4 to 135.8 um
+(width plus height, median 71.4 um).
 
 Ties and flops
 ~~~~~~~~~~~~~~
 
-Every input of a spare is tied low through its own cluster's tie cells, eight inputs at most to each,
-never to a signal net, a supply or another cluster. Outputs are left unconnected.
+Every input of a spare is tied low through its own cluster's tie cells, eight inputs to each, never to
+a signal net, a supply or another cluster. Outputs are left unconnected.
 
 - Flops have D, SCD, SCE, CLK and RESET_B tied low. They are held in reset, so each reads 0 from
   power-up on, and with the clock held they draw no dynamic power. They are on no clock tree and in no
   scan chain. The clock gate has CLK, GATE and SCE low, so its output stays low.
-- Release 1.4 clocks a spare flop without a new cell. It connects CLK to the nearest leaf net of the
-  right gate that has fewer than 8 sinks, as ECO 1 did. Where every nearby leaf is full, the cluster's
-  sg13g2_buf_4 becomes a new leaf, its input on the full leaf's parent net (which then needs room too)
-  and its output to the flop. RESET_B goes to the unit's reset net, SCE to the nearest scan-enable
-  net, and the flop enters the scan chain of its clock ahead of the nearest scan flop.
+- A leaf of the clock tree may take a spare flop only while its driver keeps the clock slew at the
+  typical corner within sign-off's 150 ps. A clock gate with eight flops on its leaf reaches that limit
+  with about 11 fF more, some 40 um of wire, so a spare flop of another cluster can rarely join a leaf.
+- Release 1.4 therefore clocks the spare flops of a gated clock through the cluster's own clock gate,
+  as a copy of the gate whose flops they join: CLK on that gate's clock input net, GATE on its enable
+  net and SCE on the scan-enable net, so that the new flops shift like their neighbours. Its output
+  reaches the flops inside the cluster (about 30 fF, 133 ps at the typical corner). A flop of an ungated
+  clock takes the cluster's sg13g2_buf_4 as its leaf, its input on a clock net with room under the
+  fanout limit of 8 and the slew limit. Neither needs a new cell, and both leave every existing leaf as
+  it is. RESET_B goes to the unit's reset net, SCE to the nearest scan-enable net, and the flop enters
+  the scan chain of its clock ahead of the nearest scan flop, with the delay cell on the link where
+  hold at the fast corner needs it.
 
 Every spare instance and net is named ``spare_NN_ROLEk`` (instances, such as ``spare_07_sff1``) or
 ``spare_NN_lok`` (tie nets), with NN the cluster, so that a later fix and the ``[frozen]`` exceptions
 find them by the pattern ``spare_*``. They are marked dont_touch, so that no repair moves, resizes,
-rewires or uses them.
+rewires or uses them. The marks live in the database only. A flow that starts again from the DEF or
+netlist must set dont_touch on ``spare_*`` before any step that removes logic without loads, and a fix
+clears it on the spare and tie net that it uses before rewiring them.
+
+The frozen check needs the exception ``spare_*`` for its netlist, logic and clock-tree parts. No other
+sign-off check needs one: nothing reads a spare's open output, so it is neither a constant output nor an
+unread input, the equivalence checks compare only registers that reach an output, and the timing checks
+see the tied pins as constants.
 
 Cost and size
 ~~~~~~~~~~~~~
@@ -1181,30 +1203,32 @@ Cost and size
 ========================================  ==========================================================
 figure                                    spare clusters
 ========================================  ==========================================================
-cells added                               1,368 (57 x 24, of which 342 tie cells)
+cells added                               1,482 (57 x 26, of which 342 tie cells)
 nets added                                342 tie nets
 nets of release 1.2 changed               none
-nets rerouted                             about 350 (new nets, and neighbours moved by the router),
-                                          at most 684 (twice the new nets)
+nets rerouted                             about 500 (the new nets, and neighbours moved by the
+                                          router), at most 684 (twice the new nets)
 cells of release 1.2 moved or resized     none
-area                                      22,340 um2, 2.1% of the 1,071,568 um2 of standard cells
+area                                      23,787 um2, 2.2% of the 1,071,568 um2 of standard cells
 utilization (cells and macros)            51.9% to 52.6%, inside the 50 to 54% band
-leakage (typical)                         0.27 uW, under 0.01% of idle power (3.23 mW)
+leakage (typical)                         0.30 uW, under 0.01% of idle power (3.23 mW)
 ========================================  ==========================================================
 
 The gating share counts a spare flop as a flop behind no gate, since it is on no gate's leaf: 171 more
 flops take release 1.2's 98.2% of 10,024 to about 96.5% of 10,195, above the 90% target. The spare
-configuration's goals are these figures: cells added 1,368 exactly, none removed, moved or resized, at
+configuration's goals are these figures: cells added 1,482 exactly, none removed, moved or resized, at
 most 684 nets rerouted.
 
 Metal-only fixes
 ~~~~~~~~~~~~~~~~
 
-Release 1.4 keeps every cell of release 1.3 and its place, fill included, so that the base layers stay
-as they are, and changes only the routing layers, Metal1 to TopMetal1 with Via1 to TopVia1. A fix finds
-the nearest free spare of each kind it needs by query of the database or the hand-off list: an instance
-named ``spare_*`` of that cell whose output is still unconnected, sorted by distance from the logic it
-joins. It disconnects the spare's inputs from their tie net, connects them and the output to the fix's
-nets, and routes only the changed nets. A fix that needs more than the two or three nearest clusters
-hold, or whose spares would lie beyond the reach above, cannot be made in metal only. It is made as
-release 1.2 was made, with new cells and every mask.
+Release 1.4 keeps every cell of release 1.3 and its place, filler cells included, so that the base
+layers stay as they are. The flow draws no metal fill, so the filler cells are all the fill there is. A
+fix changes only the routing layers, Metal1 to TopMetal1 with Via1 to TopVia1, outside the cells' own
+shapes. It finds the nearest free spare of each kind it needs by query of the database or the hand-off
+list: an instance named ``spare_*`` of that cell whose output is still unconnected, sorted by distance
+from the logic it joins. It disconnects the spare's inputs from their tie net, connects them and the
+output to the fix's nets, and routes only the changed nets. Antenna diodes are cells, so a long new
+route is mended by a jumper to a higher layer, not by a diode. A fix that needs more than the nearest
+cluster holds, or a spare beyond the reach above, cannot be made in metal only. It is made as release
+1.2 was made, with new cells and every mask.
