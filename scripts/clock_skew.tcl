@@ -88,6 +88,8 @@ proc clock_path {net} {
 # grouped by clock port and gating level, and the macros' clock pins form a group of their own.
 array set arrivals {}
 array set depth {}
+set faults {}
+set spares 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set name [$master getName]
@@ -103,15 +105,31 @@ foreach inst [$block getInsts] {
   set net [[$inst findITerm $pin] getNet]
   if {$net eq "NULL"} continue
   lassign [clock_path $net] root gates buffers
+
+  # Spare flops are held off the tree, with the clock tied low by a tie cell of their own cluster.
+  set register [$inst getName]
+  set source [$block findInst $root]
+  if {$source ne "NULL" && [regexp {^sg13g2_tie} [[$source getMaster] getName]]} {
+    if {[regexp {^(spare_\d+_)} $register -> cluster] && [string match $cluster* $root]} {
+      incr spares
+    } else {
+      lappend faults "$register has its clock tied by $root"
+    }
+    continue
+  }
+  if {[string match spare_* $register]} {
+    lappend faults "spare flop $register is clocked from $root"
+    continue
+  }
   if {![info exists depth($root)] || $buffers > $depth($root)} { set depth($root) $buffers }
   if {$level eq ""} { set level $gates }
-  set arrival [get_property [get_pins [$inst getName]/$pin] arrival_max_rise]
+  set arrival [get_property [get_pins $register/$pin] arrival_max_rise]
   lappend arrivals($root,$level) $arrival
 }
 
 say "clock tree: $parasitics, $corner corner, limit $limit ns from each clock's register mean"
+say "clock tree: $spares spare flops off the tree, their clocks tied low"
 say [format "%-6s %-6s %6s %9s %9s %9s %9s" clock level sinks min_ns mean_ns max_ns spread_ns]
-set faults {}
 foreach root [lsort -unique [lmap key [array names arrivals] { lindex [split $key ,] 0 }]] {
   set registers {}
   foreach key [lsort [array names arrivals $root,*]] {

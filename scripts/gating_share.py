@@ -1,9 +1,12 @@
 #!/usr/bin/env python3
 import argparse
 import collections
+import re
 import sys
 
 from netlist import Netlist
+
+TIES = re.compile(r"^sg13g2_tie(lo|hi)$")
 
 parser = argparse.ArgumentParser(description="Share of flops behind clock gates, by unit and gating level")
 parser.add_argument("netlist")
@@ -15,7 +18,8 @@ design = Netlist(options.netlist)
 
 # CLOCK PATHS
 # A flop's clock is followed back through buffers, inverters and gates to its port, and the number of
-# gates passed on the way is its level.
+# gates passed on the way is its level. A clock from a tie cell never toggles, so it counts as ungated
+# whatever gates lie on the way.
 def clock_path(net):
     gates = []
     while True:
@@ -24,13 +28,17 @@ def clock_path(net):
             return "undriven", gates
         if instance == "port":
             return pin, gates
+        if TIES.match(design.cells[instance]):
+            return "(tie)", []
         if design.kind(instance) != "gate":
             return instance, gates
         gates.append(instance)
-        net = design.pins[instance]["CLK"]
+        net = design.pins[instance].get("CLK")
 
 
 def unit_of(name):
+    if name.startswith("spare_"):
+        return "spare"
     head = name.split(".")[0]
     return head if head.startswith("u_") and head != name else "(top)"
 
@@ -38,9 +46,18 @@ def unit_of(name):
 counts = collections.defaultdict(collections.Counter)
 roots = collections.Counter()
 gate_levels = collections.Counter()
+faults = []
+skipped = 0
 for name, master in design.cells.items():
     kind = design.kind(name)
     if kind == "gate":
+        # Spare gates drive nothing until an ECO uses them.
+        if "GCLK" not in design.pins[name]:
+            if name.startswith("spare_"):
+                skipped += 1
+            else:
+                faults.append("clock gate %s drives nothing" % name)
+            continue
         _, gates = clock_path(design.pins[name]["GCLK"])
         gate_levels[len(gates)] += 1
     if kind != "flop":
@@ -49,6 +66,8 @@ for name, master in design.cells.items():
     roots[root] += 1
     level = min(len(gates), 2)
     counts[unit_of(name)][level] += 1
+    if name.startswith("spare_") and gates:
+        faults.append("spare flop %s is behind the clock gate %s" % (name, gates[0]))
 
 # REPORT
 print("%-14s %7s %8s %8s %8s %8s" % ("unit", "flops", "ungated", "level 1", "level 2", "gated %"))
@@ -67,6 +86,10 @@ print("gating: %.1f%% behind a level-1 gate only, %.1f%% behind two levels or mo
       (100.0 * total[1] / flops, 100.0 * total[2] / flops))
 print("gating: gates by level " + ", ".join("%d at level %d" % (count, level) for level, count in sorted(gate_levels.items())))
 print("gating: flops by clock " + ", ".join("%s %d" % (root, count) for root, count in sorted(roots.items())))
+print("gating: %d spare flops counted ungated, %d spare gates driving nothing left out" % (counts["spare"][0], skipped))
+for fault in faults:
+    print("gating: FAULT " + fault)
 if share < options.target:
     print("gating: FAIL, below the target")
+if faults or share < options.target:
     sys.exit(1)

@@ -1,8 +1,11 @@
 #!/usr/bin/env python3
 import argparse
+import re
 import sys
 
 from netlist import Netlist
+
+SPARE_INPUTS = {"sg13g2_dfrbpq": ("D", "CLK", "RESET_B"), "sg13g2_sdfrbpq": ("D", "SCD", "SCE", "CLK", "RESET_B")}
 
 parser = argparse.ArgumentParser(description="Traces the scan chains of a netlist from scan_in to scan_out")
 parser.add_argument("netlist")
@@ -71,7 +74,34 @@ for index in range(options.chains):
         faults.append("chain %d mixes the clocks %s" % (index, " ".join(sorted(clocks))))
     chains.append((members, inverted, " ".join(sorted(clocks))))
 
-missing = [flop for flop in flops if flop not in placed]
+# SPARE FLOPS
+# Spare flops stay off the chains, with every input on a tie-low net of their own cluster, so that they
+# sit in reset and are never clocked.
+def tied_low(net, cluster):
+    driver, _ = design.drivers.get(net, (None, None))
+    return (net is not None and net.startswith("spare_") and design.cells.get(driver) == "sg13g2_tielo"
+            and driver.startswith(cluster + "_"))
+
+
+spares = [flop for flop in flops if flop.startswith("spare_")]
+held = 0
+for flop in spares:
+    if flop in placed:
+        faults.append("spare flop %s is on chain %d" % (flop, placed[flop]))
+        continue
+    cluster = re.match(r"(spare_\d+)_", flop)
+    inputs = SPARE_INPUTS.get(design.cells[flop].rsplit("_", 1)[0])
+    if not cluster or inputs is None:
+        faults.append("spare flop %s (%s) is outside the known clusters and masters" % (flop, design.cells[flop]))
+        continue
+    loose = [pin for pin in inputs if not tied_low(design.pins[flop].get(pin), cluster.group(1))]
+    for pin in loose:
+        faults.append("spare flop %s has %s on %s, not on a tie-low net of %s" % (flop, pin, design.pins[flop].get(pin),
+                                                                                cluster.group(1)))
+    if not loose:
+        held += 1
+
+missing = [flop for flop in flops if flop not in placed and not flop.startswith("spare_")]
 if missing:
     faults.append("%d flops on no chain, such as %s" % (len(missing), missing[0]))
 
@@ -88,7 +118,8 @@ with open(options.report, "w") as stream:
 
 for index, (members, inverted, clock) in enumerate(chains):
     print("scan_chains: chain %2d on %-4s %5d flops%s" % (index, clock, len(members), ", inverting" if inverted else ""))
-print("scan_chains: %d of %d flops on chains" % (len(placed), len(flops)))
+print("scan_chains: %d of %d flops on chains" % (len(placed) - len(set(placed) & set(spares)), len(flops) - len(spares)))
+print("scan_chains: %d of %d spare flops off the chains with every input tied low" % (held, len(spares)))
 for fault in faults:
     print("scan_chains: FAULT " + fault)
 sys.exit(1 if faults else 0)
