@@ -63,11 +63,11 @@ VDD   80.08, 580.08, 1,180.08, 1,680.08, 2,180.08    north, south
 VSS   30.08, 630.08, 1,130.08, 1,730.08, 2,230.08    north, south
 ====  =============================================  ==============
 
-.. figure from the release bars F17, on the layout of the closing run F16
+.. figure from the release bars F20, on the layout of the closing run F19
 
-With these feeds sign-off found 0.270% drop on VDD and 0.280% on VSS at its
+With these feeds sign-off found 0.268% drop on VDD and 0.280% on VSS at its
 own power estimate of 26.27 mW. The limit is 2% at 1.25 times the full-load
-power, 35.73 mW with our full-load workload (28.58 mW). Scaled linearly to
+power, 35.74 mW with our full-load workload (28.59 mW). Scaled linearly to
 that power, the drop is 0.38% on either rail.
 
 The abstract blocks Metal1 to TopMetal1 over the whole block, so the chip
@@ -103,17 +103,17 @@ registers, and the AXI master's with that of the block's aclk port registers.
 The maximum insertion delay is 2.9 ns at the slow corner and 1.3 ns at the
 fast corner for both clocks (dmr_top interface, section Clock latency).
 
-.. figure from the closing run F16 of release 1.2 (layout of run R14)
+.. figure from the closing run F19 of release 1.3 (layout of run R16)
 
-On the routed layout of release 1.2 (closing run F16) the ``fe_`` and ``uc_``
+On the routed layout of release 1.3 (closing run F19) the ``fe_`` and ``uc_``
 port registers see clk at 2.583 to 2.620 ns and the AXI port registers aclk
-at 2.706 to 2.715 ns at the slow corner, and 1.037 to 1.054 ns and 1.143 to
+at 2.706 to 2.716 ns at the slow corner, and 1.037 to 1.054 ns and 1.143 to
 1.149 ns at the fast corner. Sign-off holds every port register within
-0.067 ns of its clock's mean (release bars F17 on the same layout).
+0.067 ns of its clock's mean (release bars F20 on the same layout).
 
-.. figure from sign-off run F16
+.. figure from sign-off run F19
 
-Sign-off run F16 measured +1.034 ns of setup slack at the slow corner and
+Sign-off run F19 measured +1.027 ns of setup slack at the slow corner and
 +0.086 ns of hold slack at the fast corner, over all modes.
 
 Resets
@@ -163,11 +163,12 @@ Every flop is a scan flop on one of 16 chains, stitched by location after
 global placement. A chain never changes clock, and every chain starts and ends
 near the south pins and ends on a flop with a functional reset.
 
-.. figure from the scan shift check of the closing run F16
+.. figure from the scan shift check of the closing run F19
 
 Chain 0 holds the 121 aclk flops, and chains 1 to 15 hold 658 to 676 clk
 flops. The 19 flops of the ECO of release 1.2 entered the chains of their
-neighbours, 17 of them chain 11.
+neighbours, 17 of them chain 11. The 171 spare flops of release 1.3 are in
+no chain.
 
 The shift check (``make scan-sim``) shifted a pseudo-random stream through
 every chain of the frozen routed netlist without a mismatch. Capture has not
@@ -192,8 +193,11 @@ over all 13 macros in parallel. To run it:
 Hand-off views
 --------------
 
-``make final views`` builds the block and its views in ``build/dmr_top`` and
-``build/dmr_top/views`` (dmr_top interface, section Hand-off views):
+``make final views`` builds the block of release 1.1 and its views in
+``build/dmr_top`` and ``build/dmr_top/views`` (dmr_top interface, section
+Hand-off views). The same views of release 1.2 come from ``make eco
+eco-views`` in ``build/dmr_top_eco``, and those of release 1.3, the current
+one, from ``make spare spare-views`` in ``build/dmr_top_spare``:
 
 ===========================  ====================================================================
 file                         what it holds and assumes
@@ -268,19 +272,19 @@ Power
 The three workloads of the specification, standard cells only, at the typical
 corner:
 
-.. figure from the power check of the closing run F16, its typical SPEF
+.. figure from the power check of the closing run F19, its typical SPEF
 
 ========  ====================================  =======  ========  ======
 workload  condition                             mW       of full   budget
 ========  ====================================  =======  ========  ======
-full      multipath, 10 byte errors corrected   28.58    100%      100%
+full      multipath, 10 byte errors corrected   28.59    100%      100%
           per codeword, adaptation on
 tracking  clean signal, ADAPT_FREEZE set, no    13.45    47.0%     50%
           RS errors
 idle      no input lock, output muted           3.23     11.3%     15%
 ========  ====================================  =======  ========  ======
 
-.. figure from sign-off run F16
+.. figure from sign-off run F19
 
 Sign-off's own power check gives 26.27 mW for the full-load workload. Macro
 power rests on the project's behavioural macro model and is an estimate only.

@@ -271,3 +271,9 @@ Release 1.2
 
 The closing runs of release 1.2, the trial F15 and the closing run F16 of the ECO's layout, are in the
 record ECO 1, and the release bars F17 in the record Release 1.2.
+
+Release 1.3
+-----------
+
+The closing run F19 of release 1.3, on the spare layout, is in the record Spare cells of release 1.3,
+and the release bars F20 in the record Release 1.3.

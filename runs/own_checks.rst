@@ -524,3 +524,34 @@ chains with the 19 new flops (1,360 shifts), unknowns, both BIST runs, gating sh
 flops, idle 11.3% and tracking 47.0% of 28.58 mW, the clock tree at both corners, outline and
 utilization 51.9%, the four view checks and the twelve locked runs (record ECO 1). The outline check
 still leaves the routed chains to the scan simulation, as above.
+
+Release 1.3
+-----------
+
+The spare layout adds 171 flops and 57 clock gates that the specification keeps off the clock tree and
+the scan chains, with every input tied low (dmr_top specification, section Spare cells). Three checks
+failed on them as they stood, and now take them as specified and nothing more:
+
+================  ==============================================  ====================================================
+check             change                                          seen failing on a bad copy
+================  ==============================================  ====================================================
+``scan-sim``      a ``spare_*`` flop may stay off the chains      SCE of ``spare_00_sff1`` moved to ``scan_en``; a
+                  only with D, CLK, RESET_B (and SCD, SCE) on     functional flop taken off its chain; a functional
+                  tie-low nets of its own cluster; a spare on a   gate driving a spare tie net; ``spare_00_sff0``
+                  chain or any other flop off one still fails     spliced into chain 1: each fails
+``gating-share``  spare flops count as not gated, in a row of     a spare flop's clock moved behind a gate; a
+                  their own; a spare gate that drives nothing is  functional gate's output cut: each fails
+                  left out, any other such gate fails
+``clock-skew``    a spare flop whose clock is its own cluster's   a spare flop moved onto the clk tree; a functional
+                  tie is counted and left out of the tree; a      flop's clock tied to a spare tie: each fails
+                  spare on the tree, or a functional flop on a
+                  tie, fails
+================  ==============================================  ====================================================
+
+The bad copies were made with ``scripts/break_netlist.py`` or by editing a copy of the DEF, and each
+check printed its FAULT line and exited 1. On release 1.2's layout the three checks give the same chains
+and figures as before, with one more report line that counts no spares. The routed layout report of the
+spare stage (``eco/spare_report.tcl``) runs release 1.2's report and admits only the clock check's
+finding of unclocked register pins, and only while every pin it lists is a spare flop's clock. A copy of
+the spare layout with the clock pin of ``u_rs.decoded`` disconnected failed it. No own check counts the
+loads on the tie nets; sign-off's electrical check holds them to the fanout limit of 8.

@@ -36,6 +36,9 @@ T6   ECO 1 on R12, sign-off in part      +1.034    0       +0.086     0         
 R13  ECO 1 on R12, make signoff (F15)    +1.034    0       +0.086     0         0    52,734  1,071,568
 R14  ECO 1 on R12, closing 1.2 (F16)     +1.034    0       +0.086     0         0    52,734  1,071,568
 R15  R12 again, release 1.1 alone (F18)  +1.034    0       +0.086     0         0    52,464  1,068,203
+T7   spares of 24 cells on R14, placed   -         -       -          -         -    54,102  1,093,907
+T8   spares of 26 cells on R14, routed   +1.027    0       +0.086     0         0    54,216  1,095,355
+R16  spares on R14, closing 1.3 (F19)    +1.027    0       +0.086     0         0    54,216  1,095,355
 ===  ==================================  ========  ======  =========  ========  ===  ======  ==========
 
 The setup ends that bound C1 to C4 are the level-1 gates' SCE pins, which the layout SDC times from
@@ -75,6 +78,13 @@ one buffer that repair had moved and one view check. R14 is the closing ``make s
 (F18) of ``8772ea9`` in our own build folder, whose layout of release 1.1 equals F13's: SIGNOFF PASS
 with the record compared, and all 14 own checks passing.
 
+T7, T8 and R16 are the spare cells of release 1.3 on the routed database of R14, recorded in
+``spare-cells.rst``. T7 placed clusters of 24 cells and ran sign-off's structure, frozen, equiv and rtl
+checks on the placed DEF; T8 routed clusters of 26 cells, the mix after the review, and ran the layout,
+timing, structure and frozen checks (its DRC column counts the router's markers only). R16 is the
+closing ``make signoff`` F19 of release 1.3, whose layout equals T8's: 1,482 cells added, none of release
+1.2 moved, setup 7 ps lower than R14.
+
 Records:
 
 - ``placement_trial.rst``: the first placements, the size lever and the outline.
@@ -90,3 +100,5 @@ Records:
 - ``release-1.1.rst``: the release run of 1.1.
 - ``eco-1.rst``: T6, R13 and R14, the ECO of release 1.2.
 - ``release-1.2.rst``: the release run of 1.2.
+- ``spare-cells.rst``: T7, T8 and R16, the spare cells of release 1.3.
+- ``release-1.3.rst``: the release run of 1.3.

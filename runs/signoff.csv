@@ -39,3 +39,23 @@ dmr_top_eco,setup_slack_ns,1.03405
 dmr_top_eco,synth_cells,41773
 dmr_top_eco,timed_endpoints,85874
 dmr_top_eco,wire_length_um,3.04352e+06
+dmr_top_spare,bench_cycles,99000
+dmr_top_spare,bench_cycles_per_symbol,11
+dmr_top_spare,bench_fe_error_latency_cycles,6
+dmr_top_spare,bench_mbist_cycles,10252
+dmr_top_spare,bench_output_latency_cycles,5
+dmr_top_spare,bench_steady_from_ns,415209
+dmr_top_spare,bench_steady_to_ns,836068
+dmr_top_spare,cell_area_um2,1.09536e+06
+dmr_top_spare,core_area_um2,3.19977e+06
+dmr_top_spare,die_area_um2,3.28013e+06
+dmr_top_spare,excepted_endpoints,13668
+dmr_top_spare,exceptions,9
+dmr_top_spare,hold_slack_ns,0.086113
+dmr_top_spare,max_delays_ns,58.4459
+dmr_top_spare,period_ns,8.4459
+dmr_top_spare,power_mw,26.273
+dmr_top_spare,setup_slack_ns,1.02667
+dmr_top_spare,synth_cells,41773
+dmr_top_spare,timed_endpoints,85874
+dmr_top_spare,wire_length_um,3.06218e+06
