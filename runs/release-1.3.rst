@@ -7,8 +7,9 @@ cluster's own tie cells and every output open. The logic is release 1.2's, with 
 constraints and synthesized netlist, and nothing of release 1.2's layout moved or changed (record Spare
 cells of release 1.3). The layout is built by ``make spare`` from commit ``6aee0db``; the commits after it
 change documents, run records and pictures only. Releases 1.2 and 1.1 sign off alone with
-``make signoff RELEASE=1.2`` and ``RELEASE=1.1`` from the same commit, and release 1.0 rebuilds from
-``d5f6b11``.
+``make signoff RELEASE=1.2`` and ``RELEASE=1.1`` from the same commit: runs F21 and F22 of ``b996098``, in
+our own build folder, ended SIGNOFF PASS dmr_top_eco (32 passed) and SIGNOFF PASS dmr_top (31 passed),
+with all 26 and 14 own checks passing. Release 1.0 rebuilds from ``d5f6b11`` (not rerun).
 
 What changed
 ------------

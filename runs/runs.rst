@@ -39,6 +39,8 @@ R15  R12 again, release 1.1 alone (F18)  +1.034    0       +0.086     0         
 T7   spares of 24 cells on R14, placed   -         -       -          -         -    54,102  1,093,907
 T8   spares of 26 cells on R14, routed   +1.027    0       +0.086     0         0    54,216  1,095,355
 R16  spares on R14, closing 1.3 (F19)    +1.027    0       +0.086     0         0    54,216  1,095,355
+R17  R14 again, release 1.2 alone (F21)  +1.034    0       +0.086     0         0    52,734  1,071,568
+R18  R12 again, release 1.1 alone (F22)  +1.034    0       +0.086     0         0    52,464  1,068,203
 ===  ==================================  ========  ======  =========  ========  ===  ======  ==========
 
 The setup ends that bound C1 to C4 are the level-1 gates' SCE pins, which the layout SDC times from
@@ -83,7 +85,10 @@ T7, T8 and R16 are the spare cells of release 1.3 on the routed database of R14,
 checks on the placed DEF; T8 routed clusters of 26 cells, the mix after the review, and ran the layout,
 timing, structure and frozen checks (its DRC column counts the router's markers only). R16 is the
 closing ``make signoff`` F19 of release 1.3, whose layout equals T8's: 1,482 cells added, none of release
-1.2 moved, setup 7 ps lower than R14.
+1.2 moved, setup 7 ps lower than R14. R17 and R18 are ``make signoff RELEASE=1.2`` (F21) and
+``RELEASE=1.1`` (F22) of ``b996098`` in our own build folder, whose layouts of releases 1.1 and 1.2 equal
+F13's and F16's: both SIGNOFF PASS, with the record compared and all 26 and 14 own checks passing on the
+own checks as changed for the spares.
 
 Records:
 

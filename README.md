@@ -5,85 +5,86 @@ trellis-decodes them, deinterleaves and Reed-Solomon corrects the bytes, then in
 trellis-encodes them again and sends a root-raised-cosine shaped copy to the upconverter, exactly 54
 segments after it arrived. It is built in IHP SG13G2 at 118.4 MHz (11 cycles a symbol), with 13
 512x16 SRAM macros, an AXI4-Lite register interface and memory BIST. From release 1.2 it also mutes its
-output after a set number of uncorrectable codewords in a row (the quality mute). The specification is
+output after a set number of uncorrectable codewords in a row (the quality mute), and from release 1.3
+it carries spare cells for fixes in metal only. The specification is
 [doc/plan.rst](doc/plan.rst), the ports and registers are in [doc/interface.rst](doc/interface.rst),
 the review of the plan is in [doc/design_review.rst](doc/design_review.rst), and the notes for chip
 integration are in [doc/integration.rst](doc/integration.rst).
 
 ![routed layout](doc/layout.png)
 
-The picture shows the routed block of release 1.2 (run F16) without its fill cells: the north and south
+The picture shows the routed block of release 1.3 (run F19) without its fill cells: the north and south
 macro rows, the logic between them and the TopMetal1 straps of the power grid.
 
-**Status: release 1.2 is signed off and meets every target of the specification.** It is release 1.1
-with the quality mute added as a functional ECO on release 1.1's routed database: the patch
-`eco/quality_mute.patch` (RTL, testbench and unit benches), the cone extraction `eco/cones.py` and the
-ECO stages in `eco/`, with its own sign-off configuration `signoff/dmr_top_eco.toml` (the same locked
-limits, a `[frozen]` table and the ECO's size goals). `make signoff SIGNOFF_ONLY=--record` of commit
-`3a99b72` from a clean checkout with the locked limits beside it (run F16) built release 1.1's layout,
-applied the ECO and ended `SIGNOFF PASS dmr_top_eco` with all 26 of our own checks passing, the testbench
-of release 1.1 on the ECO's netlist among them; the release bars F17 on the same build ended
-`SIGNOFF PASS` too, and `signoff/pending` is empty. The ECO added 408 cells, removed 138 and moved none of
-release 1.1, and setup, hold and power stand where release 1.1 left them. The record is
-[runs/eco-1.rst](runs/eco-1.rst), the release record [runs/release-1.2.rst](runs/release-1.2.rst).
+**Status: release 1.3 is signed off and meets every target of the specification.** It is release 1.2
+with 57 clusters of spare cells added to its routed database, so that a later logic fix can be made in
+metal only (specification, section Spare cells). Nothing of release 1.2 moved or changed: the RTL,
+bench, constraints, synthesized netlist and the layout and ECO scripts of the earlier releases are as
+they were, and `make eco` still writes release 1.2's routed DEF. The spare stage `eco/spare.tcl` finds
+free sites by query, places the clusters with every other cell locked and ties their inputs; release
+1.2's routing and fill stages finish the layout, which is signed off with its own configuration
+`signoff/dmr_top_spare.toml` (the same locked limits, a `[frozen]` table that keeps ports, pins, pin
+order, outline, placement, clock tree, netlist and logic with the exception `spare_*`, and the size
+goals). `make signoff SIGNOFF_ONLY=--record` of commit `6aee0db` from a clean checkout with the locked
+limits beside it (run F19) built release 1.1's layout, applied ECO 1, added the spares and ended
+`SIGNOFF PASS dmr_top_spare` with all 26 of our own checks passing; the release bars F20 on the same
+build ended `SIGNOFF PASS` too, and `signoff/pending` is empty. The record is
+[runs/spare-cells.rst](runs/spare-cells.rst), the release record [runs/release-1.3.rst](runs/release-1.3.rst).
 
-QUALITY sits at 0x034, not at the first free word 0x030, because the testbench of release 1.1, which must
-pass unchanged, writes that word and expects 0 back (design review row Q3). The hand-off timing models of
-release 1.2 no longer ask more hold of the AXI valid inputs than the block needs: the cause was the model
-generator's timing of a multiplexer select and its inverse as switching together (record Hand-off view
-checks, section Release 1.2).
-
-Release 1.1 (design of `5b738f9`, record [runs/release-1.1.rst](runs/release-1.1.rst)) signs off alone
-with `make signoff RELEASE=1.1`, from the same checkout, since its RTL, bench, constraints and scripts are
-unchanged: run F18 of commit `8772ea9`, in our own build folder whose release 1.1 layout equals F13's
-byte for byte, ended `SIGNOFF PASS dmr_top` (31 passed, its record compared with F13's figures) with all
-14 own checks passing. Release 1.0 rebuilds with `make signoff` from commit `d5f6b11`
-([runs/release-1.0.rst](runs/release-1.0.rst)). A clone may lack tags, so the releases are named here by
-commit.
+Release 1.2 adds the quality mute as a functional ECO on release 1.1's routed database (record
+[runs/eco-1.rst](runs/eco-1.rst), release record [runs/release-1.2.rst](runs/release-1.2.rst)). QUALITY
+sits at 0x034, not at the first free word 0x030, because the testbench of release 1.1, which must pass
+unchanged, writes that word and expects 0 back (design review row Q3). Release 1.2 signs off alone with
+`make signoff RELEASE=1.2` and release 1.1 with `make signoff RELEASE=1.1`, from the same checkout,
+since their sources and layout scripts are unchanged: in our own build folder, whose layouts of releases 1.1
+and 1.2 equal F13's and F16's byte for byte, run F21 of commit `b996098` ended `SIGNOFF PASS dmr_top_eco`
+(32 passed, record compared) with all 26 own checks passing, and run F22 `SIGNOFF PASS dmr_top` (31
+passed) with all 14 passing. Release 1.1's design is that of `5b738f9`
+([runs/release-1.1.rst](runs/release-1.1.rst)), release 1.2's layout is built by commit `3a99b72`, and
+release 1.0 rebuilds with `make signoff` from commit `d5f6b11` ([runs/release-1.0.rst](runs/release-1.0.rst)).
+A clone may lack tags, so the releases are named here by commit.
 
 ## Targets and results
 
-Every figure below comes from the closing run F16: `make signoff SIGNOFF_ONLY=--record` of commit
-`3a99b72` from a clean checkout, which runs the whole sign-off on the ECO's layout and then our own checks
-with the parasitics it extracted. The per-rail IR drop and the port skew come from the release bars F17,
-which ran on the same build after F16. Later commits change documents, run records and pictures, the
-ECO scripts' headers, and add an antenna repair loop to the ECO's routing stage that runs only on a
-violation; on F16's layout that stage writes the same routed DEF. The table of runs is
-[runs/runs.rst](runs/runs.rst), the own checks of release 1.1 [runs/own_checks.rst](runs/own_checks.rst)
+Every figure below comes from the closing run F19: `make signoff SIGNOFF_ONLY=--record` of commit
+`6aee0db` from a clean checkout, which runs the whole sign-off on the spare layout and then our own checks
+with the parasitics it extracted. The per-rail IR drop and the port skew come from the release bars F20,
+which ran on the same build after F19. Later commits change documents, run records and pictures only.
+The table of runs is [runs/runs.rst](runs/runs.rst), the own checks [runs/own_checks.rst](runs/own_checks.rst)
 and the power work [runs/clock_gating.rst](runs/clock_gating.rst).
 
-| target | required | measured (run F16) | state |
+| target | required | measured (run F19) | state |
 |---|---|---|---|
-| setup, every mode | met at slow 1.08 V 125 C, 5% OCV, 250 ps uncertainty | +1.034 ns worst (func and mbist, slow corner; shift +22.74 ns); through the ECO's cells +1.239 ns | met |
-| hold, every mode | met at slow and fast, 50 ps uncertainty | +0.086 ns worst (fast corner), +0.276 ns at slow; through the ECO's cells +0.135 ns | met |
-| port budgets | west 5.5 ns, east 3.4 ns, AXI 8.4 ns, scan half the period | held by the sign-off slack and SDC checks; port registers within 0.067 ns of their clock's mean (F17) | met |
-| clock insertion at the port registers | at most 2.9 ns slow, 1.3 ns fast, spread 0.3 ns (interface) | clk 2.583 to 2.620 ns, aclk 2.706 to 2.715 ns slow; 1.054 and 1.149 ns at most fast | met |
+| setup, every mode | met at slow 1.08 V 125 C, 5% OCV, 250 ps uncertainty | +1.027 ns worst (func and mbist, slow corner; shift +22.74 ns), 7 ps below release 1.2 where the router moved neighbours of the tie nets | met |
+| hold, every mode | met at slow and fast, 50 ps uncertainty | +0.086 ns worst (fast corner), +0.276 ns at slow | met |
+| port budgets | west 5.5 ns, east 3.4 ns, AXI 8.4 ns, scan half the period | held by the sign-off slack and SDC checks; port registers within 0.067 ns of their clock's mean (F20) | met |
+| clock insertion at the port registers | at most 2.9 ns slow, 1.3 ns fast, spread 0.3 ns (interface) | clk 2.583 to 2.620 ns, aclk 2.706 to 2.716 ns slow; 1.054 and 1.149 ns at most fast | met |
 | throughput | one symbol per 11 cycles | 11 cycles per output symbol (bench, workload_full) | met |
 | slicer error latency | at most 22 cycles from its sample | 6 cycles (bench, every symbol) | met |
 | decision to the next symbol's first feedback tap | within 11 cycles | 11 cycles (RTL assertion) | met |
 | total delay beyond the interleaver pair | constant, at most 3 data segments | 54 segments + 5 cycles, constant: 2.754 segments beyond 10,608 bytes | met |
-| quality mute | N uncorrectable codewords in a row mute, N decoded ones unmute, N = 0 as release 1.1 | patched bench (six runs), ctrl_regs unit bench up to N = 255; release 1.1's bench passes on the patched RTL and the ECO's netlist | met |
-| ECO | frozen ports, pins, outline, placement, clock tree; size goals | 408 cells added, 138 removed, 0 moved, 0 resized, 910 nets rerouted (goals 450, 160, 0, 0, 1,000) | met |
-| outline | 1.6:1, long side east-west, 52% utilization | die 2,289.60 x 1,432.62 um (1.598:1, 3,280,127 um2, locked goal), core 2,269.44 x 1,409.94 um; 51.9% after routing | met |
+| quality mute (release 1.2) | N uncorrectable codewords in a row mute, N decoded ones unmute, N = 0 as release 1.1 | patched bench (six runs), ctrl_regs unit bench up to N = 255; release 1.1's bench passes on the patched RTL and on the spare layout's netlist | met |
+| spare cells | in metal-only reach of every cell, ties, nothing of release 1.2 changed; size goals | 57 clusters of 26 cells, every cell within 198.0 um of a cluster's centre (reach 200 um); 1,482 cells added, 0 removed, 0 moved, 0 resized, 543 nets rerouted (goals 1,482, 0, 0, 0, 684); 23,787 um2, 2.2% of cell area | met |
+| outline | 1.6:1, long side east-west, 52% utilization | die 2,289.60 x 1,432.62 um (1.598:1, 3,280,127 um2, locked goal), core 2,269.44 x 1,409.94 um; 52.6% after routing | met |
 | layers | Metal1 to TopMetal1 | nothing on TopMetal2 (sign-off routing check) | met |
-| clock gating | at least 90% of flops behind gates | 98.2% of 10,024 flops (own check, routed netlist) | met |
+| clock gating | at least 90% of flops behind gates | 96.6% of 10,195 flops, the 171 spare flops counted ungated (own check, routed netlist) | met |
 | SRAM enables | each macro enabled only on cycles that access it | assertion in the macro model in every bench run | met in simulation |
-| idle power | at most 15% of full-load standard-cell power | 11.3% (3.23 of 28.58 mW; own check, extracted parasitics) | met |
-| clean-signal tracking power | at most 50% | 47.0% (13.45 of 28.58 mW; own check, extracted parasitics) | met |
-| static IR drop | at most 2% per rail at 1.25 x full load | 0.270% on VDD, 0.280% on VSS at sign-off's 26.27 mW (F17); 0.38% scaled to 1.25 x 28.58 mW | met |
+| idle power | at most 15% of full-load standard-cell power | 11.3% (3.23 of 28.59 mW; own check, extracted parasitics) | met |
+| clean-signal tracking power | at most 50% | 47.0% (13.45 of 28.59 mW; own check, extracted parasitics) | met |
+| static IR drop | at most 2% per rail at 1.25 x full load | 0.268% on VDD, 0.280% on VSS at sign-off's 26.27 mW (F20); 0.38% scaled to 1.25 x 28.59 mW | met |
 | DRC, LVS, antennas | clean, no waiver | no marker (main and extra rules), LVS clean, no antenna violation | met |
-| gate simulation, equivalence | sign-off gatesim, equiv and rtl | all pass; equiv against the patched synthesis | met |
+| gate simulation, equivalence | sign-off gatesim, equiv and rtl | all pass; equiv against release 1.2's synthesis, the spares unconnected | met |
 | coverage and mutants | 90% of lines and branches; 26 of 30 and 14 of 20 mutants | 95.8% lines, 94.4% branches; 27 of 30 and 15 of 20 (survivors in runs/mutants.rst) | met |
-| test | scan shift through every chain, BIST on the final netlist | 16 chains shift clean, the 19 new flops included; both BIST runs pass on the routed netlist (own checks) | met |
-| hand-off views | LEF, Liberty, netlist, SPEF, SDC from the routed database | all built; every timing model figure within 2.0 ps of flat timing (runs/views.rst) | met |
-| size | about 32,000 placed instances (estimate) | 52,734 placed cells at `DFE_TAPS = 64`, 41,773 synthesized | recorded in runs/placement_trial.rst |
+| test | scan shift through every chain, BIST on the final netlist | 16 chains shift clean, the 171 spare flops off the chains with every input tied; both BIST runs pass on the routed netlist (own checks) | met |
+| hand-off views | LEF, Liberty, netlist, SPEF, SDC from the routed database, spare list | all built; every timing model figure within 2.0 ps of flat timing; list of the 1,482 spares | met |
+| size | about 32,000 placed instances (estimate) | 54,216 placed cells at `DFE_TAPS = 64` (52,734 before the spares), 41,773 synthesized | recorded in runs/placement_trial.rst |
 
-The ECO kept everything of release 1.1 in place: the new logic's cones were copied from the patched
-synthesis, the new flops hang on leaves of their units' gates, three of them new leaf buffers beside full
-leaves, and enter the scan chains beside their neighbours. Power moved by 0.01 mW in every workload, and
-clock insertion at the clk port registers by at most 14 ps. The trial runs T6 and F15 found two faults of
-the ECO stage, names that sign-off's extraction read as bus bits and a buffer that electrical repair
-moved, and one of our view checks, all mended before F16 (record ECO 1, section Attempts).
+The spares kept everything of release 1.2 in place. Every input is tied low through its cluster's own
+tie cells and every output is open, so the spare flops sit in reset off the clock tree and the scan
+chains, and power moved by 0.01 mW in every workload. The router moved 201 wires of release 1.2 beside
+the new tie nets, which cost the worst setup path 7.4 ps; hold moved by less than 0.1 ps. Three of our
+own checks (scan chains, gating share, clock tree) were changed to take the spares exactly as specified,
+each shown failing on a bad copy (record Own checks, section Release 1.3).
 
 ## Building and testing
 
@@ -120,16 +121,22 @@ minute after release 1.1's layout; `make eco-views` writes its hand-off views, `
 paths through the ECO's cells, and `make eco-frozen` the `[frozen]` exceptions of the ECO configuration
 from the edits.
 
-`make signoff` builds release 1.1's routed layout, applies the ECO, runs the whole sign-off of the ECO's
-layout with `signoff/dmr_top_eco.toml` (about an hour with the own checks, most of it the DRC deck's
-extra rules) and then, whatever its verdict, the project's own checks on the ECO's netlist with the
-parasitics that sign-off extracted at each corner: scan shift, unknowns after reset, memory BIST, gating
-share, workload power on the patched bench, clock insertion delay and port register spread, outline and
-utilization, the checks of the hand-off views (`make views-check`) and the twelve runs of release 1.1's
-testbench. It writes `build/dmr_top_eco/signoff_summary.txt` with the sign-off verdict and the state of
-each own check, and fails unless the verdict is PASS or OPEN and every own check passes or has its key in
-`signoff/pending`. `make signoff RELEASE=1.1` does the same for release 1.1 alone, with
-`signoff/dmr_top.toml`, into `build/dmr_top/`. The own checks alone run with
+`make spare` adds the spare clusters to release 1.2's routed database, routes their tie nets, fills,
+and writes the GDS, the layout report, the list of spares (`views/dmr_top_spares.txt`) and the pictures
+in `build/dmr_top_spare/`, in under a minute after release 1.2's layout; `make spare-views` writes its
+hand-off views.
+
+`make signoff` builds release 1.1's routed layout, applies the ECO, adds the spares, runs the whole
+sign-off of the spare layout with `signoff/dmr_top_spare.toml` (about 45 minutes with the own checks,
+most of it the DRC deck's extra rules) and then, whatever its verdict, the project's own checks on its
+netlist with the parasitics that sign-off extracted at each corner: scan shift, unknowns after reset,
+memory BIST, gating share, workload power on the patched bench, clock insertion delay and port register
+spread, outline and utilization, the checks of the hand-off views (`make views-check`) and the twelve
+runs of release 1.1's testbench. It writes `build/dmr_top_spare/signoff_summary.txt` with the sign-off
+verdict and the state of each own check, and fails unless the verdict is PASS or OPEN and every own
+check passes or has its key in `signoff/pending`. `make signoff RELEASE=1.2` does the same for release
+1.2 alone, with `signoff/dmr_top_eco.toml`, into `build/dmr_top_eco/`, and `make signoff RELEASE=1.1`
+for release 1.1 with `signoff/dmr_top.toml`, into `build/dmr_top/`. The own checks alone run with
 `make own-checks CHECK_STAGE=final CHECK_SPEF=FILE`.
 
 ## Tools
@@ -149,9 +156,9 @@ and the unit benches.
 | `tests/` | unit benches and planted faults |
 | `constraints/` | SDC by mode (`func`, `mbist`, `shift`), for synthesis and for the layout flow |
 | `flow/` | floorplan, power grid, scan, placement, clock tree, routing, GDS and hand-off view stages |
-| `eco/` | the ECO of release 1.2: its patch, changed endpoints, cone extraction and stages |
+| `eco/` | the ECO of release 1.2 (patch, changed endpoints, cone extraction, stages) and the spare stage, report and list of release 1.3 |
 | `tools/` | everything specific to the synthesis, layout, simulation and equivalence tools |
-| `signoff/` | sign-off configurations of release 1.1 and of the ECO, locked limits and the pending list |
+| `signoff/` | sign-off configurations of releases 1.1, 1.2 (ECO) and 1.3 (spares), locked limits and the pending list |
 | `scripts/` | own checks |
 | `doc/` | specification, interface, design review |
 | `runs/` | table of runs, their records and the recorded sign-off figures |
