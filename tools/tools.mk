@@ -166,6 +166,12 @@ $(E)/synth/synth.v: $(E)/stamps/synth
 	@! grep -E '$(SYNTH_LOST)' $(E)/synth/synth.log
 	@grep -E 'FLOW-040' $(E)/synth/synth.log
 
+$(Q)/synth/synth.v: $(Q)/stamps/synth
+	@mkdir -p $(@D)
+	$(SYNTH) tools/synth.tcl $(Q)/synth $(TOP) $(SEEN_RTL) > $(Q)/synth/synth.log 2>&1 || { tail -20 $(Q)/synth/synth.log; exit 1; }
+	@! grep -E '$(SYNTH_LOST)' $(Q)/synth/synth.log
+	@grep -E 'FLOW-040' $(Q)/synth/synth.log
+
 define eco_stage
 	BUILD_DIR=$(E) ECO_START=$(B)/6_final.odb $(PNR) -exit $(1) > $(E)/$(2).log 2>&1 || { tail -20 $(E)/$(2).log; exit 1; }
 	@! grep -E '$(PNR_LOST)' $(E)/$(2).log
@@ -267,3 +273,57 @@ $(S)/views/$(TOP)_%.lib: $(SPARE_VIEWS_ROUTED) flow/timing_model.tcl tools/timin
 $(S)/views/$(TOP)_spares.txt: $(S)/stamps/spare_list
 	$(call spare_stage,eco/spare_list.tcl,spare_list)
 	@grep '^spare list:' $(S)/spare_list.log
+
+# METAL-ONLY FIX OF RELEASE 1.4
+# The rewiring of spares on the routed database of release 1.3, the detailed route of the rewired nets,
+# and the report, list and view stages of release 1.3, in $(Q).
+define metal_stage
+	BUILD_DIR=$(Q) METAL_START=$(S)/6_final.odb $(PNR) -exit $(1) > $(Q)/$(2).log 2>&1 || { tail -20 $(Q)/$(2).log; exit 1; }
+	@! grep -E '$(PNR_LOST)' $(Q)/$(2).log
+endef
+
+$(Q)/1_eco_edit.odb: $(Q)/stamps/metal
+	$(call metal_stage,eco/metal.tcl,metal)
+	@grep '^metal:' $(Q)/metal.log
+
+$(Q)/final.def $(Q)/6_final.odb &: $(Q)/stamps/metal_route
+	$(call metal_stage,eco/metal_route.tcl,metal_route)
+	@grep '^metal:' $(Q)/metal_route.log
+
+$(Q)/6_final.rpt: $(Q)/stamps/metal_report
+	$(call metal_stage,eco/spare_report.tcl,report_final)
+
+METAL_VIEWS_ROUTED := $(addprefix $(Q)/views/$(TOP),.lef .v .sdc .spef)
+
+$(METAL_VIEWS_ROUTED) &: $(Q)/stamps/metal_views
+	$(call metal_stage,flow/views.tcl,views)
+
+$(Q)/views/$(TOP)_%.lib: $(METAL_VIEWS_ROUTED) flow/timing_model.tcl tools/timing_model.tcl
+	VIEW_CORNER=$* BUILD_DIR=$(Q) $(PNR) -exit tools/timing_model.tcl > $(Q)/timing_model_$*.log 2>&1 \
+	  || { tail -20 $(Q)/timing_model_$*.log; exit 1; }
+	@! grep -E '$(PNR_LOST)' $(Q)/timing_model_$*.log
+
+$(Q)/views/$(TOP)_spares.txt: $(Q)/stamps/metal_list
+	$(call metal_stage,eco/spare_list.tcl,spare_list)
+	@grep '^spare list:' $(Q)/spare_list.log
+
+# Unit benches of the copy with both patches, and the testbench of release 1.1, as locked, on its RTL.
+# With the quality mute off it must pass unchanged.
+.PHONY: seen-units seen-locked-sim
+seen-units: $(foreach unit,$(ECO_UNIT_NAMES),$(Q)/units/$(unit).log)
+
+$(Q)/units/%.log: $(SEEN_SRC)/tests/units/%_tb.sv $(SEEN_RTL) $(SIM_MODELS) tb/sram_preload_pkg.sv
+	@mkdir -p $(Q)/units
+	$(UNIT_SIM) --binary --timing -j 4 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style --top-module $*_tb \
+	  --Mdir $(Q)/units/$* -o $*_tb $(SEEN_RTL) tb/sram_preload_pkg.sv $(SIM_MODELS) $< > $(Q)/units/$*.build.log 2>&1 \
+	  || { tail -20 $(Q)/units/$*.build.log; exit 1; }
+	$(Q)/units/$*/$*_tb +verilator+quiet > $@ 2>&1 || { tail -5 $@; exit 1; }
+	@grep -q '^BENCH PASS' $@ && ! grep -q '^BENCH FAIL' $@ || { tail -5 $@; exit 1; }
+
+seen-locked-sim: $(foreach test,$(TESTS),$(Q)/locked_sim/$(test).log)
+
+$(Q)/locked_sim/%.log: $(SEEN_RTL) $(SIM_MODELS) $(BENCH_FILES)
+	@mkdir -p $(@D)
+	$(SIM) sim --x-initial 0 --top $(BENCH_TOP) --timescale 1ns/1ps --threads 4 --cache $(Q)/locked_sim/cache \
+	  $(SEEN_RTL) $(SIM_MODELS) $(BENCH_FILES) +test=$* > $@ 2>&1 || { tail -5 $@; exit 1; }
+	@tail -1 $@ | grep -q 'BENCH PASS' || { tail -5 $@; exit 1; }
