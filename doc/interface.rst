@@ -213,6 +213,8 @@ bit     STATUS field     meaning
 6       MBIST_FAIL       same as mbist_fail
 7       OUTPUT_STARTED   the output side has started since the last lock
 8       QUALITY_MUTE     the quality mute holds
+9       QUALITY_SEEN     the quality mute holds or has held since the last
+                         clear (release 1.4), below
 ======  ===============  ==================================================
 
 CLEAR_COUNTERS clears RS_CORRECTED, RS_UNCORRECTABLE, ENC_MISMATCH and
@@ -258,6 +260,22 @@ takes the value, and a written N of 0 also clears the mute there. A result
 taken at that same edge is lost. A write without WSTRB[0] changes nothing.
 With N = 0 no result is counted, QUALITY_MUTE stays 0 and the block behaves
 as it does without the quality mute.
+
+Software polls STATUS, and the mute can set and clear between two polls (at
+N = 1 it clears on the next decoded codeword), so from release 1.4
+STATUS.QUALITY_SEEN keeps the news:
+
+- It reads 1 in every cycle in which QUALITY_MUTE reads 1, and from then on,
+  so a read after a span of the mute, however short, returns 1.
+- A write of CTRL with WSTRB[1] set and CLEAR_COUNTERS = 1 clears it at the
+  clk edge at which the counters clear, unless the quality mute holds in the
+  cycle of that edge or sets at it: a mute that holds is never cleared from
+  view, so QUALITY_SEEN then stays 1, and a later clear, after the mute has
+  cleared, takes it to 0.
+- A core reset clears it with the mute, and it reads 0 from reset. With N = 0
+  from reset on, the mute never sets and QUALITY_SEEN stays 0, so the block
+  reads as release 1.1 does. A write of N = 0 clears the mute but not
+  QUALITY_SEEN.
 
 The quality mute joins the output mute (STATUS.MUTED) in the cycle after the
 edge at which it sets, and leaves it in the cycle after the edge at which it
@@ -372,6 +390,10 @@ Where requests meet
      - The read samples the register in one clk cycle while it is served
        (between the AR handshake and RVALID), so a read that overlaps the
        edge returns the value before or after it.
+   * - CLEAR_COUNTERS written while the quality mute holds, sets or clears
+     - QUALITY_SEEN stays 1 if the mute holds in the cycle of the clearing
+       edge or sets at it. A mute that clears at that same edge was held in
+       its cycle, so QUALITY_SEEN stays 1 then too (release 1.4).
    * - coefficient read and update of that coefficient in one cycle
      - Order free. The read returns the value before or after that update.
    * - STEP, ADAPT_FREEZE or TRAIN_ENABLE written while adapting

@@ -1232,3 +1232,88 @@ output to the fix's nets, and routes only the changed nets. Antenna diodes are c
 route is mended by a jumper to a higher layer, not by a diode. A fix that needs more than the nearest
 cluster holds, or a spare beyond the reach above, cannot be made in metal only. It is made as release
 1.2 was made, with new cells and every mask.
+
+Release 1.4 in metal only
+-------------------------
+
+Release 1.4 adds STATUS.QUALITY_SEEN (dmr_top interface, section Quality mute) to the routed database of
+release 1.3, on its spare cells and in metal only. Its RTL and bench changes are a second patch,
+``eco/quality_seen.patch``, which make applies after the first to a copy in ``build/dmr_top_seen/src``.
+
+ctrl_regs gains one flop, quality_held, on its counter gate:
+
+- quality_held takes ``quality_mute | (quality_held & ~clear_counters)`` at every edge of the gate, and
+  rst_n clears it.
+- STATUS bit 9 reads ``quality_held | quality_mute``.
+
+The mute changes only at edges of that gate, so the held copy always takes a span of the mute at the edge
+that ends it, and the OR shows the span from its first cycle on. A clear opens the gate too. The enable
+needs no new term, and N = 0 from reset leaves both at 0.
+
+Nets of the fix
+~~~~~~~~~~~~~~~
+
+The routed netlist of release 1.3 keeps the names of its registers only, so the nets that the fix joins
+were found by their functions. A bit-parallel random simulation of the netlist, with every register
+output and input port free, compares each net with the wanted function, and ``eco/seen_nets.py`` repeats
+that check for every net the fix uses before the edits run, with the registers of each case held at its
+values in half of 4,096 samples. The sign-off equivalence checks prove the result.
+
+====================  ======================================================================
+net                   function in release 1.3
+====================  ======================================================================
+eco_net_160           ~(address = 0x00C), the STATUS decode that ECO 1 built for bit 8
+_01202_               ~clear_counters, the inverse of the and4 of data[8], write_now, the
+                      CTRL decode and strobe[1]
+_04057_               ~read_value[9] wherever rd_data[9] loads the read value, at the A2
+                      input of the o21ai _34828_, whose output is the D input of rd_data[9]
+eco_net_340           the enable of the counter gate (its GATE pin)
+clknet_leaf_14_clk    the clock leaf of the counter gate, which drives it alone
+net14501, net9356     scan_en and the ctrl_regs reset, nets with room under the fanout limit
+                      of 8 beside the cluster
+====================  ======================================================================
+
+The new term enters at A2 of _34828_, which computes ``~((_03971_ | A2) & _04058_)``. Where rd_data[9]
+loads the read value, _03971_ is low and _04058_ high, so its new A2,
+``_04057_ & ~(status & (quality_held | quality_mute))``, gives bit 9 exactly when the read value is
+taken, and the coefficient and hold terms stay as they are.
+
+Spares and wiring
+~~~~~~~~~~~~~~~~~
+
+Cluster 52, one of the two beside ctrl_regs, has its centre 79 um from the counter gate, 136 um from
+_34828_ and 156 um from the STATUS decode (Manhattan, to the cells' origins). The fix takes eight of its
+cells:
+
+====================  ======================  ==========================================================
+spare                 cell                    use
+====================  ======================  ==========================================================
+spare_52_icg0         sg13g2_slgcp_1          copy of the counter gate: CLK on clknet_leaf_14_clk,
+                                              GATE on eco_net_340, SCE on scan_en
+spare_52_sff0         sg13g2_sdfrbpq_1        quality_held, output net u_ctrl_regs.quality_held
+spare_52_aoi1         sg13g2_a22oi_1          ``~(held & ~clear | mute & mute)``
+spare_52_inv1         sg13g2_inv_1            the flop's D
+spare_52_delay0       sg13g2_dlygate4sd3_1    the scan link to u_ctrl_regs.lock_loss[16]
+spare_52_nor0         sg13g2_nor2_1           ``~(held | mute)``
+spare_52_oai0         sg13g2_o21ai_1          ``~((eco_net_160 | nor0) & _04057_)``
+spare_52_inv0         sg13g2_inv_1            the new A2 of _34828_
+====================  ======================  ==========================================================
+
+The flop enters the scan chain of its gate's other flops ahead of u_ctrl_regs.lock_loss[16], the nearest,
+taking its SCD from lock_loss[17]. Its clock comes straight from the gate copy, without the leaf buffer
+of its neighbours, so the link to lock_loss[16] came out 25 ps short of hold at the fast corner at the
+global route estimate and takes the delay cell. Two pins move on cells of release 1.3: A2 of _34828_
+and SCD of lock_loss[16]. The edits are ``eco/seen_edits.tcl``, one pin a line, and ``eco/metal.tcl``
+runs them on the routed database with no repair, placement or fill step. A spare's input leaves its tie
+net when it is wired, and a tie net left with no load would go, its tie cell becoming an open spare.
+Routing of the changed nets (``eco/metal_route.tcl``) cures antenna violations by bridges only, and the
+stage fails if any cell, its place or its orientation differs from release 1.3.
+
+The longest new wire is the mute's, about 330 um from its flop to the cluster, beyond the reach of
+section Reach and places. It feeds paths with over 2.5 ns of slack at the global route estimate, so no
+nearer spare was needed.
+
+The release 1.4 configuration ``signoff/dmr_top_seen.toml`` keeps the ports, pins, pin order, outline,
+placement and base layers of release 1.3, and the wiring, vias and fill of TopVia1, TopMetal1, TopVia2
+and TopMetal2: the fix changes Metal1 to Metal5 and Via1 to Via4 only. Its goals are no cell added,
+removed, moved or resized, and at most 44 nets rerouted, twice the 22 nets that the edits touch.
