@@ -117,7 +117,8 @@ foreach inst [$block getInsts] {
     }
     continue
   }
-  if {[string match spare_* $register]} {
+  # A spare flop that a metal-only fix uses drives a net, and joins the tree like any register.
+  if {[string match spare_* $register] && ($pin ne "CLK" || [[$inst findITerm Q] getNet] eq "NULL")} {
     lappend faults "spare flop $register is clocked from $root"
     continue
   }

@@ -36,9 +36,14 @@ def clock_path(net):
         net = design.pins[instance].get("CLK")
 
 
+def in_use(name):
+    """A spare that a metal-only fix uses drives a net."""
+    return any(pin in ("Q", "GCLK") for pin in design.pins[name])
+
+
 def unit_of(name):
     if name.startswith("spare_"):
-        return "spare"
+        return "spare in use" if in_use(name) else "spare"
     head = name.split(".")[0]
     return head if head.startswith("u_") and head != name else "(top)"
 
@@ -66,7 +71,7 @@ for name, master in design.cells.items():
     roots[root] += 1
     level = min(len(gates), 2)
     counts[unit_of(name)][level] += 1
-    if name.startswith("spare_") and gates:
+    if name.startswith("spare_") and gates and not in_use(name):
         faults.append("spare flop %s is behind the clock gate %s" % (name, gates[0]))
 
 # REPORT

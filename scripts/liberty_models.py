@@ -215,22 +215,27 @@ def model(name, cell, delay):
 
 
 # MAIN
-parser = argparse.ArgumentParser(description="Verilog models of the Liberty cells that netlists use")
-parser.add_argument("--liberty", required=True)
-parser.add_argument("--delay", default="", help="delay of every register update, in the bench's time unit")
-parser.add_argument("--output", required=True)
-parser.add_argument("netlists", nargs="+")
-options = parser.parse_args()
+def main():
+    parser = argparse.ArgumentParser(description="Verilog models of the Liberty cells that netlists use")
+    parser.add_argument("--liberty", required=True)
+    parser.add_argument("--delay", default="", help="delay of every register update, in the bench's time unit")
+    parser.add_argument("--output", required=True)
+    parser.add_argument("netlists", nargs="+")
+    options = parser.parse_args()
 
-used = set()
-for netlist in options.netlists:
-    used.update(re.findall(r"^\s*(sg13g2_[A-Za-z0-9_]+)\s", open(netlist).read(), re.M))
-cells = read_cells(options.liberty, used)
-missing = sorted(used - set(cells))
-if missing:
-    sys.exit("liberty_models: not in the library: " + " ".join(missing))
+    used = set()
+    for netlist in options.netlists:
+        used.update(re.findall(r"^\s*(sg13g2_[A-Za-z0-9_]+)\s", open(netlist).read(), re.M))
+    cells = read_cells(options.liberty, used)
+    missing = sorted(used - set(cells))
+    if missing:
+        sys.exit("liberty_models: not in the library: " + " ".join(missing))
 
-with open(options.output, "w") as stream:
-    for name in sorted(cells):
-        stream.write(model(name, cells[name], options.delay))
-print("liberty_models: %d cells written to %s" % (len(cells), options.output))
+    with open(options.output, "w") as stream:
+        for name in sorted(cells):
+            stream.write(model(name, cells[name], options.delay))
+    print("liberty_models: %d cells written to %s" % (len(cells), options.output))
+
+
+if __name__ == "__main__":
+    main()

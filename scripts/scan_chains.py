@@ -76,15 +76,20 @@ for index in range(options.chains):
 
 # SPARE FLOPS
 # Spare flops stay off the chains, with every input on a tie-low net of their own cluster, so that they
-# sit in reset and are never clocked.
+# sit in reset and are never clocked. A spare flop that a metal-only fix uses drives a net from Q, and
+# is then on a chain like any other flop.
 def tied_low(net, cluster):
     driver, _ = design.drivers.get(net, (None, None))
     return (net is not None and net.startswith("spare_") and design.cells.get(driver) == "sg13g2_tielo"
             and driver.startswith(cluster + "_"))
 
 
-spares = [flop for flop in flops if flop.startswith("spare_")]
+used = [flop for flop in flops if flop.startswith("spare_") and design.pins[flop].get("Q") is not None]
+spares = [flop for flop in flops if flop.startswith("spare_") and flop not in used]
 held = 0
+for flop in used:
+    if flop not in placed:
+        faults.append("spare flop %s is in use and on no chain" % flop)
 for flop in spares:
     if flop in placed:
         faults.append("spare flop %s is on chain %d" % (flop, placed[flop]))
@@ -120,6 +125,8 @@ for index, (members, inverted, clock) in enumerate(chains):
     print("scan_chains: chain %2d on %-4s %5d flops%s" % (index, clock, len(members), ", inverting" if inverted else ""))
 print("scan_chains: %d of %d flops on chains" % (len(placed) - len(set(placed) & set(spares)), len(flops) - len(spares)))
 print("scan_chains: %d of %d spare flops off the chains with every input tied low" % (held, len(spares)))
+if used:
+    print("scan_chains: %d spare flops in use, %d of them on chains" % (len(used), len(set(used) & set(placed))))
 for fault in faults:
     print("scan_chains: FAULT " + fault)
 sys.exit(1 if faults else 0)
