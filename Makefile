@@ -4,6 +4,7 @@ export PDK_ROOT ?= /opt/pdk
 B := build/$(TOP)
 E := build/$(TOP)_eco
 S := build/$(TOP)_spare
+Q := build/$(TOP)_seen
 
 # The core's width and height in um, fixed at RTL freeze. Left empty, the floorplan sizes the core from
 # the synthesized area.
@@ -26,6 +27,13 @@ ECO_RTL := $(addprefix $(ECO_SRC)/,$(RTL_FILES))
 ECO_BENCH := $(addprefix $(ECO_SRC)/,$(BENCH_FILES))
 ECO_UNIT_NAMES := $(UNITS) ctrl_regs
 ECO_UNITS := $(foreach unit,$(ECO_UNIT_NAMES),$(ECO_SRC)/tests/units/$(unit)_tb.sv)
+# Release 1.4 adds STATUS.QUALITY_SEEN in metal only, on the spare cells of release 1.3. Its RTL and bench
+# changes are a second patch, applied after the first to a copy in $(Q)/src.
+SEEN_PATCH := eco/quality_seen.patch
+SEEN_SRC := $(Q)/src
+SEEN_RTL := $(addprefix $(SEEN_SRC)/,$(RTL_FILES))
+SEEN_BENCH := $(addprefix $(SEEN_SRC)/,$(BENCH_FILES))
+SEEN_UNITS := $(foreach unit,$(ECO_UNIT_NAMES),$(SEEN_SRC)/tests/units/$(unit)_tb.sv)
 SDC := constraints/common.sdc constraints/async_inputs.sdc constraints/synth.sdc constraints/func.sdc constraints/mbist.sdc constraints/shift.sdc constraints/flow.sdc
 SIGNOFF := signoff run signoff/$(TOP).toml -j 8
 
@@ -51,6 +59,9 @@ $(E)/stamps/%: FORCE
 	$(stamp)
 
 $(S)/stamps/%: FORCE
+	$(stamp)
+
+$(Q)/stamps/%: FORCE
 	$(stamp)
 
 STAMP_floorplan = $(CORE_SIZE)
@@ -86,6 +97,13 @@ $(S)/stamps/spare_report: $(S)/6_final.odb flow/setup.tcl flow/report_place.tcl 
 $(S)/stamps/spare_views: $(S)/6_final.odb flow/setup.tcl flow/views.tcl $(SDC)
 $(S)/stamps/spare_list: $(S)/6_final.odb flow/setup.tcl eco/spare_list.tcl
 $(S)/stamps/gds: $(S)/final.def flow/gds.py
+$(Q)/stamps/synth: $(SEEN_RTL) tools/synth.tcl $(SDC)
+$(Q)/stamps/metal: $(S)/6_final.odb flow/setup.tcl eco/metal.tcl eco/seen_edits.tcl $(Q)/seen_nets.log
+$(Q)/stamps/metal_route: $(Q)/1_eco_edit.odb flow/setup.tcl eco/metal_route.tcl
+$(Q)/stamps/metal_report: $(Q)/6_final.odb flow/setup.tcl flow/report_place.tcl eco/spare_report.tcl
+$(Q)/stamps/metal_views: $(Q)/6_final.odb flow/setup.tcl flow/views.tcl $(SDC)
+$(Q)/stamps/metal_list: $(Q)/6_final.odb flow/setup.tcl eco/spare_list.tcl
+$(Q)/stamps/gds: $(Q)/final.def flow/gds.py
 
 # STEPS
 # The cell and macro models come from the testbench, whose warnings are not the RTL's. The package's
@@ -146,15 +164,20 @@ $(B)/3_detail_place.png: $(B)/3_detail_place.odb flow/picture.tcl
 
 # The routed layout of the current release, small, for the documents, the cells of release 1.2's ECO in
 # their region of it, and the spare cells of release 1.3 over the whole core.
-doc/layout.png: $(S)/final.def flow/picture.tcl
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(S)/final.def PICTURE_PNG=$(S)/layout.png PICTURE_WIDTH=640 \
-	  openroad -gui -no_init flow/picture.tcl > $(S)/layout_picture.log 2>&1
-	cp $(S)/layout.png $@
+doc/layout.png: $(Q)/final.def flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(Q)/final.def PICTURE_PNG=$(Q)/layout.png PICTURE_WIDTH=640 \
+	  openroad -gui -no_init flow/picture.tcl > $(Q)/layout_picture.log 2>&1
+	cp $(Q)/layout.png $@
 
 runs/eco-1.png: $(E)/final.def $(E)/1_eco_edit.odb eco/picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(E)/final.def PICTURE_ADDED=$(E)/eco_added.txt PICTURE_PNG=$(E)/eco.png \
 	  openroad -gui -no_init eco/picture.tcl > $(E)/eco_picture.log 2>&1
 	cp $(E)/eco.png $@
+
+runs/metal-fix.png: $(Q)/final.def $(Q)/1_eco_edit.odb eco/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(Q)/final.def PICTURE_ADDED=$(Q)/metal_cells.txt PICTURE_PNG=$(Q)/metal.png \
+	  openroad -gui -no_init eco/picture.tcl > $(Q)/metal_picture.log 2>&1
+	cp $(Q)/metal.png $@
 
 runs/spare-cells.png: $(S)/final.def $(S)/views/$(TOP)_spares.txt eco/picture.tcl
 	awk '!/^#/ { print $$1 }' $(S)/views/$(TOP)_spares.txt > $(S)/spare_names.txt
@@ -228,11 +251,49 @@ eco-lint: $(ECO_SRC)/design.json
 eco-check: $(ECO_SRC)/design.json
 	signoff run signoff/$(TOP)_eco.toml -j 8 --only lock,design,bench --out build/signoff/$(TOP)_eco.check
 
+# METAL-ONLY FIX
+# Release 1.4: the patched copy, with both patches, in $(Q)/src.
+.PHONY: seen-src seen-lint seen-check
+seen-src: $(SEEN_SRC)/design.json
+
+# The RTL with both patches passes lint, and the release 1.4 configuration's design and bench checks
+# run on the copy.
+seen-lint: $(SEEN_SRC)/design.json
+	@mkdir -p $(Q)
+	verilator --lint-only -Wall -Wno-fatal -Wno-UNUSEDPARAM -Wno-SYNCASYNCNET --top-module $(TOP) $(SEEN_RTL) \
+	  tb/sram_preload_pkg.sv $(SIM_MODELS) \
+	  > $(Q)/lint.log 2>&1 \
+	  || { cat $(Q)/lint.log; exit 1; }
+	@! grep -A4 -E '^%(Warning|Error)[^:]*: $(SEEN_SRC)/rtl/' $(Q)/lint.log
+
+seen-check: $(SEEN_SRC)/design.json
+	signoff run signoff/$(TOP)_seen.toml -j 8 --only lock,design,bench --out build/signoff/$(TOP)_seen.check
+
+$(SEEN_SRC)/design.json $(SEEN_RTL) $(SEEN_BENCH) $(SEEN_UNITS) &: $(ECO_PATCH) $(SEEN_PATCH) eco/prepare.py design.json \
+  $(RTL_FILES) $(BENCH_FILES) $(SIM_MODELS) $(wildcard tests/units/*_tb.sv)
+	python3 eco/prepare.py --patch $(ECO_PATCH) --patch $(SEEN_PATCH) --out $(SEEN_SRC)
+
+.PHONY: seen seen-views
+# The functions that the fix assumes of the nets it joins, on the netlist of release 1.3, ahead of the
+# edits.
+$(Q)/seen_nets.log: $(S)/final.def eco/seen_nets.py scripts/netlist.py scripts/liberty_models.py
+	@mkdir -p $(@D)
+	python3 eco/seen_nets.py --netlist $(S)/final.v --liberty $(CHECK_LIBERTY) > $@.new || { cat $@.new; exit 1; }
+	mv $@.new $@
+	@tail -1 $@
+
+seen: $(Q)/final.def $(Q)/final.gds $(Q)/6_final.rpt $(Q)/views/$(TOP)_spares.txt doc/layout.png runs/metal-fix.png
+
+seen-views: $(Q)/views/$(TOP).lef $(foreach corner,$(VIEW_CORNERS),$(Q)/views/$(TOP)_$(corner).lib) $(Q)/views/$(TOP)_spares.txt
+
+$(Q)/final.gds: $(Q)/stamps/gds
+	$(call merge_gds,$(Q))
+
 # SPARE CELLS
 # Release 1.3: spare clusters on the routed database of release 1.2, in $(S) as the rules in tools/ give
 # the stages, with a hand-off list of the spares beside the other views.
 .PHONY: spare
-spare: $(S)/final.def $(S)/final.gds $(S)/6_final.rpt $(S)/views/$(TOP)_spares.txt doc/layout.png runs/spare-cells.png
+spare: $(S)/final.def $(S)/final.gds $(S)/6_final.rpt $(S)/views/$(TOP)_spares.txt runs/spare-cells.png
 
 $(S)/final.gds: $(S)/stamps/gds
 	$(call merge_gds,$(S))
@@ -253,10 +314,10 @@ equivalence: $(B)/equivalence/report.json
 # routed design with its extracted parasitics, also when its verdict is not PASS. Its printout stays
 # beside its folder, and the summary judges both. A failed check would leave the .pass file and report of
 # an earlier run in place, so those are removed first. SIGNOFF_OUT and SIGNOFF_ONLY serve short trials,
-# which end in a PARTIAL verdict and so fail too. The default is release 1.3, the spare layout with its
-# own configuration and the patched design and bench of release 1.2, and also runs the testbench of
-# release 1.1, as locked, on its netlist; RELEASE=1.2 and RELEASE=1.1 sign off those releases alone.
-RELEASE ?= 1.3
+# which end in a PARTIAL verdict and so fail too. The default is release 1.4, the metal-only fix with its
+# own configuration and the design and bench with both patches, and also runs the testbench of release
+# 1.1, as locked, on its netlist; RELEASE=1.3, 1.2 and 1.1 sign off those releases alone.
+RELEASE ?= 1.4
 ifeq ($(RELEASE),1.1)
 SIGNOFF_NAME := $(TOP)
 SIGNOFF_LAYOUT := $(B)
@@ -271,12 +332,19 @@ SIGNOFF_STAGE := eco_final
 SIGNOFF_SOURCES := $(ECO_SRC)/design.json
 SIGNOFF_OVERRIDES := CHECK_RTL="$(ECO_RTL)" CHECK_BENCH="$(ECO_BENCH)"
 SIGNOFF_LOCKED := $(foreach test,$(TESTS),locked_$(test)=build/checks/$(SIGNOFF_STAGE)/$(test).locked)
-else
+else ifeq ($(RELEASE),1.3)
 SIGNOFF_NAME := $(TOP)_spare
 SIGNOFF_LAYOUT := $(S)
 SIGNOFF_STAGE := spare_final
 SIGNOFF_SOURCES := $(ECO_SRC)/design.json $(S)/views/$(TOP)_spares.txt
 SIGNOFF_OVERRIDES := CHECK_RTL="$(ECO_RTL)" CHECK_BENCH="$(ECO_BENCH)"
+SIGNOFF_LOCKED := $(foreach test,$(TESTS),locked_$(test)=build/checks/$(SIGNOFF_STAGE)/$(test).locked)
+else
+SIGNOFF_NAME := $(TOP)_seen
+SIGNOFF_LAYOUT := $(Q)
+SIGNOFF_STAGE := metal_final
+SIGNOFF_SOURCES := $(SEEN_SRC)/design.json $(Q)/views/$(TOP)_spares.txt
+SIGNOFF_OVERRIDES := CHECK_RTL="$(SEEN_RTL)" CHECK_BENCH="$(SEEN_BENCH)"
 SIGNOFF_LOCKED := $(foreach test,$(TESTS),locked_$(test)=build/checks/$(SIGNOFF_STAGE)/$(test).locked)
 endif
 SIGNOFF_OUT ?= build/signoff/$(SIGNOFF_NAME)
@@ -390,7 +458,7 @@ $(C)/clock_skew_%.pass: $(C)/layout.def $(CHECK_CORNER_PARASITICS) scripts/clock
 # Outline, utilization, macros, pin sides and layers on the stage's DEF. The routed one is also held to
 # the frozen core size and die area.
 $(C)/outline.pass: $(C)/layout.def scripts/check_floorplan.py
-	python3 scripts/check_floorplan.py $(if $(filter final 6_final eco_final spare_final,$(CHECK_STAGE)),--routed) $(C)/layout.def \
+	python3 scripts/check_floorplan.py $(if $(filter final 6_final eco_final spare_final metal_final,$(CHECK_STAGE)),--routed) $(C)/layout.def \
 	  > $(C)/outline.rpt 2>&1 || { cat $(C)/outline.rpt; exit 1; }
 	@cat $(C)/outline.rpt
 	@touch $@

@@ -5,9 +5,9 @@ import subprocess
 import sys
 from pathlib import Path
 
-parser = argparse.ArgumentParser(description="Copy the design and its benches, apply the ECO patch to the copy, "
-                                 "and point the copy's design.json at it")
-parser.add_argument("--patch", required=True)
+parser = argparse.ArgumentParser(description="Copy the design and its benches, apply the ECO patches to the copy "
+                                 "in order, and point the copy's design.json at it")
+parser.add_argument("--patch", required=True, action="append")
 parser.add_argument("--out", required=True, help="folder of the copy, under the project root")
 args = parser.parse_args()
 
@@ -19,12 +19,13 @@ for folder in ("rtl", "tb", "tests"):
     shutil.copytree(folder, out / folder, copy_function=shutil.copy)
 shutil.copy("design.json", out / "design.json")
 
-result = subprocess.run(["patch", "-p1", "--batch", "--forward", "--no-backup-if-mismatch", "-d", str(out),
-                         "-i", str(Path(args.patch).resolve())], capture_output=True, text=True)
-print(result.stdout, end="")
-if result.returncode != 0 or list(out.rglob("*.rej")) or list(out.rglob("*.orig")):
-    print(result.stderr, end="")
-    sys.exit("prepare: %s does not apply cleanly" % args.patch)
+for patch in args.patch:
+    result = subprocess.run(["patch", "-p1", "--batch", "--forward", "--no-backup-if-mismatch", "-d", str(out),
+                             "-i", str(Path(patch).resolve())], capture_output=True, text=True)
+    print(result.stdout, end="")
+    if result.returncode != 0 or list(out.rglob("*.rej")) or list(out.rglob("*.orig")):
+        print(result.stderr, end="")
+        sys.exit("prepare: %s does not apply cleanly" % patch)
 
 # Paths in design.json count from the project root, so the copy's own files get the copy's folder.
 design = json.load(open(out / "design.json"))
