@@ -83,6 +83,13 @@ proc move_pin {name pin net} {
   rewire $iterm $net
 }
 
+# The existing paths from the registers whose outputs gain a load, before the edits.
+set sources [get_pins -of_objects [get_cells {u_ctrl_regs.quality_mute$_DFFE_PP0P_ u_ctrl_regs.lock_loss\[17\]$_DFFE_PP0P_}] -filter "direction == output"]
+estimate_parasitics -global_routing
+puts "metal: paths from the registers that gain a load, before the edits"
+report_checks -from $sources -path_delay max -scene slow -format end -group_path_count 4
+report_checks -from $sources -path_delay min -scene fast -format end -group_path_count 4
+
 global_route -start_incremental
 source eco/seen_edits.tcl
 
@@ -126,8 +133,14 @@ estimate_parasitics -global_routing
 puts [format "metal: setup worst slack (slow) %.3f ns, hold worst slack (fast) %.3f ns, (slow) %.3f ns" \
   [sta::worst_slack -max -scene slow] [sta::worst_slack -min -scene fast] [sta::worst_slack -min -scene slow]]
 set ends [get_pins {spare_52_sff0/D spare_52_sff0/SCD u_ctrl_regs.lock_loss\[16\]$_DFFE_PP0P_/SCD u_ctrl_regs.rd_data\[9\]$_DFFE_PP0P_/D}]
+foreach pin {spare_52_sff0/CLK u_ctrl_regs.lock_loss\[16\]$_DFFE_PP0P_/CLK} {
+  puts [format "metal: latest clock arrival at %s %.3f ns" $pin [get_property [get_pins $pin] arrival_max_rise]]
+}
 report_checks -to $ends -path_delay max -scene slow -format end -group_path_count 4
 report_checks -to $ends -path_delay min -scene fast -format end -group_path_count 4
+puts "metal: paths from the registers that gain a load, after the edits"
+report_checks -from $sources -path_delay max -scene slow -format end -group_path_count 4
+report_checks -from $sources -path_delay min -scene fast -format end -group_path_count 4
 
 if {[base_layers] ne $base} { error "metal: the edits changed a cell or its place" }
 save_stage 1_eco_edit

@@ -90,16 +90,21 @@ def pin_net(instance, pin):
 
 
 # STRUCTURE
+# The new flop's leaf hangs on the counter gate's tree one level above the leaves, on the net that feeds
+# the leaf of lock_loss[16], its neighbour in the chain.
 gate = "u_ctrl_regs.u_gate_counter.u_cell"
 flop = "u_ctrl_regs.rd_data[9]$_DFFE_PP0P_"
+neighbour = "u_ctrl_regs.lock_loss[16]$_DFFE_PP0P_"
+leaf = netlist.drivers.get(pin_net(neighbour, "CLK"), ("", ""))[0]
+trunk = netlist.drivers.get("clknet_2_0__f__00376_", ("", ""))[0]
+root = netlist.drivers.get(pin_net(trunk, "A"), ("", ""))[0]
 for text, ok in [
-    ("eco_net_340 is the counter gate's enable", pin_net(gate, "GATE") == "eco_net_340"),
-    ("clknet_leaf_14_clk is the counter gate's clock and has no other load",
-     pin_net(gate, "CLK") == "clknet_leaf_14_clk" and len(netlist.loads.get("clknet_leaf_14_clk", [])) == 1),
+    ("clknet_2_0__f__00376_ feeds the leaf of lock_loss[16]", pin_net(leaf, "A") == "clknet_2_0__f__00376_"),
+    ("clknet_2_0__f__00376_ lies two buffers below the counter gate",
+     pin_net(root, "A") == pin_net(gate, "GCLK") and netlist.cells.get(trunk, "").startswith("sg13g2_buf")),
     ("_34828_ drives the D input of rd_data[9] and takes _04057_ on A2",
      pin_net("_34828_", "Y") == pin_net(flop, "D") and pin_net("_34828_", "A2") == "_04057_"),
-    ("lock_loss[16] takes its scan input from lock_loss[17]",
-     pin_net("u_ctrl_regs.lock_loss[16]$_DFFE_PP0P_", "SCD") == "u_ctrl_regs.lock_loss[17]"),
+    ("lock_loss[16] takes its scan input from lock_loss[17]", pin_net(neighbour, "SCD") == "u_ctrl_regs.lock_loss[17]"),
 ]:
     claim(text, ok, 16)
 
@@ -108,6 +113,8 @@ value = simulate({}, 1)
 mute = "u_ctrl_regs.quality_mute$_DFFE_PP0P_"
 claim("net14501 is the scan enable of the quality mute flop", value("net14501") == value(pin_net(mute, "SCE")), WIDTH)
 claim("net9356 is the reset of the quality mute flop", value("net9356") == value(pin_net(mute, "RESET_B")), WIDTH)
+claim("clknet_2_0__f__00376_ carries the counter gate's clock", value("clknet_2_0__f__00376_") == value(pin_net(gate, "GCLK")),
+      WIDTH)
 
 # STATUS DECODE
 chance = random.Random(2)
@@ -125,7 +132,15 @@ clear = equals(value, bits)
 claim("_01202_ is the inverse of clear_counters", value("_01202_") == ~clear & ALL, bin(clear).count("1"))
 
 # READ VALUE, BIT 9
-# Where rd_data[9] loads the read value (_03971_ low), _04057_ must be its inverse and _04058_ high.
+# rd_data[9] loads the read value (_03971_ low) in state READ (2) with no reset request and a register
+# address, and nowhere else. There _04057_ must be its inverse and _04058_ high, so that a new term at
+# A2 of _34828_ reaches rd_data[9] only with the read value.
+read_state = {"u_ctrl_regs.state[0]": 0, "u_ctrl_regs.state[1]": 1, "u_ctrl_regs.state[2]": 0,
+              "u_core_reset.req": 0, "u_axi_reset.req": 0}
+value = simulate(biased(chance, read_state), 5)
+load = ~value("_03971_") & ALL
+claim("_03971_ is low only in state READ with no reset request", load & ~equals(value, read_state) & ALL == 0,
+      bin(load).count("1"))
 terms = {
     0x000: None,
     0x008: "u_ctrl_regs.train_step[1]",
@@ -139,8 +154,7 @@ terms = {
 }
 for address in (0x000, 0x004, 0x008, 0x00C, 0x010, 0x014, 0x018, 0x01C, 0x020, 0x024, 0x028, 0x02C, 0x030, 0x034, 0x038):
     bits = address_bits(address)
-    bits.update({"u_ctrl_regs.state[0]": 0, "u_ctrl_regs.state[1]": 1, "u_ctrl_regs.state[2]": 0,
-                 "u_core_reset.req": 0, "u_axi_reset.req": 0})
+    bits.update(read_state)
     value = simulate(biased(chance, bits), address)
     if address == 0x000:
         read = ALL
@@ -148,10 +162,10 @@ for address in (0x000, 0x004, 0x008, 0x00C, 0x010, 0x014, 0x018, 0x01C, 0x020, 0
         read = value(terms[address])
     else:
         read = 0
-    load = ~value("_03971_") & equals(value, address_bits(address))
+    load = equals(value, bits)
     hits = bin(load).count("1")
-    ok = (value("_04057_") ^ ~read) & load == 0 and ~value("_04058_") & load == 0
-    claim("at address 0x%03X, _04057_ is the inverse of read value bit 9 where rd_data[9] loads it" % address, ok, hits)
+    ok = value("_03971_") & load == 0 and (value("_04057_") ^ ~read) & load == 0 and ~value("_04058_") & load == 0
+    claim("at address 0x%03X in READ, rd_data[9] loads the read value and _04057_ is its inverse" % address, ok, hits)
 
 print("seen_nets: %d of the fix's assumptions fail" % failures)
 sys.exit(1 if failures else 0)

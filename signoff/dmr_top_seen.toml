@@ -4,7 +4,7 @@ related_clocks = [["clk", "aclk"]]
 
 # Release 1.4 adds STATUS.QUALITY_SEEN to release 1.3 in metal only: the design and bench are the copy
 # with both patches in build/dmr_top_seen/src, the synthesized netlist is that copy's, and the layout is
-# the spare layout of release 1.3 with nine spares rewired.
+# the spare layout of release 1.3 with seven spares rewired.
 [files]
 synth = "build/dmr_top_seen/synth/synth.v"
 def = "build/dmr_top_seen/final.def"
@@ -160,7 +160,7 @@ text = ["start_index <= (rounded_index > 10'(dmr_pkg::DATA_SEGMENTS - 1)) ? 9'd0
 reason = "frame lock always rises in output segment 259, 54 segments behind the field sync, so the rounded start is data segment 260 and never wraps past 311"
 
 # FAULTS
-# Each breaks the state check or the mute of tcm_enc, which only the unit bench reaches.
+# The first three break the state check or the mute of tcm_enc, which only the unit bench reaches.
 [[fault]]
 patch = "tests/faults/tcm_repair_lost.patch"
 command = "make units"
@@ -174,6 +174,13 @@ says = "BENCH FAIL"
 [[fault]]
 patch = "tests/faults/tcm_unmute_without_refill.patch"
 command = "make units"
+says = "BENCH FAIL"
+
+# A clear of the counters that wins over a holding mute differs only at the edge at which the mute clears,
+# which only the ctrl_regs unit bench can place.
+[[fault]]
+patch = "tests/faults/quality_seen_clear_wins.patch"
+command = "make seen-units"
 says = "BENCH FAIL"
 
 # METAL-ONLY FIX
@@ -204,4 +211,4 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 44
+max = 40
