@@ -18,7 +18,10 @@ of release 1.2, worked through the requirements and the changed specification
 alone, before its RTL was reviewed or its testbench written. Rows T1 to T8
 came from a review of the spare cells of release 1.3, worked through the
 requirements and the changed specification alone, with the kit's Liberty for
-the numbers. Each fix is now part of the dmr_top specification, dmr_top
+the numbers. Rows M1 to M6 came from a review of the metal-only fix of
+release 1.4, worked through the requirements, the changed specification, the
+edits and release 1.3's routed netlist, after a first layout of the fix and
+before its testbench was written. Each fix is now part of the dmr_top specification, dmr_top
 interface or dmr_top integration.
 
 .. list-table::
@@ -731,6 +734,63 @@ interface or dmr_top integration.
      - The integration notes ask for dont_touch on ``spare_*`` downstream and
        no longer place the spares in the abstract. A fix clears the mark on
        the spare and tie net it uses.
+     - Documented only.
+   * - M1
+     - The first layout clocked the new flop from the cluster's clock gate
+       as a copy of the counter gate. That gate drives its flops through two
+       levels of sg13g2_buf_8 and a leaf, which the copy skips, so the flop
+       was clocked about 0.5 ns before its neighbours (required time 9.74
+       against 10.23 ns on their scan pins), beyond the 0.3 ns that the
+       clock tree check allows.
+     - high
+     - The flop takes the cluster's buf_4 as its own leaf on
+       clknet_2_0__f__00376_, one level above the leaves, and the clock gate
+       stays a spare. Section Ties and flops allows a gate copy only where a
+       gate has no tree below it.
+     - Own clock tree check at both corners on the release 1.4 layout; the
+       first layout is its failing input.
+   * - M2
+     - No test read STATUS bit 9: the patch added only its bit number to the
+       model package, so a rule without the clear, or a bit that reads the
+       held copy alone, would pass every bench.
+     - high
+     - Checks of QUALITY_SEEN in the ctrl_regs unit bench and in the top
+       bench's quality mute runs.
+     - The unit and top benches of release 1.4, each seen failing on RTL
+       with a wrong rule.
+   * - M3
+     - The check of the joined nets took "rd_data[9] loads" from the same
+       gate that the fix relies on, so it could not show the new term acting
+       while rd_data[9] holds, and the sign-off equivalence checks compare
+       with scan_en low only, which leaves the scan wiring of the fix unproved.
+     - medium
+     - The check also holds that _03971_ is low only in READ with no reset
+       request, and loads in READ at every register address. Scan shift runs
+       on the release 1.4 netlist.
+     - eco/seen_nets.py before the edits; own scan shift check.
+   * - M4
+     - The mute's new wire of about 330 um lies beyond the reach, and adds
+       about 64 fF to the mute flop, whose existing paths were not timed.
+     - low
+     - The fix stage reports the paths from the flops whose outputs gain a
+       load before and after the edits, and the specification gives the
+       figures (worst +3.68 to +3.26 ns at the global route estimate).
+     - The fix stage's log and the sign-off slack check.
+   * - M5
+     - The router may use TopMetal1, which the configuration keeps frozen,
+       for a new wire or an antenna bridge.
+     - low
+     - Routing stays on the layers of release 1.3. Lowering the top layer to
+       Metal5 made the router route anew the 91 nets with wire above it, so
+       the frozen layers are left to catch any use of TopMetal1.
+     - Frozen check of the layers in the release 1.4 configuration.
+   * - M6
+     - The CTRL table and the CLEAR_COUNTERS paragraph did not say that the
+       clear also clears QUALITY_SEEN, and the configuration's comment
+       counted nine spares.
+     - low
+     - Both interface texts name QUALITY_SEEN, and the comment gives the
+       count of the final edits.
      - Documented only.
 
 Most rows rest on a bench run that compares the output with the bit-exact

@@ -190,7 +190,8 @@ bit     CTRL field      reset  meaning
                                does not wait for the refill while set
 2       MUTE            0      forces uc_sample to 0
 3       TRAIN_ENABLE    1      takes the known field sync symbols as reference
-8       CLEAR_COUNTERS  0      writing 1 clears every counter, reads 0
+8       CLEAR_COUNTERS  0      writing 1 clears every counter and
+                               STATUS.QUALITY_SEEN, reads 0
 ======  ==============  =====  =====================================================
 
 ======  ==================================  =====
@@ -213,12 +214,14 @@ bit     STATUS field     meaning
 6       MBIST_FAIL       same as mbist_fail
 7       OUTPUT_STARTED   the output side has started since the last lock
 8       QUALITY_MUTE     the quality mute holds
-9       QUALITY_SEEN     the quality mute holds or has held since the last
-                         clear (release 1.4), below
+9       QUALITY_SEEN     the quality mute holds, or has held since reset or
+                         the last CLEAR_COUNTERS that found it clear
+                         (release 1.4), below
 ======  ===============  ==================================================
 
 CLEAR_COUNTERS clears RS_CORRECTED, RS_UNCORRECTABLE, ENC_MISMATCH and
-LOCK_LOSS. It leaves MSE and MBIST_FAIL_MAP alone. A codeword adds its number
+LOCK_LOSS, and from release 1.4 STATUS.QUALITY_SEEN unless the quality mute
+holds (section Quality mute). It leaves MSE and MBIST_FAIL_MAP alone. A codeword adds its number
 of corrected bytes (0 to 10) to RS_CORRECTED or, when the decoder finds more
 than 10 errors, 1 to RS_UNCORRECTABLE. MBIST_FAIL_MAP clears when a BIST run
 starts.

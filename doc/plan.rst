@@ -1175,15 +1175,16 @@ a signal net, a supply or another cluster. Outputs are left unconnected.
 - A leaf of the clock tree may take a spare flop only while its driver keeps the clock slew at the
   typical corner within sign-off's 150 ps. A clock gate with eight flops on its leaf reaches that limit
   with about 11 fF more, some 40 um of wire, so a spare flop of another cluster can rarely join a leaf.
-- Release 1.4 therefore clocks the spare flops of a gated clock through the cluster's own clock gate,
-  as a copy of the gate whose flops they join: CLK on that gate's clock input net, GATE on its enable
-  net and SCE on the scan-enable net, so that the new flops shift like their neighbours. Its output
-  reaches the flops inside the cluster (about 30 fF, 133 ps at the typical corner). A flop of an ungated
-  clock takes the cluster's sg13g2_buf_4 as its leaf, its input on a clock net with room under the
-  fanout limit of 8 and the slew limit. Neither needs a new cell, and both leave every existing leaf as
-  it is. RESET_B goes to the unit's reset net, SCE to the nearest scan-enable net, and the flop enters
-  the scan chain of its clock ahead of the nearest scan flop, with the delay cell on the link where
-  hold at the fast corner needs it.
+- A new flop takes the cluster's sg13g2_buf_4 as its own leaf, its input on the net one level above the
+  leaves of the clock it joins (for a gated clock, a net of that gate's own tree), with room under the
+  fanout limit of 8 and the slew limit. The flop then sits at the depth of its neighbours and shifts as
+  they do. Only where a gate drives its flops without a tree below it does the cluster's own clock gate
+  serve instead, as a copy of that gate: CLK on its clock input net, GATE on its enable net and SCE on
+  the scan-enable net. A copy skips the buffers of a tree below the original, so a flop on it would be
+  clocked early by their delay. Neither way needs a new cell, and both leave every existing leaf as it
+  is. RESET_B goes to the unit's reset net, SCE to the nearest scan-enable net, and the flop enters the
+  scan chain of its clock ahead of the nearest scan flop, with the delay cell on the link where hold at
+  the fast corner needs it.
 
 Every spare instance and net is named ``spare_NN_ROLEk`` (instances, such as ``spare_07_sff1``) or
 ``spare_NN_lok`` (tie nets), with NN the cluster, so that a later fix and the ``[frozen]`` exceptions
@@ -1224,7 +1225,7 @@ Metal-only fixes
 
 Release 1.4 keeps every cell of release 1.3 and its place, filler cells included, so that the base
 layers stay as they are. The flow draws no metal fill, so the filler cells are all the fill there is. A
-fix changes only the routing layers, Metal1 to TopMetal1 with Via1 to TopVia1, outside the cells' own
+fix changes only the routing layers, at most Metal1 to TopMetal1 with Via1 to TopVia1, outside the cells' own
 shapes. It finds the nearest free spare of each kind it needs by query of the database or the hand-off
 list: an instance named ``spare_*`` of that cell whose output is still unconnected, sorted by distance
 from the logic it joins. It disconnects the spare's inputs from their tie net, connects them and the
@@ -1259,19 +1260,19 @@ output and input port free, compares each net with the wanted function, and ``ec
 that check for every net the fix uses before the edits run, with the registers of each case held at its
 values in half of 4,096 samples. The sign-off equivalence checks prove the result.
 
-====================  ======================================================================
-net                   function in release 1.3
-====================  ======================================================================
-eco_net_160           ~(address = 0x00C), the STATUS decode that ECO 1 built for bit 8
-_01202_               ~clear_counters, the inverse of the and4 of data[8], write_now, the
-                      CTRL decode and strobe[1]
-_04057_               ~read_value[9] wherever rd_data[9] loads the read value, at the A2
-                      input of the o21ai _34828_, whose output is the D input of rd_data[9]
-eco_net_340           the enable of the counter gate (its GATE pin)
-clknet_leaf_14_clk    the clock leaf of the counter gate, which drives it alone
-net14501, net9356     scan_en and the ctrl_regs reset, nets with room under the fanout limit
-                      of 8 beside the cluster
-====================  ======================================================================
+=====================  =====================================================================
+net                    function in release 1.3
+=====================  =====================================================================
+eco_net_160            ~(address = 0x00C), the STATUS decode that ECO 1 built for bit 8
+_01202_                ~clear_counters, the inverse of the and4 of data[8], write_now, the
+                       CTRL decode and strobe[1]
+_04057_                ~read_value[9] wherever rd_data[9] loads the read value, at the A2
+                       input of the o21ai _34828_, whose output is the D input of rd_data[9]
+clknet_2_0__f__00376_  the counter gate's clock two buffers below the gate, which feeds the leaf
+                       of lock_loss[16] and three other leaves
+net14501, net9356      scan_en and the ctrl_regs reset, nets with room under the fanout limit
+                       of 8 beside the cluster
+=====================  =====================================================================
 
 The new term enters at A2 of _34828_, which computes ``~((_03971_ | A2) & _04058_)``. Where rd_data[9]
 loads the read value, _03971_ is low and _04058_ high, so its new A2,
@@ -1282,38 +1283,44 @@ Spares and wiring
 ~~~~~~~~~~~~~~~~~
 
 Cluster 52, one of the two beside ctrl_regs, has its centre 79 um from the counter gate, 136 um from
-_34828_ and 156 um from the STATUS decode (Manhattan, to the cells' origins). The fix takes eight of its
+_34828_ and 156 um from the STATUS decode (Manhattan, to the cells' origins). The fix takes seven of its
 cells:
 
 ====================  ======================  ==========================================================
 spare                 cell                    use
 ====================  ======================  ==========================================================
-spare_52_icg0         sg13g2_slgcp_1          copy of the counter gate: CLK on clknet_leaf_14_clk,
-                                              GATE on eco_net_340, SCE on scan_en
+spare_52_clkbuf0      sg13g2_buf_4            leaf of the new flop on clknet_2_0__f__00376_
 spare_52_sff0         sg13g2_sdfrbpq_1        quality_held, output net u_ctrl_regs.quality_held
 spare_52_aoi1         sg13g2_a22oi_1          ``~(held & ~clear | mute & mute)``
 spare_52_inv1         sg13g2_inv_1            the flop's D
-spare_52_delay0       sg13g2_dlygate4sd3_1    the scan link to u_ctrl_regs.lock_loss[16]
 spare_52_nor0         sg13g2_nor2_1           ``~(held | mute)``
 spare_52_oai0         sg13g2_o21ai_1          ``~((eco_net_160 | nor0) & _04057_)``
 spare_52_inv0         sg13g2_inv_1            the new A2 of _34828_
 ====================  ======================  ==========================================================
 
-The flop enters the scan chain of its gate's other flops ahead of u_ctrl_regs.lock_loss[16], the nearest,
-taking its SCD from lock_loss[17]. Its clock comes straight from the gate copy, without the leaf buffer
-of its neighbours, so the link to lock_loss[16] came out 25 ps short of hold at the fast corner at the
-global route estimate and takes the delay cell. Two pins move on cells of release 1.3: A2 of _34828_
-and SCD of lock_loss[16]. The edits are ``eco/seen_edits.tcl``, one pin a line, and ``eco/metal.tcl``
-runs them on the routed database with no repair, placement or fill step. A spare's input leaves its tie
-net when it is wired, and a tie net left with no load would go, its tie cell becoming an open spare.
-Routing of the changed nets (``eco/metal_route.tcl``) cures antenna violations by bridges only, and the
-stage fails if any cell, its place or its orientation differs from release 1.3.
+The counter gate drives its 138 flops through two levels of buffers and 18 leaves (16 of the tree and
+two that ECO 1 added), so the new flop takes the cluster's buf_4 as a leaf of its own beside those of its neighbours
+(section Ties and flops). Its clock arrives 39 ps before that of lock_loss[16] at the global route
+estimate. A first layout clocked it from the cluster's clock gate as a copy of the counter gate: that
+skipped three levels of buffers and clocked it about 0.5 ns early, which the clock tree check does not
+allow, and its scan link needed the delay cell for hold. The flop enters the scan chain of its gate's
+other flops ahead of u_ctrl_regs.lock_loss[16], the nearest, taking its SCD from lock_loss[17]. Two pins
+move on cells of release 1.3: A2 of _34828_ and SCD of lock_loss[16]. The edits are
+``eco/seen_edits.tcl``, one pin a line, and ``eco/metal.tcl`` runs them on the routed database with no
+repair, placement or fill step. A spare's input leaves its tie net when it is wired, and a tie net left
+with no load would go, its tie cell becoming an open spare. Routing of the changed nets
+(``eco/metal_route.tcl``) keeps the layers of release 1.3, Metal2 to TopMetal1, because a lower top layer
+makes the router route anew every net with wire above it (91 nets in a trial). It cures antenna
+violations by bridges only, and the stage fails if any cell, its place or its orientation differs from
+release 1.3.
 
 The longest new wire is the mute's, about 330 um from its flop to the cluster, beyond the reach of
-section Reach and places. It feeds paths with over 2.5 ns of slack at the global route estimate, so no
-nearer spare was needed.
+section Reach and places, so the fix was timed before it was made. It adds about 64 fF to the mute
+flop's output, and the mute's existing paths lose 0.42 ns at the global route estimate (worst,
+u_rrc.uc_sample[6], +3.68 to +3.26 ns). The new paths keep over 2.5 ns of setup slack and 0.17 ns of
+hold slack at the fast corner there, so no nearer spare was needed.
 
 The release 1.4 configuration ``signoff/dmr_top_seen.toml`` keeps the ports, pins, pin order, outline,
 placement and base layers of release 1.3, and the wiring, vias and fill of TopVia1, TopMetal1, TopVia2
 and TopMetal2: the fix changes Metal1 to Metal5 and Via1 to Via4 only. Its goals are no cell added,
-removed, moved or resized, and at most 44 nets rerouted, twice the 22 nets that the edits touch.
+removed, moved or resized, and at most 40 nets rerouted, twice the 20 nets that the edits touch.
