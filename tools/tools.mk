@@ -277,6 +277,8 @@ $(S)/views/$(TOP)_spares.txt: $(S)/stamps/spare_list
 # METAL-ONLY FIX OF RELEASE 1.4
 # The rewiring of spares on the routed database of release 1.3, the detailed route of the rewired nets,
 # and the report, list and view stages of release 1.3, in $(Q).
+# The router cures antenna violations of the rewired nets by metal bridges alone, adding no cell.
+export METAL_ROUTE_OPTIONS := -bridge_antennas
 define metal_stage
 	BUILD_DIR=$(Q) METAL_START=$(S)/6_final.odb $(PNR) -exit $(1) > $(Q)/$(2).log 2>&1 || { tail -20 $(Q)/$(2).log; exit 1; }
 	@! grep -E '$(PNR_LOST)' $(Q)/$(2).log
