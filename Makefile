@@ -66,6 +66,7 @@ $(Q)/stamps/%: FORCE
 
 STAMP_floorplan = $(CORE_SIZE)
 STAMP_cts = $(CTS_OPTIONS)
+STAMP_metal_route = $(METAL_ROUTE_OPTIONS)
 $(B)/stamps/synth: $(RTL_FILES) tools/synth.tcl $(SDC)
 $(B)/stamps/floorplan: $(B)/synth/synth.v flow/setup.tcl flow/floorplan.tcl $(SDC)
 $(B)/stamps/scan_swap: $(B)/1_floorplan.odb flow/setup.tcl flow/scan_swap.tcl

@@ -3,10 +3,13 @@ set ::clock_tree_built 1
 load_stage 1_eco_edit
 
 # DETAILED ROUTE
-# Only the rewired nets lack wiring. Antenna violations are cured by bridges to another layer, since a
-# diode or repeater is a new cell, and the fill stays as it was.
+# Only the rewired nets lack wiring. Antenna violations may be cured by bridges to another layer only,
+# since a diode or repeater is a new cell, and the fill stays as it was. The router's own option for
+# that comes from the tool rules.
 set_routing_layers -signal Metal2-TopMetal1
-detailed_route -bridge_antennas -output_drc $build/5_route.drc -verbose 1
+set route_options {}
+if {[info exists ::env(METAL_ROUTE_OPTIONS)]} { set route_options $::env(METAL_ROUTE_OPTIONS) }
+detailed_route {*}$route_options -output_drc $build/5_route.drc -verbose 1
 check_antennas -report_file $build/5_route.antenna
 
 set block [ord::get_db_block]
