@@ -39,6 +39,26 @@ dmr_top_eco,setup_slack_ns,1.03405
 dmr_top_eco,synth_cells,41773
 dmr_top_eco,timed_endpoints,85874
 dmr_top_eco,wire_length_um,3.04352e+06
+dmr_top_seen,bench_cycles,99000
+dmr_top_seen,bench_cycles_per_symbol,11
+dmr_top_seen,bench_fe_error_latency_cycles,6
+dmr_top_seen,bench_mbist_cycles,10252
+dmr_top_seen,bench_output_latency_cycles,5
+dmr_top_seen,bench_steady_from_ns,415209
+dmr_top_seen,bench_steady_to_ns,836068
+dmr_top_seen,cell_area_um2,1.09536e+06
+dmr_top_seen,core_area_um2,3.19977e+06
+dmr_top_seen,die_area_um2,3.28013e+06
+dmr_top_seen,excepted_endpoints,13670
+dmr_top_seen,exceptions,9
+dmr_top_seen,hold_slack_ns,0.086113
+dmr_top_seen,max_delays_ns,58.4459
+dmr_top_seen,period_ns,8.4459
+dmr_top_seen,power_mw,26.273
+dmr_top_seen,setup_slack_ns,1.02667
+dmr_top_seen,synth_cells,41683
+dmr_top_seen,timed_endpoints,85883
+dmr_top_seen,wire_length_um,3.0629e+06
 dmr_top_spare,bench_cycles,99000
 dmr_top_spare,bench_cycles_per_symbol,11
 dmr_top_spare,bench_fe_error_latency_cycles,6
