@@ -277,3 +277,9 @@ Release 1.3
 
 The closing run F19 of release 1.3, on the spare layout, is in the record Spare cells of release 1.3,
 and the release bars F20 in the record Release 1.3.
+
+Release 1.4
+-----------
+
+The closing run F25 of release 1.4, on the metal-only fix, is in the record Metal-only fix of release 1.4,
+and the release bars F26 in the record Release 1.4.

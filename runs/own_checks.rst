@@ -555,3 +555,38 @@ spare stage (``eco/spare_report.tcl``) runs release 1.2's report and admits only
 finding of unclocked register pins, and only while every pin it lists is a spare flop's clock. A copy of
 the spare layout with the clock pin of ``u_rs.decoded`` disconnected failed it. No own check counts the
 loads on the tie nets; sign-off's electrical check holds them to the fanout limit of 8.
+
+Release 1.4
+-----------
+
+The metal-only fix puts one spare flop (spare_52_sff0) on the counter gate's tree and into scan chain 11,
+and uses a spare buffer as its leaf. The three checks changed for release 1.3 failed on it as a spare on
+the tree and a chain, and now take a spare that drives a net from Q (or GCLK, for a gate) as any other
+cell:
+
+================  ==============================================  ====================================================
+check             change                                          seen failing on a bad copy
+================  ==============================================  ====================================================
+``scan-sim``      a spare flop that drives a net must be on a     the routed netlist with lock_loss[16] taking its
+                  chain, and is counted with the others           SCD from lock_loss[17] again: "spare flop
+                                                                  spare_52_sff0 is in use and on no chain", and the
+                                                                  fork of chain 11
+``gating-share``  such a flop counts as gated behind its gate,    the first layout's netlist with the Q output of
+                  in a row of its own; an unused spare flop       spare_52_sff0 cut, so that an unused spare sits
+                  behind a gate still fails                       behind spare_52_icg0: FAULT, exit 1
+``clock-skew``    such a flop joins the tree and its clock's      the first layout of the fix (trial T11), with its
+                  mean, and is held to the 0.3 ns bound; an       extracted parasitics: a register -0.520 ns from the
+                  unused spare on the tree still fails            mean at the slow corner, CLOCK TREE FAIL
+================  ==============================================  ====================================================
+
+``eco/seen_nets.py`` checks the functions of the nets that the fix joins on release 1.3's netlist before
+the edits run (dmr_top specification, section Release 1.4 in metal only). A copy of that netlist with the
+inverter that drives ``_01202_`` fed from ``_01200_`` in place of ``_01201_`` failed it:
+
+    FAIL  _01202_ is the inverse of clear_counters (2096 samples hit)
+    seen_nets: 1 of the fix's assumptions fail
+
+The fix stage itself stops if any cell, its master, place or orientation differs from release 1.3 after
+the edits or after routing. Its route step, given a list of release 1.3's cells with one orientation
+changed, stopped with "metal: routing changed a cell or its place". The frozen check of sign-off holds
+the same with its base layers.

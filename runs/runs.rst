@@ -41,6 +41,11 @@ T8   spares of 26 cells on R14, routed   +1.027    0       +0.086     0         
 R16  spares on R14, closing 1.3 (F19)    +1.027    0       +0.086     0         0    54,216  1,095,355
 R17  R14 again, release 1.2 alone (F21)  +1.034    0       +0.086     0         0    52,734  1,071,568
 R18  R12 again, release 1.1 alone (F22)  +1.034    0       +0.086     0         0    52,464  1,068,203
+T9   metal fix on R16, logic checks      -         -       -          -         -    54,216  1,095,355
+T10  T9 with the nets mended             -         -       -          -         -    54,216  1,095,355
+T11  T10, make signoff (F23)             +1.027    0       +0.086     0         0    54,216  1,095,355
+R19  fix with buf_4 leaf, clean (F24)    +1.027    0       +0.086     0         0    54,216  1,095,355
+R20  R19 again, closing 1.4 (F25)        +1.027    0       +0.086     0         0    54,216  1,095,355
 ===  ==================================  ========  ======  =========  ========  ===  ======  ==========
 
 The setup ends that bound C1 to C4 are the level-1 gates' SCE pins, which the layout SDC times from
@@ -90,6 +95,16 @@ closing ``make signoff`` F19 of release 1.3, whose layout equals T8's: 1,482 cel
 F13's and F16's: both SIGNOFF PASS, with the record compared and all 26 and 14 own checks passing on the
 own checks as changed for the spares.
 
+T9 to T11, R19 and R20 are the metal-only fix of release 1.4 on the routed database of R16, recorded in
+``metal-fix.rst``. T9 ran sign-off's structure, crossings, frozen, equiv and rtl checks on the first
+layout, and equiv failed on rd_data[9], whose new term had been built from nets that a faulty simulation
+took for the STATUS decode. T10 passed those checks with the nets mended. T11 is ``make signoff`` F23 on
+that layout, with the new flop on a copy of the counter gate: every sign-off check passed but record, and
+our clock tree check, run on it alone, failed by 0.52 ns (review row M1). R19 is ``make signoff
+SIGNOFF_ONLY=--record`` F24 of the corrected fix in a clean clone, in which size, equiv and gatesim could
+not run because make did not build the copy's synthesized netlist. R20 is the closing run F25 of
+``e9bc900`` on the same clone: SIGNOFF PASS, 0 cells added, removed, moved or resized, 23 nets rerouted.
+
 Records:
 
 - ``placement_trial.rst``: the first placements, the size lever and the outline.
@@ -107,3 +122,5 @@ Records:
 - ``release-1.2.rst``: the release run of 1.2.
 - ``spare-cells.rst``: T7, T8 and R16, the spare cells of release 1.3.
 - ``release-1.3.rst``: the release run of 1.3.
+- ``metal-fix.rst``: T9 to T11, R19 and R20, the metal-only fix of release 1.4.
+- ``release-1.4.rst``: the release run of 1.4.
