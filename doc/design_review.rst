@@ -670,8 +670,9 @@ interface or dmr_top integration.
      - The specification lets a leaf take a spare flop only within the slew
        limit (about 40 um from a full leaf), and clocks spare flops through
        the cluster's own clock gate or buffer.
-     - Documented only for release 1.3, which clocks no spare. The clock
-       slew of a fix is release 1.4's clocks check.
+     - Documented only for release 1.3, which clocks no spare. Release
+       1.4 puts its flop on a leaf of its own, and sign-off's clocks check
+       passed on it in the closing run F25.
    * - T2
      - A sg13g2_buf_4 on a full leaf's parent net clocks the new flop with
        the ungated clock where a gate drives the leaf itself, so the flop
@@ -681,7 +682,8 @@ interface or dmr_top integration.
      - The cluster's clock gate is wired as a copy of the neighbours' gate
        (CLK, enable and scan-enable nets), and the buffer serves ungated
        clocks only.
-     - Documented only. Release 1.4's rtl check and scan shift run.
+     - Release 1.4 uses a leaf buffer, not the gate copy (row M1). Its rtl
+       check and scan shift passed in the closing run F25.
    * - T3
      - The reach was sized on sg13g2_a22oi_1, but sg13g2_o21ai_1 is weaker
        (0.56 ns and 0.65 ns slew at 200 um), and a spare can lie up to
@@ -719,13 +721,15 @@ interface or dmr_top integration.
      - medium
      - The specification says the flow draws no metal fill, so the fill
        kept is the filler cells.
-     - Documented only. Release 1.4's frozen check of the base layers.
+     - Release 1.4's frozen check of the base layers passed in the closing
+       run F25.
    * - T7
      - Antenna diodes are cells, so a metal-only fix cannot add one, and a
        spare input on about 230 um of Metal2 exceeds the ratio of 200.
      - low
      - Release 1.4 mends antennas by jumpers to a higher layer.
-     - Documented only. Release 1.4's antenna check.
+     - Release 1.4's routes needed no bridge, and the antenna check passed
+       in the closing run F25.
    * - T8
      - dont_touch lives only in the database, so a flow that reads the DEF
        or netlist again deletes the spares as dead logic, and the note said

@@ -63,7 +63,7 @@ VDD   80.08, 580.08, 1,180.08, 1,680.08, 2,180.08    north, south
 VSS   30.08, 630.08, 1,130.08, 1,730.08, 2,230.08    north, south
 ====  =============================================  ==============
 
-.. figure from the release bars F20, on the layout of the closing run F19
+.. figure from the closing run F25 of release 1.4
 
 With these feeds sign-off found 0.268% drop on VDD and 0.280% on VSS at its
 own power estimate of 26.27 mW. The limit is 2% at 1.25 times the full-load
@@ -103,17 +103,18 @@ registers, and the AXI master's with that of the block's aclk port registers.
 The maximum insertion delay is 2.9 ns at the slow corner and 1.3 ns at the
 fast corner for both clocks (dmr_top interface, section Clock latency).
 
-.. figure from the closing run F19 of release 1.3 (layout of run R16)
+.. figure from the closing run F25 of release 1.4 (layout of run R20)
 
-On the routed layout of release 1.3 (closing run F19) the ``fe_`` and ``uc_``
+On the routed layout of release 1.4 (closing run F25) the ``fe_`` and ``uc_``
 port registers see clk at 2.583 to 2.620 ns and the AXI port registers aclk
 at 2.706 to 2.716 ns at the slow corner, and 1.037 to 1.054 ns and 1.143 to
 1.149 ns at the fast corner. Sign-off holds every port register within
-0.067 ns of its clock's mean (release bars F20 on the same layout).
+0.067 ns of its clock's mean. Release 1.3's layout (F19, F20) gave the same
+figures.
 
-.. figure from sign-off run F19
+.. figure from sign-off run F25
 
-Sign-off run F19 measured +1.027 ns of setup slack at the slow corner and
+Sign-off run F25 measured +1.027 ns of setup slack at the slow corner and
 +0.086 ns of hold slack at the fast corner, over all modes.
 
 Resets
@@ -163,12 +164,13 @@ Every flop is a scan flop on one of 16 chains, stitched by location after
 global placement. A chain never changes clock, and every chain starts and ends
 near the south pins and ends on a flop with a functional reset.
 
-.. figure from the scan shift check of the closing run F19
+.. figure from the scan shift check of the closing run F24
 
-Chain 0 holds the 121 aclk flops, and chains 1 to 15 hold 658 to 676 clk
+Chain 0 holds the 121 aclk flops, and chains 1 to 15 hold 658 to 677 clk
 flops. The 19 flops of the ECO of release 1.2 entered the chains of their
-neighbours, 17 of them chain 11. The 171 spare flops of release 1.3 are in
-no chain.
+neighbours, 17 of them chain 11, and the flop of release 1.4's metal-only fix
+(spare_52_sff0) entered chain 11 too. The other 170 spare flops of release
+1.3 are in no chain.
 
 The shift check (``make scan-sim``) shifted a pseudo-random stream through
 every chain of the frozen routed netlist without a mismatch. Capture has not
@@ -196,8 +198,9 @@ Hand-off views
 ``make final views`` builds the block of release 1.1 and its views in
 ``build/dmr_top`` and ``build/dmr_top/views`` (dmr_top interface, section
 Hand-off views). The same views of release 1.2 come from ``make eco
-eco-views`` in ``build/dmr_top_eco``, and those of release 1.3, the current
-one, from ``make spare spare-views`` in ``build/dmr_top_spare``:
+eco-views`` in ``build/dmr_top_eco``, those of release 1.3 from ``make spare
+spare-views`` in ``build/dmr_top_spare``, and those of release 1.4, the
+current one, from ``make seen seen-views`` in ``build/dmr_top_seen``:
 
 ===========================  ====================================================================
 file                         what it holds and assumes
@@ -259,12 +262,21 @@ hand-off DEF or netlist again must set dont_touch on every ``spare_*`` cell and
 net before any step that removes logic without loads, or it deletes them.
 
 A fix in metal only keeps every cell and its place, filler cells included,
-and changes Metal1 to TopMetal1 and their vias. It takes the nearest spare of
-each kind whose output is still open, frees its inputs from the tie net, and
-joins it to the fix's nets. Spare flops of a gated clock take their clock
-from the cluster's clock gate, set up as a copy of their neighbours' gate, and
-those of an ungated clock from the cluster's sg13g2_buf_4 as a new leaf. A
-fix too large for the nearest cluster needs new cells and every mask.
+and changes at most Metal1 to TopMetal1 and their vias. It takes the nearest
+spare of each kind whose output is still open, frees its inputs from the tie
+net, and joins it to the fix's nets. A new flop takes the cluster's
+sg13g2_buf_4 as its own leaf, one level above the leaves of the clock it joins,
+and only where a gate drives its flops without a tree below it the cluster's
+clock gate as a copy of that gate. A fix too large for the nearest cluster
+needs new cells and every mask.
+
+Release 1.4 is such a fix (dmr_top specification, section Release 1.4 in
+metal only). It uses seven spares of cluster 52: spare_52_clkbuf0, sff0,
+aoi1, inv0, inv1, nor0 and oai0, which now drive nets and are marked in the
+spare list of ``build/dmr_top_seen/views`` by their connected output. The
+other 1,475 spares stay free, and the wiring of TopVia1 and above is that of
+release 1.3, so a later fix in metal only starts from this list in the same
+way.
 
 Power
 -----
@@ -272,7 +284,7 @@ Power
 The three workloads of the specification, standard cells only, at the typical
 corner:
 
-.. figure from the power check of the closing run F19, its typical SPEF
+.. figure from the power check of the closing run F25, its typical SPEF
 
 ========  ====================================  =======  ========  ======
 workload  condition                             mW       of full   budget
@@ -284,7 +296,7 @@ tracking  clean signal, ADAPT_FREEZE set, no    13.45    47.0%     50%
 idle      no input lock, output muted           3.23     11.3%     15%
 ========  ====================================  =======  ========  ======
 
-.. figure from sign-off run F19
+.. figure from sign-off run F25
 
 Sign-off's own power check gives 26.27 mW for the full-load workload. Macro
 power rests on the project's behavioural macro model and is an estimate only.
