@@ -17,6 +17,7 @@ with ``gate_edges``          27 of 30     15 of 20
 ``6e65f8c``, store domains   27 of 30     16 of 20
 ``5b738f9``, release 1.1     27 of 30     16 of 20
 release 1.2, patched copy    27 of 30     15 of 20
+release 1.4, both patches    27 of 30     15 of 20
 ===========================  ===========  ===========
 
 The rows from ``1f757a4`` on are runs on the RTL with the new clock gates, first with the bench as it
@@ -302,3 +303,14 @@ survivor   change                                            unit bench         
 Survivor 31 is the Chien search's clock request of release 1.1, which ``make gating-proof`` catches as
 before. Survivors 93 (``eq_slice.sv:192``, the slice slot condition inverted) and 105 (``mbist.sv:83``,
 the background's enable stuck at 1) were not applied by hand for this release.
+
+Release 1.4
+-----------
+
+The copy with both patches (release 1.4's closing run F25) draws the same mutants under the same numbers
+and leaves the same survivors: 7, 22 and 31 over all modules and 90, 93, 103, 105 and 113 in control
+logic, 27 of 30 and 15 of 20. No mutant fell on the new lines of ``ctrl_regs.sv``. The unit bench of
+ctrl_regs is seen failing on four hand-made faults of QUALITY_SEEN (the bit reading the mute alone, a
+clear that wins over a holding mute, a clear that is ignored, the bit stuck at 0), and the second of them
+is the sign-off fault ``tests/faults/quality_seen_clear_wins.patch``, which only the unit bench catches.
+The survivors were not applied by hand again for this release.
