@@ -87,8 +87,8 @@ proc move_pin {name pin net} {
 set sources [get_pins -of_objects [get_cells {u_ctrl_regs.quality_mute$_DFFE_PP0P_ u_ctrl_regs.lock_loss\[17\]$_DFFE_PP0P_}] -filter "direction == output"]
 estimate_parasitics -global_routing
 puts "metal: paths from the registers that gain a load, before the edits"
-report_checks -from $sources -path_delay max -scene slow -format end -group_path_count 4
-report_checks -from $sources -path_delay min -scene fast -format end -group_path_count 4
+report_checks -from $sources -path_delay max -scenes slow -format end -group_path_count 4
+report_checks -from $sources -path_delay min -scenes fast -format end -group_path_count 4
 
 global_route -start_incremental
 source eco/seen_edits.tcl
@@ -136,11 +136,11 @@ set ends [get_pins {spare_52_sff0/D spare_52_sff0/SCD u_ctrl_regs.lock_loss\[16\
 foreach pin {spare_52_sff0/CLK u_ctrl_regs.lock_loss\[16\]$_DFFE_PP0P_/CLK} {
   puts [format "metal: latest clock arrival at %s %.3f ns" $pin [get_property [get_pins $pin] arrival_max_rise]]
 }
-report_checks -to $ends -path_delay max -scene slow -format end -group_path_count 4
-report_checks -to $ends -path_delay min -scene fast -format end -group_path_count 4
+report_checks -to $ends -path_delay max -scenes slow -format end -group_path_count 4
+report_checks -to $ends -path_delay min -scenes fast -format end -group_path_count 4
 puts "metal: paths from the registers that gain a load, after the edits"
-report_checks -from $sources -path_delay max -scene slow -format end -group_path_count 4
-report_checks -from $sources -path_delay min -scene fast -format end -group_path_count 4
+report_checks -from $sources -path_delay max -scenes slow -format end -group_path_count 4
+report_checks -from $sources -path_delay min -scenes fast -format end -group_path_count 4
 
 if {[base_layers] ne $base} { error "metal: the edits changed a cell or its place" }
 save_stage 1_eco_edit
