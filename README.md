@@ -57,7 +57,9 @@ A clone may lack tags, so the releases are named here by commit.
 
 Every figure below comes from the closing run F25: `make signoff SIGNOFF_ONLY=--record` of commit
 `e9bc900` from a clean checkout, which runs the whole sign-off on the layout of the fix and then our own
-checks with the parasitics it extracted. Later commits change documents, run records and pictures only.
+checks with the parasitics it extracted. Later commits change documents, run records and pictures, and
+the option that names the scenes in the fix stage's path reports (`b4975e1`), after which `make seen`
+rebuilt the same routed DEF.
 The table of runs is [runs/runs.rst](runs/runs.rst), the own checks [runs/own_checks.rst](runs/own_checks.rst)
 and the power work [runs/clock_gating.rst](runs/clock_gating.rst).
 
