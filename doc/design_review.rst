@@ -21,7 +21,7 @@ requirements and the changed specification alone, with the kit's Liberty for
 the numbers. Rows M1 to M6 came from a review of the metal-only fix of
 release 1.4, worked through the requirements, the changed specification, the
 edits and release 1.3's routed netlist, after a first layout of the fix and
-before its testbench was written. Each fix is now part of the dmr_top specification, dmr_top
+while its testbench was being written. Each fix is now part of the dmr_top specification, dmr_top
 interface or dmr_top integration.
 
 .. list-table::
