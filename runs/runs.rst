@@ -46,6 +46,7 @@ T10  T9 with the nets mended             -         -       -          -         
 T11  T10, make signoff (F23)             +1.027    0       +0.086     0         0    54,216  1,095,355
 R19  fix with buf_4 leaf, clean (F24)    +1.027    0       +0.086     0         0    54,216  1,095,355
 R20  R19 again, closing 1.4 (F25)        +1.027    0       +0.086     0         0    54,216  1,095,355
+R21  R16 again, release 1.3 alone (F27)  +1.027    0       +0.086     0         0    54,216  1,095,355
 ===  ==================================  ========  ======  =========  ========  ===  ======  ==========
 
 The setup ends that bound C1 to C4 are the level-1 gates' SCE pins, which the layout SDC times from
@@ -104,6 +105,9 @@ our clock tree check, run on it alone, failed by 0.52 ns (review row M1). R19 is
 SIGNOFF_ONLY=--record`` F24 of the corrected fix in a clean clone, in which size, equiv and gatesim could
 not run because make did not build the copy's synthesized netlist. R20 is the closing run F25 of
 ``e9bc900`` on the same clone: SIGNOFF PASS, 0 cells added, removed, moved or resized, 23 nets rerouted.
+R21 is ``make signoff RELEASE=1.3`` (F27) of ``a1f7fdd`` in our own build folder, whose spare layout
+equals F19's: SIGNOFF PASS with the record compared, and all 26 own checks passing on the own checks as
+changed for spares in use.
 
 Records:
 

@@ -38,7 +38,9 @@ all 26 of our own checks passing; the release bars F26 on the same build ended `
 Release 1.3 adds 57 clusters of spare cells to release 1.2's routed database, with nothing of release
 1.2 moved or changed (record [runs/spare-cells.rst](runs/spare-cells.rst), release record
 [runs/release-1.3.rst](runs/release-1.3.rst)); `make spare` writes it, and its own closing run F19 of
-`6aee0db` ended `SIGNOFF PASS dmr_top_spare`. It signs off alone with `make signoff RELEASE=1.3`.
+`6aee0db` ended `SIGNOFF PASS dmr_top_spare`. It signs off alone with `make signoff RELEASE=1.3`: run
+F27 of `a1f7fdd` in our own build folder, whose spare layout equals F19's, ended `SIGNOFF PASS
+dmr_top_spare` (32 passed, record compared) with all 26 own checks passing.
 
 Release 1.2 adds the quality mute as a functional ECO on release 1.1's routed database (record
 [runs/eco-1.rst](runs/eco-1.rst), release record [runs/release-1.2.rst](runs/release-1.2.rst)). QUALITY
