@@ -185,12 +185,14 @@ says = "BENCH FAIL"
 
 # METAL-ONLY FIX
 # The start is the routed database of release 1.3, as its DEF. Every cell stays as and where it was, fill
-# included; only wiring changes.
+# included; only wiring changes. The clock tree gains one leaf: the spare buf_4 joins the counter gate's
+# tree and clocks the spare flop, which leaves its tie net.
 [frozen]
 start = "build/dmr_top_spare/final.def"
-keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers"]
+keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
 layers = ["TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
-reason = "release 1.4 rewires spare cells of release 1.3 in metal only: no cell is added, removed, moved or resized, and the wiring changes on Metal1 to Metal5 and Via1 to Via4 only"
+except = ["spare_52_clkbuf0", "spare_52_sff0"]
+reason = "release 1.4 rewires spare cells of release 1.3 in metal only: no cell is added, removed, moved or resized, and the wiring changes on Metal1 to Metal5 and Via1 to Via4 only; the clock tree keeps every cell, place and sink but the spare buffer that becomes a leaf of the counter gate's tree and the spare flop of QUALITY_SEEN behind it"
 
 # GOALS
 [[goal]]
