@@ -36,6 +36,8 @@ SEEN_BENCH := $(addprefix $(SEEN_SRC)/,$(BENCH_FILES))
 SEEN_UNITS := $(foreach unit,$(ECO_UNIT_NAMES),$(SEEN_SRC)/tests/units/$(unit)_tb.sv)
 SDC := constraints/common.sdc constraints/async_inputs.sdc constraints/synth.sdc constraints/func.sdc constraints/mbist.sdc constraints/shift.sdc constraints/flow.sdc
 SIGNOFF := signoff run signoff/$(TOP).toml -j 8
+# Python with the KLayout module, for the mask list and the fix's picture.
+PYTHON_EXE ?= python3
 
 .DELETE_ON_ERROR:
 .PHONY: all rtl-lint gating-proof store-equivalence sim units synth floorplan place picture check early floorplan-check equivalence cts route final views eco-views spare-views views-check signoff clean FORCE
@@ -175,9 +177,13 @@ runs/eco-1.png: $(E)/final.def $(E)/1_eco_edit.odb eco/picture.tcl
 	  openroad -gui -no_init eco/picture.tcl > $(E)/eco_picture.log 2>&1
 	cp $(E)/eco.png $@
 
-runs/metal-fix.png: $(Q)/final.def $(Q)/1_eco_edit.odb eco/picture.tcl
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(Q)/final.def PICTURE_ADDED=$(Q)/metal_cells.txt PICTURE_PNG=$(Q)/metal.png \
-	  openroad -gui -no_init eco/picture.tcl > $(Q)/metal_picture.log 2>&1
+# Release 1.4's picture draws the nets whose wiring differs from release 1.3, by layer, over the cells
+# around them, with the used spares and the moved pins marked.
+runs/metal-fix.png: $(S)/final.def $(Q)/final.def eco/seen_edits.tcl eco/picture_wires.py
+	$(PYTHON_EXE) eco/picture_wires.py --before $(S)/final.def --after $(Q)/final.def --edits eco/seen_edits.tcl \
+	  --lef $(PLATFORM)/lef/sg13g2_tech.lef --lef $(PLATFORM)/lef/sg13g2_stdcell.lef --lef $(SRAMS)/lef/$(MEMORY).lef \
+	  --net u_ctrl_regs.quality_mute --png $(Q)/metal.png > $(Q)/metal_picture.log 2>&1 || { cat $(Q)/metal_picture.log; exit 1; }
+	@tail -1 $(Q)/metal_picture.log
 	cp $(Q)/metal.png $@
 
 runs/spare-cells.png: $(S)/final.def $(S)/views/$(TOP)_spares.txt eco/picture.tcl
@@ -285,7 +291,27 @@ $(Q)/seen_nets.log: $(S)/final.def eco/seen_nets.py scripts/netlist.py scripts/l
 
 seen: $(Q)/final.def $(Q)/final.gds $(Q)/6_final.rpt $(Q)/views/$(TOP)_spares.txt doc/layout.png runs/metal-fix.png
 
-seen-views: $(Q)/views/$(TOP).lef $(foreach corner,$(VIEW_CORNERS),$(Q)/views/$(TOP)_$(corner).lib) $(Q)/views/$(TOP)_spares.txt
+seen-views: $(Q)/views/$(TOP).lef $(foreach corner,$(VIEW_CORNERS),$(Q)/views/$(TOP)_$(corner).lib) $(Q)/views/$(TOP)_spares.txt \
+  $(Q)/views/$(TOP)_masks.txt
+
+# The masks that release 1.4 changes: every layer of either GDS compared with release 1.3's by XOR. The list
+# fails if a base layer, TopVia1 or a layer above it, or a placed cell differs.
+$(Q)/views/$(TOP)_masks.txt: $(S)/final.gds $(Q)/final.gds eco/mask_list.py
+	@mkdir -p $(@D)
+	$(PYTHON_EXE) eco/mask_list.py --start $(S)/final.gds --final $(Q)/final.gds --output $@ > $(Q)/mask_list.log 2>&1 \
+	  || { cat $(Q)/mask_list.log; exit 1; }
+	@tail -1 $@
+
+# The mask list must fail on a copy of release 1.4's GDS with one filler cell moved by a site, and on a
+# missing GDS.
+.PHONY: masks-fault
+masks-fault: $(S)/final.gds $(Q)/final.gds
+	$(PYTHON_EXE) tests/faults/mask_list_fill_moved.py $(Q)/final.gds $(Q)/fill_moved.gds > $(Q)/masks_fault.log 2>&1
+	! $(PYTHON_EXE) eco/mask_list.py --start $(S)/final.gds --final $(Q)/fill_moved.gds \
+	  --output $(Q)/fill_moved_masks.txt >> $(Q)/masks_fault.log 2>&1
+	! $(PYTHON_EXE) eco/mask_list.py --start $(S)/final.gds --final $(Q)/no_such.gds \
+	  --output $(Q)/missing_masks.txt >> $(Q)/masks_fault.log 2>&1
+	@grep -E '^(moving|FAIL|mask list)' $(Q)/masks_fault.log
 
 $(Q)/final.gds: $(Q)/stamps/gds
 	$(call merge_gds,$(Q))
@@ -347,7 +373,9 @@ SIGNOFF_STAGE := metal_final
 SIGNOFF_SOURCES := $(SEEN_SRC)/design.json $(Q)/synth/synth.v $(Q)/views/$(TOP)_spares.txt
 SIGNOFF_OVERRIDES := CHECK_RTL="$(SEEN_RTL)" CHECK_BENCH="$(SEEN_BENCH)"
 SIGNOFF_LOCKED := $(foreach test,$(TESTS),locked_$(test)=build/checks/$(SIGNOFF_STAGE)/$(test).locked)
+SIGNOFF_MASKS := masks
 endif
+SIGNOFF_MASKS ?=
 SIGNOFF_OUT ?= build/signoff/$(SIGNOFF_NAME)
 SIGNOFF_ONLY ?=
 SIGNOFF_SPEF = $(SIGNOFF_OUT)/parasitics/$(1).spef
@@ -355,19 +383,20 @@ SIGNOFF_VIEWS := build/checks/$(SIGNOFF_STAGE)_views
 SIGNOFF_CHECKS = $(foreach check,scan_shift xprop bist_mbist bist_mbist_fail gating_share power clock_skew_slow \
   clock_skew_fast outline,$(check)=build/checks/$(SIGNOFF_STAGE)/$(check)) \
   $(foreach check,lef $(foreach corner,$(VIEW_CORNERS),timing_model_$(corner)) netlist,views_$(check)=$(SIGNOFF_VIEWS)/$(check)) \
-  $(SIGNOFF_LOCKED)
+  $(SIGNOFF_LOCKED) $(if $(SIGNOFF_MASKS),masks=$(SIGNOFF_VIEWS)/masks)
 
 signoff: $(SIGNOFF_LAYOUT)/final.def $(SIGNOFF_LAYOUT)/final.gds $(SIGNOFF_LAYOUT)/views/$(TOP).lef \
   $(foreach corner,$(VIEW_CORNERS),$(SIGNOFF_LAYOUT)/views/$(TOP)_$(corner).lib) $(SIGNOFF_SOURCES)
 	@mkdir -p $(dir $(SIGNOFF_OUT))
 	-signoff run signoff/$(SIGNOFF_NAME).toml -j 8 --out $(SIGNOFF_OUT) $(SIGNOFF_ONLY) 2>&1 | tee $(SIGNOFF_OUT).log
 	rm -f $(foreach folder,build/checks/$(SIGNOFF_STAGE) $(SIGNOFF_VIEWS),$(folder)/*.pass $(folder)/*.rpt $(folder)/*.log)
-	-$(MAKE) -k own-checks views-check $(if $(SIGNOFF_LOCKED),locked-bench) CHECK_STAGE=$(SIGNOFF_STAGE) SIGNOFF_OUT=$(SIGNOFF_OUT) \
+	-$(MAKE) -k own-checks views-check $(if $(SIGNOFF_LOCKED),locked-bench) $(if $(SIGNOFF_MASKS),masks-check) CHECK_STAGE=$(SIGNOFF_STAGE) SIGNOFF_OUT=$(SIGNOFF_OUT) \
 	  CHECK_NETLIST=$(SIGNOFF_LAYOUT)/final.v CHECK_DEF=$(SIGNOFF_LAYOUT)/final.def \
 	  VIEW_BUILD=$(SIGNOFF_LAYOUT) VIEW_CONFIG=signoff/$(SIGNOFF_NAME).toml V=$(SIGNOFF_VIEWS) $(SIGNOFF_OVERRIDES) \
 	  CHECK_SPEF=$(call SIGNOFF_SPEF,typ_1p20V_25C) \
 	  CHECK_SPEF_SLOW=$(call SIGNOFF_SPEF,slow_1p08V_125C) CHECK_SPEF_FAST=$(call SIGNOFF_SPEF,fast_1p32V_m40C)
-	python3 scripts/signoff_summary.py --log $(SIGNOFF_OUT).log $(SIGNOFF_CHECKS) > $(SIGNOFF_LAYOUT)/signoff_summary.txt; \
+	python3 scripts/signoff_summary.py --log $(SIGNOFF_OUT).log \
+	  $(if $(SIGNOFF_MASKS),--include "changed masks=$(SIGNOFF_VIEWS)/masks.rpt") $(SIGNOFF_CHECKS) > $(SIGNOFF_LAYOUT)/signoff_summary.txt; \
 	  status=$$?; cat $(SIGNOFF_LAYOUT)/signoff_summary.txt; exit $$status
 
 clean:
@@ -490,6 +519,17 @@ $(V)/timing_model_%.pass: $(VB)_%.lib $(addprefix $(VB),.lef .v .sdc .spef) scri
 	MODEL_SIDE=flat $(MODEL_CHECK) > $(V)/timing_model_$*.flat.log 2>&1 || { tail -5 $(V)/timing_model_$*.flat.log; exit 1; }
 	MODEL_SIDE=model $(MODEL_CHECK) > $(V)/timing_model_$*.log 2>&1 || { grep '^timing model\|^TIMING\|rror' $(V)/timing_model_$*.log; exit 1; }
 	@grep '^timing model\|^TIMING' $(V)/timing_model_$*.log
+	@touch $@
+
+# The mask list of release 1.4, again from the two layouts, as a check with its own report.
+.PHONY: masks-check
+masks-check: $(V)/masks.pass
+
+$(V)/masks.pass: $(S)/final.gds $(Q)/final.gds eco/mask_list.py
+	@mkdir -p $(V)
+	$(PYTHON_EXE) eco/mask_list.py --start $(S)/final.gds --final $(Q)/final.gds --output $(V)/masks.rpt \
+	  > $(V)/masks.log 2>&1 || { cat $(V)/masks.log; exit 1; }
+	@tail -1 $(V)/masks.rpt
 	@touch $@
 
 $(V)/netlist.pass: $(VB).v $(VB).spef $(SIGNOFF_OUT)/layout/final.v scripts/check_netlist_views.py

@@ -216,6 +216,8 @@ file                         what it holds and assumes
 ``views/dmr_top.spef``       one extraction with the kit's single nominal model, for every corner
 ``views/dmr_top.sdc``        functional mode, port budgets set against the block's own mean clock
                              arrival, driving cells without their library name
+``views/dmr_top_masks.txt``  release 1.4 only: the layers that differ from release 1.3 and the
+                             masks that change
 ===========================  ====================================================================
 
 Each timing model comes from its own layout session with the SRAM Liberty of
@@ -277,6 +279,34 @@ spare list of ``build/dmr_top_seen/views`` by their connected output. The
 other 1,475 spares stay free, and the wiring of TopVia1 and above is that of
 release 1.3, so a later fix in metal only starts from this list in the same
 way.
+
+Changed masks of release 1.4
+----------------------------
+
+Release 1.4 keeps every base layer of release 1.3, so new masks are needed for
+its wiring layers only. ``make seen-views`` writes the list as
+``views/dmr_top_masks.txt``: each layer of either GDS with its GDS number, the
+differing polygons and their area after an XOR, then the masks that change.
+
+.. figures from the mask list of run T13, the same layouts as the closing run F25
+
+==========  ===========  ========  =============
+mask        GDS layer    polygons  area (um2)
+==========  ===========  ========  =============
+Metal2      10/0         100       67.42
+Via1        19/0         34        0.89
+Via2        29/0         104       3.62
+Metal3      30/0         59        94.49
+Via3        49/0         30        1.08
+Metal4      50/0         27        180.75
+Via4        66/0         27        0.97
+Metal5      67/0         11        76.09
+==========  ===========  ========  =============
+
+These eight masks change. Metal1, every layer below it (Cont included),
+TopVia1, TopMetal1 and the 179,404 placed cells of the top, fill cells
+included, are the same as in release 1.3. The seven spares that the fix uses
+are those of cluster 52 named above.
 
 Power
 -----

@@ -590,3 +590,24 @@ The fix stage itself stops if any cell, its master, place or orientation differs
 the edits or after routing. Its route step, given a list of release 1.3's cells with one orientation
 changed, stopped with "metal: routing changed a cell or its place". The frozen check of sign-off holds
 the same with its base layers.
+
+The changed-mask list of release 1.4 (``eco/mask_list.py``, ``make seen-views`` and ``masks-check`` in
+``make signoff``) fails when a base layer, TopVia1 or a layer above it, or a placed cell of the top differs
+between release 1.3's GDS and release 1.4's, and when an input is missing, empty or unreadable. ``make
+masks-fault`` ran it twice on bad inputs in our build folder (run T13), and both runs failed with exit
+status 1 and wrote no list. In the first, ``tests/faults/mask_list_fill_moved.py`` copied release 1.4's GDS
+with one sg13g2_fill_1 moved left by one site onto its sg13g2_fill_2 neighbour::
+
+    moving sg13g2_fill_1 r0 *1 1187.04,11.34 onto its left-hand neighbour sg13g2_fill_2 r0 *1 1186.08,11.34
+    FAIL 1 placed cells of dmr_top only in start, 1 only in final
+    FAIL Activ.drawing (1/0) differs: 2 polygons, 0.3200 um2, 0 texts
+    FAIL GatPoly.drawing (5/0) differs: 2 polygons, 0.3040 um2, 0 texts
+    FAIL Cont.drawing (6/0) differs: 1 polygons, 0.0256 um2, 0 texts
+    FAIL pSD.drawing (14/0) differs: 2 polygons, 0.7590 um2, 0 texts
+
+Metal1 and NWell showed no difference there, since the filler's rails and well merge with its
+neighbours', so the comparison of placed cells is what finds a filler moved within such a run. In the
+second run the final GDS named did not exist::
+
+    FAIL build/dmr_top_seen/no_such.gds does not exist
+    mask list: FAIL, no comparison

@@ -8,6 +8,8 @@ import sys
 parser = argparse.ArgumentParser()
 parser.add_argument("--log", required=True, help="what the sign-off command printed")
 parser.add_argument("--pending", default="signoff/pending")
+parser.add_argument("--include", action="append", default=[], metavar="TITLE=PATH",
+                    help="a report printed whole after the checks")
 parser.add_argument("checks", nargs="+", metavar="KEY=PATH", help="an own check and its files without suffix")
 options = parser.parse_args()
 
@@ -64,6 +66,17 @@ print()
 passed = sum(1 for row in rows if row[1] == "pass")
 waiting = sum(1 for row in rows if row[1] == "pending")
 print(f"own checks  {passed} passed, {waiting} pending, {failed} failed")
+for entry in options.include:
+    title, path = entry.split("=", 1)
+    print()
+    print(title)
+    if os.path.exists(path):
+        for line in open(path):
+            print("    " + line.rstrip())
+    else:
+        print(f"    no report {path}")
+if options.include:
+    print()
 ok = signed and failed == 0
 print("RESULT PASS" if ok else "RESULT FAIL: " + ", ".join(
     ([] if signed else ["the sign-off verdict is not PASS or OPEN"]) + ([f"{failed} own checks failed"] if failed else [])))
