@@ -9,8 +9,9 @@ the second patch ``eco/quality_seen.patch``, applied after release 1.2's to a co
 route updated, and ``eco/metal_route.tcl`` routes the changed nets in detail. No placement, repair or
 fill step runs. The layout is signed off with ``signoff/dmr_top_seen.toml``, which includes the locked
 limits unchanged, takes the twice-patched design, bench and synthesized netlist, and freezes ports, pins,
-pin order, outline, placement, base layers and the wiring of TopVia1, TopMetal1, TopVia2 and TopMetal2
-against F19's DEF. The method is in the dmr_top specification, section Release 1.4 in metal only.
+pin order, outline, placement, base layers, the clock tree (but the new leaf buffer and its flop) and the
+wiring of TopVia1, TopMetal1, TopVia2 and TopMetal2 against F19's DEF. The clock tree joined the frozen
+items after F25 and F26. The method is in the dmr_top specification, section Release 1.4 in metal only.
 
 The fix
 -------
@@ -26,12 +27,19 @@ Seven spares of cluster 52, beside ctrl_regs, carry the new flop and its logic:
   ``eco_net_160`` that ECO 1 built for bit 8.
 
 Two pins of release 1.3's cells move (A2 of _34828_ and SCD of lock_loss[16]), seven nets are new, and the
-stage touches 20 nets in all.
+stage touches 20 nets in all. The router moved three more nets (_08470_, net12814, net3889) to make room,
+so 23 nets differ from release 1.3, as the frozen check counts. The mute's net grew from 161.1 to 476.0 um,
+its added 315 um almost all on Metal4 (+237.7 um) and Metal5 (+73.9 um).
 
 .. figure:: metal-fix.png
 
-   The spares used (highlighted in cluster 52, at the bottom) and the cells on the nets they joined, among
-   ctrl_regs, from the routed DEF of the fix (the same in F25).
+   The 23 nets that the fix rerouted, found by comparing the routed DEF of release 1.3 (F19) with that of
+   the fix (the same in F25), drawn by layer over the placement around ctrl_regs: Metal2 blue, Metal3
+   green, Metal4 orange and Metal5 purple, with the vias as small squares (Via1 teal, Via2 black, Via3
+   dark red, Via4 olive). The mute's new wire (pink outline, 315 um, nearly all of it on Metal4 and
+   Metal5) runs from the mute flop at the top down to the seven spares of cluster 52 (yellow, enlarged at
+   right), and red rings mark the two moved pins. ``eco/picture_wires.py`` draws it (``make
+   runs/metal-fix.png``).
 
 Attempts
 --------
@@ -111,7 +119,7 @@ What was not checked
   a holding mute passes it. The fault ``tests/faults/quality_seen_clear_wins.patch`` shows the unit bench
   catching it.
 - Scan capture is not simulated. The shift check runs through the new flop in chain 11.
-- The mute's new wire, about 330 um, is beyond the reach of the spare specification. It was timed before
+- The mute's new wire, about 330 um as estimated before routing and 315 um as routed, is beyond the reach of the spare specification. It was timed before
   the fix was made (specification, section Release 1.4 in metal only).
 - The routing of the fix keeps release 1.3's layer range, Metal2 to TopMetal1, since a lower top layer
   made the router redo the 91 nets with wire above it. The frozen check holds TopVia1 and above unchanged.
