@@ -10,7 +10,7 @@ Release run
 -----------
 
 ``make signoff SIGNOFF_ONLY=--record`` of ``f87845c`` from a clean clone with an empty build folder
-(run F7, runs/closing.rst), 55 minutes. It builds the layout to GDS and the hand-off views, runs the
+(run F7, record Closing runs), 55 minutes. It builds the layout to GDS and the hand-off views, runs the
 whole sign-off, then our own checks and the view checks on the routed design with that run's
 parasitics::
 
@@ -52,10 +52,10 @@ Release bars
 ------------
 
 ``signoff run signoff/dmr_top.toml --release`` on the same clone and build after F7 (run F8),
-26 minutes::
+26 minutes (the lock line is shortened here, since the clone had no locked copy beside it)::
 
     N/A   frozen       the configuration freezes nothing
-    N/A   lock         there is no ../shared/lock, so nothing was compared
+    N/A   lock         (no locked copy beside the clone, so nothing was compared)
     N/A   rebuilt      no [[rebuilt]] view is listed
     ...
     PASS  drc          3 of 3 items passed, 1346 s

@@ -38,6 +38,9 @@ closing run F10 of release 1.1 on ``098ade9`` passed sign-off with it. Sign-off'
 found the second (record Closing runs, sections F10 and F12). The locked testbench passed unchanged
 throughout.
 
+CI runs the unit benches of the release with ``make units``: ``dmr_top`` for core resets in a BIST march,
+``rs_dec``, ``tcm_enc``, ``tcm_sync`` and ``trellis_bytes``.
+
 Release run
 -----------
 

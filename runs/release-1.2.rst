@@ -8,9 +8,13 @@ database of release 1.1 (record ECO 1). Its design is release 1.1 (``5b738f9``) 
 ``eco/quality_mute.patch`` applied, and its layout is built by ``make eco`` from commit ``3a99b72``. The
 commits after it change documents, run records, pictures and the ECO scripts' headers, and add an antenna
 repair loop to the ECO's routing stage, which runs only on a violation and leaves F16's routed DEF as it
-was. Release 1.1
-signs off alone with ``make signoff RELEASE=1.1`` from the same commit, and release 1.0 rebuilds from
-``d5f6b11``.
+was. Release 1.1 signs off alone with ``make signoff RELEASE=1.1`` from the same commit, and release 1.0
+rebuilds from ``d5f6b11``.
+
+Beside ``make eco``, ``make eco-views`` writes the release's hand-off views, ``make eco-paths`` the worst
+paths through the ECO's cells from those views and the parasitics of its sign-off run, and
+``make eco-frozen`` the exceptions of the ECO configuration's [frozen] table from the edits, which are
+committed.
 
 What changed
 ------------

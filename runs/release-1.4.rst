@@ -6,9 +6,14 @@ reads 1 while the quality mute holds and from then on until a CLEAR_COUNTERS tha
 or a core reset. It is made in metal only on the spare cells of release 1.3: seven spares of cluster 52
 are rewired, and every cell of release 1.3, filler cells included, stays as and where it was (dmr_top
 specification, section Release 1.4 in metal only; record Metal-only fix of release 1.4). The layout is
-built by ``make seen`` and signed off by ``make signoff`` from commit ``e9bc900``; the commits after it
-change documents, run records and pictures, and the option that names the scenes in the fix stage's path
-reports (``b4975e1``), after which ``make seen`` rebuilt the same routed DEF (sha256 ``f08c3e54...``).
+built by ``make seen`` and signed off by ``make signoff`` from commit ``e9bc900``. The commits after it
+change documents, run records and pictures, and two of them change more:
+
+- ``b4975e1`` changes the option that names the scenes in the fix stage's path reports, after which
+  ``make seen`` rebuilt the same routed DEF (sha256 ``f08c3e54...``).
+- ``0e35a7a`` adds the clock tree to what the frozen check of ``signoff/dmr_top_seen.toml`` keeps, with
+  spare_52_clkbuf0 and spare_52_sff0 as its exceptions. F25 and F26 ran before this change.
+
 Release 1.3 signs off alone with ``make signoff RELEASE=1.3``: run F27 of ``a1f7fdd`` in our own build
 folder, whose spare layout equals F19's, ended SIGNOFF PASS dmr_top_spare (32 passed, record compared)
 with all 26 own checks passing, on the own checks as changed for spares in use. Releases 1.2 and 1.1 sign
@@ -53,7 +58,8 @@ missing from the run's prerequisites, 49 minutes::
 
 The clone rebuilt the routed DEFs of releases 1.1, 1.2 and 1.3 byte for byte as F13, F16 and F19 had
 (sha256 ``f660111f...``, ``3d3e8136...``, ``bd445898...``), and the fix's (``f08c3e54...``) as in our
-own build folder. The lock was compared, and ``signoff/pending`` is empty.
+own build folder. The lock was compared, and ``signoff/pending`` is empty. Sign-off's gatesim, equiv and
+rtl checks passed, equiv against the synthesis of the twice-patched RTL with the free spares unconnected.
 
 =================  ==========================================================================  =======
 check              result                                                                      state
