@@ -1321,6 +1321,9 @@ u_rrc.uc_sample[6], +3.68 to +3.26 ns). The new paths keep over 2.5 ns of setup 
 hold slack at the fast corner there, so no nearer spare was needed.
 
 The release 1.4 configuration ``signoff/dmr_top_seen.toml`` keeps the ports, pins, pin order, outline,
-placement and base layers of release 1.3, and the wiring, vias and fill of TopVia1, TopMetal1, TopVia2
-and TopMetal2: the fix changes Metal1 to Metal5 and Via1 to Via4 only. Its goals are no cell added,
+placement, base layers and clock tree of release 1.3, and the wiring, vias and fill of TopVia1, TopMetal1,
+TopVia2 and TopMetal2: the fix changes Metal1 to Metal5 and Via1 to Via4 only. The clock tree's one
+exception is the new leaf, spare_52_clkbuf0, and the flop behind it, spare_52_sff0. Without it the frozen
+check fails on exactly these two cells, the buffer as added to the tree and the flop as moved from its
+tie net to the buffer's output. Its goals are no cell added,
 removed, moved or resized, and at most 40 nets rerouted, twice the 20 nets that the edits touch.
