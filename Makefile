@@ -370,7 +370,7 @@ else
 SIGNOFF_NAME := $(TOP)_seen
 SIGNOFF_LAYOUT := $(Q)
 SIGNOFF_STAGE := metal_final
-SIGNOFF_SOURCES := $(SEEN_SRC)/design.json $(Q)/synth/synth.v $(Q)/views/$(TOP)_spares.txt
+SIGNOFF_SOURCES := $(SEEN_SRC)/design.json $(Q)/synth/synth.v $(Q)/views/$(TOP)_spares.txt $(Q)/views/$(TOP)_masks.txt
 SIGNOFF_OVERRIDES := CHECK_RTL="$(SEEN_RTL)" CHECK_BENCH="$(SEEN_BENCH)"
 SIGNOFF_LOCKED := $(foreach test,$(TESTS),locked_$(test)=build/checks/$(SIGNOFF_STAGE)/$(test).locked)
 SIGNOFF_MASKS := masks
