@@ -21,7 +21,10 @@ requirements and the changed specification alone, with the kit's Liberty for
 the numbers. Rows M1 to M6 came from a review of the metal-only fix of
 release 1.4, worked through the requirements, the changed specification, the
 edits and release 1.3's routed netlist, after a first layout of the fix and
-while its testbench was being written. Each fix is now part of the dmr_top specification, dmr_top
+while its testbench was being written. Rows N1 to N13 came from a review of
+the square derivative S1, worked through the requirements and the changed
+specification alone, with the kit's LEF, Liberty and wire parasitics for the
+numbers, before any layout of S1. Each fix is now part of the dmr_top specification, dmr_top
 interface or dmr_top integration.
 
 .. list-table::
@@ -796,6 +799,109 @@ interface or dmr_top integration.
      - Both interface texts name QUALITY_SEEN, and the comment gives the
        count of the final edits.
      - Documented only.
+   * - N1
+     - The requirements fix a 1.6:1 outline, and S1 is 1:1 while its
+       configuration includes the locked limits unchanged, so the plan did
+       not say which outline target S1 is held to.
+     - high
+     - S1 departs from the 1.6:1 outline by its definition and is not the
+       block's main release. The locked limits hold the outline only as the
+       die-area goal, which S1 keeps, and the floorplan check holds S1 to
+       1:1 and its own macro places.
+     - Sign-off's goals (die area) on S1; the floorplan check of S1.
+   * - N2
+     - The fallback for late port registers, a lower side-pin band, moves
+       only the port registers. The tree times every sink to the farthest,
+       deint 0's capture flops 2,470 um from clk, so it gains about 0.01 ns
+       against a slow-corner margin of about 0.12 ns.
+     - high
+     - The port registers ask the tree for an earlier clock, built as skew
+       as for the SRAMs, and the paths into the ``uc_`` registers give up
+       that time.
+     - The clock tree stage's report on S1's placement, then our clock tree
+       check and sign-off's clock checks at both corners.
+   * - N3
+     - A buf_4 every 300 um at the slow corner takes 0.23 ns a stage (55 fF
+       of load at a 0.11 ns input slew), 0.77 ns a millimetre, not 0.6.
+     - medium
+     - The plan uses 0.77 ns/mm for buf_4 and 0.56 ns/mm for buf_8.
+     - Timing of the longest wires on S1's placement and routed layout.
+   * - N4
+     - The farthest deint macros are deint 3 and 4, whose pin edge lies
+       1,405 um from the north row's, not deint 5's 1,134 um. An address net
+       from deint 3 to deint 2 runs about 1,900 um, 1.1 to 1.5 ns of wire.
+     - medium
+     - Distance and delay corrected. The address had about 5 ns to spare.
+     - Sign-off setup at the slow corner to u_deint's macros on S1.
+   * - N5
+     - deint 3's read data cross about 2,100 um to rs_dec beside the
+       codeword buffer (1.6 ns), not 1,300 um.
+     - medium
+     - 1,900 to 2,300 um (1.5 to 1.8 ns) for both crossings, about 2.5 ns of
+       a 7.78 ns path budget.
+     - Sign-off setup at the slow corner on S1.
+   * - N6
+     - The rows outside the keep-outs come to 2.49 mm2, not 2.14 mm2: the
+       tier channel rows run the full core width, and the band is 21%
+       narrower and 107 um higher than release 1.1's, not 9% and 84 um.
+     - medium
+     - Areas and ratios corrected. The congestion estimate is taken from a
+       placement trial, since the full-width band is 12.5% smaller.
+     - The global route congestion of S1's trial placement; the floorplan
+       check's utilization.
+   * - N7
+     - The cell area taken as release 1.3's, 1,068,203 um2, is release
+       1.1's. S1 is laid out anew, so it has neither release 1.3's size nor
+       its routed netlist.
+     - low
+     - 1,071,568 um2 for release 1.3 (52.6%), and 52.5% to 53% expected for
+       S1 from its own layout.
+     - The floorplan check's utilization on S1's routed layout.
+   * - N8
+     - The lattice as the plan gave it starts at y = 494 um, while the query
+       starts at the lowest full-width rows, the tier channel's at 223 um,
+       and the count of about 57 clusters was not derived. A model of the
+       query gives about 55 with coverage, 60 with the five beside the
+       quality mute's logic.
+     - low
+     - The plan states where the lattice starts, the count and the spare
+       flops and gating share that follow.
+     - The spare stage's report on S1: clusters by reason and the farthest
+       cell from a cluster (200 um at most).
+   * - N9
+     - One sentence put no cell between the tiers' keep-outs, where the ten
+       rows for deint 3's and intlv 3's capture flops are meant to be.
+     - low
+     - Reworded: no cell in the keep-outs, ten rows in the tier channel.
+     - Documented only.
+   * - N10
+     - The new section gave the SRAMs' early clock as 0.6 ns, and section
+       Clocking gives about 0.5 ns.
+     - low
+     - The new section cites section Clocking instead of a value.
+     - Documented only.
+   * - N11
+     - The 22.08 um row channels do not keep two 20 um keep-outs apart, as
+       the plan said; the keep-outs overlap.
+     - low
+     - The channels only separate the macros, and their keep-outs leave no
+       row between them.
+     - The floorplan check of S1 (no row between macros of a row).
+   * - N12
+     - The section named only S1's sign-off configuration, not its power
+       reports, BIST and scan runs, views, floorplan check targets and CI
+       steps, although its tree, masks and macro places are new.
+     - high
+     - A subsection Checks and views lists them, with the tracking budget
+       measured again on S1.
+     - The own checks and view checks of ``make signoff RELEASE=S1``; CI's
+       steps for S1.
+   * - N13
+     - The south pins' layer was not given, and clk and rst_n were both put
+       at the gap's centre.
+     - low
+     - Metal2 for the south pins, clk and rst_n within 10 um of the centre.
+     - The floorplan check of S1 (pin sides and layers).
 
 Most rows rest on a bench run that compares the output with the bit-exact
 model. The state comparison and repair (R4, S1) and the start without preload

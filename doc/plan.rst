@@ -1327,3 +1327,203 @@ exception is the new leaf, spare_52_clkbuf0, and the flop behind it, spare_52_sf
 check fails on exactly these two cells, the buffer as added to the tree and the flop as moved from its
 tie net to the buffer's output. Its goals are no cell added,
 removed, moved or resized, and at most 40 nets rerouted, twice the 20 nets that the edits touch.
+
+Square derivative
+-----------------
+
+Derivative S1 places release 1.4's block in a square outline of the same area, for a chip floorplan
+whose slot for it is square. Every mask is new. The function is release 1.4's, with the quality mute and
+QUALITY_SEEN as RTL: the copy of ``rtl/`` with both patches that make builds in ``build/dmr_top_seen/src``,
+synthesized with the same script as release 1.4 (41,696 cells, 10,025 registers). ``rtl/`` and the
+releases built on it do not change. The derivative carries spare clusters of release 1.3's mix and reach.
+Every target of the specification holds except the aspect, which becomes 1:1. The requirements fix a
+1.6:1 outline, so S1 does not meet them there by design. The locked limits hold the outline only as the
+die-area goal, which S1 keeps, and the floorplan check holds S1 to 1:1 and its own macro places. Release
+1.4 on the 1.6:1 outline stays the block's main release.
+
+Outline
+~~~~~~~
+
+The die keeps release 1.1's margins (21 sites of 0.48 um across, 3 rows of 3.78 um up), so the core is a
+whole number of sites wide and of rows high. Of the cores whose die lies within the locked die-area goal
+(3,278,500 to 3,281,800 um2), 473 rows and 3,731 sites come nearest to 1:1:
+
+=====================  ==================================  ==================================
+figure                 release 1.4                         S1
+=====================  ==================================  ==================================
+die                    2,289.60 x 1,432.62 um (1.598:1)    1,811.04 x 1,810.62 um (1.0002:1)
+die area               3,280,127 um2                       3,279,105 um2
+core                   2,269.44 x 1,409.94 um              1,790.88 x 1,787.94 um
+core area              3,199,774 um2                       3,201,986 um2
+core origin            (10.08, 11.34)                      (10.08, 11.34)
+=====================  ==================================  ==================================
+
+With release 1.3's standard cells (1,071,568 um2), its spare clusters (23,787 um2) and the macros
+(589,021 um2), the core would be 52.6% utilized, as in release 1.3. S1 is laid out anew from the
+synthesized netlist, so its tree, repairs and spare count differ (section Scan and spares), and we expect
+52.5% to 53%, inside the 50 to 54% band. The next size up in either direction leaves
+the aspect further from 1:1, and one site narrower takes the die under the goal.
+
+Macros
+~~~~~~
+
+Each macro is 236.8 x 191.34 um, with all 108 signal pins on Metal2 along one long edge (the bottom edge
+in R0) and its supply pins on Metal4 running across it. Release 1.1 puts seven macros in a north row and
+six in a south row with 40 um channels. That needs 1,898 um of width for the north row, and the south row
+of six with its pin gap needs about 2,270 um, against 1,790.88 um here.
+
+Channels between neighbours in a row carry no pins, since no macro has pins on its short edges, and no
+wire needs to cross a row that stands on the core edge. They only separate the macros: at 22.08 um (46
+sites) the 20 um keep-outs of two neighbours overlap, so no row is left between them, and seven macros
+and six channels take 1,790.08 um. The macro origins after the first are off the site grid, which
+macros do not need. The
+macros go as follows:
+
+====================  =========================  ===========  ===================================================
+macros                origin (um)                orientation  reason
+====================  =========================  ===========  ===================================================
+deint 0 to 2          x = 10.08, 268.96, 527.84  R0           north row, pins down to the band, above the
+                      y = 1,607.94                            trellis decoder's output and the deint control
+codeword buffer       x = 786.72, y = 1,607.94   R0           north row centre, beside rs_dec, which reads it
+intlv 0 to 2          x = 1,045.60, 1,304.48,    R0           north row, towards tcm_enc and the east pins
+                      1,563.36, y = 1,607.94
+deint 3, deint 4      x = 10.08, 268.96,         MX           south row, west end, pins up
+                      y = 11.34
+deint 5               x = 10.08, y = 282.68      MX           second tier above deint 3, pins up to the band
+intlv 4, intlv 3      x = 1,305.28, 1,564.16,    MX           south row, east end, pins up
+                      y = 11.34
+intlv 5               x = 1,564.16, y = 282.68   MX           second tier above intlv 3, pins up to the band
+====================  =========================  ===========  ===================================================
+
+So each unit keeps its macros on its own side, deint in the west beside the trellis decoder's output and
+rs_dec's input, intlv in the east beside tcm_enc, with the codeword buffer between them in the north row.
+Every macro faces the logic with its pin edge. The two second-tier macros stand 80 um above the one below
+them. That channel holds deint 3's and intlv 3's pins: with the 20 um keep-outs it keeps 40 um of rows
+(ten rows) for their dout capture flops and input drivers, and its wires leave it towards the band over
+deint 4 and intlv 4, on Metal3 and Metal5 (about 190 tracks each against 108 pins).
+
+Keep-outs are release 1.1's: rows end 20 um short of every macro, so no cell stands in a row channel or
+on a pin edge, and the tier channel keeps only its ten middle rows. The logic band then runs the full
+core width between the keep-out lines y = 494.0 and 1,587.9 um (289 rows, 1,093.9 um against release
+1.1's 987.3 um, on 21% less width). Below it, the rows run the full width again in the tier channels
+(y = 223.0 to 260.8 um), between the second-tier keep-outs up to 494.0 um, and down to the core's
+bottom edge in the south gap. That is 2.49 mm2 of rows outside the keep-outs for about 1.09 mm2 of
+cells (44%, against 2.38 mm2 and 46% in release 1.1), but the full-width band alone is 12.5% smaller
+than release 1.1's. The equalizer's register files
+and multipliers route in that band on Metal2 to Metal5 and TopMetal1, as in release 1.1, since the macros
+block Metal1 to Metal4. Nothing routes over a macro except the supply and wires on Metal5 and TopMetal1.
+
+Pins
+~~~~
+
+The pin sides stay: front end west, upconverter east, AXI, clocks, resets, scan and BIST south.
+
+- The south gap runs from deint 4's east edge to intlv 4's west edge, x = 505.76 to 1,305.28 um
+  (799.5 um). Its 147 pins (clk, rst_n, aclk, aresetn, 106 AXI, 37 test and BIST) need 294 um at the
+  2 um minimum spacing, and the 20 um keep-outs on either side leave 759.5 um, so they sit about 5 um
+  apart on Metal2. clk and rst_n lie within 10 um of its centre (x = 905.52 um). Release 1.1's gap was
+  688.6 um.
+- The 26 ``fe_`` pins and the 13 ``uc_`` pins lie on Metal3 along the logic band, y = 494.0 to 1,587.9 um.
+
+Power grid
+~~~~~~~~~~
+
+The grid is release 1.1's: Metal1 rails, TopMetal1 straps 6 um wide running north-south at a 100 um
+pitch to the die edge, and Metal5 straps across each macro to its Metal4 pins. On 1,811 um of width that
+is 18 straps of each rail, against 22. Each rail gets five taps on each of the north and south edges, on
+straps spread across the width by the same rule as release 1.1, and these are the sign-off's sources.
+
+The cells farthest from the taps lie on the die's east-west centre line, 905 um from both edges against
+716 um in release 1.1. A strap fed at both ends with a uniform load drops ``j r p L^2 / 8`` at its
+middle (current density j, sheet resistance r over strap width, pitch p, length L). The current density is
+the same, since the area and power are, so the straps' share of the drop grows with the square of the
+height, by (1,787.94 / 1,409.94)^2 = 1.61. Release 1.4 measured 0.268% (VDD) and 0.280% (VSS) at 1.25 times
+full load (run F25), so even if all of it were strap drop, S1 reads at most 0.45%, against the 2% limit.
+The Metal1 rails, 100 um between straps as before, add nothing new.
+
+Clock
+~~~~~
+
+The root and tree are release 1.4's: clk enters at the centre of the south gap, a gating tree of two
+levels under gate_ctrl feeds the units, the SRAMs are clocked early as section Clocking sets out, and aclk's root
+gets delay cells that bring its registers to clk's mean. The tree builder balances every sink against the
+farthest, so the insertion delay follows the longest Manhattan distance from the clk pin to a sink.
+
+==========================================  =============  =============
+distance from the clk pin (um)              release 1.4    S1
+==========================================  =============  =============
+farthest register (a band corner)           2,345          2,483
+farthest macro clock pin (A_CLK)            2,252          2,391
+mean west or east port register             about 1,831    about 1,916
+==========================================  =============  =============
+
+That is about 6% longer. Release 1.4's port registers were clocked at 2.583 to 2.620 ns at the slow
+corner and 1.037 to 1.054 ns at the fast one (run F25), within 0.021 ns of their mean. Scaled by 6%
+they come to about 2.78 ns and 1.12 ns, under the interface's 2.9 ns and 1.3 ns, and the strips keep them
+together, so the 0.3 ns spread is not at risk. The slow-corner margin falls from 0.28 to about 0.12 ns,
+the tightest item of this plan. Moving the side pins would not help, since the tree times every sink to
+the farthest, the north corners' capture flops. If the tree comes out longer, the port registers ask the
+tree for an earlier clock, as the SRAMs do, built as skew. Their paths into the core gain that time and
+the paths from the core into the ``uc_`` registers lose it, against over 1 ns of slack in release 1.4.
+
+Scan and spares
+~~~~~~~~~~~~~~~
+
+Scan is release 1.1's, stitched by location after the first global placement: 16 chains, shared out by
+clock. The 121 aclk flops take one chain and the 9,904 clk flops (QUALITY_SEEN's flop among them, as
+RTL) fifteen, of 660 or 661 flops, all shorter than release 1.4's longest chain (677 flops).
+
+The spare clusters have release 1.3's mix, 26 cells each, and its reach of 200 um from every standard cell
+to a cluster's centre. They are placed by the same lattice query (``eco/spare.tcl``) on the derivative's
+routed database, with the same five clusters beside the logic of the quality mute, then the changed nets
+are routed and the layout finished by release 1.3's stages. We
+place them after routing, as release 1.3 did, because the query finds free sites among the final cells,
+after the tree and every repair, and no later repair can move or use them. It costs one incremental
+detailed route. On the new core the lowest rows that run the full width are those of the tier channels
+(y = 223.0 um), so the lattice rows start there and end at the band's top, and the coverage pass adds
+clusters where a lattice point falls on a macro or its keep-out, in the south gap and along the east
+edge. A model of the query with a cell every 5 um of free row gives about 55 clusters with coverage, 60
+with the five beside the quality mute's logic, against 57 in release 1.3. The spare flops then number
+about 180 of some 10,200, and the gating share stays near 96.5%.
+
+Wires and size
+~~~~~~~~~~~~~~
+
+Repeated wire at the slow corner costs about 0.77 ns a millimetre with a buf_4 every 300 um (0.23 ns a
+stage with the flow's 0.173 fF and 2.07 ohm a micrometre), and about 0.56 ns with a buf_8. The longest
+functional wires:
+
+- deint: its control writes and reads six macros, three in the north row and three in the south-west
+  corner. The pin edges of the north row and of deint 3 and 4 lie 1,405 um apart (y = 1,607.94 and
+  202.68), against 1,027 um in release 1.1, and an address net from deint 3 to deint 2 runs about
+  1,900 um. Addresses and write data start from one register set, so the far macros see 1.1 to 1.5 ns
+  of wire, against the about 5 ns that the SRAM's address had to spare in release 1.1.
+- deint to rs_dec to intlv: read data are captured at each macro's pin edge and then cross to rs_dec in
+  the north centre, about 1,900 to 2,300 um from deint 3's channel (1.5 to 1.8 ns), and rs_dec's output
+  crosses as far to intlv 3. With clock to output and the byte multiplexer that is about 2.5 ns of the
+  7.78 ns that a register-to-register path has after uncertainty and OCV.
+- The equalizer's slicer and feedback taps sit in one unit that the placer keeps together, in a band
+  107 um higher than release 1.1's and 21% narrower.
+- AXI to ctrl_regs: the AXI pins lie in the south gap and ctrl_regs beside them, as before.
+
+The row channels carry no logic, so congestion is that of the band and the tier channels. The band is
+12.5% smaller while all rows together are 4.6% larger, so the densest 250 um tile may rise above release
+1.1's 64%. The placement trial's global-route congestion decides. S1's netlist is synthesized from release
+1.4's RTL by the same script (41,696 cells), so we expect release 1.3's size within the 8,400 um2 that
+two layouts of one netlist differed by: about 52,500 cells routed without fill, about 1,560 spares, 13
+macros, 52.5% to 53% utilized.
+
+Checks and views
+~~~~~~~~~~~~~~~~
+
+The derivative's sign-off configuration, ``signoff/dmr_top_square.toml``, includes the locked limits
+unchanged, has its own design, synthesis and layout files, its feed points and release 1.4's modes and port
+budgets, and no ``[frozen]`` table. Our own checks run on it as on release 1.4: the scan shift through
+every chain, unknowns after reset and memory BIST on the final netlist, the gating share, the three
+workloads' power on measured activity (the tracking budget had 3 points to spare and is measured again),
+the clock tree at both corners with the port registers' insertion, and the floorplan check, which holds
+S1 to 1:1, its own macro places and orientations, keep-outs, pin sides and layers, chains and routing
+layers. The hand-off views are release 1.4's kinds (GDS, abstract, the three corners' timing models,
+netlist, parasitics, constraints and the spare list), checked the same way. CI synthesizes and places S1,
+runs the floorplan check and the early sign-off on its placed DEF, and proves its placed netlist equal to
+its RTL.
