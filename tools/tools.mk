@@ -26,8 +26,8 @@ define layout_stage
 endef
 
 $(B)/1_floorplan.odb: $(B)/stamps/floorplan
-	CORE_SIZE="$(CORE_SIZE)" $(call layout_stage,floorplan)
-	@grep '^floorplan:' $(B)/floorplan.log
+	CORE_SIZE="$(CORE_SIZE)" $(call layout_stage,$(FLOORPLAN))
+	@grep '^floorplan:' $(B)/$(FLOORPLAN).log
 
 $(B)/2_scan_swap.odb: $(B)/stamps/scan_swap
 	$(call layout_stage,scan_swap)
@@ -243,7 +243,7 @@ build/checks/%.locked.pass: $$(C)/cells.v $$(BENCH_FILES)
 # The spare stage on the routed database of release 1.2, then the routing, fill and view stages of the
 # earlier releases, in $(S).
 define spare_stage
-	BUILD_DIR=$(S) SPARE_START=$(E)/6_final.odb $(PNR) -exit $(1) > $(S)/$(2).log 2>&1 || { tail -20 $(S)/$(2).log; exit 1; }
+	BUILD_DIR=$(S) SPARE_START=$(SPARE_BASE)/6_final.odb $(PNR) -exit $(1) > $(S)/$(2).log 2>&1 || { tail -20 $(S)/$(2).log; exit 1; }
 	@! grep -E '$(PNR_LOST)' $(S)/$(2).log
 endef
 
