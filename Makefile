@@ -9,6 +9,9 @@ Q := build/$(TOP)_seen
 # The core's width and height in um, fixed at RTL freeze. Left empty, the floorplan sizes the core from
 # the synthesized area.
 CORE_SIZE := 2269.44 1409.94
+FLOORPLAN ?= floorplan
+# The layout that the spare clusters are added to: release 1.2's, or the square derivative's own.
+SPARE_BASE ?= $(E)
 
 design = $(shell python3 -c 'import json; v = json.load(open("design.json"))$(1); print(v if isinstance(v, str) else " ".join(v))')
 RTL_FILES := $(call design,["files"])
@@ -70,7 +73,7 @@ STAMP_floorplan = $(CORE_SIZE)
 STAMP_cts = $(CTS_OPTIONS)
 STAMP_metal_route = $(METAL_ROUTE_OPTIONS)
 $(B)/stamps/synth: $(RTL_FILES) tools/synth.tcl $(SDC)
-$(B)/stamps/floorplan: $(B)/synth/synth.v flow/setup.tcl flow/floorplan.tcl $(SDC)
+$(B)/stamps/floorplan: $(B)/synth/synth.v flow/setup.tcl flow/$(FLOORPLAN).tcl $(SDC)
 $(B)/stamps/scan_swap: $(B)/1_floorplan.odb flow/setup.tcl flow/scan_swap.tcl
 $(B)/stamps/pdn: $(B)/2_scan_swap.odb flow/setup.tcl flow/pdn.tcl
 $(B)/stamps/place: $(B)/2_pdn.odb flow/setup.tcl flow/place.tcl flow/port_registers.tcl
@@ -93,7 +96,7 @@ $(E)/stamps/eco_finish: $(E)/5_route.odb flow/setup.tcl flow/finish.tcl
 $(E)/stamps/eco_report: $(E)/6_final.odb flow/setup.tcl flow/report_place.tcl
 $(E)/stamps/eco_views: $(E)/6_final.odb flow/setup.tcl flow/views.tcl $(SDC)
 $(E)/stamps/gds: $(E)/final.def flow/gds.py
-$(S)/stamps/spare: $(E)/6_final.odb flow/setup.tcl eco/spare.tcl
+$(S)/stamps/spare: $(SPARE_BASE)/6_final.odb flow/setup.tcl eco/spare.tcl
 $(S)/stamps/spare_route: $(S)/1_eco_edit.odb flow/setup.tcl eco/route.tcl
 $(S)/stamps/spare_finish: $(S)/5_route.odb flow/setup.tcl flow/finish.tcl
 $(S)/stamps/spare_report: $(S)/6_final.odb flow/setup.tcl flow/report_place.tcl eco/spare_report.tcl
@@ -316,6 +319,34 @@ masks-fault: $(S)/final.gds $(Q)/final.gds
 $(Q)/final.gds: $(Q)/stamps/gds
 	$(call merge_gds,$(Q))
 
+# SQUARE DERIVATIVE S1
+# Release 1.4's RTL, with both patches, in a square outline of the same area. A make of its own runs the
+# stages of release 1.1 in $(R)/base, with the derivative's floorplan stage and core, and then the spare
+# stages of release 1.3 on that layout in $(R).
+R := build/$(TOP)_square
+SQUARE_CORE := 1790.88 1787.94
+SQUARE_MAKE = $(MAKE) B=$(R)/base S=$(R) SPARE_BASE=$(R)/base CORE_SIZE="$(SQUARE_CORE)" FLOORPLAN=floorplan_square \
+  RTL_FILES="$(SEEN_RTL)"
+
+.PHONY: square square-place square-views square-floorplan-check square-early square-equivalence
+square-place: $(SEEN_SRC)/design.json
+	$(SQUARE_MAKE) $(R)/base/3_detail_place.rpt
+
+square: $(SEEN_SRC)/design.json
+	$(SQUARE_MAKE) $(R)/final.def $(R)/final.gds $(R)/6_final.rpt $(R)/views/$(TOP)_spares.txt
+
+square-views: square
+	$(SQUARE_MAKE) spare-views
+
+square-floorplan-check: square-place
+	python3 scripts/check_floorplan.py --plan square $(R)/base/3_detail_place.def
+
+square-early: square-place
+	signoff run signoff/$(TOP)_square.toml -j 8 --early $(R)/base/3_detail_place.def --out build/signoff/$(TOP)_square.early
+
+square-equivalence: square-place
+	$(SQUARE_MAKE) equivalence
+
 # SPARE CELLS
 # Release 1.3: spare clusters on the routed database of release 1.2, in $(S) as the rules in tools/ give
 # the stages, with a hand-off list of the spares beside the other views.
@@ -343,8 +374,11 @@ equivalence: $(B)/equivalence/report.json
 # an earlier run in place, so those are removed first. SIGNOFF_OUT and SIGNOFF_ONLY serve short trials,
 # which end in a PARTIAL verdict and so fail too. The default is release 1.4, the metal-only fix with its
 # own configuration and the design and bench with both patches, and also runs the testbench of release
-# 1.1, as locked, on its netlist; RELEASE=1.3, 1.2 and 1.1 sign off those releases alone.
+# 1.1, as locked, on its netlist; RELEASE=1.3, 1.2 and 1.1 sign off those releases alone, and RELEASE=S1 the
+# square derivative.
 RELEASE ?= 1.4
+SIGNOFF_BUILD = $(SIGNOFF_LAYOUT)/final.def $(SIGNOFF_LAYOUT)/final.gds $(SIGNOFF_LAYOUT)/views/$(TOP).lef \
+  $(foreach corner,$(VIEW_CORNERS),$(SIGNOFF_LAYOUT)/views/$(TOP)_$(corner).lib)
 ifeq ($(RELEASE),1.1)
 SIGNOFF_NAME := $(TOP)
 SIGNOFF_LAYOUT := $(B)
@@ -366,6 +400,14 @@ SIGNOFF_STAGE := spare_final
 SIGNOFF_SOURCES := $(ECO_SRC)/design.json $(S)/views/$(TOP)_spares.txt
 SIGNOFF_OVERRIDES := CHECK_RTL="$(ECO_RTL)" CHECK_BENCH="$(ECO_BENCH)"
 SIGNOFF_LOCKED := $(foreach test,$(TESTS),locked_$(test)=build/checks/$(SIGNOFF_STAGE)/$(test).locked)
+else ifeq ($(RELEASE),S1)
+SIGNOFF_NAME := $(TOP)_square
+SIGNOFF_LAYOUT := $(R)
+SIGNOFF_STAGE := square_final
+SIGNOFF_BUILD := square-views
+SIGNOFF_SOURCES := $(SEEN_SRC)/design.json
+SIGNOFF_OVERRIDES := CHECK_RTL="$(SEEN_RTL)" CHECK_BENCH="$(SEEN_BENCH)" CHECK_PLAN=square
+SIGNOFF_LOCKED := $(foreach test,$(TESTS),locked_$(test)=build/checks/$(SIGNOFF_STAGE)/$(test).locked)
 else
 SIGNOFF_NAME := $(TOP)_seen
 SIGNOFF_LAYOUT := $(Q)
@@ -385,8 +427,7 @@ SIGNOFF_CHECKS = $(foreach check,scan_shift xprop bist_mbist bist_mbist_fail gat
   $(foreach check,lef $(foreach corner,$(VIEW_CORNERS),timing_model_$(corner)) netlist,views_$(check)=$(SIGNOFF_VIEWS)/$(check)) \
   $(SIGNOFF_LOCKED) $(if $(SIGNOFF_MASKS),masks=$(SIGNOFF_VIEWS)/masks)
 
-signoff: $(SIGNOFF_LAYOUT)/final.def $(SIGNOFF_LAYOUT)/final.gds $(SIGNOFF_LAYOUT)/views/$(TOP).lef \
-  $(foreach corner,$(VIEW_CORNERS),$(SIGNOFF_LAYOUT)/views/$(TOP)_$(corner).lib) $(SIGNOFF_SOURCES)
+signoff: $(SIGNOFF_BUILD) $(SIGNOFF_SOURCES)
 	@mkdir -p $(dir $(SIGNOFF_OUT))
 	-signoff run signoff/$(SIGNOFF_NAME).toml -j 8 --out $(SIGNOFF_OUT) $(SIGNOFF_ONLY) 2>&1 | tee $(SIGNOFF_OUT).log
 	rm -f $(foreach folder,build/checks/$(SIGNOFF_STAGE) $(SIGNOFF_VIEWS),$(folder)/*.pass $(folder)/*.rpt $(folder)/*.log)
@@ -422,6 +463,7 @@ CHECK_LIBERTY := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_
 CHECK_RTL ?= $(RTL_FILES)
 CHECK_PACKAGES := $(filter %_pkg.sv,$(CHECK_RTL))
 CHECK_BENCH ?= $(BENCH_FILES)
+CHECK_PLAN ?= main
 MACRO_MODEL := tb/models/RM_IHPSG13_1P_512x16_c2_bm_bist.sv
 WORKLOADS := workload_full workload_track workload_idle
 CLK_PERIOD_PS := $(shell python3 -c 'import json; print(1000 * json.load(open("design.json"))["clocks"][0]["period_ns"])')
@@ -488,7 +530,7 @@ $(C)/clock_skew_%.pass: $(C)/layout.def $(CHECK_CORNER_PARASITICS) scripts/clock
 # Outline, utilization, macros, pin sides and layers on the stage's DEF. The routed one is also held to
 # the frozen core size and die area.
 $(C)/outline.pass: $(C)/layout.def scripts/check_floorplan.py
-	python3 scripts/check_floorplan.py $(if $(filter final 6_final eco_final spare_final metal_final,$(CHECK_STAGE)),--routed) $(C)/layout.def \
+	python3 scripts/check_floorplan.py --plan $(CHECK_PLAN) $(if $(filter final 6_final eco_final spare_final metal_final square_final,$(CHECK_STAGE)),--routed) $(C)/layout.def \
 	  > $(C)/outline.rpt 2>&1 || { cat $(C)/outline.rpt; exit 1; }
 	@cat $(C)/outline.rpt
 	@touch $@

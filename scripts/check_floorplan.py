@@ -17,18 +17,27 @@ UTILIZATION = (0.48, 0.60)     # cells and macros over the core, after placement
 ROUTED_UTILIZATION = (0.50, 0.54)   # the plan's 52%, once the tree and repair are in
 FILL = "sg13g2_fill_"
 LIMITS = "signoff/dmr_top.limits.toml"
-ASPECT = 1.6
 HALO = 20.0
 CHAINS = 16
 NORTH_ROW = ["deint0", "deint1", "deint2", "cwbuf", "intlv0", "intlv1", "intlv2"]
 SOUTH_ROW = ["deint3", "deint4", "deint5", "intlv3", "intlv4", "intlv5"]
 SOUTH_GAP = 450.0
+# The square derivative: the south row keeps two macros at each end, and the last of each unit stands in a
+# second tier above the corner one, with the tier channel between them.
+PLANS = {
+    "main": {"aspect": 1.6, "core": "CORE_SIZE", "signoff": "signoff/dmr_top.toml",
+             "south": SOUTH_ROW, "tiers": {}, "gap": SOUTH_GAP},
+    "square": {"aspect": 1.0, "core": "SQUARE_CORE", "signoff": "signoff/dmr_top_square.toml",
+               "south": ["deint3", "deint4", "intlv4", "intlv3"], "tiers": {"deint5": "deint3", "intlv5": "intlv3"},
+               "gap": None},
+}
+TIER_CHANNEL = 80.0
+PIN_SPACING = 2.0
 EDGES = [("fe_", "west"), ("uc_", "east"), ("s_axi_", "south"), ("scan_", "south"), ("test_mode", "south"),
          ("mbist_", "south"), ("clk", "south"), ("rst_n", "south"), ("aclk", "south"), ("aresetn", "south")]
 SIGNAL_LAYERS = {"Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1"}
 ASYNC_INPUTS = {"rst_n", "aresetn", "mbist_en"}
 FEEDS_PER_EDGE = 5
-SIGNOFF = "signoff/dmr_top.toml"
 
 
 def read_lef(paths):
@@ -136,7 +145,9 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("def_file")
     parser.add_argument("--routed", action="store_true", help="the routed DEF: frozen outline, no scan trace")
+    parser.add_argument("--plan", choices=sorted(PLANS), default="main", help="the floorplan the DEF is held to")
     args = parser.parse_args()
+    plan = PLANS[args.plan]
 
     cells = read_lef(sorted(glob.glob(f"{PLATFORM}/sg13g2_stdcell.lef")) + [SRAM_LEF])
     design = read_def(args.def_file)
@@ -153,7 +164,7 @@ def main():
     # OUTLINE AND UTILIZATION
     width, height = die_ux - die_lx, die_uy - die_ly
     aspect = width / height
-    report.check("outline", [] if abs(aspect - ASPECT) < 0.01 else [f"die {width:.0f} x {height:.0f} um is {aspect:.3f}:1"],
+    report.check("outline", [] if abs(aspect - plan["aspect"]) < 0.01 else [f"die {width:.0f} x {height:.0f} um is {aspect:.3f}:1"],
                  f"{width:.0f} x {height:.0f} um, {aspect:.3f}:1")
     area = sum(cells[c["master"]]["size"][0] * cells[c["master"]]["size"][1] for c in components.values()
                if not c["master"].startswith(FILL))
@@ -166,14 +177,14 @@ def main():
     # FROZEN OUTLINE
     # The routed core must have the Makefile's CORE_SIZE, and the die the area of the locked goal.
     if args.routed:
-        frozen = re.search(r"^CORE_SIZE :=[ \t]*(\S+)[ \t]+(\S+)", open("Makefile").read(), re.M)
+        frozen = re.search(rf"^{plan['core']} :=[ \t]*(\S+)[ \t]+(\S+)", open("Makefile").read(), re.M)
         with open(LIMITS, "rb") as stream:
             goal = next((g for g in tomllib.load(stream).get("goal", []) if g.get("figure") == "die_area_um2"), None)
         faults = []
         if not frozen:
-            faults.append("the Makefile gives no CORE_SIZE")
+            faults.append(f"the Makefile gives no {plan['core']}")
         elif abs(core_ux - core_lx - float(frozen.group(1))) > 0.005 or abs(core_uy - core_ly - float(frozen.group(2))) > 0.005:
-            faults.append(f"core {core_ux - core_lx:.2f} x {core_uy - core_ly:.2f} um, CORE_SIZE is {frozen.group(1)} x {frozen.group(2)} um")
+            faults.append(f"core {core_ux - core_lx:.2f} x {core_uy - core_ly:.2f} um, {plan['core']} is {frozen.group(1)} x {frozen.group(2)} um")
         if goal is None:
             faults.append(f"{LIMITS} has no die_area_um2 goal")
         elif not goal["min"] <= width * height <= goal["max"]:
@@ -190,7 +201,7 @@ def main():
             if match:
                 keys[match.group(1) + match.group(2)] = name
     faults = [] if len(keys) == 13 else [f"{len(keys)} of 13 macros found by name"]
-    for row, orient, edge in ((NORTH_ROW, "N", "north"), (SOUTH_ROW, "FS", "south")):
+    for row, orient, edge in ((NORTH_ROW, "N", "north"), (plan["south"], "FS", "south")):
         names = [keys[k] for k in row if k in keys]
         for name in names:
             if macros[name]["orient"] != orient:
@@ -203,11 +214,25 @@ def main():
         xs = [boxes[n][0] for n in names]
         if xs != sorted(xs):
             faults.append(f"the {edge} row is not in the order {', '.join(row)}")
-    south = sorted(boxes[keys[k]] for k in SOUTH_ROW if k in keys)
+    for tier, base in plan["tiers"].items():
+        if tier not in keys or base not in keys:
+            continue
+        name = keys[tier]
+        if macros[name]["orient"] != "FS":
+            faults.append(f"{name} is {macros[name]['orient']}, its tier wants FS (pins to the centre)")
+        if macros[name]["status"] not in ("FIXED", "FIRM", "COVER"):
+            faults.append(f"{name} is only {macros[name]['status']}")
+        channel = boxes[name][1] - boxes[keys[base]][3]
+        if abs(boxes[name][0] - boxes[keys[base]][0]) > 0.01 or abs(channel - TIER_CHANNEL) > 0.01:
+            faults.append(f"{name} does not stand {TIER_CHANNEL:.0f} um above {keys[base]}")
+    south = sorted(boxes[keys[k]] for k in plan["south"] if k in keys)
     gap = max((b[0] - a[2] for a, b in zip(south, south[1:])), default=0.0)
-    if gap < SOUTH_GAP:
-        faults.append(f"the south row's widest gap is {gap:.0f} um, under {SOUTH_GAP:.0f}")
-    report.check("macros", faults, f"13 in two rows, pins to the centre, south gap {gap:.0f} um")
+    south_pins = [p for p in design["pins"] if next((e for x, e in EDGES if p == x or p.startswith(x)), None) == "south"]
+    least = plan["gap"] if plan["gap"] is not None else PIN_SPACING * len(south_pins) + 2 * HALO
+    if gap < least:
+        faults.append(f"the south row's widest gap is {gap:.0f} um, under {least:.0f}")
+    rows = "two rows" if not plan["tiers"] else "a north row, two south corners and their tiers"
+    report.check("macros", faults, f"13 in {rows}, pins to the centre, south gap {gap:.0f} um")
 
     # KEEP-OUTS
     faults = []
@@ -222,7 +247,7 @@ def main():
 
     # PINS
     faults = []
-    south_spans = [(a[2], b[0]) for a, b in zip(south, south[1:]) if b[0] - a[2] >= SOUTH_GAP]
+    south_spans = [(a[2], b[0]) for a, b in zip(south, south[1:]) if b[0] - a[2] >= least]
     for pin, place in design["pins"].items():
         distances = {"west": place["x"] - die_lx, "east": die_ux - place["x"],
                      "south": place["y"] - die_ly, "north": die_uy - place["y"]}
@@ -247,8 +272,8 @@ def main():
     # The grid must offer a TopMetal1 strap of each rail at both die edges for every feed point. Once the
     # outline is frozen (CORE_SIZE in the Makefile), sign-off's feed points must also lie on those straps.
     faults = []
-    frozen = re.search(r"^CORE_SIZE :=[ \t]*\S", open("Makefile").read(), re.M) is not None
-    with open(SIGNOFF, "rb") as stream:
+    frozen = re.search(rf"^{plan['core']} :=[ \t]*\S", open("Makefile").read(), re.M) is not None
+    with open(plan["signoff"], "rb") as stream:
         sources = tomllib.load(stream).get("power", {}).get("sources", {})
     for net in ("VDD", "VSS"):
         full = [s for s in design["straps"][net] if s[1] <= die_ly + 0.01 and s[3] >= die_uy - 0.01]
@@ -264,7 +289,7 @@ def main():
             if layer != "TopMetal1" or not on_strap:
                 faults.append(f"{net} feed point ({x}, {y}) on {layer} lies on no TopMetal1 strap of {net}")
     figure = f"{FEEDS_PER_EDGE} a rail at each of the north and south edges"
-    report.check("feed points", faults, figure + (f", as {SIGNOFF} gives" if frozen else "; the outline is not frozen yet"))
+    report.check("feed points", faults, figure + (f", as {plan['signoff']} gives" if frozen else "; the outline is not frozen yet"))
 
     # SCAN CHAINS
     # Traced on the placed DEF only. The routed chains are shifted by the scan simulation.
