@@ -328,7 +328,7 @@ SQUARE_CORE := 1790.88 1787.94
 SQUARE_MAKE = $(MAKE) B=$(R)/base S=$(R) SPARE_BASE=$(R)/base CORE_SIZE="$(SQUARE_CORE)" FLOORPLAN=floorplan_square \
   RTL_FILES="$(SEEN_RTL)"
 
-.PHONY: square square-place square-views square-floorplan-check square-early square-equivalence
+.PHONY: square square-place square-views square-floorplan-check square-early square-equivalence square-picture
 square-place: $(SEEN_SRC)/design.json
 	$(SQUARE_MAKE) $(R)/base/3_detail_place.rpt
 
@@ -346,6 +346,11 @@ square-early: square-place
 
 square-equivalence: square-place
 	$(SQUARE_MAKE) equivalence
+
+square-picture: square
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(R)/final.def PICTURE_PNG=$(R)/layout.png PICTURE_WIDTH=640 \
+	  openroad -gui -no_init flow/picture.tcl > $(R)/layout_picture.log 2>&1
+	cp $(R)/layout.png runs/square.png
 
 # SPARE CELLS
 # Release 1.3: spare clusters on the routed database of release 1.2, in $(S) as the rules in tools/ give
