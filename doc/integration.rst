@@ -288,7 +288,7 @@ its wiring layers only. ``make seen-views`` writes the list as
 ``views/dmr_top_masks.txt``: each layer of either GDS with its GDS number, the
 differing polygons and their area after an XOR, then the masks that change.
 
-.. figures from the mask list of run T13, the same layouts as the closing run F25
+.. figures from the mask list of the closing run F28 of release 1.4
 
 ==========  ===========  ========  =============
 mask        GDS layer    polygons  area (um2)
@@ -330,6 +330,51 @@ idle      no input lock, output muted           3.23     11.3%     15%
 
 Sign-off's own power check gives 26.27 mW for the full-load workload. Macro
 power rests on the project's behavioural macro model and is an estimate only.
+
+Square derivative S1
+--------------------
+
+S1 is release 1.4's function in a square block of 1,811.04 x 1,810.62 um, for
+a chip slot that is square (dmr_top specification, section Square
+derivative). Its ports, registers, clocks, modes, budgets and hand-off views
+are those of release 1.4, and ``make square square-views`` builds it in
+``build/dmr_top_square``. The core starts 10.08 um in from the west and east
+die edges and 11.34 um in from the south and north, as in release 1.4. Seven
+macros stand in a north row and six at the south corners, three at each, so
+the side pins lie above the corners and the south pins between them:
+
+.. figure from the routed DEF of trial T15
+
+=====  =============================================  =====  =========  ======================
+edge   ports                                          pins   layer      span (um)
+=====  =============================================  =====  =========  ======================
+west   ``fe_*``                                       26     Metal3     y = 494.02 to 1,587.94
+east   ``uc_*``                                       13     Metal3     y = 494.02 to 1,587.94
+south  clk, rst_n                                     2      Metal2     x = 895.52 to 915.52
+south  aclk, aresetn, ``s_axi_*``, ``scan_*``,        145    Metal2     x = 525.76 to 1,285.28
+       test_mode, mbist_en, mbist_done, mbist_fail
+north  none                                           0
+=====  =============================================  =====  =========  ======================
+
+In T15 the floorplan stage put the ``fe_`` pins at y = 690.5 to 778.7 um, the
+``uc_`` pins at 642.2 to 667.4 um, clk at x = 911.52 um and rst_n at 913.92 um.
+The die is 3,773 tracks of 0.48 um wide and 4,311 of 0.42 um high, so the
+rules on mirroring and turning given above hold for S1 too.
+
+The supply straps are release 1.4's, 18 of each rail: VSS at x = 30.08 + 100i
+um and VDD at x = 80.08 + 100i um. Sign-off feeds five points per rail on
+each of the north and south edges:
+
+====  =============================================  ==============
+rail  strap centres (x, um)                          edges
+====  =============================================  ==============
+VDD   80.08, 480.08, 980.08, 1,380.08, 1,780.08      north, south
+VSS   30.08, 430.08, 930.08, 1,330.08, 1,730.08      north, south
+====  =============================================  ==============
+
+S1 carries 59 spare clusters, 1,534 cells, listed in
+``build/dmr_top_square/views/dmr_top_spares.txt`` as for release 1.3. None is
+in use. Every mask of S1 is new, so it has no list of changed masks.
 
 Open items
 ----------

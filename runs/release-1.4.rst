@@ -99,13 +99,53 @@ port register lies within 0.067 ns of its clock's mean. Coverage was 95.8% of li
 branches, and the bench caught 27 of 30 and 15 of 20 mutants, the survivors those of release 1.2 (record
 Mutant survivors). The fault of the clear rule failed the unit benches as it must (faults, 4 of 4).
 
+Hand-off
+--------
+
+Release 1.4's hand-off was completed at ``a3d37e5`` without a change to its layout: the list of masks that
+change, the clock tree among the frozen items, the fix's picture with its wiring and a short README. The
+RTL, bench, constraints, flow and the fix's stages are those of ``c7f02fe``.
+
+``make signoff SIGNOFF_ONLY=--record`` of ``a3d37e5`` in a clean clone, with the locked limits beside it
+(run F28), 60 minutes::
+
+    SIGNOFF PASS dmr_top_seen: 31 passed; not applicable: rebuilt, levels, record
+    ...
+    masks                    pass     masks: 8 change (Metal2 Via1 Via2 Metal3 Via3 Metal4 Via4 Metal5), ...
+    own checks  27 passed, 0 pending, 0 failed
+    RESULT PASS
+
+The clone rebuilt the routed DEFs of releases 1.1 to 1.4 byte for byte (sha256 ``f660111f...``,
+``3d3e8136...``, ``bd445898...``, ``f08c3e54...``, those of F13, F16, F19 and F25), and the record it
+wrote equals F25's row for row. The frozen check kept the clock tree with its two exceptions (12 of 12
+items). The changed-mask list, written by ``make seen-views`` and checked again among the own checks,
+reads::
+
+    layer                    gds  polygons     area_um2  texts  class
+    Metal2.drawing          10/0       100      67.4220      0  wiring
+    Via1.drawing            19/0        34       0.8908      0  wiring
+    Via2.drawing            29/0       104       3.6233      0  wiring
+    Metal3.drawing          30/0        59      94.4910      0  wiring
+    Via3.drawing            49/0        30       1.0830      0  wiring
+    Metal4.drawing          50/0        27     180.7493      0  wiring
+    Via4.drawing            66/0        27       0.9747      0  wiring
+    Metal5.drawing          67/0        11      76.0940      0  wiring
+    placed cells: 179404 in start, 179404 in final, 0 only in start, 0 only in final
+    masks that change: Metal2 Via1 Via2 Metal3 Via3 Metal4 Via4 Metal5
+
+The other 25 layers of the two GDS files, every base layer and TopVia1 and above among them, show no
+difference. The release bars on the same clone and build (run F29, 24 minutes) ended ``SIGNOFF PASS
+dmr_top_seen: 32 passed`` with the record compared (22 of 22), the goals met (9 of 9) and every figure of
+F25: setup +1.027 ns, hold +0.086 ns, IR 0.280% on the worse rail, port skew 0.067 ns, 0 cells added,
+removed, moved or resized and 23 nets rerouted.
+
 Open
 ----
 
 - QUALITY_SEEN at the exact edge at which the mute clears, with a clear at that edge, is reached by the
   ctrl_regs unit bench only; the top bench knows that edge to a window (record Metal-only fix of release
   1.4).
-- The mute's new wire of about 330 um is beyond the spare reach. It was timed before the fix was made,
+- The mute's new wire, 315 um as routed, is beyond the spare reach. It was timed before the fix was made,
   and the mute's paths keep +3.26 ns at the global route estimate.
 - The fix's stage guards and ``eco/seen_nets.py`` rest on names of release 1.3's netlist; a later fix
   checks its own nets again.

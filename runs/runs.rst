@@ -47,6 +47,11 @@ T11  T10, make signoff (F23)             +1.027    0       +0.086     0         
 R19  fix with buf_4 leaf, clean (F24)    +1.027    0       +0.086     0         0    54,216  1,095,355
 R20  R19 again, closing 1.4 (F25)        +1.027    0       +0.086     0         0    54,216  1,095,355
 R21  R16 again, release 1.3 alone (F27)  +1.027    0       +0.086     0         0    54,216  1,095,355
+T12  R20, frozen check keeps clock tree  -         -       -          -         -    54,216  1,095,355
+T13  R20, mask list and its faults       -         -       -          -         -    54,216  1,095,355
+R22  R20 again, hand-off of 1.4 (F28)    +1.027    0       +0.086     0         0    54,216  1,095,355
+T14  S1 placed, square outline           +0.379    0       -0.085     not run   -    49,299  1,024,546
+T15  S1 routed with spares, in part      +0.931    0       +0.069     0         -    53,025  1,088,689
 ===  ==================================  ========  ======  =========  ========  ===  ======  ==========
 
 The setup ends that bound C1 to C4 are the level-1 gates' SCE pins, which the layout SDC times from
@@ -109,6 +114,17 @@ R21 is ``make signoff RELEASE=1.3`` (F27) of ``a1f7fdd`` in our own build folder
 equals F19's: SIGNOFF PASS with the record compared, and all 26 own checks passing on the own checks as
 changed for spares in use.
 
+T12, T13 and R22 complete release 1.4's hand-off, recorded in ``release-1.4.rst``. T12 ran sign-off's
+frozen check alone with the clock tree kept: without exceptions it failed on exactly the spare buffer
+that became a leaf and the spare flop behind it, and with those two excepted it passed. T13 wrote the
+changed-mask list in our build folder and saw it fail on a moved filler cell and on a missing GDS. R22 is
+the closing run F28 of ``a3d37e5`` in a clean clone: it rebuilt the four routed DEFs of releases 1.1 to 1.4
+byte for byte and ended SIGNOFF PASS with all 27 own checks passing, the mask list among them.
+
+T14 and T15 are the square derivative S1, recorded in ``square.rst``. T14 placed it (hold is at ideal
+clocks there), and T15 ran the whole layout with the spare clusters, on which sign-off's physical and
+timing checks all passed (DRC and LVS not run).
+
 Records:
 
 - ``placement_trial.rst``: the first placements, the size lever and the outline.
@@ -128,3 +144,4 @@ Records:
 - ``release-1.3.rst``: the release run of 1.3.
 - ``metal-fix.rst``: T9 to T11, R19 and R20, the metal-only fix of release 1.4.
 - ``release-1.4.rst``: the release run of 1.4.
+- ``square.rst``: T14 and T15, the layout of the square derivative S1.

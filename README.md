@@ -11,20 +11,21 @@ macros, an AXI4-Lite register interface and memory BIST. The [specification](doc
 
 ![routed layout](doc/layout.png)
 
-Release 1.4 as routed in F25, without fill cells, the macro rows at the north and south edges.
+Release 1.4 as routed in F25 and rebuilt byte for byte in F28, without fill cells, the macro rows at the north and south edges.
 
 ## Status
 
 Release 1.4 is signed off and meets every target of the specification. It adds STATUS.QUALITY_SEEN,
 which keeps a quality mute in view until software clears it, by rewiring seven spare cells of release
-1.3 in metal only. Closing run F25, `make signoff SIGNOFF_ONLY=--record` of commit `e9bc900` from a clean
-checkout, ended `SIGNOFF PASS dmr_top_seen` with all 26 own checks passing, and its release bars F26
-ended `SIGNOFF PASS` (32 passed).
+1.3 in metal only, which changes eight masks (Metal2 to Metal5, Via1 to Via4). Closing run F28, `make
+signoff SIGNOFF_ONLY=--record` of commit `a3d37e5` from a clean checkout, ended `SIGNOFF PASS
+dmr_top_seen` with all 27 own checks passing, and its release bars F29 ended `SIGNOFF PASS` (32 passed).
 
 ## Targets and results
 
-The figures come from F25 unless a row names another run. The [release record](runs/release-1.4.rst)
-lists the commits after `e9bc900`, and [runs/runs.rst](runs/runs.rst) every run.
+The figures come from F28, which reproduced every figure of the first closing run F25 of `e9bc900`, unless
+a row names another run. The [release record](runs/release-1.4.rst) lists the commits after `e9bc900`, and
+[runs/runs.rst](runs/runs.rst) every run.
 
 | target | required | measured | state |
 |---|---|---|---|
@@ -38,7 +39,7 @@ lists the commits after `e9bc900`, and [runs/runs.rst](runs/runs.rst) every run.
 | delay beyond the interleaver pair | constant, at most 3 segments | 54 segments + 5 cycles, constant, 2.754 segments beyond 10,608 bytes | met |
 | quality mute (1.2) | N uncorrectable codewords in a row mute, N decoded unmute, N = 0 as 1.1 | patched bench (six runs), ctrl_regs unit bench to N = 255, 1.1's bench on the patched RTL and the fix's netlist | met |
 | QUALITY_SEEN (1.4) | STATUS bit 9 set by the mute, kept until a clear finds the mute clear or core reset, 0 with N = 0 | every STATUS read of the top and ctrl_regs benches against a model | met |
-| metal-only fix (1.4) | base layers of 1.3 unchanged | 7 spares rewired, 0 cells added, removed, moved or resized, base layers and TopVia1 and above unchanged, 23 nets rerouted (goal 40) | met |
+| metal-only fix (1.4) | base layers of 1.3 unchanged | 7 spares rewired, 0 cells added, removed, moved or resized, clock tree kept but the new leaf, base layers and TopVia1 and above unchanged, 23 nets rerouted (goal 40), 8 masks change | met |
 | spare cells (1.3) | every cell in reach, ties, 1.2 unchanged | 57 clusters of 26 cells, farthest cell 198.0 um (reach 200 um), 1,482 cells added, 543 nets rerouted, 23,787 um2, 2.2% of cell area (F19), 1,475 free after 1.4 | met |
 | outline | 1.6:1, long side east-west, 52% utilization | die 2,289.60 x 1,432.62 um (1.598:1, 3,280,127 um2), core 2,269.44 x 1,409.94 um, 52.6% routed | met |
 | layers | Metal1 to TopMetal1 | nothing on TopMetal2 | met |
@@ -51,7 +52,7 @@ lists the commits after `e9bc900`, and [runs/runs.rst](runs/runs.rst) every run.
 | gate simulation, equivalence | sign-off gatesim, equiv, rtl | all pass, equiv against the twice-patched RTL's synthesis | met |
 | coverage, mutants | 90% of lines and branches, 26 of 30 and 14 of 20 | 95.8% lines, 94.4% branches, 27 of 30 and 15 of 20 | met |
 | test | scan shift, BIST on the final netlist | 16 chains shift clean (1,362 shifts), the fix's flop in chain 11, free spares off the chains, both BIST runs pass | met |
-| hand-off views | LEF, Liberty, netlist, SPEF, SDC, spare list | all built, timing models within 2.0 ps of flat timing, the spares in use marked | met |
+| hand-off views | LEF, Liberty, netlist, SPEF, SDC, spare list, changed masks | all built, timing models within 2.0 ps of flat timing, the spares in use marked, the mask list against 1.3 | met |
 | size | about 32,000 placed instances (estimate) | 54,216 placed cells at `DFE_TAPS = 64` (52,734 before the spares), 41,683 synthesized | recorded |
 
 ## Releases
@@ -64,7 +65,7 @@ Releases are named by commit, as a clone may lack tags. Each has its record, `ru
 | 1.1 | tracking power within budget, two faults fixed | `5b738f9` | F13, F14 | SIGNOFF PASS | `make signoff RELEASE=1.1` (F22) |
 | 1.2 | quality mute, an ECO on 1.1's routed database | `3a99b72` | F16, F17 | SIGNOFF PASS | `make signoff RELEASE=1.2` (F21) |
 | 1.3 | 57 spare clusters on 1.2's routed database | `6aee0db` | F19, F20 | SIGNOFF PASS | `make signoff RELEASE=1.3` (F27) |
-| 1.4 | STATUS.QUALITY_SEEN in metal only on seven spares | `e9bc900` | F25, F26 | SIGNOFF PASS | `make signoff` |
+| 1.4 | STATUS.QUALITY_SEEN in metal only on seven spares | `e9bc900` | F25, F26; hand-off F28, F29 of `a3d37e5` | SIGNOFF PASS | `make signoff` |
 
 Release 1.2 is `5b738f9` with `eco/quality_mute.patch`, laid out at `3a99b72`. F21, F22 (of `b996098`)
 and F27 (of `a1f7fdd`) signed releases 1.2, 1.1 and 1.3 off alone again.
@@ -89,7 +90,7 @@ and `seen-views` their views.
 
 `make signoff` builds all four layouts, runs the whole sign-off of release 1.4 and then, whatever its
 verdict, our own checks with its parasitics. It fails unless the verdict is PASS or OPEN and every own
-check passes or is listed in `signoff/pending`. F25 took 49 minutes from a clean checkout.
+check passes or is listed in `signoff/pending`. F28 took 60 minutes from a clean checkout.
 `RELEASE=1.3`, `1.2` or `1.1` signs that release off alone. The own checks alone run with
 `make own-checks CHECK_STAGE=final CHECK_SPEF=FILE`.
 
