@@ -619,9 +619,8 @@ The floorplan check (``scripts/check_floorplan.py``) holds S1 to its own plan wi
 1:1 outline, the core of ``SQUARE_CORE``, the north row of seven, the four south-corner macros flush with
 the south core edge and the two second-tier macros 80 um above the corner ones, all facing the centre, and
 a south gap of at least 2 um a south pin plus the keep-outs. The other items are those of release 1.4,
-with the feed points of S1's configuration. Given release 1.4's routed DEF in our build folder, beside trial
-T15, it failed (exit
-status 1)::
+with the feed points of S1's configuration. Given release 1.4's routed DEF in our build folder, beside
+trial T15, it failed with exit status 1::
 
     FAIL  outline: die 2290 x 1433 um is 1.598:1
     FAIL  frozen outline: core 2269.44 x 1409.94 um, SQUARE_CORE is 1790.88 x 1787.94 um
