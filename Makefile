@@ -70,7 +70,7 @@ $(Q)/stamps/%: FORCE
 	$(stamp)
 
 STAMP_floorplan = $(CORE_SIZE)
-STAMP_cts = $(CTS_OPTIONS)
+STAMP_cts = $(CTS_OPTIONS)$(if $(ACLK_LEAD), aclk lead $(ACLK_LEAD))
 STAMP_metal_route = $(METAL_ROUTE_OPTIONS)
 $(B)/stamps/synth: $(RTL_FILES) tools/synth.tcl $(SDC)
 $(B)/stamps/floorplan: $(B)/synth/synth.v flow/setup.tcl flow/$(FLOORPLAN).tcl $(SDC)
@@ -325,8 +325,12 @@ $(Q)/final.gds: $(Q)/stamps/gds
 # stages of release 1.3 on that layout in $(R).
 R := build/$(TOP)_square
 SQUARE_CORE := 1790.88 1787.94
+# Extraction put aclk's registers 0.141 ns after clk's in trial T15 and run F30, where the tree stage's
+# estimate had them 0.034 ns after, and its slowest port register over the 2.9 ns limit. The tree stage
+# aims aclk that much earlier.
+SQUARE_ACLK_LEAD := 0.15
 SQUARE_MAKE = $(MAKE) B=$(R)/base S=$(R) SPARE_BASE=$(R)/base CORE_SIZE="$(SQUARE_CORE)" FLOORPLAN=floorplan_square \
-  RTL_FILES="$(SEEN_RTL)"
+  RTL_FILES="$(SEEN_RTL)" ACLK_LEAD=$(SQUARE_ACLK_LEAD)
 
 .PHONY: square square-place square-views square-floorplan-check square-early square-equivalence square-picture
 square-place: $(SEEN_SRC)/design.json

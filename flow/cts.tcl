@@ -53,12 +53,17 @@ set aclk_net [[$block findBTerm aclk] getNet]
 lassign [[$block findBTerm aclk] getFirstPinLocation] found pin_x pin_y
 set place [list [expr {$pin_x / double($dbu)}] [expr {$pin_y / double($dbu) + 15.0}]]
 set clk_mean [mean_clock_arrival clk slow]
+
+# ACLK_LEAD (ns) leaves aclk's registers that much ahead of clk's at this estimate, for a floorplan whose
+# extracted aclk tree comes out later against clk's than the estimate says.
+set aclk_lead 0.0
+if {[info exists ::env(ACLK_LEAD)] && $::env(ACLK_LEAD) ne ""} { set aclk_lead $::env(ACLK_LEAD) }
 proc aclk_gap {} {
   estimate_parasitics -placement
-  expr {$::clk_mean - [mean_clock_arrival aclk slow]}
+  expr {$::clk_mean - [mean_clock_arrival aclk slow] - $::aclk_lead}
 }
 set gap [aclk_gap]
-puts [format "cts: aclk registers %.3f ns ahead of clk's at the slow corner" $gap]
+puts [format "cts: aclk registers %.3f ns ahead of clk's at the slow corner" [expr {$gap + $aclk_lead}]]
 
 # Largest cells first. A cell that would put aclk more than 50 ps behind clk comes out again.
 foreach cell {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd1_1 sg13g2_buf_2} {
@@ -82,7 +87,7 @@ foreach cell {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd1_1 sg13g2_buf_2} {
     break
   }
 }
-puts [format "cts: aclk registers %.3f ns ahead of clk's at the slow corner after the delay cells" $gap]
+puts [format "cts: aclk registers %.3f ns ahead of clk's at the slow corner after the delay cells" [expr {$gap + $aclk_lead}]]
 read_sdc constraints/flow.sdc
 
 set ahead {}
