@@ -52,6 +52,8 @@ T13  R20, mask list and its faults       -         -       -          -         
 R22  R20 again, hand-off of 1.4 (F28)    +1.027    0       +0.086     0         0    54,216  1,095,355
 T14  S1 placed, square outline           +0.379    0       -0.085     not run   -    49,299  1,024,546
 T15  S1 routed with spares, in part      +0.931    0       +0.069     0         -    53,025  1,088,689
+R23  T15, make signoff of S1 (F30)       +0.931    0       +0.069     0         0    53,025  1,088,689
+T16  T15 with aclk aimed early, in part  +0.871    0       +0.060     0         -    -       -
 ===  ==================================  ========  ======  =========  ========  ===  ======  ==========
 
 The setup ends that bound C1 to C4 are the level-1 gates' SCE pins, which the layout SDC times from
@@ -121,9 +123,11 @@ changed-mask list in our build folder and saw it fail on a moved filler cell and
 the closing run F28 of ``a3d37e5`` in a clean clone: it rebuilt the four routed DEFs of releases 1.1 to 1.4
 byte for byte and ended SIGNOFF PASS with all 27 own checks passing, the mask list among them.
 
-T14 and T15 are the square derivative S1, recorded in ``square.rst``. T14 placed it (hold is at ideal
-clocks there), and T15 ran the whole layout with the spare clusters, on which sign-off's physical and
-timing checks all passed (DRC and LVS not run).
+T14 to T16 and R23 are the square derivative S1, recorded in ``square.rst``. T14 placed it (hold is at
+ideal clocks there), and T15 ran the whole layout with the spare clusters, on which sign-off's physical and
+timing checks all passed (DRC and LVS not run). R23 is ``make signoff RELEASE=S1`` (F30) of ``881d6c7`` in
+a clean clone: SIGNOFF PASS, but our clock tree check failed with aclk's port registers 25 ps over 2.9 ns.
+T16 aimed aclk 0.15 ns earlier at the tree stage and passed that check and sign-off's timing checks.
 
 Records:
 
@@ -144,4 +148,4 @@ Records:
 - ``release-1.3.rst``: the release run of 1.3.
 - ``metal-fix.rst``: T9 to T11, R19 and R20, the metal-only fix of release 1.4.
 - ``release-1.4.rst``: the release run of 1.4.
-- ``square.rst``: T14 and T15, the layout of the square derivative S1.
+- ``square.rst``: T14 to T16 and R23, the layout of the square derivative S1.

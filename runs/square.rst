@@ -26,7 +26,8 @@ The plan's arrangement was built as derived, with no change after the first tria
 
 .. figure:: square.png
 
-   The routed layout of S1 without fill cells, from the DEF of trial T15.
+   The routed layout of S1 without fill cells, from the DEF of trial T16, the layout of the closing
+   run.
 
 Trials
 ------
@@ -76,3 +77,44 @@ intlv 5, so the spare stage spread their clusters over 101 x 113 and 113 x 121 u
 about 117 um from its centre, against 68 um in release 1.3, so the plan's 266 um from any cell to a spare
 of each kind does not hold near them. The spare stage is release 1.3's and stays as it is, and a later fix
 there must take that distance into its timing.
+
+First sign-off and the aclk tree
+--------------------------------
+
+F30 was ``make signoff RELEASE=S1 SIGNOFF_ONLY=--record`` of ``881d6c7`` in a clean clone, on T15's
+layout. Sign-off passed (``SIGNOFF PASS dmr_top_square: 30 passed``), and 25 of our 26 own checks
+passed. The clock tree check failed at the slow corner::
+
+    clk    registers   9904     2.648     2.781     2.856     0.207  (up to 17 buffers deep)
+    clock tree: aclk registers' mean arrival minus clk registers' 0.141 ns
+    clk    fe_*,uc_*     39     2.751     2.773     2.796     2.900
+    aclk   s_axi_*     107     2.917     2.922     2.925     2.900
+    clock tree: FAULT aclk port register u_ctrl_axi.wr_addr[6]$_DFFE_PP_ at 2.925 ns, over the insertion delay of 2.9 ns
+
+clk's registers came out at a mean of 2.781 ns, as the plan had scaled from release 1.4 (about 2.78 ns).
+aclk's small tree is brought to clk's mean by delay cells at its root, chosen on the tree stage's
+estimate, which put aclk 0.034 ns after clk. Extraction put it 0.141 ns after (release 1.1: 0.028 and
+0.069 ns), so aclk's port registers, which follow aclk's mean, passed the 2.9 ns limit by 25 ps. The fix
+is at that root: the tree stage takes a lead (``ACLK_LEAD``, 0.15 ns for S1 and none for the other
+layouts) by which aclk is aimed ahead of clk at the estimate. Without a lead the stage gives release 1.1's
+tree byte for byte. The interface allows 300 ps between the two means, and the paths between the domains
+are timed as synchronous paths, so only the slack of the crossing paths moves.
+
+T16 rebuilt S1 with the lead (65 s). The tree stage's estimate put aclk 0.156 ns ahead. Sign-off's
+extraction and timing checks (parasitics, slack, clocks, electrical) passed with setup +0.871 ns and hold
++0.060 ns, and our clock tree check passed:
+
+==========================================  ====================  ====================
+figure, slow corner                         T15 (F30)             T16
+==========================================  ====================  ====================
+clk port registers                          2.751 to 2.796 ns     2.765 to 2.816 ns
+aclk port registers                         2.917 to 2.925 ns     2.718 to 2.725 ns
+aclk mean minus clk mean                    +0.141 ns             -0.053 ns
+setup, hold (fast corner)                   +0.931, +0.069 ns     +0.871, +0.060 ns
+==========================================  ====================  ====================
+
+At the fast corner T16's port registers lie at 1.112 to 1.126 ns (clk) and 1.148 to 1.153 ns (aclk),
+under 1.3 ns. The clk port registers keep 84 ps to the slow corner's 2.9 ns, the smallest margin of S1.
+The other own checks of F30 passed: scan shift through 16 chains (1,330 shifts), unknowns after reset,
+both BIST runs, gating 96.6% of 10,202 flops, idle 10.2% and tracking 47.1% of 28.26 mW full load, the
+floorplan check, the four view checks and the twelve runs of release 1.1's testbench on the netlist.
