@@ -356,7 +356,7 @@ south  aclk, aresetn, ``s_axi_*``, ``scan_*``,        145    Metal2     x = 525.
 north  none                                           0
 =====  =============================================  =====  =========  ======================
 
-In T15 the floorplan stage put the ``fe_`` pins at y = 690.5 to 778.7 um, the
+In T15, and again in the closing run F31, the floorplan stage put the ``fe_`` pins at y = 690.5 to 778.7 um, the
 ``uc_`` pins at 642.2 to 667.4 um, clk at x = 911.52 um and rst_n at 913.92 um.
 The die is 3,773 tracks of 0.48 um wide and 4,311 of 0.42 um high, so the
 rules on mirroring and turning given above hold for S1 too.
@@ -375,6 +375,15 @@ VSS   30.08, 430.08, 930.08, 1,330.08, 1,730.08      north, south
 S1 carries 59 spare clusters, 1,534 cells, listed in
 ``build/dmr_top_square/views/dmr_top_spares.txt`` as for release 1.3. None is
 in use. Every mask of S1 is new, so it has no list of changed masks.
+
+.. figures from sign-off run F31
+
+In F31 the clk port registers arrived at 2.765 to 2.816 ns at the slow corner
+and 1.112 to 1.126 ns at the fast one, the aclk port registers at 2.718 to
+2.725 ns and 1.148 to 1.153 ns, against the interface's 2.9 ns and 1.3 ns.
+Static IR drop was 0.317% on VDD and 0.300% on VSS at sign-off's 26.01 mW.
+The workloads drew 28.35 mW at full load, 13.36 mW tracking (47.1%) and
+2.93 mW idle (10.3%), macro power aside.
 
 Open items
 ----------

@@ -54,6 +54,7 @@ T14  S1 placed, square outline           +0.379    0       -0.085     not run   
 T15  S1 routed with spares, in part      +0.931    0       +0.069     0         -    53,025  1,088,689
 R23  T15, make signoff of S1 (F30)       +0.931    0       +0.069     0         0    53,025  1,088,689
 T16  T15 with aclk aimed early, in part  +0.871    0       +0.060     0         -    -       -
+R24  T16, closing run of S1 (F31)        +0.871    0       +0.060     0         0    52,958  1,091,783
 ===  ==================================  ========  ======  =========  ========  ===  ======  ==========
 
 The setup ends that bound C1 to C4 are the level-1 gates' SCE pins, which the layout SDC times from
@@ -128,6 +129,9 @@ ideal clocks there), and T15 ran the whole layout with the spare clusters, on wh
 timing checks all passed (DRC and LVS not run). R23 is ``make signoff RELEASE=S1`` (F30) of ``881d6c7`` in
 a clean clone: SIGNOFF PASS, but our clock tree check failed with aclk's port registers 25 ps over 2.9 ns.
 T16 aimed aclk 0.15 ns earlier at the tree stage and passed that check and sign-off's timing checks.
+R24 is the closing run F31 of S1, ``make signoff RELEASE=S1 SIGNOFF_ONLY=--record`` of ``ec8c9ba`` in a
+clean clone: SIGNOFF PASS with all 26 own checks passing; its release bars F32 passed (31 passed, record
+22 of 22), and ``make seen`` on that clone rebuilt the routed DEFs of releases 1.1 to 1.4 byte for byte.
 
 Records:
 
@@ -149,3 +153,4 @@ Records:
 - ``metal-fix.rst``: T9 to T11, R19 and R20, the metal-only fix of release 1.4.
 - ``release-1.4.rst``: the release run of 1.4.
 - ``square.rst``: T14 to T16 and R23, the layout of the square derivative S1.
+- ``release-s1.rst``: the closing run of S1 (R24) and its figures beside release 1.4's.

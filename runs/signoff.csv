@@ -79,3 +79,23 @@ dmr_top_spare,setup_slack_ns,1.02667
 dmr_top_spare,synth_cells,41773
 dmr_top_spare,timed_endpoints,85874
 dmr_top_spare,wire_length_um,3.06218e+06
+dmr_top_square,bench_cycles,99000
+dmr_top_square,bench_cycles_per_symbol,11
+dmr_top_square,bench_fe_error_latency_cycles,6
+dmr_top_square,bench_mbist_cycles,10252
+dmr_top_square,bench_output_latency_cycles,5
+dmr_top_square,bench_steady_from_ns,415209
+dmr_top_square,bench_steady_to_ns,836068
+dmr_top_square,cell_area_um2,1.09178e+06
+dmr_top_square,core_area_um2,2.82289e+06
+dmr_top_square,die_area_um2,3.27911e+06
+dmr_top_square,excepted_endpoints,13670
+dmr_top_square,exceptions,9
+dmr_top_square,hold_slack_ns,0.059923
+dmr_top_square,max_delays_ns,58.4459
+dmr_top_square,period_ns,8.4459
+dmr_top_square,power_mw,26.0082
+dmr_top_square,setup_slack_ns,0.870571
+dmr_top_square,synth_cells,41683
+dmr_top_square,timed_endpoints,85889
+dmr_top_square,wire_length_um,3.02705e+06

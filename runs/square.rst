@@ -26,8 +26,8 @@ The plan's arrangement was built as derived, with no change after the first tria
 
 .. figure:: square.png
 
-   The routed layout of S1 without fill cells, from the DEF of trial T16, the layout of the closing
-   run.
+   The routed layout of S1 without fill cells, from the DEF of trial T16, whose timing figures the
+   closing run F31 reproduced.
 
 Trials
 ------
@@ -118,3 +118,6 @@ under 1.3 ns. The clk port registers keep 84 ps to the slow corner's 2.9 ns, the
 The other own checks of F30 passed: scan shift through 16 chains (1,330 shifts), unknowns after reset,
 both BIST runs, gating 96.6% of 10,202 flops, idle 10.2% and tracking 47.1% of 28.26 mW full load, the
 floorplan check, the four view checks and the twelve runs of release 1.1's testbench on the netlist.
+
+The closing run F31 of ``ec8c9ba`` rebuilt S1 from a clean clone with T16's setup, hold and port register figures, and passed; it and its
+release bars F32 are recorded in ``release-s1.rst``.

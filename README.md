@@ -66,9 +66,21 @@ Releases are named by commit, as a clone may lack tags. Each has its record, `ru
 | 1.2 | quality mute, an ECO on 1.1's routed database | `3a99b72` | F16, F17 | SIGNOFF PASS | `make signoff RELEASE=1.2` (F21) |
 | 1.3 | 57 spare clusters on 1.2's routed database | `6aee0db` | F19, F20 | SIGNOFF PASS | `make signoff RELEASE=1.3` (F27) |
 | 1.4 | STATUS.QUALITY_SEEN in metal only on seven spares | `e9bc900` | F25, F26; hand-off F28, F29 of `a3d37e5` | SIGNOFF PASS | `make signoff` |
+| S1 | derivative: release 1.4 laid out anew in a square outline of the same area, all masks new | `faad6ac` | F31, F32 of `ec8c9ba` | SIGNOFF PASS | `make signoff RELEASE=S1` |
 
 Release 1.2 is `5b738f9` with `eco/quality_mute.patch`, laid out at `3a99b72`. F21, F22 (of `b996098`)
 and F27 (of `a1f7fdd`) signed releases 1.2, 1.1 and 1.3 off alone again.
+
+Derivative S1 ([record](runs/release-s1.rst)) holds every target but the aspect, which is 1:1:
+
+| figure | release 1.4 (F28) | S1 (F31) |
+|---|---|---|
+| die | 2,289.60 x 1,432.62 um, 3,280,127 um2 | 1,811.04 x 1,810.62 um, 3,279,105 um2 |
+| setup, hold | +1.027 ns, +0.086 ns | +0.871 ns, +0.060 ns |
+| clk, aclk port registers, slow | 2.583 to 2.620 ns, 2.706 to 2.716 ns | 2.765 to 2.816 ns, 2.718 to 2.725 ns |
+| idle, tracking power | 11.3%, 47.0% of 28.59 mW | 10.3%, 47.1% of 28.35 mW |
+| IR drop, worse rail | 0.280% | 0.317% |
+| placed cells, spare clusters | 54,216, 57 | 52,958, 59 |
 
 ## Building and testing
 
@@ -91,7 +103,8 @@ and `seen-views` their views.
 `make signoff` builds all four layouts, runs the whole sign-off of release 1.4 and then, whatever its
 verdict, our own checks with its parasitics. It fails unless the verdict is PASS or OPEN and every own
 check passes or is listed in `signoff/pending`. F28 took 60 minutes from a clean checkout.
-`RELEASE=1.3`, `1.2` or `1.1` signs that release off alone. The own checks alone run with
+`RELEASE=1.3`, `1.2` or `1.1` signs that release off alone, and `RELEASE=S1` builds and signs off the
+derivative (`make square square-views`, in `build/dmr_top_square`; F31 took 38 minutes). The own checks alone run with
 `make own-checks CHECK_STAGE=final CHECK_SPEF=FILE`.
 
 ## Tools
