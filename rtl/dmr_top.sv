@@ -431,6 +431,7 @@ module dmr_top #(
   logic [7:0]  cwb_rd_data;
   logic [3:0]  corrected_inc;
   logic        uncorrectable_inc;
+  logic        decoded;
   /* verilator lint_off UNUSEDSIGNAL */
   logic        rs_busy;
   /* verilator lint_on UNUSEDSIGNAL */
@@ -460,6 +461,7 @@ module dmr_top #(
     .cwb_rd_data(cwb_rd_data),
     .corrected_inc(corrected_inc),
     .uncorrectable_inc(uncorrectable_inc),
+    .decoded(decoded),
     .busy(rs_busy),
     .bist_dout(rs_bist_dout),
     .active(rs_active)
@@ -545,10 +547,11 @@ module dmr_top #(
 
   // PULSE SHAPING
   // The output is muted whenever frame lock is missing, also while the
-  // encoder clock is stopped.
+  // encoder clock is stopped, and while the quality mute holds.
   logic output_mute;
+  logic quality_mute;
 
-  assign output_mute = muted | ~frame_lock;
+  assign output_mute = muted | ~frame_lock | quality_mute;
 
   rrc u_rrc (
     .clk(clk_rrc),
@@ -699,6 +702,7 @@ module dmr_top #(
     .mbist_fail_map(bist_fail_map),
     .corrected_inc(corrected_inc),
     .uncorrectable_inc(uncorrectable_inc),
+    .decoded(decoded),
     .mismatch_inc(mismatch_inc),
     .lock_loss_pulse(lock_loss_pulse),
     .mse(mse),
@@ -710,6 +714,7 @@ module dmr_top #(
     .adapt_freeze(adapt_freeze),
     .mem_valid(mem_valid),
     .force_mute(force_mute),
+    .quality_mute(quality_mute),
     .train_enable(train_enable),
     .ffe_step(ffe_step),
     .dfe_step(dfe_step),

@@ -23,6 +23,7 @@ module rs_dec (
   output logic [7:0]  cwb_rd_data,
   output logic [3:0]  corrected_inc,
   output logic        uncorrectable_inc,
+  output logic        decoded,
   output logic        busy,
   output logic [15:0] bist_dout,
   output logic        active
@@ -243,6 +244,13 @@ module rs_dec (
       corrected_inc <= (finish && !cancel) ? root_count : 4'd0;
       uncorrectable_inc <= failure && !cancel;
     end
+  end
+
+  // One toggle per codeword that decodes, clean or corrected. A toggle needs no clock to return to 0,
+  // so the unit's clock request stays as it is.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) decoded <= 1'b0;
+    else decoded <= decoded ^ ((((check && !nonzero) || finish)) && !cancel);
   end
 
   always_ff @(posedge clk or negedge rst_n) begin

@@ -37,6 +37,7 @@ module rs_dec_tb;
   logic [7:0]  cwb_rd_data;
   logic [3:0]  corrected_inc;
   logic        uncorrectable_inc;
+  logic        decoded;
   logic        busy;
   logic [15:0] bist_dout;
   logic        active;
@@ -90,6 +91,7 @@ module rs_dec_tb;
     .cwb_rd_data(cwb_rd_data),
     .corrected_inc(corrected_inc),
     .uncorrectable_inc(uncorrectable_inc),
+    .decoded(decoded),
     .busy(busy),
     .bist_dout(bist_dout),
     .active(active)
@@ -358,6 +360,10 @@ module rs_dec_tb;
   int results_expected;
   int clean_codewords;
   int slowest;
+  logic decoded_last;
+  int clean_due [$];                    // last byte of each clean codeword whose decoded toggle is due
+  int toggles;
+  int toggles_expected;
 
   // OUTPUT CHECKS
   // Registered outputs, seen at the falling edge in the middle of their cycle.
@@ -375,6 +381,21 @@ module rs_dec_tb;
     else if (cwb_rd_valid !== 1'b0) fail("cwb_rd_valid unknown");
     else if (reads.size() > 0 && reads[0].due == cycle)
       fail($sformatf("no cwb_rd_valid 4 cycles after the request for codeword %0d position %0d", reads[0].number, reads[0].position));
+
+    // decoded toggles with every corrected result and within SETTLE cycles of a clean codeword's last byte
+    if (decoded !== decoded_last) begin
+      toggles++;
+      if (decoded !== 1'b0 && decoded !== 1'b1) fail("decoded unknown");
+      else if (corrected_inc === 4'd0 && (clean_due.size() == 0 || cycle - clean_due[0] > SETTLE))
+        fail($sformatf("decoded toggled with corrected_inc %0d uncorrectable_inc %b and no clean codeword due", corrected_inc, uncorrectable_inc));
+      else if (corrected_inc === 4'd0) void'(clean_due.pop_front());
+    end
+    else if (corrected_inc !== 4'd0) fail($sformatf("no decoded toggle with corrected_inc %0d", corrected_inc));
+    if (clean_due.size() > 0 && cycle - clean_due[0] > SETTLE) begin
+      fail($sformatf("no decoded toggle within %0d cycles of a clean codeword's last byte", SETTLE));
+      void'(clean_due.pop_front());
+    end
+    decoded_last = decoded;
 
     if (corrected_inc !== 4'd0 || uncorrectable_inc !== 1'b0) begin
       last_event = cycle;
@@ -525,7 +546,11 @@ module rs_dec_tb;
                 results.push_back(current);
                 results_expected++;
               end
-              else clean_codewords++;
+              else begin
+                clean_codewords++;
+                clean_due.push_back(cycle);
+              end
+              if (current.outcome >= 0) toggles_expected++;
             end
           end
         end
@@ -541,6 +566,7 @@ module rs_dec_tb;
       frame_lock <= 1'b0;
       field_known <= 1'b0;
       results_expected -= results.size();
+      foreach (results[i]) if (results[i].outcome >= 0) toggles_expected--;
       for (int p = 0; p < CODEWORD_BYTES; p++) buffer_model[current.buffer][p] = current.received[p];
       results.delete();
       last_end = cycle;
@@ -588,6 +614,9 @@ module rs_dec_tb;
     results_expected = 0;
     clean_codewords = 0;
     slowest = 0;
+    decoded_last = 1'b0;
+    toggles = 0;
+    toggles_expected = 0;
     if (!$value$plusargs("seed=%d", seed)) seed = 11;
     void'($urandom(seed));
     field_setup();
@@ -643,8 +672,9 @@ module rs_dec_tb;
     if (reads.size() != 0 || results.size() != 0) fail("reads or results still due at the end");
     if (reads_checked < 80 * CODEWORD_BYTES) fail($sformatf("only %0d reads checked", reads_checked));
     if (results_seen != results_expected) fail($sformatf("%0d results seen, %0d expected", results_seen, results_expected));
-    $display("NOTE: %0d codewords, %0d clean, %0d results (%0d after the relock), %0d reads checked, slowest result %0d cycles after the last byte",
-             case_index, clean_codewords, results_seen, results_seen - first_run, reads_checked, slowest);
+    if (toggles != toggles_expected) fail($sformatf("decoded toggled %0d times for %0d clean or corrected codewords", toggles, toggles_expected));
+    $display("NOTE: %0d codewords, %0d clean, %0d results (%0d after the relock), %0d reads checked, slowest result %0d cycles after the last byte, %0d decoded toggles",
+             case_index, clean_codewords, results_seen, results_seen - first_run, reads_checked, slowest, toggles);
 
     if (errors == 0) $display("BENCH PASS");
     else begin
