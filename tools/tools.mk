@@ -157,80 +157,8 @@ build/checks/%.raw: $$(C)/cells.v $$(CHECK_BENCH)
 build/checks/%.saif: build/checks/%.raw
 	sed 's/\\\(.\)/\1/g' $< > $@
 
-# ECO OF RELEASE 1.2
-# Synthesis of the patched copy, and the ECO's layout stages on the routed database of release 1.1, each
-# leaving its log beside its database in $(E).
-$(E)/synth/synth.v: $(E)/stamps/synth
-	@mkdir -p $(@D)
-	$(SYNTH) tools/synth.tcl $(E)/synth $(TOP) $(ECO_RTL) > $(E)/synth/synth.log 2>&1 || { tail -20 $(E)/synth/synth.log; exit 1; }
-	@! grep -E '$(SYNTH_LOST)' $(E)/synth/synth.log
-	@grep -E 'FLOW-040' $(E)/synth/synth.log
-
-$(Q)/synth/synth.v: $(Q)/stamps/synth
-	@mkdir -p $(@D)
-	$(SYNTH) tools/synth.tcl $(Q)/synth $(TOP) $(SEEN_RTL) > $(Q)/synth/synth.log 2>&1 || { tail -20 $(Q)/synth/synth.log; exit 1; }
-	@! grep -E '$(SYNTH_LOST)' $(Q)/synth/synth.log
-	@grep -E 'FLOW-040' $(Q)/synth/synth.log
-
-define eco_stage
-	BUILD_DIR=$(E) ECO_START=$(B)/6_final.odb $(PNR) -exit $(1) > $(E)/$(2).log 2>&1 || { tail -20 $(E)/$(2).log; exit 1; }
-	@! grep -E '$(PNR_LOST)' $(E)/$(2).log
-endef
-
-$(E)/0_eco_start.odb $(E)/0_eco_start.def $(E)/0_eco_start.v &: $(E)/stamps/eco_start
-	$(call eco_stage,eco/start.tcl,eco_start)
-
-$(E)/1_eco_edit.odb: $(E)/stamps/eco_edit
-	$(call eco_stage,eco/place.tcl,eco_place)
-	@grep '^eco:' $(E)/eco_place.log
-
-$(E)/5_route.odb: $(E)/stamps/eco_route
-	$(call eco_stage,eco/route.tcl,eco_route)
-
-$(E)/final.def $(E)/6_final.odb &: $(E)/stamps/eco_finish
-	$(call eco_stage,flow/finish.tcl,finish)
-
-$(E)/6_final.rpt: $(E)/stamps/eco_report
-	REPORT_STAGE=6_final BUILD_DIR=$(E) $(PNR) -exit flow/report_place.tcl > $(E)/report_final.log 2>&1 \
-	  || { tail -20 $(E)/report_final.log; exit 1; }
-	@! grep -E '$(PNR_LOST)' $(E)/report_final.log
-
-# The views of release 1.2 time the inputs of a gate that carry one signal one at a time, as sign-off and
-# the flat check do. Timed as switching together (the router's default), the hold multiplexers of the AXI
-# capture registers, whose select and its inverse meet in one gate, came out up to 40 ps early, and the
-# models of release 1.1 asked that much more hold of the three valid inputs.
-ECO_VIEWS_ROUTED := $(addprefix $(E)/views/$(TOP),.lef .v .sdc .spef)
-
-$(ECO_VIEWS_ROUTED) &: $(E)/stamps/eco_views
-	$(call eco_stage,flow/views.tcl,views)
-
-$(E)/views/$(TOP)_%.lib: $(ECO_VIEWS_ROUTED) flow/timing_model.tcl tools/timing_model.tcl
-	VIEW_CORNER=$* BUILD_DIR=$(E) $(PNR) -exit tools/timing_model.tcl > $(E)/timing_model_$*.log 2>&1 \
-	  || { tail -20 $(E)/timing_model_$*.log; exit 1; }
-	@! grep -E '$(PNR_LOST)' $(E)/timing_model_$*.log
-
-# Unit benches of the patched copy, among them those that the patch adds.
-eco-units: $(foreach unit,$(ECO_UNIT_NAMES),$(E)/units/$(unit).log)
-
-$(E)/units/%.log: $(ECO_SRC)/tests/units/%_tb.sv $(ECO_RTL) $(SIM_MODELS) tb/sram_preload_pkg.sv
-	@mkdir -p $(E)/units
-	$(UNIT_SIM) --binary --timing -j 4 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style --top-module $*_tb \
-	  --Mdir $(E)/units/$* -o $*_tb $(ECO_RTL) tb/sram_preload_pkg.sv $(SIM_MODELS) $< > $(E)/units/$*.build.log 2>&1 \
-	  || { tail -20 $(E)/units/$*.build.log; exit 1; }
-	$(E)/units/$*/$*_tb +verilator+quiet > $@ 2>&1 || { tail -5 $@; exit 1; }
-	@grep -q '^BENCH PASS' $@ && ! grep -q '^BENCH FAIL' $@ || { tail -5 $@; exit 1; }
-
-# The testbench of release 1.1, as locked, on the patched RTL and on a netlist of release 1.2. With the
-# quality mute off it must pass unchanged.
-.PHONY: eco-locked-sim locked-bench
-eco-locked-sim: $(foreach test,$(TESTS),$(E)/locked_sim/$(test).log)
-
-$(E)/locked_sim/%.log: $(ECO_RTL) $(SIM_MODELS) $(BENCH_FILES)
-	@mkdir -p $(@D)
-	$(SIM) sim --x-initial 0 --top $(BENCH_TOP) --timescale 1ns/1ps --threads 4 --cache $(E)/locked_sim/cache \
-	  $(ECO_RTL) $(SIM_MODELS) $(BENCH_FILES) +test=$* > $@ 2>&1 || { tail -5 $@; exit 1; }
-	@tail -1 $@ | grep -q 'BENCH PASS' || { tail -5 $@; exit 1; }
-
+# The locked testbench, without the quality mute's additions, on a netlist.
+.PHONY: locked-bench
 locked-bench: $$(foreach test,$$(TESTS),$$(C)/$$(test).locked.pass)
 
 build/checks/%.locked.pass: $$(C)/cells.v $$(BENCH_FILES)
@@ -239,9 +167,9 @@ build/checks/%.locked.pass: $$(C)/cells.v $$(BENCH_FILES)
 	@tail -1 $(basename $@).log | grep -q 'BENCH PASS' || { tail -5 $(basename $@).log; exit 1; }
 	@touch $@
 
-# SPARE CELLS OF RELEASE 1.3
-# The spare stage on the routed database of release 1.2, then the routing, fill and view stages of the
-# earlier releases, in $(S).
+# SPARE CELLS
+# The spare stage on the routed database in $(B), then the routing, fill, report, view and list stages in
+# $(S).
 define spare_stage
 	BUILD_DIR=$(S) SPARE_START=$(SPARE_BASE)/6_final.odb $(PNR) -exit $(1) > $(S)/$(2).log 2>&1 || { tail -20 $(S)/$(2).log; exit 1; }
 	@! grep -E '$(PNR_LOST)' $(S)/$(2).log
@@ -273,59 +201,3 @@ $(S)/views/$(TOP)_%.lib: $(SPARE_VIEWS_ROUTED) flow/timing_model.tcl tools/timin
 $(S)/views/$(TOP)_spares.txt: $(S)/stamps/spare_list
 	$(call spare_stage,eco/spare_list.tcl,spare_list)
 	@grep '^spare list:' $(S)/spare_list.log
-
-# METAL-ONLY FIX OF RELEASE 1.4
-# The rewiring of spares on the routed database of release 1.3, the detailed route of the rewired nets,
-# and the report, list and view stages of release 1.3, in $(Q).
-# The router cures antenna violations of the rewired nets by metal bridges alone, adding no cell.
-export METAL_ROUTE_OPTIONS := -bridge_antennas
-define metal_stage
-	BUILD_DIR=$(Q) METAL_START=$(S)/6_final.odb $(PNR) -exit $(1) > $(Q)/$(2).log 2>&1 || { tail -20 $(Q)/$(2).log; exit 1; }
-	@! grep -E '$(PNR_LOST)' $(Q)/$(2).log
-endef
-
-$(Q)/1_eco_edit.odb: $(Q)/stamps/metal
-	$(call metal_stage,eco/metal.tcl,metal)
-	@grep '^metal:' $(Q)/metal.log
-
-$(Q)/final.def $(Q)/6_final.odb &: $(Q)/stamps/metal_route
-	$(call metal_stage,eco/metal_route.tcl,metal_route)
-	@grep '^metal:' $(Q)/metal_route.log
-
-$(Q)/6_final.rpt: $(Q)/stamps/metal_report
-	$(call metal_stage,eco/spare_report.tcl,report_final)
-
-METAL_VIEWS_ROUTED := $(addprefix $(Q)/views/$(TOP),.lef .v .sdc .spef)
-
-$(METAL_VIEWS_ROUTED) &: $(Q)/stamps/metal_views
-	$(call metal_stage,flow/views.tcl,views)
-
-$(Q)/views/$(TOP)_%.lib: $(METAL_VIEWS_ROUTED) flow/timing_model.tcl tools/timing_model.tcl
-	VIEW_CORNER=$* BUILD_DIR=$(Q) $(PNR) -exit tools/timing_model.tcl > $(Q)/timing_model_$*.log 2>&1 \
-	  || { tail -20 $(Q)/timing_model_$*.log; exit 1; }
-	@! grep -E '$(PNR_LOST)' $(Q)/timing_model_$*.log
-
-$(Q)/views/$(TOP)_spares.txt: $(Q)/stamps/metal_list
-	$(call metal_stage,eco/spare_list.tcl,spare_list)
-	@grep '^spare list:' $(Q)/spare_list.log
-
-# Unit benches of the copy with both patches, and the testbench of release 1.1, as locked, on its RTL.
-# With the quality mute off it must pass unchanged.
-.PHONY: seen-units seen-locked-sim
-seen-units: $(foreach unit,$(ECO_UNIT_NAMES),$(Q)/units/$(unit).log)
-
-$(Q)/units/%.log: $(SEEN_SRC)/tests/units/%_tb.sv $(SEEN_RTL) $(SIM_MODELS) tb/sram_preload_pkg.sv
-	@mkdir -p $(Q)/units
-	$(UNIT_SIM) --binary --timing -j 4 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style --top-module $*_tb \
-	  --Mdir $(Q)/units/$* -o $*_tb $(SEEN_RTL) tb/sram_preload_pkg.sv $(SIM_MODELS) $< > $(Q)/units/$*.build.log 2>&1 \
-	  || { tail -20 $(Q)/units/$*.build.log; exit 1; }
-	$(Q)/units/$*/$*_tb +verilator+quiet > $@ 2>&1 || { tail -5 $@; exit 1; }
-	@grep -q '^BENCH PASS' $@ && ! grep -q '^BENCH FAIL' $@ || { tail -5 $@; exit 1; }
-
-seen-locked-sim: $(foreach test,$(TESTS),$(Q)/locked_sim/$(test).log)
-
-$(Q)/locked_sim/%.log: $(SEEN_RTL) $(SIM_MODELS) $(BENCH_FILES)
-	@mkdir -p $(@D)
-	$(SIM) sim --x-initial 0 --top $(BENCH_TOP) --timescale 1ns/1ps --threads 4 --cache $(Q)/locked_sim/cache \
-	  $(SEEN_RTL) $(SIM_MODELS) $(BENCH_FILES) +test=$* > $@ 2>&1 || { tail -5 $@; exit 1; }
-	@tail -1 $@ | grep -q 'BENCH PASS' || { tail -5 $@; exit 1; }
