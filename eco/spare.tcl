@@ -1,8 +1,8 @@
 source flow/setup.tcl
 set ::clock_tree_built 1
 
-# SPARE CELLS OF RELEASE 1.3
-# Clusters of spare cells on the routed database of release 1.2, placed in free sites of the logic area
+# SPARE CELLS
+# Clusters of spare cells on the routed database, placed in free sites of the logic area
 # with every other cell locked, each input tied low through its cluster's own tie cells, outputs left
 # unconnected. The mix, reach and places follow the dmr_top specification, section Spare cells.
 read_db $::env(SPARE_START)
@@ -39,7 +39,7 @@ set tie_fanout 8
 set reach 200.0
 # The room (um) that a cluster takes around its lattice point.
 set cluster_margin 20.0
-# The logic that release 1.2 changed, where a later fix is most likely: {pattern of its registers, clusters}.
+# The quality mute and the status logic, where a later fix is most likely: {pattern of its registers, clusters}.
 set likely {
   {u_ctrl_regs.*}                                                          2
   {u_rs.decoded* u_rs.uncorrectable_inc* u_rs.corrected_inc* u_rs.tracking*} 1
@@ -163,6 +163,23 @@ proc place_cluster {x y why} {
       if {$px < $lo} continue
       set d [expr {abs($px + $width / 2 - $x) + abs($sy - $y)}]
       if {$best eq {} || $d < [lindex $best 0]} { set best [list $d $i $px] }
+    }
+    # Where the stretches near the target are too short for this cell, it takes the nearest one within
+    # half the reach that is long enough.
+    if {$best eq {}} {
+      set i 0
+      foreach stretch $::stretches {
+        lassign $stretch sy orient origin site lo hi
+        set d [distance $stretch $x $y]
+        if {$d <= $limit && $hi - $lo >= $width + $site && ($best eq {} || $d < [lindex $best 0])} {
+          set want [expr {min(max($x - $width / 2, $lo), $hi - $width)}]
+          set px [expr {$origin + int(ceil(double($want - $origin) / $site)) * $site}]
+          if {$px + $width > $hi} { incr px -$site }
+          if {$px >= $lo} { set best [list $d $i $px] }
+        }
+        incr i
+      }
+      if {$best ne {}} { lappend near [list [lindex $best 0] [lindex $best 1]] }
     }
     if {$best eq {}} { error "spare: no room for $name $role near [um $x] [um $y]" }
     lassign $best d i px
@@ -304,7 +321,7 @@ while {1} {
 }
 set lattice_and_coverage [llength $clusters]
 
-# Extra clusters at the registers of the logic that release 1.2 changed.
+# Extra clusters at the registers of the likely logic.
 foreach {patterns count} $likely {
   set sx 0; set sy 0; set n 0
   foreach inst [$block getInsts] {
@@ -366,7 +383,7 @@ foreach cluster $clusters {
   puts $file [format "%s %.2f %.2f %.1f x %.1f um %s" $name [um $cx] [um $cy] [um [expr {$ux - $lx}]] [um [expr {$uy - $ly}]] $why]
 }
 close $file
-puts [format "spare: %d clusters (%d lattice and coverage, %d beside release 1.2's logic), %d cells, %d nets, %.0f um2" \
+puts [format "spare: %d clusters (%d lattice and coverage, %d beside the likely logic), %d cells, %d nets, %.0f um2" \
   [llength $clusters] $lattice_and_coverage [expr {[llength $clusters] - $lattice_and_coverage}] $spare_cells $spare_nets $spare_area]
 puts [format "spare: farthest cell %s at %.1f um from the nearest cluster's centre; largest cluster box %.1f um (width + height); %d spares moved by the legalizer" \
   $far_name [um $far_d] $span $moved]
@@ -375,5 +392,5 @@ estimate_parasitics -global_routing
 puts [format "spare: setup worst slack (slow) %.3f ns, hold worst slack (fast) %.3f ns" \
   [sta::worst_slack -max -scene slow] [sta::worst_slack -min -scene fast]]
 
-# The routing stage of release 1.2 routes the new nets from here.
+# The routing stage routes the new nets from here.
 save_stage 1_eco_edit

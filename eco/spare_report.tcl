@@ -1,5 +1,5 @@
 # ROUTED REPORT
-# The report of the earlier releases, which fails on any register clock pin without a clock. The spare
+# The routed report of flow/, which fails on any register clock pin without a clock. The spare
 # flops' clock pins are tied low, so they are the one finding allowed here, and only while every line of
 # the clock check names a spare flop's clock pin.
 set ::env(REPORT_STAGE) 6_final

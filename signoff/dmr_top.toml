@@ -1,9 +1,11 @@
 include = "signoff/dmr_top.limits.toml"
-design = "design.json"
+design = "build/dmr_top/src/design.json"
 related_clocks = [["clk", "aclk"]]
 
+# The design is the RTL in rtl/ with the copy of the testbench that adds the quality mute's runs and
+# checks, in build/dmr_top/src. The layout carries the spare clusters.
 [files]
-synth = "build/dmr_top/synth/synth.v"
+synth = "build/dmr_top/base/synth/synth.v"
 def = "build/dmr_top/final.def"
 gds = "build/dmr_top/final.gds"
 
@@ -157,7 +159,7 @@ text = ["start_index <= (rounded_index > 10'(dmr_pkg::DATA_SEGMENTS - 1)) ? 9'd0
 reason = "frame lock always rises in output segment 259, 54 segments behind the field sync, so the rounded start is data segment 260 and never wraps past 311"
 
 # FAULTS
-# Each breaks the state check or the mute of tcm_enc, which only the unit bench reaches.
+# The first three break the state check or the mute of tcm_enc, which only the unit bench reaches.
 [[fault]]
 patch = "tests/faults/tcm_repair_lost.patch"
 command = "make units"
@@ -170,5 +172,12 @@ says = "BENCH FAIL"
 
 [[fault]]
 patch = "tests/faults/tcm_unmute_without_refill.patch"
+command = "make units"
+says = "BENCH FAIL"
+
+# A clear of the counters that wins over a holding mute differs only at the edge at which the mute clears,
+# which only the ctrl_regs unit bench can place.
+[[fault]]
+patch = "tests/faults/quality_seen_clear_wins.patch"
 command = "make units"
 says = "BENCH FAIL"
