@@ -41,12 +41,6 @@ module eq_slice #(
       table_bits[dmr_pkg::PN63B_FIRST + i] = dmr_pkg::PN63[i];
       table_bits[dmr_pkg::PN63C_FIRST + i] = dmr_pkg::PN63[i];
     end
-    for (int i = 0; i < 24; i++) begin
-      table_bits[dmr_pkg::MODE_FIRST + i] = dmr_pkg::MODE_BITS[23 - i];
-    end
-    for (int i = dmr_pkg::RESERVED_FIRST; i < dmr_pkg::PRECODE_FIRST; i++) begin
-      table_bits[i] = ((i - dmr_pkg::RESERVED_FIRST) % 2) == 0;
-    end
     return table_bits;
   endfunction
 
@@ -97,7 +91,7 @@ module eq_slice #(
   assign segment_sync = seg_lock && in_sym < 10'd4;
   assign middle_pn63 = in_sym >= 10'(dmr_pkg::PN63B_FIRST) && in_sym < 10'(dmr_pkg::PN63C_FIRST);
   assign field_sync = field_known && train_enable && in_seg == 9'd0 && in_sym >= 10'(dmr_pkg::PN511_FIRST)
-                      && in_sym < 10'(dmr_pkg::PRECODE_FIRST) && (parity_known || !middle_pn63);
+                      && in_sym < 10'(dmr_pkg::MODE_FIRST) && (parity_known || !middle_pn63);
 
   // Frame lock and the field parity are declared at symbol 700 of the field sync segment.
   always_ff @(posedge clk or negedge rst_n) begin
