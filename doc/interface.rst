@@ -64,7 +64,9 @@ field sync segment included, and fe_field_sync marks symbol 0 of the field
 sync segment together with fe_seg_sync. Two samples that are not exactly 11
 cycles apart, or a missing fe_valid, drop every lock at once and increment
 LOCK_LOSS. The first fe_valid after a gap of more than 22 cycles sets the slot
-counter, and with it the uc_valid cadence, without a spacing check.
+counter, and with it the uc_valid cadence, without a spacing check. When the
+front end runs on through a core reset, this is the first fe_valid that the
+port register takes after the reset releases inside the block.
 
 Slicer error output
 -------------------
@@ -77,7 +79,9 @@ the parity is known). e is positive when y lies above r. One LSB is
 one sample unit, e is rounded to the nearest unit and saturates at -2048 and
 2047. fe_error_valid is high for one cycle per symbol while segment lock
 holds, 6 cycles after the edge that takes the fe_valid of that symbol's own
-sample (the limit is 22). Without segment lock both outputs are 0.
+sample (the limit is 22). The symbol that declares segment lock gets its
+fe_error_valid, and the symbol at which lock drops gets none. Without segment
+lock both outputs are 0.
 
 Upconverter output
 ------------------
@@ -137,8 +141,8 @@ edge that takes the response. BVALID rises 3 aclk cycles after the later of
 the AW and W handshakes and RVALID 3 aclk cycles after the AR handshake, or 4
 when a write was taken in the same cycle, because the write goes first. A
 coefficient read first opens the equalizer's clock and then waits for its
-slot, so RVALID comes 6 to 11 aclk cycles after AR, and a write taken
-meanwhile waits for it.
+slot, so RVALID comes 6 to 11 aclk cycles after AR, or 7 to 12 when a write
+was taken in the same cycle, and a write taken meanwhile waits for it.
 
 Registers
 ---------
@@ -404,7 +408,9 @@ Where requests meet
        domain.
    * - mbist_en raised while the data path runs
      - BIST overwrites every macro. The output is valid again only after a
-       core reset and a new lock.
+       core reset and a new lock. From mbist_en rising until that core reset
+       fe_error is not valid either, while fe_error_valid still follows
+       segment lock.
 
 Resets
 ------

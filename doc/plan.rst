@@ -88,6 +88,10 @@ positions   content
             previous field
 ==========  ================================================================
 
+The regenerated field sync carries the mode bits and the reserved symbols as
+listed. The receiver takes neither the mode bits nor the reserved symbols that
+it receives as a reference, and lock does not use them.
+
 PN and mode bits map 0 to -5 and 1 to +5. The sequences are those of ATSC A/53
 Part 2, sent in the order that the standard lists them. PN511 comes from
 x^9+x^7+x^6+x^4+x^3+x+1 with the preload 010000000 and PN63 from x^6+x+1 with
@@ -267,14 +271,16 @@ segment 311, once per field. The export is valid only if frame lock held
 through that whole field end. tcm_enc keeps it until the output reaches the
 end of data segment 311, 54 segments later, and then:
 
-- loads it, the first time after lock,
+- loads it when no state has been loaded since lock,
 - otherwise compares it with its own 12 states, adds the number of differing
   streams to ENC_MISMATCH, and reloads from the export every stream whose
   difference (XOR) equals its difference at the previous comparison.
 
 A single difference can come from a decoding error in the export itself, so
 only a difference that repeats is repaired. A field end without a valid export
-passes without load or comparison.
+passes without load or comparison. The ENC_STATE load of a preloaded start
+counts as the first load, so after such a start the lock field's export is
+compared.
 
 The first valid export comes at the end of the lock field, and the output
 reaches it 367 segments (about 3.36 million cycles) after the lock field's
@@ -429,7 +435,8 @@ are dropped and the taps read slicer decisions for the last symbols of data
 segment 311. Precode symbols are never written back. A write-back wins over a
 slicer write or a lane transfer to the same entry in the same cycle. On a
 stream's first steps after lock the decoder starts from equal metrics, so it
-can return a wrong level there.
+can return a wrong level there. The decoder's branch metric, tie rule and
+traceback decision are not specified.
 
 Segment sync symbols enter the history as their known levels from the symbol
 that declares segment lock on, which is the third sync itself. While
@@ -467,10 +474,11 @@ Equalizer arithmetic
 ~~~~~~~~~~~~~~~~~~~~
 
 The equalizer computes in integers, and the rules below fix its outputs bit
-for bit. c_k and b_k are the 24-bit Q2.22 coefficients as FFE_COEF and
-DFE_COEF read them, x is the fe_sample value, and a decision history entry
-holds a level index L from 0 to 7, whose nominal sample value is
-32v + 40 = 8(8L - 23). Every division rounds down.
+for bit while every decision that trellis_dec writes back equals the slicer's
+decision for that symbol. c_k and b_k are the 24-bit Q2.22 coefficients as
+FFE_COEF and DFE_COEF read them, x is the fe_sample value, and a decision
+history entry holds a level index L from 0 to 7, whose nominal sample value
+is 32v + 40 = 8(8L - 23). Every division rounds down.
 
 Each product uses bits 23:8 of its coefficient. The sum of symbol n is formed
 in units of 1/64 sample with an offset of 216.5 sample units (13,856) and
@@ -560,6 +568,12 @@ therefore neither stored, filtered nor adapted on, and equalization starts
 with the second. The waiting updates are written in slots 1 to 3 of the first
 sample's period, where the feedback taps with k mod 11 = 10 pair e(n) with
 d(n-k-2). The histories keep what they held before the stretch.
+
+When the front end runs on through a core reset, the first sample is the first
+fe_valid that the west port register takes after the reset releases inside
+the block. fe_if takes it as the first sample after a gap of more than 22
+cycles, so it sets the slot counter and is neither stored, filtered nor
+adapted on.
 
 A coefficient read during the stretch opens the eq gate in whatever slot the
 read comes, but not the gate of the update registers, whose enable has no
@@ -892,7 +906,8 @@ return through the wrapper's capture flops, and mbist compares each capture
 in the cycle after it loads. A run takes 10,252 cycles from mbist_en rising to
 mbist_done, 10,240 of them march operations. Running BIST overwrites the
 memories, so the output is valid again only after a core reset and a new
-lock.
+lock. From mbist_en rising until that core reset fe_error is not valid
+either, while fe_error_valid still follows segment lock.
 
 Scan
 ----
