@@ -153,9 +153,10 @@ indices that are multiples of 4.
 With input (x2, x1) and state (p, s1, s0) an encoder computes per symbol::
 
    z2 = x2 ^ p     z1 = x1          z0 = s0
-   p' = z2         s1' = x1 ^ s0    s0' = s1
+   p' = z2         s1' = s0         s0' = x1 ^ s1
 
-and sends level index z = 4 z2 + 2 z1 + z0. The 36 state bits are packed with
+and sends level index z = 4 z2 + 2 z1 + z0. This is the code of ATSC A/53 Part
+2, in which x1 reaches z0 through one delay. The 36 state bits are packed with
 encoder e at bits [3e+2:3e], p in the top bit and s0 in the bottom bit. The
 state export, the comparison and ENC_STATE all use this order.
 

@@ -101,7 +101,7 @@ module tcm_coder (
         end
       end
     end else if (step) begin
-      state[stream] <= {precoded, dibit[0] ^ current[0], current[1]};
+      state[stream] <= {precoded, current[0], dibit[0] ^ current[1]};
     end
   end
 

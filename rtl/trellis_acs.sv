@@ -100,7 +100,7 @@ module trellis_acs (
   end
 
   // ADD, COMPARE, SELECT
-  // State n = {p, s1, s0} is reached from {p0, s0 of n, c} on level {p, s1 ^ c, c}.
+  // State n = {p, s1, s0} is reached from {p0, c, s1 of n} on level {p, s0 ^ c, s1}.
   logic [METRIC_BITS-1:0] candidate [8][2];
   logic [METRIC_BITS-1:0] candidate_difference [8];
   logic [7:0][METRIC_BITS-1:0] new_metric;
@@ -109,7 +109,7 @@ module trellis_acs (
   always_comb begin
     for (int n = 0; n < 8; n++) begin
       for (int c = 0; c < 2; c++) begin
-        candidate[n][c] = merged_metric[2 * (n % 2) + c] + METRIC_BITS'(branch_metric[4 * (n / 4) + 2 * (((n / 2) % 2) ^ c) + c]);
+        candidate[n][c] = merged_metric[2 * c + (n / 2) % 2] + METRIC_BITS'(branch_metric[4 * (n / 4) + 2 * ((n % 2) ^ c) + (n / 2) % 2]);
       end
       candidate_difference[n] = candidate[n][0] - candidate[n][1];
     end
@@ -125,10 +125,10 @@ module trellis_acs (
       for (int n = 0; n < 8; n++) begin
         if (candidate_difference[n][METRIC_BITS-1]) begin
           new_metric[n] <= candidate[n][0];
-          new_survivor[n] <= {merged_precoder[2 * (n % 2)], 1'b0};
+          new_survivor[n] <= {merged_precoder[(n / 2) % 2], 1'b0};
         end else begin
           new_metric[n] <= candidate[n][1];
-          new_survivor[n] <= {merged_precoder[2 * (n % 2) + 1], 1'b1};
+          new_survivor[n] <= {merged_precoder[2 + (n / 2) % 2], 1'b1};
         end
       end
     end
@@ -210,12 +210,12 @@ module trellis_acs (
   logic [2:0] state_next;
   logic [2:0] state_decided;
   logic before_precoder;
-  logic before_s0;
+  logic before_s1;
 
-  assign state_next = {new_survivor[best_state][1], best_state[0], new_survivor[best_state][0]};
-  assign state_decided = {survivor_mid[state_next][1], state_next[0], survivor_mid[state_next][0]};
+  assign state_next = {new_survivor[best_state][1], new_survivor[best_state][0], best_state[1]};
+  assign state_decided = {survivor_mid[state_next][1], survivor_mid[state_next][0], state_next[1]};
   assign before_precoder = survivor_old[state_decided][1];
-  assign before_s0 = survivor_old[state_decided][0];
+  assign before_s1 = survivor_old[state_decided][0];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -223,8 +223,8 @@ module trellis_acs (
       decided_dibit <= '0;
       decided_state <= '0;
     end else if (stage[8]) begin
-      decided_level <= {state_decided[2], state_decided[1] ^ before_s0, before_s0};
-      decided_dibit <= {state_decided[2] ^ before_precoder, state_decided[1] ^ before_s0};
+      decided_level <= {state_decided[2], state_decided[0] ^ before_s1, state_decided[1]};
+      decided_dibit <= {state_decided[2] ^ before_precoder, state_decided[0] ^ before_s1};
       decided_state <= state_decided;
     end
   end
