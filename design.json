@@ -32,6 +32,7 @@
     "rtl/rs_keyeq.sv",
     "rtl/rs_syndrome.sv",
     "rtl/sram_512x16.sv",
+    "rtl/sync_bit.sv",
     "rtl/tcm_coder.sv",
     "rtl/tcm_enc.sv",
     "rtl/tcm_staging.sv",

@@ -86,6 +86,18 @@ module dmr_top #(
 
   assign macro_hold = core_hold | bist_change;
 
+  // BIST REQUEST
+  // mbist_en can change while the clocks run, so it passes one synchronizer on the free-running clock,
+  // and the BIST sequencer and the gate enables both take its output.
+  logic mbist_request;
+
+  sync_bit u_mbist_sync (
+    .clk(clk),
+    .rst_n(core_rst_n),
+    .level(mbist_en),
+    .synchronized(mbist_request)
+  );
+
   // CLOCK GATES
   logic clk_port_first;
   logic clk_port;
@@ -570,7 +582,7 @@ module dmr_top #(
   mbist u_mbist (
     .clk(clk_mbist),
     .rst_n(core_rst_n),
-    .mbist_en(mbist_en),
+    .mbist_request(mbist_request),
     .bist_dout({intlv_bist_dout, rs_bist_dout, deint_bist_dout}),
     .mbist_on(mbist_on),
     .bist_active(bist_active),
@@ -607,7 +619,7 @@ module dmr_top #(
     .frame_lock(frame_lock),
     .started(started),
     .coef_wake(coef_wake),
-    .mbist_en(mbist_en),
+    .mbist_request(mbist_request),
     .mbist_on(mbist_on),
     .deint_active(deint_active),
     .rs_active(rs_active),

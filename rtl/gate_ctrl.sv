@@ -8,7 +8,7 @@ module gate_ctrl (
   input  logic frame_lock,
   input  logic started,
   input  logic coef_wake,
-  input  logic mbist_en,
+  input  logic mbist_request,
   input  logic mbist_on,
   input  logic deint_active,
   input  logic rs_active,
@@ -31,7 +31,6 @@ module gate_ctrl (
 );
 
   logic [3:0] frame_lock_last;
-  logic mbist_request;
   logic locked;
   logic deint_window;
   logic rs_window;
@@ -40,13 +39,8 @@ module gate_ctrl (
   logic adapt_window;
 
   always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      frame_lock_last <= 4'd0;
-      mbist_request <= 1'b0;
-    end else begin
-      frame_lock_last <= {frame_lock_last[2:0], frame_lock};
-      mbist_request <= mbist_en;
-    end
+    if (!rst_n) frame_lock_last <= 4'd0;
+    else frame_lock_last <= {frame_lock_last[2:0], frame_lock};
   end
 
   // Units behind frame lock are clocked from the field sync on, so that

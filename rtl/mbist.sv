@@ -2,7 +2,7 @@
 module mbist (
   input  logic              clk,
   input  logic              rst_n,
-  input  logic              mbist_en,
+  input  logic              mbist_request, // mbist_en after the synchronizer
   input  logic [12:0][15:0] bist_dout,
   output logic              mbist_on,
   output logic              bist_active,
@@ -30,19 +30,14 @@ module mbist (
     FINISHED
   } state_t;
 
-  // ENABLE SYNCHRONIZER
-  logic enable_meta;
+  // ENABLE
+  // The sequencer takes the synchronized request a cycle late, through a register on this block's
+  // gated clock, so that mbist_on opens the unit clocks a cycle ahead of the lead.
   logic enabled;
 
   always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      enable_meta <= 1'b0;
-      enabled <= 1'b0;
-    end
-    else begin
-      enable_meta <= mbist_en;
-      enabled <= enable_meta;
-    end
+    if (!rst_n) enabled <= 1'b0;
+    else enabled <= mbist_request;
   end
 
   // SEQUENCER
@@ -136,12 +131,12 @@ module mbist (
   end
 
   // CLOCK REQUEST
-  // mbist_on follows the synchronized enable, but stays high while an aborted
+  // mbist_on follows the synchronized request, but stays high while an aborted
   // run drains, so that the clock gates keep this unit and the memories
   // running until A_BIST_EN has dropped.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) mbist_on <= 1'b0;
-    else mbist_on <= enable_meta || (state == LEAD) || (state == RUN) || (state == DRAIN) || (state == LEAVE);
+    else mbist_on <= mbist_request || (state == LEAD) || (state == RUN) || (state == DRAIN) || (state == LEAVE);
   end
 
   // PORT

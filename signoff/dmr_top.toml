@@ -113,9 +113,9 @@ modes = ["shift"]
 reason = "test_mode bypasses the synchronizers, so the resets drive the flops directly; the tester holds them inactive while it shifts"
 
 [[crossing]]
-scheme = "static"
+scheme = "synchroniser"
 from = ["mbist_en"]
-reason = "a static test input: the tester sets it before the clocks start in memory BIST mode and holds it for the whole test; it is registered before use"
+reason = "an outside pin that can rise or fall while the clocks run, from idle or during traffic; it passes one two-flop synchronizer on the free-running clk (sync_bit), whose second stage alone feeds the BIST sequencer and the gate enables"
 
 # COVERAGE
 [[coverage.exclude]]
