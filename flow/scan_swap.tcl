@@ -32,11 +32,29 @@ foreach inst [$block getInsts] {
 puts "scan_swap: $swapped flops now scan flops"
 
 # CLOCK GATES
-# Gates that synthesis inferred have SCE tied low; shift needs every gate open.
+# Gates that synthesis inferred have SCE tied low; shift needs every gate open. A gate that clocks only
+# macros keeps its tie, because the SRAM wrappers hold the macro clock shut in shift.
+proc clocks_macros_only {inst} {
+  set net [[$inst findITerm GCLK] getNet]
+  if {$net eq "NULL"} { return 0 }
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    if {![[[$iterm getInst] getMaster] isBlock]} { return 0 }
+    incr loads
+  }
+  return [expr {$loads > 0}]
+}
+
 set gates 0
+set kept 0
 set ties {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} continue
+  if {[clocks_macros_only $inst]} {
+    incr kept
+    continue
+  }
   set sce [$inst findITerm SCE]
   set net [$sce getNet]
   if {$net eq $scan_en} continue
@@ -45,7 +63,7 @@ foreach inst [$block getInsts] {
   if {$net ne "NULL"} { lappend ties $net }
   incr gates
 }
-puts "scan_swap: $gates clock gates moved to scan_en"
+puts "scan_swap: $gates clock gates moved to scan_en, $kept macro clock gates left tied low"
 
 # Tie cells left without loads go with their nets.
 foreach net [lsort -unique $ties] {

@@ -2,7 +2,7 @@
 module sram_512x16 (
   input  logic        clk,
   input  logic        rst_n,
-  input  logic        test_enable,
+  input  logic        test_enable,   // scan_en
   input  logic        hold,          // core reset asserted or asserting at the next edge
   input  logic        men,
   input  logic        wen,
@@ -25,10 +25,13 @@ module sram_512x16 (
   logic [15:0] macro_dout;
 
   // MACRO CLOCK
+  // Unlike the other gates this one stays shut in scan shift, and its SCE stays tied low in the layout
+  // too. The macro inputs follow flops that shift random data there, and the macro must not be clocked
+  // without an access or next to a change of A_BIST_EN.
   clock_gate u_macro_gate (
     .clk(clk),
-    .enable((men | bist_active) & !hold),
-    .test_enable(test_enable),
+    .enable((men | bist_active) & !hold & !test_enable),
+    .test_enable(1'b0),
     .gclk(macro_clk)
   );
 
