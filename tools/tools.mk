@@ -101,15 +101,14 @@ $(B)/equivalence/report.json: $(B)/stamps/equivalence
 
 # OWN CHECKS ON THE NETLIST
 # Four-state runs from an unknown start, with the Liberty cell models, in the Makefile's check folder
-# build/checks/STAGE. In scan shift every clock gate is open, so the macro model's access checks fire and
-# are left out of the exit code there.
+# build/checks/STAGE.
 .SECONDEXPANSION:
 CHECK_SIM = $(SIM) sim --timescale 1ns/1ps --threads 4 --cache $(C)/cache
 NETLIST_BENCH = $(CHECK_PACKAGES) $(CHECK_BENCH) $(MACRO_MODEL) $(C)/cells.v $(C)/netlist.v
 
 build/checks/%/scan_shift.pass: build/checks/%/cells.v build/checks/%/scan_chains.svh scripts/scan_shift_tb.sv
-	$(CHECK_SIM) --error-exit 0 --top scan_shift_tb -I$(C) tb/sram_preload_pkg.sv $(MACRO_MODEL) $(C)/cells.v $(C)/netlist.v \
-	  scripts/scan_shift_tb.sv > $(C)/scan_shift.log 2>&1 || { grep -v 'macro' $(C)/scan_shift.log | tail -20; exit 1; }
+	$(CHECK_SIM) --top scan_shift_tb -I$(C) tb/sram_preload_pkg.sv $(MACRO_MODEL) $(C)/cells.v $(C)/netlist.v \
+	  scripts/scan_shift_tb.sv > $(C)/scan_shift.log 2>&1 || { tail -20 $(C)/scan_shift.log; exit 1; }
 	@grep -E '^chain|^SCAN' $(C)/scan_shift.log
 	@grep -q '^SCAN PASS' $(C)/scan_shift.log
 	@touch $@
