@@ -144,8 +144,8 @@ specification, section Resets, and dmr_top interface.
 Test
 ----
 
-test_mode, scan_en and mbist_en are static within a mode and set by case
-analysis in the timing runs:
+test_mode and scan_en are static within a mode, and the timing runs set them
+and mbist_en by case analysis:
 
 =====  =========  =======  ========  ==================  ======================================
 mode   test_mode  scan_en  mbist_en  clk, aclk           use
@@ -156,9 +156,10 @@ shift  1          1        0         50 ns, 50 ns        scan shift, ``scan_in``
                                                          ``scan_out`` at half the period
 =====  =========  =======  ========  ==================  ======================================
 
-In shift scan_en opens every clock gate and test_mode bypasses the reset
-synchronizers, so each internal reset follows its port. The tester holds
-rst_n and aresetn high while it shifts.
+In shift scan_en opens every clock gate but the 13 macro clock gates, which
+stay shut so that no macro is clocked while its inputs shift random data.
+test_mode bypasses the reset synchronizers, so each internal reset follows its
+port. The tester holds rst_n and aresetn high while it shifts.
 
 Every flop is a scan flop on one of 16 chains, stitched by location after
 global placement. A chain never changes clock, and every chain starts and ends
@@ -182,10 +183,11 @@ over all 13 macros in parallel. To run it:
 - Release both resets, with clk running at speed.
 - Raise mbist_en and hold it high. BIST starts from idle as well as from
   traffic.
-- mbist_done rises 10,252 clk cycles after mbist_en, and mbist_fail is then
-  high if any macro failed. Both hold until the next run or a core reset, also
-  after mbist_en falls. If mbist_en falls before the end, the run stops
-  without mbist_done.
+- mbist_done rises at the 10,251st clk edge after the first edge that samples
+  mbist_en high, and mbist_fail is then high if any macro failed. Both hold
+  until the next run or a core reset, also after mbist_en falls. If mbist_en
+  falls before the end, the run stops without mbist_done, as the interface,
+  section Resets, gives it edge by edge.
 - MBIST_FAIL_MAP names the failing macros (bit 0 to 5 deint, 6 the codeword
   buffer, 7 to 12 intlv). It clears when a run starts. STATUS repeats
   mbist_done and mbist_fail.

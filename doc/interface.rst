@@ -39,20 +39,20 @@ aclk               in    1      south  16.8918 ns    AXI clock, clk divided by t
 aresetn            in    1      south  asynchronous  AXI reset, active low
 ``s_axi_*``        both         south  aclk, 8.4 ns  AXI4-Lite slave, see below
 test_mode          in    1      south  static        bypasses the reset synchronizers
-scan_en            in    1      south  static        scan shift enable, also opens every
-                                                     clock gate
+scan_en            in    1      south  static        scan shift enable, opens every clock
+                                                     gate but the macro clocks
 scan_in            in    16     south  25 ns         scan chain inputs, shift mode only
 scan_out           out   16     south  25 ns         scan chain outputs, 0 until stitching
-mbist_en           in    1      south  static        runs memory BIST while high
+mbist_en           in    1      south  asynchronous  runs memory BIST while high
 mbist_done         out   1      south  static        BIST finished
 mbist_fail         out   1      south  static        BIST found a failing macro
 =================  ====  =====  =====  ============  =========================================
 
 In scan shift clk and aclk both run at 20 MHz (50 ns), and scan_in and
-scan_out get half that period. test_mode, scan_en and mbist_en are held
-constant in each mode: all 0 in ``func``, mbist_en = 1 in ``mbist``, and
-test_mode = scan_en = 1 in ``shift``. mbist_done and mbist_fail change once
-per BIST run and are read after it.
+scan_out get half that period. test_mode and scan_en are held constant in each
+mode: both 0 in ``func`` and ``mbist``, and both 1 in ``shift``. mbist_en may
+change at any time and is 1 in ``mbist``. mbist_done and mbist_fail change
+once per BIST run and are read after it.
 
 Sample input
 ------------
@@ -423,17 +423,23 @@ accepted with SLVERR and holds new ones off. With aresetn alone the data
 path, the registers and the outputs run on.
 
 While core reset is asserted every clk-domain output is 0, mbist_done and
-mbist_fail included. After a BIST run mbist_done and mbist_fail hold their
-result, also once mbist_en falls, until the next run starts or a core reset.
-If mbist_en falls before the end, the run stops without mbist_done.
+mbist_fail included. mbist_en enters a two-flop synchronizer on clk, so it can
+rise or fall with the clocks running. mbist_done rises at the 10,251st clk
+edge after the first edge that samples mbist_en high. After a BIST run
+mbist_done and mbist_fail hold their result, also once mbist_en falls, until
+the next run starts or a core reset. If mbist_en falls before the end, the run
+stops without mbist_done: a fall first sampled 4 or more edges before the edge
+that would raise mbist_done stops the run, and one first sampled 3 or fewer
+edges before it lets the run finish.
 
 Constraints for integration
 ---------------------------
 
 The constraints drive every input except clk and aclk from an sg13g2_buf_4
-and load every output with 10 fF. rst_n and aresetn enter two-flop
-synchronizers and carry no timing relation to their clocks. test_mode,
-scan_en and mbist_en are constant within a mode and are set by case analysis.
+and load every output with 10 fF. rst_n, aresetn and mbist_en enter two-flop
+synchronizers and carry no timing relation to their clocks. test_mode and
+scan_en are constant within a mode and are set by case analysis, as is
+mbist_en, which is 1 in ``mbist``.
 
 =============  ===========  =============  =============  ===========
 ports          clock        input (max)    output (max)   modes

@@ -22,8 +22,8 @@ Units
 -----
 
 Each unit is one or more modules, one module a file. SRAMs, clock gates and
-reset synchronizers sit behind the wrappers ``sram_512x16``, ``clock_gate``
-and ``reset_sync``.
+synchronizers sit behind the wrappers ``sram_512x16``, ``clock_gate``,
+``reset_sync`` and ``sync_bit``.
 
 ===================  ===========================================================
 unit                 function
@@ -624,10 +624,12 @@ is timed as synchronous and needs no synchronizer. In scan shift both ports
 run at 20 MHz.
 
 clk has a two-level gating tree built from ``clock_gate`` (sg13g2_slgcp_1,
-SCE on scan_en). Level 1 is one gate per unit. Level 2 gates register groups:
+SCE on scan_en but at the macro clocks). Level 1 is one gate per unit. Level 2 gates register groups:
 each register-file word and each pipeline stage with its own enable, which
 synthesis turns into gates, and in every SRAM wrapper one gate for the macro
 clock (A_CLK and A_BIST_CLK share it) and one for the dout capture flops.
+The macro clock gate has its SCE tied low and scan_en in its enable, so it
+stays shut in scan shift (section Scan).
 
 Level-1 enables from gate_ctrl. Every term is registered there except the
 active outputs of the byte-rate units and the store requests of the trellis
@@ -651,7 +653,7 @@ trellis stores                           the trellis term, while the trellis's
                                          store_active is high
 deint, rs, intlv, tcm                    the unit's active, while the trellis term holds
 rrc datapath                             as trellis, or started, or mbist_on
-mbist                                    mbist_en registered once, or mbist_on
+mbist                                    mbist_en after its synchronizer, or mbist_on
 port group                               held at 1
 =======================================  ==================================================
 
@@ -900,26 +902,39 @@ Memory BIST
 mbist runs March C- (w0, up r0 w1, up r1 w0, down r0 w1, down r1 w0, r0)
 twice, first with a solid and then with an alternating background, over all 13
 macros in parallel through their BIST pins. Every macro gets the same address
-and data, and mbist keeps one fail flag per macro. mbist_en is registered
-twice (mbist_on), which forces open each macro's A_CLK gate, the dout capture
-gates and the level-1 gates above them, so BIST runs from idle. BIST reads
-return through the wrapper's capture flops, and mbist compares each capture
-in the cycle after it loads. A run takes 10,252 cycles from mbist_en rising to
-mbist_done, 10,240 of them march operations. Running BIST overwrites the
-memories, so the output is valid again only after a core reset and a new
-lock. From mbist_en rising until that core reset fe_error is not valid
-either, while fe_error_valid still follows segment lock.
+and data, and mbist keeps one fail flag per macro.
+
+mbist_en can rise or fall while the clocks run. It passes one two-flop
+synchronizer (``sync_bit``) on the free-running clk, and only the second stage
+is used: gate_ctrl opens the mbist gate from it, and mbist takes it into
+mbist_on and, registered once more, into its sequencer. mbist_on forces open
+each macro's A_CLK gate, the dout capture gates and the level-1 gates above
+them, so BIST runs from idle as well as from traffic. BIST reads return
+through the wrapper's capture flops, and mbist compares each capture in the
+cycle after it loads.
+
+The block raises mbist_done at the 10,251st clk edge after the first edge that
+samples mbist_en high, 10,252 cycles from mbist_en rising, 10,240 of them
+march operations. A fall of mbist_en first sampled 4 or more edges before that
+edge stops the run without mbist_done, and one first sampled 3 or fewer edges
+before it lets the run finish. Running BIST overwrites the memories, so the
+output is valid again only after a core reset and a new lock. From mbist_en
+rising until that core reset fe_error is not valid either, while
+fe_error_valid still follows segment lock.
 
 Scan
 ----
 
 Flops are swapped for sg13g2_sdfrbpq_1 after the floorplan and stitched by
 location after the first global placement into 16 chains. aclk flops sit on
-chains of their own, so that no chain changes clock. scan_en reaches every
-clock gate's SCE through a buffer tree, and test_mode bypasses the reset
-synchronizers. The timing modes are ``func`` and ``mbist`` with test_mode and
-scan_en at 0, and ``shift`` with both at 1. mbist_en is 1 in ``mbist``.
-scan_out is tied low in the RTL until stitching.
+chains of their own, so that no chain changes clock. scan_en reaches the SCE
+of every clock gate but the 13 macro clock gates through a buffer tree, and
+test_mode bypasses the reset synchronizers. The macro clock gates stay shut in
+shift, because A_MEN, A_WEN, A_REN and A_BIST_EN follow flops that shift
+random data there, and the macro datasheet allows no clock without an access
+and no access next to a change of A_BIST_EN. The timing modes are ``func`` and
+``mbist`` with test_mode and scan_en at 0, and ``shift`` with both at 1.
+mbist_en is 1 in ``mbist``. scan_out is tied low in the RTL until stitching.
 
 Sizes and margins
 -----------------
