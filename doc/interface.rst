@@ -73,15 +73,15 @@ Slicer error output
 
 fe_error is e = y - r for the symbol, where y is the equalizer output and r
 the level of the slicer's decision. r is the known level instead on segment
-sync symbols while segment lock holds and, while TRAIN_ENABLE is set, on field
-sync positions 4 to 819 (the middle PN63 only from the field after lock, once
-the parity is known). e is positive when y lies above r. One LSB is
-one sample unit, e is rounded to the nearest unit and saturates at -2048 and
-2047. fe_error_valid is high for one cycle per symbol while segment lock
-holds, 6 cycles after the edge that takes the fe_valid of that symbol's own
-sample (the limit is 22). The symbol that declares segment lock gets its
-fe_error_valid, and the symbol at which lock drops gets none. Without segment
-lock both outputs are 0.
+sync symbols while segment lock holds and, while TRAIN_ENABLE is set, on the
+PN511 and the three PN63 of the field sync (positions 4 to 703, the middle
+PN63 only from the field after lock, once the parity is known). e is positive
+when y lies above r. One LSB is one sample unit, e is rounded to the nearest
+unit and saturates at -2048 and 2047. fe_error_valid is high for one cycle per
+symbol while segment lock holds, 6 cycles after the edge that takes the
+fe_valid of that symbol's own sample (the limit is 22). The symbol that
+declares segment lock gets its fe_error_valid, and the symbol at which lock
+drops gets none. Without segment lock both outputs are 0.
 
 Upconverter output
 ------------------
@@ -193,7 +193,7 @@ bit     CTRL field      reset  meaning
 1       MEM_VALID       0      the next output start is preloaded, and the mute
                                does not wait for the refill while set
 2       MUTE            0      forces uc_sample to 0
-3       TRAIN_ENABLE    1      takes the known field sync symbols as reference
+3       TRAIN_ENABLE    1      takes the field sync's PN511 and PN63 as reference
 8       CLEAR_COUNTERS  0      writing 1 clears every counter and
                                STATUS.QUALITY_SEEN, reads 0
 ======  ==============  =====  =====================================================

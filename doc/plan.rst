@@ -441,9 +441,11 @@ traceback decision are not specified.
 
 Segment sync symbols enter the history as their known levels from the symbol
 that declares segment lock on, which is the third sync itself. While
-TRAIN_ENABLE is set, field sync positions 4 to 819 enter as known levels too,
-the middle PN63 only once the parity is known, from the field after lock. The
-precode symbols enter as slicer decisions.
+TRAIN_ENABLE is set, the PN511 and the three PN63 of the field sync (positions
+4 to 703) enter as known levels too, the middle PN63 only once the parity is
+known, from the field after lock. The mode bits, the reserved symbols and the
+precode symbols enter as slicer decisions, because a station may send other
+levels there.
 
 The LMS update with e(n) runs in the symbol period after symbol n, from slot 2
 for the feed-forward taps and one cycle later for the feedback taps, and ends
