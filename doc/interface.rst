@@ -142,7 +142,10 @@ the AW and W handshakes and RVALID 3 aclk cycles after the AR handshake, or 4
 when a write was taken in the same cycle, because the write goes first. A
 coefficient read first opens the equalizer's clock and then waits for its
 slot, so RVALID comes 6 to 11 aclk cycles after AR, or 7 to 12 when a write
-was taken in the same cycle, and a write taken meanwhile waits for it.
+was taken in the same cycle, and a write taken meanwhile waits for it. A
+restart of the front end during the wait sets the slot counter back, and
+RVALID then comes at most 16 aclk cycles after AR, or 17 with a write taken in
+the same cycle. The read returns the coefficient with OKAY in every case.
 
 Registers
 ---------

@@ -469,7 +469,8 @@ SRAM wrapper read                      request from flops in cycle t, macro samp
                                        cycle t+2
 intlv to rs_dec (cwb_rd_req)           on slot 1 only, data exactly 4 cycles later
 tcm_enc to intlv (ob_req)              on slot 0 only, answer within 10 cycles
-coefficient readback (coef_rd_req)     acknowledge 2 to 12 cycles later
+coefficient readback (coef_rd_req)     acknowledge 2 to 12 cycles later, up to 22
+                                       when the front end restarts meanwhile
 tcm_enc to RRC (sym_valid)             one cycle after out_stb
 =====================================  ==============================================
 
@@ -581,7 +582,21 @@ adapted on.
 A coefficient read during the stretch opens the eq gate in whatever slot the
 read comes, but not the gate of the update registers, whose enable has no
 read term (section Clocking). The waiting updates keep waiting, and a read
-never changes a coefficient.
+never changes a coefficient. A read that holds the gate open over the slot 0
+of the first sample after the stretch does not let the equalizer take that
+sample either, because the equalizer counts its own edges since the last
+sample's slot 0 and leaves out a sample that comes once the count has reached
+22, the last edge of the gate's presence window. A restart during a read sets
+the slot counter back, so the read can wait up to 10 cycles longer for its
+slot.
+
+Two operands are kept for periods without a sample. The feedback lanes
+transfer their entries in slot 2 of a period with a sample only, so in a
+period without one lanes 1 and up take the entry for the filter and the update
+from the next lane, and the last lane from the entries that have left it. The
+update of the feed-forward taps with k mod 11 = 9 takes its sample from a
+register loaded in slot 0, which a read's edges load again with the same
+sample.
 
 Memory map
 ----------

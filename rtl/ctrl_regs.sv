@@ -85,7 +85,7 @@ module ctrl_regs #(
   logic [11:0] address;
   logic [31:0] data;
   logic [3:0]  strobe;
-  logic [3:0]  wait_count;
+  logic [1:0]  wait_count;
   logic        write_now;
   logic [31:0] read_value;
   logic        coef_hit;
@@ -150,7 +150,7 @@ module ctrl_regs #(
       wr_ack <= 1'b0;
       rd_ack <= 1'b0;
       rd_data <= 32'd0;
-      wait_count <= 4'd0;
+      wait_count <= 2'd0;
       coef_wake <= 1'b0;
       coef_rd_req <= 1'b0;
       coef_rd_index <= 8'd0;
@@ -177,7 +177,7 @@ module ctrl_regs #(
             if (coef_hit) begin
               coef_wake <= 1'b1;
               coef_rd_index <= coef_index;
-              wait_count <= 4'd0;
+              wait_count <= 2'd0;
               state <= COEF_WAKE;
             end else begin
               rd_data <= read_value;
@@ -187,17 +187,18 @@ module ctrl_regs #(
           end
           // the equalizer clock may be stopped, so its gate is opened first
           COEF_WAKE: begin
-            wait_count <= wait_count + 4'd1;
-            if (wait_count == 4'd2) begin
+            wait_count <= wait_count + 2'd1;
+            if (wait_count == 2'd2) begin
               coef_rd_req <= 1'b1;
-              wait_count <= 4'd0;
+              wait_count <= 2'd0;
               state <= COEF_WAIT;
             end
           end
+          // The read waits for its slot without a time-out, since a restart of the front end resets the
+          // slot counter and can delay that slot by up to a symbol period.
           COEF_WAIT: begin
-            wait_count <= wait_count + 4'd1;
-            if (coef_rd_ack || wait_count == 4'd15) begin
-              rd_data <= coef_rd_ack ? {{8{coef_rd_data[23]}}, coef_rd_data} : 32'd0;
+            if (coef_rd_ack) begin
+              rd_data <= {{8{coef_rd_data[23]}}, coef_rd_data};
               rd_ack <= ~rd_ack;
               coef_wake <= 1'b0;
               state <= IDLE;

@@ -32,7 +32,7 @@ module eq_dfe #(
 );
 
   localparam int LAST_TAPS = DFE_TAPS - 11 * (LANES - 1);
-  localparam int TAIL = LAST_TAPS - 8;
+  localparam int TAIL = (LAST_TAPS >= 10) ? 3 : 1;
   localparam int SPAN = 11 * LANES;
 
   // SCALED ERROR FOR THE UPDATES
@@ -154,29 +154,44 @@ module eq_dfe #(
   // LANES
   logic [LANES-1:0][2:0]         hist_level;
   logic [LANES-1:0][2:0]         next_level;
+  logic [LANES-1:0][2:0]         read_level;
   logic [LANES-1:0][2:0]         update_level;
+  logic                          borrow;
   logic signed [LANES-1:0][16:0] product;
   logic                          transfer_en;
-  logic [2:0]                    tail_near;        // entries that left the last lane, for its taps 10 and 11
+  logic [2:0]                    tail_newest;      // entries that left the last lane, for its taps 9 to 11
+  logic [2:0]                    tail_near;
   logic [2:0]                    tail_far;
 
   assign transfer_en = slot_hot[2] && period_live;
+
+  // In a period without a sample no transfer runs in slot 2, and the entry that lanes 1 and up show there
+  // has already been overwritten by the transfer of the period before. The entry they need has moved on
+  // to the next lane or the tail, so the filter and the update take it from there.
+  assign borrow = slot_hot[2] && !period_live;
   assign history_load = transfer_en || decision_we || fix_entry_valid;
 
-  if (LAST_TAPS >= 10) begin : g_tail
+  if (LAST_TAPS >= 9) begin : g_tail
     logic [TAIL-1:0][2:0] tail;
 
     always_ff @(posedge clk_hist or negedge rst_n) begin
       if (!rst_n) begin
         tail <= {TAIL{3'd3}};
       end else if (transfer_en) begin
-        tail <= {tail[TAIL-2:0], hist_level[LANES-1]};
+        for (int i = TAIL - 1; i > 0; i--) begin
+          tail[i] <= tail[i-1];
+        end
+        tail[0] <= hist_level[LANES-1];
       end
     end
 
-    assign tail_near = tail[1];
+    // The tail moves with the transfers, one slot after the tag in a period with a sample. In slot 1 of a
+    // period without a sample neither has moved, so the entry for tap 10 sits one place further down.
+    assign tail_newest = tail[0];
+    assign tail_near = period_live ? tail[(TAIL > 1) ? 1 : 0] : tail[TAIL-1];
     assign tail_far = tail[TAIL-1];
   end else begin : g_no_tail
+    assign tail_newest = 3'd3;
     assign tail_near = 3'd3;
     assign tail_far = 3'd3;
   end
@@ -185,13 +200,19 @@ module eq_dfe #(
     localparam int TAPS = (l == LANES - 1) ? LAST_TAPS : 11;
 
     if (l == LANES - 1) begin : g_last
-      assign next_level[l] = slot_hot[1] ? tail_near : tail_far;
+      assign next_level[l] = slot_hot[0] ? tail_far : (slot_hot[1] ? tail_near : tail_newest);
     end else begin : g_inner
       assign next_level[l] = hist_level[l+1];
     end
 
+    if (l == 0) begin : g_own
+      assign read_level[l] = hist_level[l];
+    end else begin : g_borrow
+      assign read_level[l] = borrow ? next_level[l] : hist_level[l];
+    end
+
     // taps 10 and 11 of a lane pair their error with the next lane's level
-    assign update_level[l] = (slot_hot[0] || slot_hot[1]) ? next_level[l] : hist_level[l];
+    assign update_level[l] = (slot_hot[0] || slot_hot[1]) ? next_level[l] : read_level[l];
 
     if (l == 0) begin : g_first
       eq_dfe_lane #(
@@ -210,6 +231,7 @@ module eq_dfe #(
         .fix_hot     (fix_hot),
         .fix_level   (fix_entry_level),
         .hist_level  (hist_level[l]),
+        .read_level  (read_level[l]),
         .update_level(update_level[l]),
         .error_scaled(error_scaled),
         .level_en    (!adapt_freeze || error_valid),
@@ -235,6 +257,7 @@ module eq_dfe #(
         .fix_hot     (fix_hot),
         .fix_level   (fix_entry_level),
         .hist_level  (hist_level[l]),
+        .read_level  (read_level[l]),
         .update_level(update_level[l]),
         .error_scaled(error_scaled),
         .level_en    (!adapt_freeze || error_valid),

@@ -15,6 +15,7 @@ module eq_dfe_lane #(
   input  logic [10:0]        fix_hot,
   input  logic [2:0]         fix_level,
   output logic [2:0]         hist_level,
+  input  logic [2:0]         read_level,       // own level, or the next lane's where that holds the entry
   input  logic [2:0]         update_level,     // own or next lane's level for the update
   input  logic signed [18:0] error_scaled,
   input  logic               level_en,
@@ -82,7 +83,7 @@ module eq_dfe_lane #(
     .WIDTH(16)
   ) u_filter_mult (
     .value  ($signed(coef_data[23:8])),
-    .level  (hist_level),
+    .level  (read_level),
     .product(filter_full)
   );
 

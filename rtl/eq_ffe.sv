@@ -66,13 +66,16 @@ module eq_ffe (
   logic [LANES-1:0][9:0]         next_operand;
   logic [LANES-1:0][9:0]         update_operand;
   logic signed [LANES-1:0][17:0] product;
-  logic [9:0]                    spare_operand;   // lane 2's outgoing sample, for tap 31's update
+  logic [LANES-1:0][9:0]         outgoing;        // samples that left each lane in slot 0
 
+  // The update of tap 9 of a lane takes the sample that left the lane in slot 0 from this register, not
+  // from the next lane's filter operand, because a coefficient read that clocks the lanes while the
+  // samples have stopped overwrites the operands before the waiting update comes.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      spare_operand <= '0;
+      outgoing <= '0;
     end else if (slot_hot[0]) begin
-      spare_operand <= hist_data[LANES-1];
+      outgoing <= hist_data;
     end
   end
 
@@ -84,13 +87,13 @@ module eq_ffe (
     end
 
     if (l == LANES - 1) begin : g_last
-      assign next_operand[l] = spare_operand;
+      assign next_operand[l] = outgoing[l];
     end else begin : g_inner
       assign next_operand[l] = operand[l+1];
     end
 
-    // taps 9 and 10 of a lane pair their error with the next lane's sample
-    assign update_operand[l] = (slot_hot[0] || slot_hot[1]) ? next_operand[l] : operand[l];
+    // taps 10 and 9 of a lane pair their error with the next lane's sample
+    assign update_operand[l] = slot_hot[0] ? next_operand[l] : (slot_hot[1] ? outgoing[l] : operand[l]);
 
     eq_ffe_lane #(
       .LANE(l)

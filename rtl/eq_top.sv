@@ -66,10 +66,41 @@ module eq_top #(
   logic [10:0] dfe_hot;
   logic [10:0] tag_hot;
 
+  // SAMPLE AFTER AN IDLE STRETCH
+  // The first sample after the eq gate has closed stays out of the equalizer, also when a coefficient
+  // read holds the gate open over its slot 0. quiet counts the edges since the end of the last sample's
+  // slot 0. It reaches 22 at the last edge that the gate's presence window passes and holds there, so
+  // that window and this count must change together. A new sample shows as a change of the low bit of
+  // the sample count, also when the closed gate hid its slot 0, and the slot then gives the edges
+  // already gone since.
+  logic [4:0] quiet;
+  logic       count_seen;
+  logic       new_sample;
+  logic       stopped;
+  logic       sample_taken;
+
+  assign new_sample = sym_count[0] != count_seen;
+  assign stopped = quiet == 5'd22;
+  assign sample_taken = sym_stb && !stopped;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      quiet <= 5'd22;
+      count_seen <= 1'b0;
+    end else begin
+      count_seen <= sym_count[0];
+      if (new_sample) begin
+        quiet <= 5'(slot);
+      end else if (!stopped) begin
+        quiet <= quiet + 5'd1;
+      end
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       tag_index <= '0;
-    end else if (sym_stb) begin
+    end else if (sample_taken) begin
       tag_index <= (tag_index == 4'd10) ? 4'd0 : tag_index + 4'd1;
     end
   end
@@ -78,7 +109,7 @@ module eq_top #(
     if (!rst_n) begin
       period_live <= 1'b0;
     end else if (slot == 4'd0) begin
-      period_live <= sym_stb;
+      period_live <= sample_taken;
     end
   end
 
@@ -125,7 +156,7 @@ module eq_top #(
     .rst_n            (rst_n),
     .slot_hot         (slot_hot),
     .hist_hot         (ffe_hot),
-    .sym_stb          (sym_stb),
+    .sym_stb          (sample_taken),
     .sample           (sample),
     .slice_error      (slice_error),
     .slice_error_valid(slice_error_valid),
@@ -169,7 +200,7 @@ module eq_top #(
   );
 
   // HISTORY CLOCK REQUEST
-  assign history_active = (slot_hot[0] && sym_stb) || dfe_history_load;
+  assign history_active = (slot_hot[0] && sample_taken) || dfe_history_load;
 
   eq_slice #(
     .GROUPS(GROUPS)

@@ -134,11 +134,6 @@ text = ["default: state <= IDLE;"]
 reason = "the three-bit state has five codes and the others are never entered"
 
 [[coverage.exclude]]
-module = "ctrl_regs"
-text = ["rd_data <= coef_rd_ack ? {{8{coef_rd_data[23]}}, coef_rd_data} : 32'd0;"]
-reason = "the equalizer acknowledges a coefficient read within 12 cycles, so the 15-cycle time-out that reads 0 is never taken"
-
-[[coverage.exclude]]
 module = "mbist"
 text = ["default: state <= IDLE;"]
 reason = "the three-bit state has six codes and the others are never entered"
