@@ -83,9 +83,7 @@ module gate_ctrl (
 
   // STORE SIDES
   // The equalizer's histories and the trellis decoder's stores load in a few steps of each symbol, and
-  // their units ask for the clock in those cycles only. The history keeps the eq window with its read
-  // term: a read that opens the eq gate for a sample's slot 0 lets the filter take that sample, so the
-  // history must take it too.
+  // their units ask for the clock in those cycles only.
   assign history_enable = eq_enable & history_active;
   assign trellis_store_enable = trellis_enable & trellis_store_active;
 
