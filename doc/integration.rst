@@ -337,13 +337,15 @@ Square derivative S1
 --------------------
 
 S1 is release 1.4's function in a square block of 1,811.04 x 1,810.62 um, for
-a chip slot that is square (dmr_top specification, section Square
-derivative). Its ports, registers, clocks, modes, budgets and hand-off views
-are those of release 1.4, and ``make square square-views`` builds it in
-``build/dmr_top_square``. The core starts 10.08 um in from the west and east
-die edges and 11.34 um in from the south and north, as in release 1.4. Seven
-macros stand in a north row and six at the south corners, three at each, so
-the side pins lie above the corners and the south pins between them:
+a chip slot that is square (dmr_top specification, section Square derivative).
+It carries release 1.4's faults, which release 1.5 mends, and builds at commit
+``1b2e9c1``. Its ports, registers, clocks, modes, budgets and hand-off views
+are those of release 1.4, and at that commit ``make square square-views``
+builds it in ``build/dmr_top_square``. The core starts 10.08 um in from the
+west and east die edges and 11.34 um in from the south and north, as in
+release 1.4. Seven macros stand in a north row and six at the south corners,
+three at each, so the side pins lie above the corners and the south pins
+between them:
 
 .. figure from the routed DEF of trial T15
 

@@ -22,14 +22,9 @@ CHAINS = 16
 NORTH_ROW = ["deint0", "deint1", "deint2", "cwbuf", "intlv0", "intlv1", "intlv2"]
 SOUTH_ROW = ["deint3", "deint4", "deint5", "intlv3", "intlv4", "intlv5"]
 SOUTH_GAP = 450.0
-# The square derivative: the south row keeps two macros at each end, and the last of each unit stands in a
-# second tier above the corner one, with the tier channel between them.
 PLANS = {
     "main": {"aspect": 1.6, "core": "CORE_SIZE", "signoff": "signoff/dmr_top.toml",
              "south": SOUTH_ROW, "tiers": {}, "gap": SOUTH_GAP},
-    "square": {"aspect": 1.0, "core": "SQUARE_CORE", "signoff": "signoff/dmr_top_square.toml",
-               "south": ["deint3", "deint4", "intlv4", "intlv3"], "tiers": {"deint5": "deint3", "intlv5": "intlv3"},
-               "gap": None},
 }
 TIER_CHANNEL = 80.0
 PIN_SPACING = 2.0
