@@ -110,6 +110,19 @@ module eq_gap_tb;
     if (shown) $display("ERROR at edge %0d: %s", clk_edges, text);
   endfunction
 
+  // HISTORY CLOCK
+  // The history's gated clock pulses only at edges whose gate enable was high in the low phase before,
+  // so a history gate that stays open shows here even though no history register changes.
+  for (genvar unit = 0; unit < INSTANCES; unit++) begin : g_history_gate
+    logic enable_low_phase;
+
+    always @(negedge clk) enable_low_phase <= g_dut[unit].dut.history_enable;
+
+    always @(posedge g_dut[unit].dut.clk_history) begin
+      if (!enable_low_phase && rst_n) fail($sformatf("%0d taps: history clock pulse with its gate enable low", TAPS[unit]));
+    end
+  end
+
   // STIMULUS
   // Random 8-level symbols with the segment sync pattern, through a main path, three echoes and some noise.
   // Sample g is sent in period g, or g + 1 from the missing fe_valid on. The last sample before each gap
