@@ -882,15 +882,20 @@ clocks must run during reset and each reset must stay low for at least 8
 cycles of its clock. test_mode makes each internal reset follow its raw input.
 
 The macro datasheet allows no access in the cycle before or after A_BIST_EN
-changes, so every SRAM clock gate is held shut in two cases. The core
+changes, so every SRAM clock gate is held shut in three cases. The core
 reset_sync drives a hold from the edge at which the internal reset asserts
 until it releases, because the reset clears A_BIST_EN at that edge when it
 falls in a BIST march (test_mode turns this hold off). mbist drives a second
 hold in the cycle before bist_active changes. Its own sequence never accesses a
 macro there, but after a power-up, before the reset has asserted, the flops
 hold random states and a functional access can meet a change of bist_active.
-The last functional write before a core reset can be lost, which the stale
-contents after a reset already allow.
+The third hold comes from rst_n through a two-flop synchronizer (``sync_bit``)
+whose flops rst_n resets. It shuts every SRAM clock gate at once from power-up
+and from any fall of rst_n until two edges after rst_n rises, so the first
+edges after power-up, while the flops that drive the macros are still random,
+clock no macro. The functional accesses between the fall of rst_n and the
+internal reset are lost, which the stale contents after a reset already
+allow.
 
 .. list-table:: One domain reset alone
    :header-rows: 1

@@ -37,7 +37,9 @@ foreach inst [$block getInsts] {
   set clock [source_of [[$inst findITerm CLK] getNet]]
   lappend domain_flops($clock) $inst
   incr total
-  if {[source_of [[$inst findITerm D] getNet]] in $async_inputs} {
+  # A synchronizer's first stage takes an outside input at D, or at its reset in the SRAM power-up hold.
+  if {[source_of [[$inst findITerm D] getNet]] in $async_inputs
+      || [source_of [[$inst findITerm RESET_B] getNet]] in $async_inputs} {
     lappend first_stages $inst
   }
 }

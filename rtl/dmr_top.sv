@@ -84,7 +84,19 @@ module dmr_top #(
     .rst_n_out(axi_rst_n)
   );
 
-  assign macro_hold = core_hold | bist_change;
+  // POWER-UP HOLD
+  // The SRAM clock gates stay shut from power-up until the first reset has acted, since the flops that
+  // drive the macros start in random states. The hold asserts with rst_n and releases two edges after it.
+  logic macro_ready;
+
+  sync_bit u_macro_ready (
+    .clk(clk),
+    .rst_n(rst_n),
+    .level(1'b1),
+    .synchronized(macro_ready)
+  );
+
+  assign macro_hold = core_hold | bist_change | !macro_ready;
 
   // BIST REQUEST
   // mbist_en can change while the clocks run, so it passes one synchronizer on the free-running clock,

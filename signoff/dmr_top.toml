@@ -104,7 +104,7 @@ reason = "flops become scan flops after the floorplan and are stitched into 16 c
 scheme = "reset"
 from = ["rst_n", "aresetn"]
 modes = ["func", "mbist"]
-reason = "outside resets, each taken through its own two-stage synchronizer on both edges (reset_sync)"
+reason = "outside resets, each taken through its own two-stage synchronizer on both edges (reset_sync); rst_n also resets the two flops of the SRAM power-up hold (sync_bit), whose second stage alone holds the macro clock gates shut"
 
 [[crossing]]
 scheme = "other"
