@@ -63,12 +63,12 @@ VDD   80.08, 580.08, 1,180.08, 1,680.08, 2,180.08    north, south
 VSS   30.08, 630.08, 1,130.08, 1,730.08, 2,230.08    north, south
 ====  =============================================  ==============
 
-.. figure from the closing run F25 of release 1.4
+.. figure from the closing run F33 of release 1.5
 
-With these feeds sign-off found 0.268% drop on VDD and 0.280% on VSS at its
-own power estimate of 26.27 mW. The limit is 2% at 1.25 times the full-load
-power, 35.74 mW with our full-load workload (28.59 mW). Scaled linearly to
-that power, the drop is 0.38% on either rail.
+With these feeds sign-off found 0.295% drop (3.54 mV) on the worse rail at
+its own power estimate of 26.44 mW. The limit is 2% at 1.25 times the
+full-load power, 36.15 mW with our full-load workload (28.92 mW). Scaled
+linearly to that power, the drop is 0.40%.
 
 The abstract blocks Metal1 to TopMetal1 over the whole block, so the chip
 connects its grid to the strap ends at the north and south edges only. It may
@@ -103,19 +103,18 @@ registers, and the AXI master's with that of the block's aclk port registers.
 The maximum insertion delay is 2.9 ns at the slow corner and 1.3 ns at the
 fast corner for both clocks (dmr_top interface, section Clock latency).
 
-.. figure from the closing run F25 of release 1.4 (layout of run R20)
+.. figure from the closing run F33 of release 1.5
 
-On the routed layout of release 1.4 (closing run F25) the ``fe_`` and ``uc_``
-port registers see clk at 2.583 to 2.620 ns and the AXI port registers aclk
-at 2.706 to 2.716 ns at the slow corner, and 1.037 to 1.054 ns and 1.143 to
-1.149 ns at the fast corner. Sign-off holds every port register within
-0.067 ns of its clock's mean. Release 1.3's layout (F19, F20) gave the same
-figures.
+On the routed layout of release 1.5 (closing run F33) the ``fe_`` and ``uc_``
+port registers see clk at 2.469 to 2.536 ns and the AXI port registers aclk
+at 2.561 to 2.567 ns at the slow corner, and 0.998 to 1.020 ns and 1.088 to
+1.094 ns at the fast corner. Every port register lies within 0.035 ns of its
+clock's mean.
 
-.. figure from sign-off run F25
+.. figure from sign-off run F33
 
-Sign-off run F25 measured +1.027 ns of setup slack at the slow corner and
-+0.086 ns of hold slack at the fast corner, over all modes.
+Sign-off run F33 measured +0.945 ns of setup slack at the slow corner and
++0.082 ns of hold slack at the fast corner, over all modes.
 
 Resets
 ------
@@ -165,13 +164,10 @@ Every flop is a scan flop on one of 16 chains, stitched by location after
 global placement. A chain never changes clock, and every chain starts and ends
 near the south pins and ends on a flop with a functional reset.
 
-.. figure from the scan shift check of the closing run F24
+.. figure from the scan shift check of the closing run F33
 
-Chain 0 holds the 121 aclk flops, and chains 1 to 15 hold 658 to 677 clk
-flops. The 19 flops of the ECO of release 1.2 entered the chains of their
-neighbours, 17 of them chain 11, and the flop of release 1.4's metal-only fix
-(spare_52_sff0) entered chain 11 too. The other 170 spare flops of release
-1.3 are in no chain.
+Chain 0 holds the 121 aclk flops, and chains 1 to 15 hold 662 to 663 clk
+flops. The 171 spare flops are in no chain.
 
 The shift check (``make scan-sim``) shifted a pseudo-random stream through
 every chain of the frozen routed netlist without a mismatch. Capture has not
@@ -197,39 +193,36 @@ over all 13 macros in parallel. To run it:
 Hand-off views
 --------------
 
-``make final views`` builds the block of release 1.1 and its views in
+``make final views`` builds the block of release 1.5 and its views in
 ``build/dmr_top`` and ``build/dmr_top/views`` (dmr_top interface, section
-Hand-off views). The same views of release 1.2 come from ``make eco
-eco-views`` in ``build/dmr_top_eco``, those of release 1.3 from ``make spare
-spare-views`` in ``build/dmr_top_spare``, and those of release 1.4, the
-current one, from ``make seen seen-views`` in ``build/dmr_top_seen``:
+Hand-off views). The views of releases 1.1 to 1.4 build at commit
+``1b2e9c1``:
 
-===========================  ====================================================================
-file                         what it holds and assumes
-===========================  ====================================================================
-``final.gds``                the kit's cell and macro layouts merged into the routed block
-``views/dmr_top.lef``        pins of the routed layout, VDD and VSS at the strap ends, Metal1 to
-                             TopMetal1 blocked over the whole outline
-``views/dmr_top_slow.lib``   cells and SRAMs at 1.08 V and 125 C
-``views/dmr_top_typ.lib``    cells and SRAMs at 1.20 V and 25 C
-``views/dmr_top_fast.lib``   cells at 1.32 V and -40 C, SRAMs at 1.32 V and -55 C, the kit's only
-                             fast SRAM model
-``views/dmr_top.v``          the final netlist without fill cells
-``views/dmr_top.spef``       one extraction with the kit's single nominal model, for every corner
-``views/dmr_top.sdc``        functional mode, port budgets set against the block's own mean clock
-                             arrival, driving cells without their library name
-``views/dmr_top_masks.txt``  release 1.4 only: the layers that differ from release 1.3 and the
-                             masks that change
-===========================  ====================================================================
+============================  ====================================================================
+file                          what it holds and assumes
+============================  ====================================================================
+``final.gds``                 the kit's cell and macro layouts merged into the routed block
+``views/dmr_top.lef``         pins of the routed layout, VDD and VSS at the strap ends, Metal1 to
+                              TopMetal1 blocked over the whole outline
+``views/dmr_top_slow.lib``    cells and SRAMs at 1.08 V and 125 C
+``views/dmr_top_typ.lib``     cells and SRAMs at 1.20 V and 25 C
+``views/dmr_top_fast.lib``    cells at 1.32 V and -40 C, SRAMs at 1.32 V and -55 C, the kit's only
+                              fast SRAM model
+``views/dmr_top.v``           the final netlist without fill cells
+``views/dmr_top.spef``        one extraction with the kit's single nominal model, for every corner
+``views/dmr_top.sdc``         functional mode, port budgets set against the block's own mean clock
+                              arrival, driving cells without their library name
+``views/dmr_top_spares.txt``  the spare cells, see below
+============================  ====================================================================
 
 Each timing model comes from its own layout session with the SRAM Liberty of
 its corner, so no corner's SRAM timing rests on another corner's model. All
 three share the nominal SPEF, so the slow and fast models carry no corner
 spread of the wires. The models cover functional mode only and include the
 block's clock trees, so their input hold and output delay hold for a chip
-clock with the insertion delay given above. The models of release 1.2 time
-the inputs of a gate that carry one signal one at a time, as sign-off does,
-and agree with flat timing within 2.0 ps (dmr_top interface, section Hand-off
+clock with the insertion delay given above. The models time the inputs of a
+gate that carry one signal one at a time, as sign-off does, and agree with
+flat timing within 2.0 ps (dmr_top interface, section Hand-off
 views).
 
 The models contain no derate. The hand-off SDC loses the functional mode's 5%
@@ -242,9 +235,9 @@ at the slow corner only, on the views that the flow of commit 8b66e6c builds.
 Spare cells
 -----------
 
-Release 1.3 carries 57 clusters of spare cells for fixes in metal only
-(dmr_top specification, section Spare cells). ``make spare`` writes their
-list beside the other views of ``build/dmr_top_spare``:
+Release 1.5 carries 57 clusters of spare cells for fixes in metal only
+(dmr_top specification, section Spare cells). ``make views`` writes their
+list beside the other views of ``build/dmr_top``:
 
 =============================  =================================================================
 file                           what it holds
@@ -274,63 +267,27 @@ and only where a gate drives its flops without a tree below it the cluster's
 clock gate as a copy of that gate. A fix too large for the nearest cluster
 needs new cells and every mask.
 
-Release 1.4 is such a fix (dmr_top specification, section Release 1.4 in
-metal only). It uses seven spares of cluster 52: spare_52_clkbuf0, sff0,
-aoi1, inv0, inv1, nor0 and oai0, which now drive nets and are marked in the
-spare list of ``build/dmr_top_seen/views`` by their connected output. The
-other 1,475 spares stay free, and the wiring of TopVia1 and above is that of
-release 1.3, so a later fix in metal only starts from this list in the same
-way.
-
-Changed masks of release 1.4
-----------------------------
-
-Release 1.4 keeps every base layer of release 1.3, so new masks are needed for
-its wiring layers only. ``make seen-views`` writes the list as
-``views/dmr_top_masks.txt``: each layer of either GDS with its GDS number, the
-differing polygons and their area after an XOR, then the masks that change.
-
-.. figures from the mask list of the closing run F28 of release 1.4
-
-==========  ===========  ========  =============
-mask        GDS layer    polygons  area (um2)
-==========  ===========  ========  =============
-Metal2      10/0         100       67.42
-Via1        19/0         34        0.89
-Via2        29/0         104       3.62
-Metal3      30/0         59        94.49
-Via3        49/0         30        1.08
-Metal4      50/0         27        180.75
-Via4        66/0         27        0.97
-Metal5      67/0         11        76.09
-==========  ===========  ========  =============
-
-These eight masks change. Metal1, every layer below it (Cont included),
-TopVia1, TopMetal1 and the 179,404 placed cells of the top, fill cells
-included, are the same as in release 1.3. The seven spares that the fix uses
-are those of cluster 52 named above.
-
 Power
 -----
 
 The three workloads of the specification, standard cells only, at the typical
 corner:
 
-.. figure from the power check of the closing run F25, its typical SPEF
+.. figure from the power check of the closing run F33, its typical SPEF
 
 ========  ====================================  =======  ========  ======
 workload  condition                             mW       of full   budget
 ========  ====================================  =======  ========  ======
-full      multipath, 10 byte errors corrected   28.59    100%      100%
+full      multipath, 10 byte errors corrected   28.92    100%      100%
           per codeword, adaptation on
-tracking  clean signal, ADAPT_FREEZE set, no    13.45    47.0%     50%
+tracking  clean signal, ADAPT_FREEZE set, no    13.92    48.1%     50%
           RS errors
-idle      no input lock, output muted           3.23     11.3%     15%
+idle      no input lock, output muted           3.17     10.9%     15%
 ========  ====================================  =======  ========  ======
 
-.. figure from sign-off run F25
+.. figure from sign-off run F33
 
-Sign-off's own power check gives 26.27 mW for the full-load workload. Macro
+Sign-off's own power check gives 26.44 mW for the full-load workload. Macro
 power rests on the project's behavioural macro model and is an estimate only.
 
 Square derivative S1

@@ -473,13 +473,12 @@ fast    1.3 ns                                1.3 ns
 ======  ====================================  =====================
 
 The limits were set about 0.2 ns above the largest register latency of each
-clock on the routed database of sign-off run F4. In the closing run F13 of
-release 1.1 (our clock check with that run's SPEF of each corner) the port
-registers lie at 2.582 to 2.606 ns (clk) and 2.706 to 2.715 ns (aclk) at the
-slow corner, and at 1.037 to 1.048 ns and 1.143 to 1.149 ns at the fast corner.
-The SRAM clocks lie about 0.5 ns earlier on purpose (2.12 ns on average at the
-slow corner). Sign-off holds every port register within 0.08 ns of its clock's
-mean (0.067 ns in the release bars F14 on F13's layout).
+clock on the routed database of sign-off run F4. In the closing run F33 of
+release 1.5 (our clock check with that run's SPEF of each corner) the port
+registers lie at 2.469 to 2.536 ns (clk) and 2.561 to 2.567 ns (aclk) at the
+slow corner, and at 0.998 to 1.020 ns and 1.088 to 1.094 ns at the fast corner.
+The SRAM clocks lie about 0.5 ns earlier on purpose (1.94 ns on average at the
+slow corner). Every port register lies within 0.035 ns of its clock's mean.
 
 Hand-off views
 ~~~~~~~~~~~~~~
@@ -487,17 +486,18 @@ Hand-off views
 ``make final views`` builds the views for chip integration in ``build/dmr_top`` and
 ``build/dmr_top/views``:
 
-=========================  ==================================================================
-file                       content
-=========================  ==================================================================
-``final.gds``              the block with the kit's cell and macro layouts merged
-``views/dmr_top.lef``      abstract: 186 signal pins, VDD and VSS on the TopMetal1 straps at
-                           the north and south edges, obstructions on Metal1 to TopMetal1
-``views/dmr_top_*.lib``    timing models at the slow, typical and fast corners, functional mode
-``views/dmr_top.v``        final netlist without fill cells
-``views/dmr_top.spef``     parasitics extracted from the routed layout
-``views/dmr_top.sdc``      functional-mode constraints with the values filled in
-=========================  ==================================================================
+=============================  ==================================================================
+file                           content
+=============================  ==================================================================
+``final.gds``                  the block with the kit's cell and macro layouts merged
+``views/dmr_top.lef``          abstract: 186 signal pins, VDD and VSS on the TopMetal1 straps at
+                               the north and south edges, obstructions on Metal1 to TopMetal1
+``views/dmr_top_*.lib``        timing models at the slow, typical and fast corners, functional mode
+``views/dmr_top.v``            final netlist without fill cells
+``views/dmr_top.spef``         parasitics extracted from the routed layout
+``views/dmr_top.sdc``          functional-mode constraints with the values filled in
+``views/dmr_top_spares.txt``   the spare cells and their tie nets
+=============================  ==================================================================
 
 The timing models include the block's own clock tree, so their input hold and output delay are those
 of a chip clock that arrives at our ports with the insertion delay given above. Against a chip clock
@@ -521,5 +521,5 @@ adds. An input setup or hold figure may exceed the flat one by up to 50 ps, beca
 for more than the block needs is safe for the chip. In release 1.1 the hold figures of s_axi_arvalid,
 s_axi_awvalid and s_axi_wvalid did so, by up to 40.6 ps at the slow corner (view checks of the closing
 run F13), because the model generator timed a multiplexer select and its inverse as switching together.
-The models of release 1.2 time them one at a time, as sign-off does, and every figure agrees within
-2.0 ps (view checks of the closing run F16).
+The models time them one at a time, as sign-off does, and every figure agrees within 2.5 ps (view
+checks of the closing run F33).

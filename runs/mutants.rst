@@ -314,3 +314,26 @@ ctrl_regs is seen failing on four hand-made faults of QUALITY_SEEN (the bit read
 clear that wins over a holding mute, a clear that is ignored, the bit stuck at 0), and the second of them
 is the sign-off fault ``tests/faults/quality_seen_clear_wins.patch``, which only the unit bench catches.
 The survivors were not applied by hand again for this release.
+
+Release 1.5
+-----------
+
+Sign-off's mutant check does not run on release 1.5: it writes the locked macro model's period, a time
+literal, into the box file that it reads the RTL with, and that reader has no time literals
+(``signoff/pending``). ``make mutants-copy`` runs the same check on a copy of the model and the
+configuration with the period written as 8.4459 in the bench's 1 ns unit. In the closing run F33 it
+caught 26 of 30 and 15 of 20, against bars of 26 and 14. The survivors are 6, 7, 22 and 31 over all
+modules and 90, 93, 104, 106 and 114 in control logic. All but 6 are the survivors of release 1.4 under
+new numbers (the same lines of ``trellis_bytes``, ``tcm_sync``, ``rs_chien``, ``ctrl_regs``,
+``eq_slice``, ``tcm_enc``, ``mbist`` and ``rs_dec``).
+
+Survivor 6 is new: ``clock_gate.sv:9``, the history gate's enable stuck at 1 at the cell's GATE pin, so
+the history clock runs at every edge. No history register changes then, since each loads on its own
+strobe, so no output shows it, and the proof that would replace it did not finish. The ``eq_gap`` unit
+bench now checks that the history clock pulses only at edges whose enable was high. Applied by hand to a
+copy of the RTL (the gate's enable tied to 1 in ``dmr_top``), it failed from edge 50 on::
+
+    ERROR at edge 50: 64 taps: history clock pulse with its gate enable low
+    ERROR at edge 50: 160 taps: history clock pulse with its gate enable low
+
+with 205,340 failed checks. The other survivors were not applied by hand again for this release.

@@ -630,3 +630,25 @@ trial T15, it failed with exit status 1::
 
 and the check of release 1.4's plan, given S1's routed DEF, failed on the outline, the core, the macros
 and the feed points the same way. Both plans pass on their own layouts.
+
+Release 1.5
+-----------
+
+The scan shift check now fails on any error of the macro model, since shift clocks no macro once the
+macro clock gates stay shut there. Given the placed netlist of the flow before that change (the scan swap
+moved every clock gate's SCE to scan_en, macro gates included), in our build folder, it shifted every
+chain without a mismatch and still failed with exit status 2::
+
+    SCAN PASS: 16 chains, 1334 shifts
+    make: *** [tools/tools.mk:110: build/checks/scan_fault/scan_shift.pass] Error 1
+
+with 3,546 lines "clocked without an access" from the macro model in its log. On the placed and routed
+netlists of release 1.5 it passes with no macro model line.
+
+``make mutants-copy`` writes a copy of the macro model with the period written as a number in the bench's
+1 ns unit, and a copy of the configuration that names it, and runs sign-off's mutant check on them. It
+fails when either line is not found, when the check does not print ``PASS  mutants``, or when sign-off
+fails to run. Given the clock gate's model in place of the macro model, it stopped before sign-off::
+
+    mutants copy: the model's period line is not found
+    make: *** [Makefile:351: build/mutants_fault/mutants.pass] Error 1

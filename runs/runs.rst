@@ -55,6 +55,10 @@ T15  S1 routed with spares, in part      +0.931    0       +0.069     0         
 R23  T15, make signoff of S1 (F30)       +0.931    0       +0.069     0         0    53,025  1,088,689
 T16  T15 with aclk aimed early, in part  +0.871    0       +0.060     0         -    -       -
 R24  T16, closing run of S1 (F31)        +0.871    0       +0.060     0         0    52,958  1,091,783
+T17  release 1.5 RTL, make signoff        +1.014    0       +0.076     0         0    53,211  1,092,416
+T18  T17 with a power-up hold, in part    -         -       -          -         -    -       -
+T19  T18's hold in our build, in part     +0.945    0       +0.082     -         -    53,373  1,092,991
+R25  T19, closing run of 1.5 (F33)        +0.945    0       +0.082     0         0    53,373  1,092,991
 ===  ==================================  ========  ======  =========  ========  ===  ======  ==========
 
 The setup ends that bound C1 to C4 are the level-1 gates' SCE pins, which the layout SDC times from
@@ -133,6 +137,19 @@ R24 is the closing run F31 of S1, ``make signoff RELEASE=S1 SIGNOFF_ONLY=--recor
 clean clone: SIGNOFF PASS with all 26 own checks passing; its release bars F32 passed (31 passed, record
 22 of 22), and ``make seen`` on that clone rebuilt the routed DEFs of releases 1.1 to 1.4 byte for byte.
 
+T17 to T19 and R25 are release 1.5, recorded in ``release-1.5.rst``. T17 is ``make signoff`` of
+``3ebbc33`` in our own build folder, the RTL with the six mends laid out anew with the spare clusters:
+every check passed but mutants, which sign-off could not run on the locked macro model, gatesim, which
+failed from two random starts at the first clk edge, and record, which compared with release 1.1's
+rows; all 26 own checks passed. T18 tried two power-up holds of the SRAM clock gates in a second
+worktree, with sign-off's crossing, structure, gatesim and equivalence checks: rst_n straight into the
+hold failed the crossing check, and rst_n through a synchronizer failed it on a chain end until the
+stitch kept such flops off chain ends. T19 ran the crossing, structure, gatesim, equivalence, rtl and
+slack checks on that layout in our build folder, and all passed. R25 is the closing run F33 of
+``b4a550a``, ``make signoff SIGNOFF_ONLY=--record`` in a clean clone: SIGNOFF OPEN with mutants the one
+open check (a ``tool:`` row), and all 27 own checks passing, the mutant check on a copy of the model
+among them.
+
 Records:
 
 - ``placement_trial.rst``: the first placements, the size lever and the outline.
@@ -154,3 +171,4 @@ Records:
 - ``release-1.4.rst``: the release run of 1.4.
 - ``square.rst``: T14 to T16 and R23, the layout of the square derivative S1.
 - ``release-s1.rst``: the closing run of S1 (R24) and its figures beside release 1.4's.
+- ``release-1.5.rst``: T17 to T19 and R25, the mends and new layout of release 1.5.
