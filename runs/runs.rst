@@ -55,10 +55,10 @@ T15  S1 routed with spares, in part      +0.931    0       +0.069     0         
 R23  T15, make signoff of S1 (F30)       +0.931    0       +0.069     0         0    53,025  1,088,689
 T16  T15 with aclk aimed early, in part  +0.871    0       +0.060     0         -    -       -
 R24  T16, closing run of S1 (F31)        +0.871    0       +0.060     0         0    52,958  1,091,783
-T17  release 1.5 RTL, make signoff        +1.014    0       +0.076     0         0    53,211  1,092,416
-T18  T17 with a power-up hold, in part    -         -       -          -         -    -       -
-T19  T18's hold in our build, in part     +0.945    0       +0.082     -         -    53,373  1,092,991
-R25  T19, closing run of 1.5 (F33)        +0.945    0       +0.082     0         0    53,373  1,092,991
+T17  release 1.5 RTL, make signoff       +1.014    0       +0.076     0         0    53,211  1,092,416
+T18  T17 with a power-up hold, in part   -         -       -          -         -    -       -
+T19  T18's hold in our build, in part    +0.945    0       +0.082     -         -    53,373  1,092,991
+R25  T19, closing run of 1.5 (F33)       +0.945    0       +0.082     0         0    53,373  1,092,991
 ===  ==================================  ========  ======  =========  ========  ===  ======  ==========
 
 The setup ends that bound C1 to C4 are the level-1 gates' SCE pins, which the layout SDC times from
