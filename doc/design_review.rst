@@ -24,8 +24,13 @@ edits and release 1.3's routed netlist, after a first layout of the fix and
 while its testbench was being written. Rows N1 to N13 came from a review of
 the square derivative S1, worked through the requirements and the changed
 specification alone, with the kit's LEF, Liberty and wire parasitics for the
-numbers, before any layout of S1. Each fix is now part of the dmr_top specification, dmr_top
-interface or dmr_top integration.
+numbers, before any layout of S1. Rows V1 to V10 came from a review of the
+specification and interface changed for release 1.5, worked through the
+requirements and the changes alone, after release 1.5's closing run. Each fix
+of rows R1 to N13 is now part of the dmr_top specification, dmr_top interface or
+dmr_top integration. Of rows V1 to V10 only the document fixes of V3, V4 and
+V9 (a) are made; the others are open in release 1.5 and were not checked
+against the RTL or in simulation.
 
 .. list-table::
    :header-rows: 1
@@ -902,6 +907,82 @@ interface or dmr_top integration.
      - low
      - Metal2 for the south pins, clk and rst_n within 10 um of the centre.
      - The floorplan check of S1 (pin sides and layers).
+   * - V1
+     - The holds cover the cycle before a change of bist_active but not the
+       cycle after it, so BIST started from traffic and stopped could meet a
+       functional access of deint, rs_dec or intlv at the next edge.
+     - medium
+     - Open. Proposed: hold the macro clock gates in the cycle after each
+       change of bist_active too, or hold the functional requests while
+       mbist_on is high and one cycle after.
+     - Not yet. Proposed: BIST from traffic, stopped at each of 44 edges, on
+       the macro model's checks.
+   * - V2
+     - fe_error is not valid from mbist_en rising until a core reset, while
+       fe_error_valid follows segment lock, so the front end's loops can take
+       invalid errors for as long as no reset follows.
+     - medium
+     - Open. Proposed: clear fe_error_valid from the synchronized mbist_en
+       until the core reset.
+     - Not yet. Proposed: a bench run with BIST raised under lock.
+   * - V3
+     - The equalizer's edge count that leaves a sample out did not say how it
+       restarts, and read literally it would leave out every sample after a
+       stretch.
+     - medium
+     - The specification says that every sample, taken or not, restarts the
+       count from the edges gone since its slot 0.
+     - Not yet in full: eq_gap and coef_restart leave out the first sample
+       after a stretch, also under a read, but run no samples after it.
+   * - V4
+     - The count's value after a core reset and its limit were not given.
+     - medium
+     - The specification says that it starts at 22 after a core reset and
+       holds there.
+     - Not yet. Proposed: a coefficient read in the first cycle after a core
+       reset at every fe_valid phase.
+   * - V5
+     - Scan capture (test_mode 1, scan_en 0) clocks the macros with shifted
+       random inputs, since only scan_en holds their gates shut.
+     - medium
+     - Open. Proposed: hold the macro clock gates with test_mode.
+     - Not yet. Proposed: scan_macro with capture pulses after random loads.
+   * - V6
+     - The power-up hold needs rst_n low before the first clk edge, which no
+       document states.
+     - medium
+     - Open. Proposed: require rst_n low from power-up for 8 clk cycles in the
+       interface and the integration notes.
+     - Not yet.
+   * - V7
+     - The equalizer's outputs are bit exact only while every written-back
+       decision equals the slicer's, so under errors the interface cannot be
+       verified from.
+     - medium
+     - Open. Proposed: specify the decoder's metric, tie rule and traceback.
+     - Not yet.
+   * - V8
+     - The text has mbist_on force open each macro's A_CLK gate, against the
+       rule of no clock without an access.
+     - low
+     - Open: the text is loose; the gate opens with A_BIST_EN, under which the
+       macro model allows a clock.
+     - mbist, mbist_fail on the RTL and netlists.
+   * - V9
+     - (a) "The read returns the coefficient with OKAY in every case"
+       contradicted the reset rule. (b) A late acknowledgement after an AXI
+       reset and (c) BVALID behind a waiting read are not bounded.
+     - low
+     - (a) The sentence is limited to a restart. (b) and (c) are open.
+     - Not yet for (b) and (c).
+   * - V10
+     - BIST's start with mbist_en high through reset, and a new request soon
+       after an abort, have no stated edge. A probe of mbist alone showed such
+       a request raise mbist_done 5 edges later, without a march.
+     - low
+     - Open. Proposed: count from the first edge after the core reset, and
+       finish an aborted run before a new one starts.
+     - Not yet.
 
 Most rows rest on a bench run that compares the output with the bit-exact
 model. The state comparison and repair (R4, S1) and the start without preload

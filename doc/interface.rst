@@ -145,7 +145,8 @@ slot, so RVALID comes 6 to 11 aclk cycles after AR, or 7 to 12 when a write
 was taken in the same cycle, and a write taken meanwhile waits for it. A
 restart of the front end during the wait sets the slot counter back, and
 RVALID then comes at most 16 aclk cycles after AR, or 17 with a write taken in
-the same cycle. The read returns the coefficient with OKAY in every case.
+the same cycle. Across such a restart the read returns the coefficient with
+OKAY.
 
 Registers
 ---------

@@ -580,15 +580,18 @@ cycles, so it sets the slot counter and is neither stored, filtered nor
 adapted on.
 
 A coefficient read during the stretch opens the eq gate in whatever slot the
-read comes, but not the gate of the update registers, whose enable has no
-read term (section Clocking). The waiting updates keep waiting, and a read
-never changes a coefficient. A read that holds the gate open over the slot 0
-of the first sample after the stretch does not let the equalizer take that
-sample either, because the equalizer counts its own edges since the last
-sample's slot 0 and leaves out a sample that comes once the count has reached
-22, the last edge of the gate's presence window. A restart during a read sets
-the slot counter back, so the read can wait up to 10 cycles longer for its
-slot.
+read comes, but not the gate of the update registers, whose enable has no read
+term (section Clocking). The waiting updates keep waiting, and a read never
+changes a coefficient. A read that holds the gate open over the slot 0 of the
+first sample after the stretch does not let the equalizer take that sample
+either, because the equalizer counts its own edges since the last sample's
+slot 0 and leaves out a sample that comes once the count has reached 22, the
+last edge of the gate's presence window. The count starts at 22 after a core
+reset and holds there. Every sample, taken or left out, restarts it from the
+edges already gone since that sample's slot 0, also when the closed gate hid
+that slot, so equalization starts with the second sample after a stretch. A
+restart during a read sets the slot counter back, so the read can wait up to
+10 cycles longer for its slot.
 
 Two operands are kept for periods without a sample. The feedback lanes
 transfer their entries in slot 2 of a period with a sample only, so in a
