@@ -98,7 +98,20 @@ mutants copy       26 of 30 and 15 of 20, against bars of 26 and 14             
 Release bars
 ------------
 
-@F34@
+``signoff run signoff/dmr_top.toml --release`` on the same clone and build after F33 (run F34), 23
+minutes::
+
+    PASS  drc          3 of 3 items passed, 788 s
+    PASS  goals        4 of 4 items passed, 0 s
+    PASS  faults       4 of 4 items passed, 291 s
+    PASS  record       22 of 22 items passed, 0 s
+    SIGNOFF FAIL dmr_top (not signed off): 30 passed; failed: mutants; not applicable: frozen, rebuilt, levels
+
+At a release the pending list holds nothing open, so the mutant check that cannot run fails there. Every
+other bar passed, and F34 compared F33's record (22 of 22) and reproduced its figures: setup +0.945 ns,
+hold +0.082 ns. Its DRC ran the kit's main rules only, as sign-off does for a release of over 10,000
+cells; F33 ran the extra rules too, with no marker. F34 ran in F33's sign-off folder, so F33's report and
+parasitics there were replaced by F34's; the own checks of F33 had finished before.
 
 Before and after
 ----------------

@@ -148,7 +148,8 @@ stitch kept such flops off chain ends. T19 ran the crossing, structure, gatesim,
 slack checks on that layout in our build folder, and all passed. R25 is the closing run F33 of
 ``b4a550a``, ``make signoff SIGNOFF_ONLY=--record`` in a clean clone: SIGNOFF OPEN with mutants the one
 open check (a ``tool:`` row), and all 27 own checks passing, the mutant check on a copy of the model
-among them.
+among them. Its release bars F34 on the same clone failed on mutants alone, with the record compared
+(22 of 22).
 
 Records:
 
