@@ -28,9 +28,9 @@ numbers, before any layout of S1. Rows V1 to V10 came from a review of the
 specification and interface changed for release 1.5, worked through the
 requirements and the changes alone, after release 1.5's closing run. Each fix
 of rows R1 to N13 is now part of the dmr_top specification, dmr_top interface or
-dmr_top integration. Of rows V1 to V10 only the document fixes of V3, V4 and
-V9 (a) are made; the others are open in release 1.5 and were not checked
-against the RTL or in simulation.
+dmr_top integration. Of rows V1 to V10 only the document fixes of V3, V4, V6,
+V8 and V9 (a) are made; the others are open in release 1.5 and were not
+checked against the RTL or in simulation.
 
 .. list-table::
    :header-rows: 1
@@ -951,9 +951,9 @@ against the RTL or in simulation.
      - The power-up hold needs rst_n low before the first clk edge, which no
        document states.
      - medium
-     - Open. Proposed: require rst_n low from power-up for 8 clk cycles in the
-       interface and the integration notes.
-     - Not yet.
+     - The interface and the integration notes require rst_n low from
+       power-up.
+     - Sign-off's netlist runs from random starts, with rst_n low from time 0.
    * - V7
      - The equalizer's outputs are bit exact only while every written-back
        decision equals the slicer's, so under errors the interface cannot be
@@ -965,8 +965,9 @@ against the RTL or in simulation.
      - The text has mbist_on force open each macro's A_CLK gate, against the
        rule of no clock without an access.
      - low
-     - Open: the text is loose; the gate opens with A_BIST_EN, under which the
-       macro model allows a clock.
+     - The specification says that A_BIST_EN opens the macro clock gate and
+       mbist_on the level-1 gates; the macro model allows a clock under
+       A_BIST_EN.
      - mbist, mbist_fail on the RTL and netlists.
    * - V9
      - (a) "The read returns the coefficient with OKAY in every case"

@@ -124,8 +124,8 @@ and each passes through a synchronizer that times assertion as well as
 release, so both clocks must run during reset. No order between the two is
 required:
 
-- Start clk and aclk, hold both resets low for at least 8 cycles of their own
-  clock, and release them in either order.
+- Hold rst_n low from power-up. Start clk and aclk, hold both resets low for
+  at least 8 cycles of their own clock, and release them in either order.
 - The AXI port answers once both domains are out of reset. READY rises at the
   first aclk edge after the core's request drops, which is the 7th or 8th clk
   edge after rst_n rises, or at the 7th aclk edge after aresetn rises.

@@ -422,9 +422,10 @@ Resets
 Each reset input passes through a synchronizer for assertion and release, as
 described in the dmr_top specification, section Resets. The clock must run
 during reset, and each reset must stay low for at least 8 cycles of its own
-clock. With rst_n alone the AXI engine stays up, answers the transfers it had
-accepted with SLVERR and holds new ones off. With aresetn alone the data
-path, the registers and the outputs run on.
+clock. rst_n must be low from power-up, because it also holds the SRAM clocks
+shut until the flops have been reset. With rst_n alone the AXI engine stays
+up, answers the transfers it had accepted with SLVERR and holds new ones off.
+With aresetn alone the data path, the registers and the outputs run on.
 
 While core reset is asserted every clk-domain output is 0, mbist_done and
 mbist_fail included. mbist_en enters a two-flop synchronizer on clk, so it can

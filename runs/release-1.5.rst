@@ -184,9 +184,9 @@ Open
   proof and the benches.
 - A review of the changed specification and interface after F33 (design review rows V1 to V10) found
   cases that the documents leave open or that may break the macro rules: the cycle after a change of
-  bist_active (V1), fe_error_valid during BIST (V2), scan capture (V5), rst_n at power-up (V6), the
-  decoder's decisions (V7), late acknowledgements after an AXI reset (V9) and BIST's start and restart
-  (V10). Only the document fixes of V3, V4 and V9 (a) are made. The others were not checked against the
+  bist_active (V1), fe_error_valid during BIST (V2), scan capture (V5), the decoder's decisions (V7),
+  late acknowledgements after an AXI reset (V9) and BIST's start and restart (V10). Only the document
+  fixes of V3, V4, V6, V8 and V9 (a) are made. The others were not checked against the
   RTL or in simulation, and the probe of V10 above is the only one run.
 - What earlier releases left open stays open: scan is checked in shift only, macro power is an estimate,
   QUALITY sits at 0x034, bit 7 of the run count is reached only by the unit bench, and dont_touch on the
