@@ -933,9 +933,9 @@ mbist_en can rise or fall while the clocks run. It passes one two-flop
 synchronizer (``sync_bit``) on the free-running clk, and only the second stage
 is used: gate_ctrl opens the mbist gate from it, and mbist takes it into
 mbist_on and, registered once more, into its sequencer. mbist_on forces open
-the level-1 gates of the memory units, and in each wrapper A_BIST_EN opens the
-macro's clock gate and each BIST read the capture gate, so BIST runs from idle
-as well as from traffic. BIST reads return
+the level-1 gates that the table in section Clocking lists it in, and in each
+wrapper A_BIST_EN opens the macro's clock gate and each BIST read the capture
+gate, so BIST runs from idle as well as from traffic. BIST reads return
 through the wrapper's capture flops, and mbist compares each capture in the
 cycle after it loads.
 
