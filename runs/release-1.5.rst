@@ -1,7 +1,7 @@
 Release 1.5
 ===========
 
-Release 1.5 mends six faults of release 1.4 in the RTL and lays the block out anew in release 1.4's
+Release 1.5 mends seven faults of release 1.4 in the RTL and lays the block out anew in release 1.4's
 outline, with the spare clusters placed on the new layout. Every mask is new. The RTL holds the quality
 mute and STATUS.QUALITY_SEEN as RTL, and the testbench's part of both is ``tests/bench/quality.patch``,
 which make applies to a copy of the locked testbench. The layout is built by ``make final views`` and

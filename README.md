@@ -15,7 +15,7 @@ Release 1.5 as routed in F33, without fill cells, the macro rows at the north an
 
 ## Status
 
-Release 1.5 mends six faults of release 1.4 and is laid out anew in the same outline, with every mask
+Release 1.5 mends seven faults of release 1.4 and is laid out anew in the same outline, with every mask
 new: the trellis code of ATSC A/53 Part 2 in the encoder and the decoder, training on the field sync's
 PN511 and PN63 only, coefficient reads across a front-end restart, the gap rules of the taps with
 k mod 11 = 9, the macro clocks held shut in scan shift, one synchronizer for mbist_en, and a hold that
@@ -74,7 +74,7 @@ square` and `make signoff RELEASE=...` there).
 | 1.3 | 57 spare clusters on 1.2's routed database | `6aee0db` | F19, F20 | SIGNOFF PASS | `make signoff RELEASE=1.3` at `1b2e9c1` |
 | 1.4 | STATUS.QUALITY_SEEN in metal only on seven spares | `e9bc900` | F25, F26; hand-off F28, F29 of `a3d37e5` | SIGNOFF PASS | `make signoff` at `1b2e9c1` |
 | S1 | derivative: release 1.4 in a square outline, all masks new; carries release 1.4's faults | `faad6ac` | F31, F32 of `ec8c9ba` | SIGNOFF PASS | `make signoff RELEASE=S1` at `1b2e9c1` |
-| 1.5 | six faults of 1.4 mended, laid out anew with spares, all masks new | `b4a550a` | F33, F34 | SIGNOFF OPEN, mutants pending (tool); bars F34 fail on mutants alone, record 22 of 22 | not signed off |
+| 1.5 | seven faults of 1.4 mended, laid out anew with spares, all masks new | `b4a550a` | F33, F34 | SIGNOFF OPEN, mutants pending (tool); bars F34 fail on mutants alone, record 22 of 22 | not signed off |
 
 Release 1.4 and S1 pass the sign-off of their time, but they carry the faults that release 1.5 mends,
 among them a trellis code that is not the standard's, so neither decodes a standard station.
