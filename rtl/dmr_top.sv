@@ -96,7 +96,17 @@ module dmr_top #(
     .synchronized(macro_ready)
   );
 
-  assign macro_hold = core_hold | bist_change | !macro_ready;
+  // The macro clocks are also held at the edge at which A_BIST_EN changes and at the edge after it,
+  // where the macro allows no access. An access of a unit lost there goes to a memory whose contents
+  // are stale after BIST anyway.
+  logic bist_change_last;
+
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n) bist_change_last <= 1'b0;
+    else bist_change_last <= bist_change;
+  end
+
+  assign macro_hold = core_hold | bist_change | bist_change_last | !macro_ready;
 
   // BIST REQUEST
   // mbist_en can change while the clocks run, so it passes one synchronizer on the free-running clock,
@@ -109,6 +119,16 @@ module dmr_top #(
     .level(mbist_en),
     .synchronized(mbist_request)
   );
+
+  // The sequencer takes a rise of the request only once it is one free-running edge old. From idle its
+  // clock gate opens that edge later anyway; while an earlier run still holds the gate open, this keeps
+  // a new request as many edges from its run as one from idle.
+  logic mbist_request_last;
+
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n) mbist_request_last <= 1'b0;
+    else mbist_request_last <= mbist_request;
+  end
 
   // CLOCK GATES
   logic clk_port_first;
@@ -595,6 +615,7 @@ module dmr_top #(
     .clk(clk_mbist),
     .rst_n(core_rst_n),
     .mbist_request(mbist_request),
+    .mbist_request_last(mbist_request_last),
     .bist_dout({intlv_bist_dout, rs_bist_dout, deint_bist_dout}),
     .mbist_on(mbist_on),
     .bist_active(bist_active),

@@ -2,7 +2,8 @@
 module mbist (
   input  logic              clk,
   input  logic              rst_n,
-  input  logic              mbist_request, // mbist_en after the synchronizer
+  input  logic              mbist_request,      // mbist_en after the synchronizer
+  input  logic              mbist_request_last, // mbist_request one free-running edge later
   input  logic [12:0][15:0] bist_dout,
   output logic              mbist_on,
   output logic              bist_active,
@@ -32,13 +33,26 @@ module mbist (
 
   // ENABLE
   // The sequencer takes the synchronized request a cycle late, through a register on this block's
-  // gated clock, so that mbist_on opens the unit clocks a cycle ahead of the lead.
+  // gated clock, so that mbist_on opens the unit clocks a cycle ahead of the lead. A rise counts once
+  // mbist_request_last has it too, so that a run starts at the same edge whether the gate was shut
+  // or still open; a fall counts at once.
   logic enabled;
+  logic enabled_last;
+  logic start;
 
   always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) enabled <= 1'b0;
-    else enabled <= mbist_request;
+    if (!rst_n) begin
+      enabled <= 1'b0;
+      enabled_last <= 1'b0;
+    end else begin
+      enabled <= mbist_request && mbist_request_last;
+      enabled_last <= enabled;
+    end
   end
+
+  // Every rise of the request starts a whole run, from idle, after a finished run or while a stopped
+  // one drains.
+  assign start = enabled && !enabled_last;
 
   // SEQUENCER
   // Elements: w0; up r0 w1; up r1 w0; down r0 w1; down r1 w0; r0.
@@ -55,6 +69,7 @@ module mbist (
   logic       op_value;
   logic       element_end;
   logic       march_end;
+  logic       stopped;
 
   assign two_ops = (element != 3'd0) && (element != 3'd5);
   assign descending = (element == 3'd3) || (element == 3'd4);
@@ -71,25 +86,30 @@ module mbist (
       address <= 9'd0;
       background <= 1'b0;
       wait_count <= 2'd0;
+      stopped <= 1'b0;
+    end
+    else if (start) begin
+      state <= LEAD;
+      element <= 3'd0;
+      second_op <= 1'b0;
+      address <= 9'd0;
+      background <= 1'b0;
+      stopped <= 1'b0;
     end
     else begin
       case (state)
         IDLE: begin
-          if (enabled) begin
-            state <= LEAD;
-            element <= 3'd0;
-            second_op <= 1'b0;
-            address <= 9'd0;
-            background <= 1'b0;
-          end
+          // left by start above
         end
         LEAD: begin
           state <= enabled ? RUN : LEAVE;
+          stopped <= !enabled;
         end
         RUN: begin
           if (!enabled) begin
             state <= DRAIN;
             wait_count <= 2'd0;
+            stopped <= 1'b1;
           end
           else if (two_ops && !second_op) begin
             second_op <= 1'b1;
@@ -119,8 +139,9 @@ module mbist (
           wait_count <= wait_count + 2'd1;
           if (wait_count == 2'd3) state <= LEAVE;
         end
+        // A stopped run ends in idle; a request present here is its own, since a new one starts a run.
         LEAVE: begin
-          state <= enabled ? FINISHED : IDLE;
+          state <= (enabled && !stopped) ? FINISHED : IDLE;
         end
         FINISHED: begin
           if (!enabled) state <= IDLE;
@@ -177,9 +198,6 @@ module mbist (
   // two cycles later, so the expected word is delayed by three cycles.
   logic [2:0]  compare_delay;
   logic [2:0][15:0] expected;
-  logic        start;
-
-  assign start = (state == IDLE) && enabled;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) compare_delay <= 3'b000;
@@ -211,7 +229,7 @@ module mbist (
       done <= 1'b0;
       fail <= 1'b0;
     end
-    else if (state == LEAVE && enabled) begin
+    else if (state == LEAVE && enabled && !stopped) begin
       done <= 1'b1;
       fail <= |fail_map;
     end

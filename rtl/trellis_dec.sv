@@ -52,6 +52,7 @@ module trellis_dec (
   logic position_precode;
   logic [3:0] position_stream;
   logic [STREAMS-1:0] stream_tracked;
+  logic [STREAMS-1:0][1:0] known_history;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -150,8 +151,18 @@ module trellis_dec (
 
   assign fresh = !stream_tracked[stream];
 
+  // LOCK LOSS
+  // Steps run only while the frame position is known, so no step clears the streams' flags after a
+  // lock loss. They are cleared on the store clock once frame lock has dropped, and every stream
+  // restarts from equal metrics with its precode step at the next lock, as at the first.
+  logic forget;
+
+  assign forget = !frame_lock && ((|stream_tracked) || (|known_history));
+
   always_ff @(posedge clk_store or negedge rst_n) begin
     if (!rst_n) begin
+      for (int e = 0; e < STREAMS; e++) stream_tracked[e] <= 1'b0;
+    end else if (!frame_lock) begin
       for (int e = 0; e < STREAMS; e++) stream_tracked[e] <= 1'b0;
     end else if (stage[2]) begin
       stream_tracked[stream] <= known;
@@ -161,7 +172,6 @@ module trellis_dec (
   // FEEDBACK TAG
   // The decided symbol lies two steps back. A step follows its predecessor by 12 symbols, by 24
   // for the four streams that move behind a segment sync, and by 832 more across the field sync.
-  logic [STREAMS-1:0][1:0] known_history;
   logic [STREAMS-1:0][1:0] gap_history;
   logic feedback_ok;
   logic [1:0] long_count;
@@ -187,6 +197,8 @@ module trellis_dec (
         known_history[e] <= '0;
         gap_history[e] <= '0;
       end
+    end else if (!frame_lock) begin
+      for (int e = 0; e < STREAMS; e++) known_history[e] <= '0;
     end else if (stage[2]) begin
       known_history[stream] <= {known_history[stream][0], known && !precode_step};
       gap_history[stream] <= {field_gap, long_gap};
@@ -274,8 +286,8 @@ module trellis_dec (
   end
 
   // STORE CLOCK REQUEST
-  // The store side loads in steps 2, 5 and 9 only, and on the clears of the reorder buffer's flags.
-  assign store_active = stage[2] | stage[5] | stage[9] | bytes_clear_pending;
+  // The store side loads in steps 2, 5 and 9 only, and on the clears after a lock loss.
+  assign store_active = stage[2] | stage[5] | stage[9] | forget | bytes_clear_pending;
 
   // CHECKS
   bytes_in_order : assert property (@(posedge clk)
