@@ -89,7 +89,9 @@ positions   content
 ==========  ================================================================
 
 The regenerated field sync carries the mode bits and the reserved symbols as
-listed. The receiver takes neither the mode bits nor the reserved symbols that
+listed. The mode bits have not been checked against ATSC A/53 Part 2, since no
+copy of the standard was at hand, so it is open whether they are the standard's
+bits for 8-VSB. The receiver takes neither the mode bits nor the reserved symbols that
 it receives as a reference, and lock does not use them.
 
 PN and mode bits map 0 to -5 and 1 to +5. The sequences are those of ATSC A/53
