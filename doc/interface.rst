@@ -435,7 +435,9 @@ mbist_done and mbist_fail hold their result, also once mbist_en falls, until
 the next run starts or a core reset. If mbist_en falls before the end, the run
 stops without mbist_done: a fall first sampled 4 or more edges before the edge
 that would raise mbist_done stops the run, and one first sampled 3 or fewer
-edges before it lets the run finish.
+edges before it lets the run finish. Every rise of mbist_en starts a whole
+run, however short the fall before it, and mbist_done then rises at the
+10,251st edge after the first edge that samples the new rise.
 
 Constraints for integration
 ---------------------------

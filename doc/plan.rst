@@ -436,9 +436,11 @@ after it, the period of symbol j + 25 or j + 37. Across the field sync the
 distance is 856 or 868 symbols, beyond the feedback span, so those decisions
 are dropped and the taps read slicer decisions for the last symbols of data
 segment 311. Precode symbols are never written back. A write-back wins over a
-slicer write or a lane transfer to the same entry in the same cycle. On a
-stream's first steps after lock the decoder starts from equal metrics, so it
-can return a wrong level there. The decoder's branch metric, tie rule and
+slicer write or a lane transfer to the same entry in the same cycle. A lock
+loss clears the decoder's record of which streams it tracks, so after every
+lock, the first and each later one, a stream starts from equal metrics and
+decodes its precode symbol as one extra step. On these first steps the decoder
+can return a wrong level. The decoder's branch metric, tie rule and
 traceback decision are not specified.
 
 Segment sync symbols enter the history as their known levels from the symbol
@@ -891,9 +893,12 @@ changes, so every SRAM clock gate is held shut in three cases. The core
 reset_sync drives a hold from the edge at which the internal reset asserts
 until it releases, because the reset clears A_BIST_EN at that edge when it
 falls in a BIST march (test_mode turns this hold off). mbist drives a second
-hold in the cycle before bist_active changes. Its own sequence never accesses a
-macro there, but after a power-up, before the reset has asserted, the flops
-hold random states and a functional access can meet a change of bist_active.
+hold over the edge at which bist_active changes and the edge after it. Its own
+sequence never accesses a macro at either, but at the end of a run taken from
+traffic the units' next access can fall on the edge after bist_active falls,
+and after a power-up, before the reset has asserted, the flops hold random
+states and a functional access can meet a change of bist_active. An access
+lost to this hold goes to a memory whose contents are stale after BIST.
 The third hold comes from rst_n through a two-flop synchronizer (``sync_bit``)
 whose flops rst_n resets. It shuts every SRAM clock gate at once from power-up
 and from any fall of rst_n until two edges after rst_n rises, so the first
@@ -934,7 +939,10 @@ and data, and mbist keeps one fail flag per macro.
 mbist_en can rise or fall while the clocks run. It passes one two-flop
 synchronizer (``sync_bit``) on the free-running clk, and only the second stage
 is used: gate_ctrl opens the mbist gate from it, and mbist takes it into
-mbist_on and, registered once more, into its sequencer. mbist_on forces open
+mbist_on and, registered once more, into its sequencer. The sequencer takes a
+rise only once a further flop on the free-running clk has it too, so that a
+run starts at the same edge whether the mbist gate was shut or still open from
+an earlier run. mbist_on forces open
 the level-1 gates that the table in section Clocking lists it in, and in each
 wrapper A_BIST_EN opens the macro's clock gate and each BIST read the capture
 gate, so BIST runs from idle as well as from traffic. BIST reads return
@@ -945,7 +953,9 @@ The block raises mbist_done at the 10,251st clk edge after the first edge that
 samples mbist_en high, 10,252 cycles from mbist_en rising, 10,240 of them
 march operations. A fall of mbist_en first sampled 4 or more edges before that
 edge stops the run without mbist_done, and one first sampled 3 or fewer edges
-before it lets the run finish. Running BIST overwrites the memories, so the
+before it lets the run finish. Every rise of mbist_en starts a whole run, also
+while a stopped run still drains, and its mbist_done follows the same count
+from the first edge that samples the new rise. Running BIST overwrites the memories, so the
 output is valid again only after a core reset and a new lock. From mbist_en
 rising until that core reset fe_error is not valid either, while
 fe_error_valid still follows segment lock.
