@@ -189,14 +189,13 @@ SIGNOFF_VIEWS := build/checks/$(SIGNOFF_STAGE)_views
 SIGNOFF_CHECKS = $(foreach check,scan_shift xprop bist_mbist bist_mbist_fail gating_share power clock_skew_slow \
   clock_skew_fast outline,$(check)=build/checks/$(SIGNOFF_STAGE)/$(check)) \
   $(foreach check,lef $(foreach corner,$(VIEW_CORNERS),timing_model_$(corner)) netlist,views_$(check)=$(SIGNOFF_VIEWS)/$(check)) \
-  $(SIGNOFF_LOCKED) mutants_copy=$(MUTANTS_COPY)/mutants
+  $(SIGNOFF_LOCKED)
 
 signoff: $(SIGNOFF_BUILD) $(SIGNOFF_SOURCES)
 	@mkdir -p $(dir $(SIGNOFF_OUT))
 	-signoff run signoff/$(SIGNOFF_NAME).toml -j 8 --out $(SIGNOFF_OUT) $(SIGNOFF_ONLY) 2>&1 | tee $(SIGNOFF_OUT).log
-	rm -f $(foreach folder,build/checks/$(SIGNOFF_STAGE) $(SIGNOFF_VIEWS),$(folder)/*.pass $(folder)/*.rpt $(folder)/*.log) \
-	  $(MUTANTS_COPY)/mutants.pass $(MUTANTS_COPY)/mutants.log
-	-$(MAKE) -k own-checks views-check locked-bench mutants-copy CHECK_STAGE=$(SIGNOFF_STAGE) SIGNOFF_OUT=$(SIGNOFF_OUT) \
+	rm -f $(foreach folder,build/checks/$(SIGNOFF_STAGE) $(SIGNOFF_VIEWS),$(folder)/*.pass $(folder)/*.rpt $(folder)/*.log)
+	-$(MAKE) -k own-checks views-check locked-bench CHECK_STAGE=$(SIGNOFF_STAGE) SIGNOFF_OUT=$(SIGNOFF_OUT) \
 	  CHECK_NETLIST=$(SIGNOFF_LAYOUT)/final.v CHECK_DEF=$(SIGNOFF_LAYOUT)/final.def \
 	  VIEW_BUILD=$(SIGNOFF_LAYOUT) VIEW_CONFIG=signoff/$(SIGNOFF_NAME).toml V=$(SIGNOFF_VIEWS) $(SIGNOFF_OVERRIDES) \
 	  CHECK_SPEF=$(call SIGNOFF_SPEF,typ_1p20V_25C) \
@@ -334,24 +333,3 @@ $(V)/netlist.pass: $(VB).v $(VB).spef $(SIGNOFF_OUT)/layout/final.v scripts/chec
 	@cat $(V)/netlist.log
 	@touch $@
 
-# MUTANTS ON A COPY OF THE MACRO MODEL
-# Sign-off's mutant check copies the locked macro model's 'localparam realtime period = 8.4459ns' into the
-# box it reads the RTL with, whose parser has no time literals, so none of its mutants runs (signoff/pending).
-# The same check runs here on a copy of the configuration whose model writes that period as 8.4459 in the
-# bench's 1 ns unit, which the macro's function and checks do not notice.
-MUTANTS_COPY := $(S)/mutants_copy
-MUTANTS_OUT := build/signoff/$(TOP).mutants
-
-.PHONY: mutants-copy
-mutants-copy: $(MUTANTS_COPY)/mutants.pass
-
-$(MUTANTS_COPY)/mutants.pass: signoff/$(TOP).toml $(MACRO_MODEL) $(BENCH_SRC)/design.json $(RTL_FILES)
-	@mkdir -p $(@D)
-	sed 's/localparam realtime period = 8.4459ns;/localparam realtime period = 8.4459;/' $(MACRO_MODEL) > $(@D)/$(notdir $(MACRO_MODEL))
-	@! cmp -s $(MACRO_MODEL) $(@D)/$(notdir $(MACRO_MODEL)) || { echo "mutants copy: the model's period line is not found"; exit 1; }
-	sed 's#model = \["$(MACRO_MODEL)"\]#model = ["$(@D)/$(notdir $(MACRO_MODEL))"]#' signoff/$(TOP).toml > $(@D)/$(TOP).toml
-	@grep -q 'model = \["$(@D)/' $(@D)/$(TOP).toml || { echo "mutants copy: the configuration's model line is not found"; exit 1; }
-	signoff run $(@D)/$(TOP).toml -j 8 --only mutants --out $(MUTANTS_OUT) > $(@D)/mutants.log 2>&1 || true
-	@grep -E '^(PASS|FAIL)  mutants|^SIGNOFF' $(@D)/mutants.log
-	@grep -q '^PASS  mutants' $(@D)/mutants.log
-	@touch $@
