@@ -155,7 +155,7 @@ $(S)/final.gds: $(S)/stamps/gds
 
 # TESTBENCH COPY
 $(BENCH_SRC)/design.json $(BENCH_COPY) &: $(BENCH_PATCH) scripts/bench_copy.py design.json $(BENCH_FILES)
-	python3 scripts/bench_copy.py --patch $(BENCH_PATCH) --out $(BENCH_SRC)
+	python3 scripts/bench_copy.py $(addprefix --patch ,$(BENCH_PATCH)) --out $(BENCH_SRC)
 
 check: $(BENCH_SRC)/design.json
 	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out build/signoff/$(TOP).check

@@ -5,9 +5,9 @@ import subprocess
 import sys
 from pathlib import Path
 
-parser = argparse.ArgumentParser(description="Copy the testbench, apply a patch to the copy, and write a design.json "
+parser = argparse.ArgumentParser(description="Copy the testbench, apply patches to the copy, and write a design.json "
                                  "that names the RTL in place and the copy's bench files")
-parser.add_argument("--patch", required=True)
+parser.add_argument("--patch", required=True, action="append", help="applied in the order given; may repeat")
 parser.add_argument("--out", required=True, help="folder of the copy, under the project root")
 args = parser.parse_args()
 
@@ -17,12 +17,13 @@ if out.exists():
 out.mkdir(parents=True)
 shutil.copytree("tb", out / "tb", copy_function=shutil.copy)
 
-result = subprocess.run(["patch", "-p1", "--batch", "--forward", "--no-backup-if-mismatch", "-d", str(out),
-                         "-i", str(Path(args.patch).resolve())], capture_output=True, text=True)
-print(result.stdout, end="")
-if result.returncode != 0 or list(out.rglob("*.rej")) or list(out.rglob("*.orig")):
-    print(result.stderr, end="")
-    sys.exit("bench copy: %s does not apply cleanly" % args.patch)
+for patch in args.patch:
+    result = subprocess.run(["patch", "-p1", "--batch", "--forward", "--no-backup-if-mismatch", "-d", str(out),
+                             "-i", str(Path(patch).resolve())], capture_output=True, text=True)
+    print(result.stdout, end="")
+    if result.returncode != 0 or list(out.rglob("*.rej")) or list(out.rglob("*.orig")):
+        print(result.stderr, end="")
+        sys.exit("bench copy: %s does not apply cleanly" % patch)
 
 # Paths in design.json count from the project root.
 design = json.load(open("design.json"))
