@@ -20,10 +20,10 @@ TESTS := $(patsubst +test=%,%,$(call design,["bench"]["plusargs"]))
 UNITS := $(patsubst tests/units/%_tb.sv,%,$(wildcard tests/units/*_tb.sv))
 SIM_MODELS := tb/cells/sg13g2_slgcp_1.v tb/models/RM_IHPSG13_1P_512x16_c2_bm_bist.sv
 
-# The locked testbench with the quality mute's runs and checks added is a patch, which make applies to a
-# copy of tb/ in $(BENCH_SRC). The copy's design.json names the RTL in rtl/ and the copy's bench files,
-# and is the design that sign-off judges.
-BENCH_PATCH := tests/bench/quality.patch
+# The locked testbench with the quality mute's runs and checks added, and then the late checks of
+# gate_edges, are patches, which make applies in this order to a copy of tb/ in $(BENCH_SRC). The copy's
+# design.json names the RTL in rtl/ and the copy's bench files, and is the design that sign-off judges.
+BENCH_PATCH := tests/bench/quality.patch tests/bench/late_checks.patch
 BENCH_SRC := $(S)/src
 BENCH_COPY := $(addprefix $(BENCH_SRC)/,$(BENCH_FILES))
 SDC := constraints/common.sdc constraints/async_inputs.sdc constraints/synth.sdc constraints/func.sdc constraints/mbist.sdc constraints/shift.sdc constraints/flow.sdc
