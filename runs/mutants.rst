@@ -337,3 +337,67 @@ copy of the RTL (the gate's enable tied to 1 in ``dmr_top``), it failed from edg
     ERROR at edge 50: 160 taps: history clock pulse with its gate enable low
 
 with 205,340 failed checks. The other survivors were not applied by hand again for this release.
+
+Release 1.6
+-----------
+
+Sign-off's own mutant check now runs on the locked macro model, so we ran it as it stands
+(``signoff run signoff/dmr_top.toml -j 4 --only mutants``). On ``9b1a085`` it caught 25 of 30 over all
+modules, one short of the bar of 26, and 16 of 20 in control logic (bar 14), in 486 s. The survivors
+were 6, 7, 9, 22 and 31 over all modules and 90, 93, 104 and 113 in control logic. 7 and 22 are the
+``trellis_bytes`` and ``tcm_sync`` mutations of the earlier releases. Both change the design only more
+than 40 segments after the lock field sync, and every run ended at 99,000 cycles.
+
+``tests/bench/late_checks.patch`` is applied to the bench copy after ``quality.patch``. It runs
+``gate_edges`` to 550,000 cycles, a segment past the output's field sync segment, and adds three checks
+to it:
+
+- RS_CORRECTED and RS_UNCORRECTABLE read exactly against the model once codeword 310 is counted.
+  Bytes 2 to 11 of the lock field are byte 0 of codewords 301 to 310, and every codeword after the five
+  with single errors is clean, so the counters must still read 5 and 0.
+- Every uc sample of the output's field sync segment is compared with the model, and the run fails
+  unless all 1,664 of them were.
+- The model's levels for that segment are held to the specification's Framing, with PN511 and PN63
+  built from the bits that A/53 lists and their generators, not from the package that the RTL uses.
+  The segment comes out during segment 54 of the lock field, so it carries that field's parity.
+
+The other runs keep their length and the 100,000-cycle watchdog. ``gate_edges`` alone takes 4.2 s
+instead of 0.7 s, and the bench's simulation time in sign-off rose from 4.8 s to 8.0 s.
+
+The mutant check on the tree of ``7176fda`` caught 27 of 30 and 16 of 20 in 474 s, with survivors 6, 9
+and 31 over all modules and 90, 93, 104 and 113 in control logic. It caught 7 and 22 in ``gate_edges``.
+``make check`` on the same tree passed lock, design, bench, coverage (97.3% of lines and 96.0% of
+branches) and mutants (27 of 30 and 16 of 20) in 5 min. We applied 7 and 22 by hand to copies of the
+RTL and ran ``gate_edges`` in Verilator:
+
+======  ============================================  ===================================================
+mutant  change                                        failing lines
+======  ============================================  ===================================================
+7       ``trellis_bytes.sv:97``, ``phase_now[0]``     ``ERROR cycle 504425: AXI: register 0x010 reads
+        stuck at 1 in ``phase_now == 2'd2``           0x0000000e, expected 0x00000005``, the read after
+                                                      codeword 310 (9 extra corrections)
+22      ``tcm_sync.sv:99``, ``PN63[index[5:0]]``      ``uc mismatch 1 at cycle 530724: output segment 0
+        inverted                                      (data segment -1) symbol 515 sample B: expected
+                                                      120, got 117`` and ``ERROR cycle 550000: uc: 419
+                                                      of 91063 samples differ from the model``
+======  ============================================  ===================================================
+
+Each new check also failed on a bad input in a copy of the bench. With the parity of the Framing
+check inverted, 63 levels differed (``output field sync symbol 578: the model expects level 5, the
+specification gives -5``). With the run ended at 530,000 cycles, inside the field sync segment, only
+900 samples were compared (``uc: 900 samples of the output's field sync segment compared, expected
+1664``).
+
+We see no port test for the three survivors over all modules:
+
+- 6 forces the history gate open. Every history register loads on its own strobe, so only the
+  ``eq_gap`` unit bench sees it.
+- 9 keeps the MBIST unit's clock running. A run starts once ``mbist_request_last`` has the request too,
+  which is the same edge whether the gate was open or shut. As far as we traced it, the registers that
+  then differ in idle (``enabled_last`` and the compare pipeline) reach no port before that start.
+- 31 drops ``last_delayed`` from the Chien search's clock request. It is high only while the decoder
+  is in its search state, which holds the unit clock open by itself, also across a cancel.
+
+Not checked: the netlist runs (``--only gatesim``) were not repeated, and ``gate_edges`` now has 5.6
+times as many cycles there. The hand-applied runs kept the RTL's assertions, which sign-off's
+mutants do not have.
