@@ -912,11 +912,12 @@ checked against the RTL or in simulation.
        cycle after it, so BIST started from traffic and stopped could meet a
        functional access of deint, rs_dec or intlv at the next edge.
      - medium
-     - Open. Proposed: hold the macro clock gates in the cycle after each
-       change of bist_active too, or hold the functional requests while
-       mbist_on is high and one cycle after.
-     - Not yet. Proposed: BIST from traffic, stopped at each of 44 edges, on
-       the macro model's checks.
+     - bist_change is registered on clk into the macro hold, so the gates
+       stay shut at the edge after each change of bist_active too (release
+       1.6).
+     - Unit bench ``bist_traffic``: 32 BIST runs taken from a locked, running
+       data path, with the macro model's checks. Before the mend 4 of 32 runs
+       met a functional access at the edge after A_BIST_EN fell.
    * - V2
      - fe_error is not valid from mbist_en rising until a core reset, while
        fe_error_valid follows segment lock, so the front end's loops can take
@@ -981,9 +982,15 @@ checked against the RTL or in simulation.
        after an abort, have no stated edge. A probe of mbist alone showed such
        a request raise mbist_done 5 edges later, without a march.
      - low
-     - Open. Proposed: count from the first edge after the core reset, and
-       finish an aborted run before a new one starts.
-     - Not yet.
+     - Every rise of the request starts a whole run, also while a stopped run
+       drains, and a rise counts once a flop on the free-running clk has it
+       too, so a run starts at the same edge with the mbist gate open or shut
+       (release 1.6). The first case, mbist_en high through reset, was not
+       checked.
+     - Unit bench ``bist_restart``: falls at four points of the march, low
+       for 1 to 16, 24, 48 and 200 cycles, each new run checked for its
+       whole march and for mbist_done at the 10,251st edge. Before the mend
+       27 of 77 cases failed.
 
 Most rows rest on a bench run that compares the output with the bit-exact
 model. The state comparison and repair (R4, S1) and the start without preload
