@@ -63,12 +63,12 @@ VDD   80.08, 580.08, 1,180.08, 1,680.08, 2,180.08    north, south
 VSS   30.08, 630.08, 1,130.08, 1,730.08, 2,230.08    north, south
 ====  =============================================  ==============
 
-.. figure from the closing run F33 of release 1.5
+.. figure from the closing run F35 of release 1.6
 
-With these feeds sign-off found 0.295% drop (3.54 mV) on the worse rail at
-its own power estimate of 26.44 mW. The limit is 2% at 1.25 times the
-full-load power, 36.15 mW with our full-load workload (28.92 mW). Scaled
-linearly to that power, the drop is 0.40%.
+With these feeds sign-off found 0.28% drop (3.36 mV) on the worse rail at
+its own power estimate of 26.40 mW. The limit is 2% at 1.25 times the
+full-load power, 36.00 mW with our full-load workload (28.80 mW). Scaled
+linearly to that power, the drop is 0.38%.
 
 The abstract blocks Metal1 to TopMetal1 over the whole block, so the chip
 connects its grid to the strap ends at the north and south edges only. It may
@@ -103,17 +103,17 @@ registers, and the AXI master's with that of the block's aclk port registers.
 The maximum insertion delay is 2.9 ns at the slow corner and 1.3 ns at the
 fast corner for both clocks (dmr_top interface, section Clock latency).
 
-.. figure from the closing run F33 of release 1.5
+.. figure from the closing run F35 of release 1.6
 
-On the routed layout of release 1.5 (closing run F33) the ``fe_`` and ``uc_``
-port registers see clk at 2.469 to 2.536 ns and the AXI port registers aclk
-at 2.561 to 2.567 ns at the slow corner, and 0.998 to 1.020 ns and 1.088 to
-1.094 ns at the fast corner. Every port register lies within 0.035 ns of its
+On the routed layout of release 1.6 (closing run F35) the ``fe_`` and ``uc_``
+port registers see clk at 2.479 to 2.514 ns and the AXI port registers aclk
+at 2.600 to 2.611 ns at the slow corner, and 0.985 to 1.004 ns and 1.104 to
+1.110 ns at the fast corner. Every port register lies within 0.021 ns of its
 clock's mean.
 
-.. figure from sign-off run F33
+.. figure from sign-off run F35
 
-Sign-off run F33 measured +0.945 ns of setup slack at the slow corner and
+Sign-off run F35 measured +1.169 ns of setup slack at the slow corner and
 +0.082 ns of hold slack at the fast corner, over all modes.
 
 Resets
@@ -164,7 +164,7 @@ Every flop is a scan flop on one of 16 chains, stitched by location after
 global placement. A chain never changes clock, and every chain starts and ends
 near the south pins and ends on a flop with a functional reset.
 
-.. figure from the scan shift check of the closing run F33
+.. figure from the scan shift check of the closing run F35
 
 Chain 0 holds the 121 aclk flops, and chains 1 to 15 hold 662 to 663 clk
 flops. The 171 spare flops are in no chain.
@@ -193,10 +193,10 @@ over all 13 macros in parallel. To run it:
 Hand-off views
 --------------
 
-``make final views`` builds the block of release 1.5 and its views in
+``make final views`` builds the block of release 1.6 and its views in
 ``build/dmr_top`` and ``build/dmr_top/views`` (dmr_top interface, section
-Hand-off views). The views of releases 1.1 to 1.4 build at commit
-``1b2e9c1``:
+Hand-off views). Those of release 1.5 build at commit ``2523e60``, and those
+of releases 1.1 to 1.4 at commit ``1b2e9c1``:
 
 ============================  ====================================================================
 file                          what it holds and assumes
@@ -235,7 +235,7 @@ at the slow corner only, on the views that the flow of commit 8b66e6c builds.
 Spare cells
 -----------
 
-Release 1.5 carries 57 clusters of spare cells for fixes in metal only
+Release 1.6 carries 57 clusters of spare cells for fixes in metal only
 (dmr_top specification, section Spare cells). ``make views`` writes their
 list beside the other views of ``build/dmr_top``:
 
@@ -273,21 +273,21 @@ Power
 The three workloads of the specification, standard cells only, at the typical
 corner:
 
-.. figure from the power check of the closing run F33, its typical SPEF
+.. figure from the power check of the closing run F35, its typical SPEF
 
 ========  ====================================  =======  ========  ======
 workload  condition                             mW       of full   budget
 ========  ====================================  =======  ========  ======
-full      multipath, 10 byte errors corrected   28.92    100%      100%
+full      multipath, 10 byte errors corrected   28.80    100%      100%
           per codeword, adaptation on
-tracking  clean signal, ADAPT_FREEZE set, no    13.92    48.1%     50%
+tracking  clean signal, ADAPT_FREEZE set, no    13.84    48.0%     50%
           RS errors
-idle      no input lock, output muted           3.17     10.9%     15%
+idle      no input lock, output muted           3.15     10.9%     15%
 ========  ====================================  =======  ========  ======
 
-.. figure from sign-off run F33
+.. figure from sign-off run F35
 
-Sign-off's own power check gives 26.44 mW for the full-load workload. Macro
+Sign-off's own power check gives 26.40 mW for the full-load workload. Macro
 power rests on the project's behavioural macro model and is an estimate only.
 
 Square derivative S1
@@ -295,7 +295,7 @@ Square derivative S1
 
 S1 is release 1.4's function in a square block of 1,811.04 x 1,810.62 um, for
 a chip slot that is square (dmr_top specification, section Square derivative).
-It carries release 1.4's faults, which release 1.5 mends, and builds at commit
+It carries release 1.4's faults, which releases 1.5 and 1.6 mend, and builds at commit
 ``1b2e9c1``. Its ports, registers, clocks, modes, budgets and hand-off views
 are those of release 1.4, and at that commit ``make square square-views``
 builds it in ``build/dmr_top_square``. The core starts 10.08 um in from the

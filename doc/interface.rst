@@ -477,12 +477,12 @@ fast    1.3 ns                                1.3 ns
 ======  ====================================  =====================
 
 The limits were set about 0.2 ns above the largest register latency of each
-clock on the routed database of sign-off run F4. In the closing run F33 of
-release 1.5 (our clock check with that run's SPEF of each corner) the port
-registers lie at 2.469 to 2.536 ns (clk) and 2.561 to 2.567 ns (aclk) at the
-slow corner, and at 0.998 to 1.020 ns and 1.088 to 1.094 ns at the fast corner.
-The SRAM clocks lie about 0.5 ns earlier on purpose (1.94 ns on average at the
-slow corner). Every port register lies within 0.035 ns of its clock's mean.
+clock on the routed database of sign-off run F4. In the closing run F35 of
+release 1.6 (our clock check with that run's SPEF of each corner) the port
+registers lie at 2.479 to 2.514 ns (clk) and 2.600 to 2.611 ns (aclk) at the
+slow corner, and at 0.985 to 1.004 ns and 1.104 to 1.110 ns at the fast corner.
+The SRAM clocks lie about 0.5 ns earlier on purpose (1.98 ns on average at the
+slow corner). Every port register lies within 0.021 ns of its clock's mean.
 
 Hand-off views
 ~~~~~~~~~~~~~~
@@ -525,5 +525,5 @@ adds. An input setup or hold figure may exceed the flat one by up to 50 ps, beca
 for more than the block needs is safe for the chip. In release 1.1 the hold figures of s_axi_arvalid,
 s_axi_awvalid and s_axi_wvalid did so, by up to 40.6 ps at the slow corner (view checks of the closing
 run F13), because the model generator timed a multiplexer select and its inverse as switching together.
-The models time them one at a time, as sign-off does, and every figure agrees within 2.5 ps (view
-checks of the closing run F33).
+The models time them one at a time, as sign-off does, and every figure agrees within 2.8 ps (view
+checks of the closing run F35).

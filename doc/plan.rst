@@ -1404,7 +1404,8 @@ Derivative S1 places release 1.4's block in a square outline of the same area, f
 whose slot for it is square. Every mask is new. S1 keeps release 1.4's RTL, so it carries the faults
 that release 1.5 mends (the trellis code, training on the mode bits and reserved symbols, coefficient
 reads across a front-end restart, the gap rules of the k mod 11 = 9 taps, macro clocks in scan shift and
-the mbist_en synchronizer). Its flow and configuration are those of commit ``1b2e9c1``, where it builds
+the mbist_en synchronizer) and those that release 1.6 mends (the decoder after a relock, macro accesses
+at the end of BIST from traffic and BIST requested again after a stop). Its flow and configuration are those of commit ``1b2e9c1``, where it builds
 and signs off. The function is release 1.4's, with the quality mute and
 QUALITY_SEEN as RTL: the copy of ``rtl/`` with both patches that make builds in ``build/dmr_top_seen/src``,
 synthesized with the same script as release 1.4 (41,696 cells, 10,025 registers). ``rtl/`` and the

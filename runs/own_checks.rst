@@ -652,3 +652,10 @@ fails to run. Given the clock gate's model in place of the macro model, it stopp
 
     mutants copy: the model's period line is not found
     make: *** [Makefile:351: build/mutants_fault/mutants.pass] Error 1
+
+Release 1.6
+-----------
+
+Sign-off's own mutant check runs on the locked macro model, whose period is now a variable, so the run
+of that check on a model copy (``make mutants-copy``) is gone from ``make signoff`` and CI. The own checks
+are the other 26, and all passed in the closing run F35.

@@ -59,6 +59,8 @@ T17  release 1.5 RTL, make signoff       +1.014    0       +0.076     0         
 T18  T17 with a power-up hold, in part   -         -       -          -         -    -       -
 T19  T18's hold in our build, in part    +0.945    0       +0.082     -         -    53,373  1,092,991
 R25  T19, closing run of 1.5 (F33)       +0.945    0       +0.082     0         0    53,373  1,092,991
+T20  release 1.6 RTL, make signoff       +1.169    0       +0.082     0         0    53,628  1,096,504
+R26  T20's layout, closing 1.6 (F35)     +1.169    0       +0.082     0         0    53,628  1,096,504
 ===  ==================================  ========  ======  =========  ========  ===  ======  ==========
 
 The setup ends that bound C1 to C4 are the level-1 gates' SCE pins, which the layout SDC times from
@@ -151,6 +153,13 @@ open check (a ``tool:`` row), and all 27 own checks passing, the mutant check on
 among them. Its release bars F34 on the same clone failed on mutants alone, with the record compared
 (22 of 22).
 
+T20 and R26 are release 1.6, recorded in ``release-1.6.rst``. T20 is ``make signoff`` of ``9b1a085`` in
+our own build folder, the RTL with the three mends laid out anew with the spare clusters: every check
+passed but mutants, which caught 25 of 30 over all modules against a bar of 26, and record, which
+compared with release 1.5's rows; all 26 own checks passed. R26 is the closing run F35 of ``4dd1b86``,
+``make signoff SIGNOFF_ONLY=--record`` in a clean clone, with the bench copy's late checks: SIGNOFF PASS
+and all 26 own checks passing, on the same layout as T20.
+
 Records:
 
 - ``placement_trial.rst``: the first placements, the size lever and the outline.
@@ -173,3 +182,4 @@ Records:
 - ``square.rst``: T14 to T16 and R23, the layout of the square derivative S1.
 - ``release-s1.rst``: the closing run of S1 (R24) and its figures beside release 1.4's.
 - ``release-1.5.rst``: T17 to T19 and R25, the mends and new layout of release 1.5.
+- ``release-1.6.rst``: T20 and R26, the mends and new layout of release 1.6.

@@ -6,19 +6,19 @@ dmr_top,bench_mbist_cycles,10252
 dmr_top,bench_output_latency_cycles,5
 dmr_top,bench_steady_from_ns,415209
 dmr_top,bench_steady_to_ns,836068
-dmr_top,cell_area_um2,1.09299e+06
+dmr_top,cell_area_um2,1.0965e+06
 dmr_top,core_area_um2,3.19977e+06
 dmr_top,die_area_um2,3.28013e+06
-dmr_top,excepted_endpoints,13732
+dmr_top,excepted_endpoints,13740
 dmr_top,exceptions,9
-dmr_top,hold_slack_ns,0.08205
+dmr_top,hold_slack_ns,0.082274
 dmr_top,max_delays_ns,58.4459
 dmr_top,period_ns,8.4459
-dmr_top,power_mw,26.4388
-dmr_top,setup_slack_ns,0.945295
-dmr_top,synth_cells,42036
-dmr_top,timed_endpoints,85090
-dmr_top,wire_length_um,3.05661e+06
+dmr_top,power_mw,26.401
+dmr_top,setup_slack_ns,1.16866
+dmr_top,synth_cells,42204
+dmr_top,timed_endpoints,85111
+dmr_top,wire_length_um,3.06465e+06
 dmr_top_eco,bench_cycles,99000
 dmr_top_eco,bench_cycles_per_symbol,11
 dmr_top_eco,bench_fe_error_latency_cycles,6
