@@ -11,32 +11,33 @@ macros, an AXI4-Lite register interface and memory BIST. The [specification](doc
 
 ![routed layout](doc/layout.png)
 
-Release 1.5 as routed in F33, without fill cells, the macro rows at the north and south edges.
+Release 1.6 as routed in F35, without fill cells, the macro rows at the north and south edges.
 
 ## Status
 
-Release 1.5 mends seven faults of release 1.4 and is laid out anew in the same outline, with every mask
-new: the trellis code of ATSC A/53 Part 2 in the encoder and the decoder, training on the field sync's
-PN511 and PN63 only, coefficient reads across a front-end restart, the gap rules of the taps with
-k mod 11 = 9, the macro clocks held shut in scan shift, one synchronizer for mbist_en, and a hold that
-keeps the macro clocks shut from power-up until the reset acts. Closing run F33, `make signoff
-SIGNOFF_ONLY=--record` of commit `b4a550a` from a clean checkout, ended `SIGNOFF OPEN dmr_top` with 29
-checks passed and all 27 own checks passing. Release 1.5 is therefore not signed off. The one open check
-is mutants, which sign-off cannot run on the locked macro model (a `tool:` row in `signoff/pending`).
-`make mutants-copy` runs the same check on a copy of the model with its period written as a number, and
-it passed with 26 of 30 and 15 of 20 caught in F33. Every other target of the specification is met.
+Release 1.6 mends three faults of release 1.5 and is laid out anew in the same outline, with every mask
+new: the trellis decoder now restarts every stream after a relock as after the first lock, the macro
+clocks stay shut at the edge after A_BIST_EN changes, and every rise of mbist_en starts a whole BIST run
+whose mbist_done comes at the documented edge. Each mend has a unit bench that failed before it. Sign-off's
+mutant check now runs on the locked macro model, and the bench copy's late checks catch two more
+survivors. Closing run F35, `make signoff SIGNOFF_ONLY=--record` of commit `4dd1b86` from a clean checkout,
+ended `SIGNOFF PASS dmr_top` with 30 checks passed and all 26 own checks passing, and its release bars
+F36 passed too (31 checks, record 22 of 22). Release 1.6 is signed off, and every target of the
+specification is met. The VSB mode bits are not yet checked against ATSC A/53 Part 2, whose copy was not
+at hand. The release record's section Open lists what else is open, among it three mutant survivors with
+no port-level test and the weaknesses of the new unit benches.
 
 ## Targets and results
 
-The figures come from F33 unless a row names another run. The [release record](runs/release-1.5.rst)
+The figures come from F35 unless a row names another run. The [release record](runs/release-1.6.rst)
 gives the changes, the runs and the open items, and [runs/runs.rst](runs/runs.rst) lists every run.
 
 | target | required | measured | state |
 |---|---|---|---|
-| setup | every mode, slow 1.08 V 125 C, 5% OCV, 250 ps uncertainty | +0.945 ns (func, mbist), +22.95 ns (shift) | met |
-| hold | slow and fast, 50 ps uncertainty | +0.082 ns fast, +0.279 ns slow | met |
-| port budgets | west 5.5 ns, east 3.4 ns, AXI 8.4 ns, scan half the period | sign-off slack and SDC checks, port registers within 0.035 ns of their clock's mean | met |
-| port register clock insertion | at most 2.9 ns slow, 1.3 ns fast, spread 0.3 ns | clk 2.469 to 2.536 ns, aclk 2.561 to 2.567 ns slow, at most 1.020 and 1.094 ns fast | met |
+| setup | every mode, slow 1.08 V 125 C, 5% OCV, 250 ps uncertainty | +1.169 ns (func, mbist), +22.90 ns (shift) | met |
+| hold | slow and fast, 50 ps uncertainty | +0.082 ns fast, +0.264 ns slow | met |
+| port budgets | west 5.5 ns, east 3.4 ns, AXI 8.4 ns, scan half the period | sign-off slack and SDC checks, port registers within 0.021 ns of their clock's mean | met |
+| port register clock insertion | at most 2.9 ns slow, 1.3 ns fast, spread 0.3 ns | clk 2.479 to 2.514 ns, aclk 2.600 to 2.611 ns slow, at most 1.004 and 1.110 ns fast | met |
 | throughput | one symbol per 11 cycles | 11 cycles (bench, workload_full) | met |
 | slicer error latency | at most 22 cycles | 6 cycles (bench) | met |
 | decision to the next symbol's first feedback tap | within 11 cycles | 11 cycles (RTL assertion) | met |
@@ -44,27 +45,29 @@ gives the changes, the runs and the open items, and [runs/runs.rst](runs/runs.rs
 | trellis code | the standard's 12-way interleaved 8-state code | ATSC A/53 Part 2's code in both directions, the locked bench's model | met |
 | training | on the field-sync PN511, then decision-directed | known levels on positions 4 to 703 only, the locked bench's model | met |
 | quality mute, QUALITY_SEEN | as the interface gives them | the bench with the quality runs, the ctrl_regs unit bench, the locked bench with N = 0 | met |
-| spare cells | every cell in reach | 57 clusters of 26 cells (1,482), farthest cell 186.2 um (reach 200 um) | met |
-| outline | 1.6:1, long side east-west, 52% utilization | die 2,289.60 x 1,432.62 um (1.598:1, 3,280,127 um2), core 2,269.44 x 1,409.94 um, 52.6% routed | met |
+| spare cells | every cell in reach | 57 clusters of 26 cells (1,482), farthest cell 186.0 um (reach 200 um) | met |
+| outline | 1.6:1, long side east-west, 52% utilization | die 2,289.60 x 1,432.62 um (1.598:1, 3,280,127 um2), core 2,269.44 x 1,409.94 um, 52.7% routed | met |
 | layers | Metal1 to TopMetal1 | nothing on TopMetal2 | met |
-| clock gating | at least 90% of flops | 96.5% of 10,225, the 171 spare flops ungated | met |
+| clock gating | at least 90% of flops | 96.5% of 10,229, the 171 spare flops ungated | met |
 | SRAM enables | only on cycles that access it | the macro model's assertions in every bench, unit bench and netlist run, scan shift included | met in simulation |
-| idle power | at most 15% of full load | 10.9% (3.17 of 28.92 mW) | met |
-| tracking power | at most 50% of full load | 48.1% (13.92 of 28.92 mW) | met |
-| static IR drop | at most 2% per rail at 1.25 x full load | 0.295% on the worse rail at sign-off's 26.44 mW, 0.40% at 1.25 x 28.92 mW (scaled) | met |
+| idle power | at most 15% of full load | 10.9% (3.15 of 28.80 mW) | met |
+| tracking power | at most 50% of full load | 48.0% (13.84 of 28.80 mW) | met |
+| static IR drop | at most 2% per rail at 1.25 x full load | 0.28% on the worse rail at sign-off's 26.40 mW, 0.38% at 1.25 x 28.80 mW (scaled) | met |
 | DRC, LVS, antennas | clean, no waiver | no marker (main and extra rules), LVS clean, no antenna violation | met |
 | gate simulation, equivalence | sign-off gatesim, equiv, rtl | all pass, gatesim from every start (24 of 24) | met |
-| coverage, mutants | 90% of lines and branches, 26 of 30 and 14 of 20 | 95.8% lines, 94.5% branches; mutants 26 of 30 and 15 of 20 on the model copy | coverage met, mutants open (tool) |
+| coverage, mutants | 90% of lines and branches, 26 of 30 and 14 of 20 | 97.3% lines, 96.0% branches; mutants 27 of 30 and 16 of 20 | met |
 | test | scan shift, BIST on the final netlist | 16 chains shift clean (1,334 shifts) with no macro clocked, both BIST runs pass | met |
-| hand-off views | LEF, Liberty, netlist, SPEF, SDC, spare list | all built, timing models within 2.5 ps of flat timing | met |
-| size | about 32,000 placed instances (estimate) | 53,373 placed cells at `DFE_TAPS = 64` (1,482 of them spares), 42,036 synthesized | recorded |
+| hand-off views | LEF, Liberty, netlist, SPEF, SDC, spare list | all built, timing models within 2.8 ps of flat timing | met |
+| size | about 32,000 placed instances (estimate) | 53,628 placed cells at `DFE_TAPS = 64` (1,482 of them spares), 42,204 synthesized | recorded |
 
 ## Releases
 
 Releases are named by commit, as a clone may lack tags. Each has its record, `runs/release-1.N.rst`.
 Releases 1.1 to 1.4 and the derivative S1, with the ECO stages and patches of releases 1.2 to 1.4 that
 stay in `eco/`, build and sign off at commit `1b2e9c1` (`make eco`, `make spare`, `make seen`, `make
-square` and `make signoff RELEASE=...` there).
+square` and `make signoff RELEASE=...` there). Release 1.5 builds at commit `2523e60` (`make final
+views`), with the mutant check's stand-in of its time. Its macro model is no longer the locked one, so `signoff
+lock` fails on that tree, as it did there before the model was updated.
 
 | release | change | design commit | closing run, bars | verdict | signed off by |
 |---|---|---|---|---|---|
@@ -75,17 +78,20 @@ square` and `make signoff RELEASE=...` there).
 | 1.4 | STATUS.QUALITY_SEEN in metal only on seven spares | `e9bc900` | F25, F26; hand-off F28, F29 of `a3d37e5` | SIGNOFF PASS | `make signoff` at `1b2e9c1` |
 | S1 | derivative: release 1.4 in a square outline, all masks new; carries release 1.4's faults | `faad6ac` | F31, F32 of `ec8c9ba` | SIGNOFF PASS | `make signoff RELEASE=S1` at `1b2e9c1` |
 | 1.5 | seven faults of 1.4 mended, laid out anew with spares, all masks new | `b4a550a` | F33, F34 | SIGNOFF OPEN, mutants pending (tool); bars F34 fail on mutants alone, record 22 of 22 | not signed off |
+| 1.6 | three faults of 1.5 mended, laid out anew with spares, all masks new | `7176fda` | F35, F36 | SIGNOFF PASS; bars F36 pass, record 22 of 22 | `make signoff` at `4dd1b86` and later |
 
-Release 1.4 and S1 pass the sign-off of their time, but they carry the faults that release 1.5 mends,
-among them a trellis code that is not the standard's, so neither decodes a standard station.
+Release 1.4 and S1 pass the sign-off of their time, but they carry the faults that releases 1.5 and 1.6
+mend, among them a trellis code that is not the standard's, so neither decodes a standard station.
+Release 1.5 carries the three faults that release 1.6 mends.
 
-| figure | release 1.4 (F28) | release 1.5 (F33) |
+| figure | release 1.5 (F33) | release 1.6 (F35) |
 |---|---|---|
-| setup, hold | +1.027 ns, +0.086 ns | +0.945 ns, +0.082 ns |
-| clk, aclk port registers, slow | 2.583 to 2.620 ns, 2.706 to 2.716 ns | 2.469 to 2.536 ns, 2.561 to 2.567 ns |
-| idle, tracking power | 11.3%, 47.0% of 28.59 mW | 10.9%, 48.1% of 28.92 mW |
-| IR drop, worse rail | 0.280% | 0.295% |
-| placed cells, spare clusters | 54,216, 57 | 53,373, 57 |
+| setup, hold | +0.945 ns, +0.082 ns | +1.169 ns, +0.082 ns |
+| clk, aclk port registers, slow | 2.469 to 2.536 ns, 2.561 to 2.567 ns | 2.479 to 2.514 ns, 2.600 to 2.611 ns |
+| idle, tracking power | 10.9%, 48.1% of 28.92 mW | 10.9%, 48.0% of 28.80 mW |
+| IR drop, worse rail | 0.295% | 0.28% |
+| placed cells, spare clusters | 53,373, 57 | 53,628, 57 |
+| mutants caught, all and control | 26 of 30, 15 of 20 (model copy) | 27 of 30, 16 of 20 |
 
 ## Building and testing
 
@@ -94,17 +100,17 @@ The tests run with
     bash .ci/run
 
 which is what CI runs. It runs the steps that it lists, from the lock check and the bench with coverage
-and mutants (`make check`), the mutant check on the model copy (`make mutants-copy`), the locked
-testbench on the RTL (`make sim`) and the unit benches (`make units`) through synthesis, the layout
-through placement (`make place`), equivalence of the placed netlist and its early sign-off, and ends with
-a line `N passed, M failed`.
+and mutants (`make check`), the locked testbench on the RTL (`make sim`) and the unit benches (`make
+units`) through synthesis, the layout through placement (`make place`), equivalence of the placed netlist
+and its early sign-off, and ends with a line `N passed, M failed`. In a clean clone of `1b90799` with an
+empty HOME it ended `10 passed, 0 failed` in 12 minutes.
 
 The build lives under `build/`, which is never committed and may be a link. `make final views` builds the
 layout through routing and fill in `build/dmr_top/base`, places the spare clusters on it and routes them
-in `build/dmr_top`, and writes the views to `build/dmr_top/views`, in under three minutes from the RTL.
-`make signoff` builds the layout and its views, runs the whole sign-off and then, whatever its verdict,
+in `build/dmr_top`, and writes the views to `build/dmr_top/views`, in under two minutes from the RTL
+(1 min 23 s for release 1.6). `make signoff` builds the layout and its views, runs the whole sign-off and then, whatever its verdict,
 our own checks with its parasitics. It fails unless the verdict is PASS or OPEN and every own check
-passes or is listed in `signoff/pending`. F33 took 62 minutes from a clean checkout. The own checks alone
+passes or is listed in `signoff/pending`. F35 took 51 minutes from a clean checkout. The own checks alone
 run with `make own-checks CHECK_STAGE=final CHECK_SPEF=FILE`.
 
 ## Tools
