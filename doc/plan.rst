@@ -536,7 +536,8 @@ with k mod 11 = 9 or 10 (9, 10, 20, 21, 31) and feedback taps with
 k mod 11 = 10 or 0 (10, 11, 21, 22 and so on, up to 54 and 55 at 64 taps) see
 only the errors up to e(n-4). The filter reads them in the same slot in which
 the update with e(n-3) writes them, and the read comes first. Both delays
-count symbol periods, including periods without a sample.
+count symbol periods in which the equalizer clock runs, with or without a
+sample; section Gaps in the input gives the count across an idle stretch.
 
 A write-back reaches a feedback read that comes after it. For entry j this is
 the filter read from tap 26 on and the update read from tap 24 on when the
@@ -575,7 +576,11 @@ would have entered the history. The first sample after an idle stretch or a core
 therefore neither stored, filtered nor adapted on, and equalization starts
 with the second. The waiting updates are written in slots 1 to 3 of the first
 sample's period, where the feedback taps with k mod 11 = 10 pair e(n) with
-d(n-k-2). The histories keep what they held before the stretch.
+d(n-k-2). The second sample's filter reads the feed-forward taps with
+k mod 11 = 9 or 10 and the feedback taps with k mod 11 = 0 or 10 before these
+writes and the feedback taps with k mod 11 = 1 after them, so through the
+former e(n) first reaches the third sample's output. The histories keep what they
+held before the stretch.
 
 When the front end runs on through a core reset, the first sample is the first
 fe_valid that the west port register takes after the reset releases inside
