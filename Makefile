@@ -19,6 +19,9 @@ BENCH_FILES := $(call design,["bench"]["files"])
 TESTS := $(patsubst +test=%,%,$(call design,["bench"]["plusargs"]))
 UNITS := $(patsubst tests/units/%_tb.sv,%,$(wildcard tests/units/*_tb.sv))
 SIM_MODELS := tb/cells/sg13g2_slgcp_1.v tb/models/RM_IHPSG13_1P_512x16_c2_bm_bist.sv
+# Packages and modules of tb/ that every unit bench may use: the macro preload, and the transmitter model
+# and AXI master of the locked testbench.
+UNIT_PACKAGES := tb/sram_preload_pkg.sv tb/dmr_model_pkg.sv tb/axi_lite_master.sv
 
 # The locked testbench with the quality mute's runs and checks added, and then the late checks of
 # gate_edges, are patches, which make applies in this order to a copy of tb/ in $(BENCH_SRC). The copy's
