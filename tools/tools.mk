@@ -87,10 +87,10 @@ $(B)/sim/%.log: $(B)/stamps/sim
 # Unit benches, one build each, in Verilator.
 UNIT_SIM := verilator
 
-$(B)/units/%.log: tests/units/%_tb.sv $(RTL_FILES) $(SIM_MODELS) tb/sram_preload_pkg.sv
+$(B)/units/%.log: tests/units/%_tb.sv $(RTL_FILES) $(SIM_MODELS) $(UNIT_PACKAGES)
 	@mkdir -p $(B)/units
 	$(UNIT_SIM) --binary --timing -j 4 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style --top-module $*_tb \
-	  --Mdir $(B)/units/$* -o $*_tb $(RTL_FILES) tb/sram_preload_pkg.sv $(SIM_MODELS) $< > $(B)/units/$*.build.log 2>&1 \
+	  --Mdir $(B)/units/$* -o $*_tb $(RTL_FILES) $(UNIT_PACKAGES) $(SIM_MODELS) $< > $(B)/units/$*.build.log 2>&1 \
 	  || { tail -20 $(B)/units/$*.build.log; exit 1; }
 	$(B)/units/$*/$*_tb +verilator+quiet > $@ 2>&1 || { tail -5 $@; exit 1; }
 	@grep -q '^BENCH PASS' $@ && ! grep -q '^BENCH FAIL' $@ || { tail -5 $@; exit 1; }
