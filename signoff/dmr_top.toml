@@ -170,6 +170,13 @@ patch = "tests/faults/tcm_unmute_without_refill.patch"
 command = "make units"
 says = "BENCH FAIL"
 
+# A state export that never comes shows only after the lock field's end has reached the output, about
+# 3.4 million cycles after the lock, which only the state_export unit bench runs to.
+[[fault]]
+patch = "tests/faults/export_never_armed.patch"
+command = "make units"
+says = "BENCH FAIL"
+
 # A clear of the counters that wins over a holding mute differs only at the edge at which the mute clears,
 # which only the ctrl_regs unit bench can place.
 [[fault]]
