@@ -89,7 +89,9 @@ checked against the RTL or in simulation.
        compares them at every later field.
      - Every preloaded run starts the model transmitter in random non-zero
        states and checks the output bit for bit from the start. The load
-       from an export and the comparison lie beyond every run (S1).
+       from an export and the comparison lie beyond every run of the locked
+       testbench; the ``state_export`` unit bench reaches the first of each
+       at the ports (S1, S2).
    * - R5
      - No unit knew the field parity. On half of all locks training used
        the wrong sign on 63 symbols and every output field sync differed from
@@ -100,8 +102,10 @@ checked against the RTL or in simulation.
        The parity goes to eq_slice and through the timebase to tcm_enc.
      - workload_full locks in an even field and lock_odd in an odd one, and
        both check STATUS.FIELD_PARITY. The output field sync comes 52
-       segments after the output start, beyond every run, so its middle
-       PN63 is not compared.
+       segments after the output start, beyond every run of the locked
+       testbench. The ``state_export`` unit bench compares the output field
+       syncs of the lock field and of the next one, one of each parity, bit
+       for bit.
    * - R6
      - Trellis decisions come back at no fixed age (38 symbols across a
        segment sync, some 870 across the field sync), so taps 27 and up read
@@ -201,10 +205,16 @@ checked against the RTL or in simulation.
      - high
      - A stream that shows the same difference at two successive field
        comparisons is reloaded from the export at the output field boundary.
-     - No top-level run reaches a comparison (the first comes 3.36 million
-       cycles after lock). The tcm_enc unit bench (``make units``, case
-       repair) injects state errors and checks the count, the repair of a
-       repeated difference and the keeping of a changed one.
+     - The first comparison comes 3.36 million cycles after lock, beyond
+       every run of the locked testbench. The ``state_export`` unit bench
+       (``make units``) preloads one dmr_top with an ENC_STATE that is wrong
+       in three streams and checks at the ports that ENC_MISMATCH reads 0
+       before the lock field's end reaches the output and 3 after it, and
+       that the output keeps the wrong streams. A repair needs a second
+       comparison, one field later, which only the tcm_enc unit bench
+       (case repair) reaches: it injects state errors and checks the count,
+       the repair of a repeated difference and the keeping of a changed
+       one.
    * - S2
      - No encoder state exists for the first field after lock, so the output
        would carry wrong symbols for more than a field.
@@ -215,7 +225,13 @@ checked against the RTL or in simulation.
      - workload_full checks the preloaded start bit for bit. no_preload
        checks that the output stays muted to the end of the run, and the
        tcm_enc unit bench (case first_load) that it stays muted until the
-       first load.
+       first load. The ``state_export`` unit bench runs a dmr_top without
+       preload through the lock field's end and checks at the ports that
+       STATUS.STATE_LOADED sets as the output passes data segment 311, that
+       uc_sample is 0 up to sample A of symbol 0 of the next field's first
+       data segment and equals the model from there, the field sync's
+       precode symbols from the unloaded encoder included, and that
+       STATUS.MUTED then clears.
    * - S3
      - The output could unmute while the interleaver still held stale bytes.
      - medium
@@ -223,10 +239,12 @@ checked against the RTL or in simulation.
        restart and the state is loaded. MEM_VALID overrides this for
        preloaded runs.
      - no_preload checks that the output stays muted, and relock that it
-       mutes on a loss. The unmute after the refill lies beyond every
-       top-level run; the tcm_enc unit bench (cases first_load and
-       late_refill) checks it, and that no unmuted symbol differs from the
-       main station's.
+       mutes on a loss. The unmute after the refill lies beyond every run of
+       the locked testbench. The ``state_export`` unit bench reaches it at
+       the ports, but its memories start with the images of a receiver that
+       ran before lock, so they hold no stale bytes; the tcm_enc unit bench
+       (cases first_load and late_refill) checks the unmute against the
+       refill, and that no unmuted symbol differs from the main station's.
    * - S4
      - Asserting one reset alone, asynchronously, could clear a domain in the
        middle of a write or while its READY still accepted a transfer.
@@ -994,10 +1012,13 @@ checked against the RTL or in simulation.
 
 Most rows rest on a bench run that compares the output with the bit-exact
 model. The state comparison and repair (R4, S1) and the start without preload
-(S2) lie beyond the run length, because the first valid state export reaches
-the output 367 segments after lock. The runs check the preloaded path and the
-mute, and the tcm_enc unit bench (``make units``) checks the comparison, the
-repair and the first load.
+(S2) lie beyond the locked testbench's runs, because the first valid state
+export reaches the output 367 segments after lock. Those runs check the
+preloaded path and the mute. The ``state_export`` unit bench (``make units``)
+runs two dmr_top instances 3.43 million cycles, through the first export, and
+checks the first load and the first comparison at the ports; the tcm_enc unit
+bench checks the comparison, the repair and the first load at tcm_enc's own
+ports.
 
 Figures not measured yet come from the run named in the row. A later change
 to the architecture goes through the same kind of review before it lands.

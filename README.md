@@ -27,6 +27,19 @@ specification is met. The VSB mode bits are not yet checked against ATSC A/53 Pa
 at hand. The release record's section Open lists what else is open, among it three mutant survivors with
 no port-level test and the weaknesses of the new unit benches.
 
+After release 1.6 one test was added; the design and its layout did not change. The unit bench
+`state_export` (`make units`) drives two dmr_top instances from one clean station through the lock
+field's end at the output, 3,426,481 cycles, and checks at the ports the first state load of a start
+without preload (STATE_LOADED, the unmute and every uc_sample bit for bit) and the first comparison of a
+preloaded start with three wrong streams (ENC_MISMATCH 3). A trellis decoder that never exports its state
+fails it, and sign-off's faults check plants that fault (`tests/faults/export_never_armed.patch`). F37,
+`signoff run signoff/dmr_top.toml -j 8 --only faults` of commit `b07b984`, passed 5 of 5 faults in 14
+minutes, with the new fault and `tcm_load_without_export` both failing `state_export`. The whole sign-off
+was not rerun, since nothing that builds the design or its layout changed. What the bench leaves out: it
+runs one seed on a clean channel; its memories start with the images of a receiver that ran before lock,
+so the unmute is not seen against stale bytes; it ends before a second comparison, so the repair is
+reached only by the tcm_enc unit bench; and it runs no lock loss, so no export after a relock.
+
 ## Targets and results
 
 The figures come from F35 unless a row names another run. The [release record](runs/release-1.6.rst)
