@@ -115,8 +115,8 @@ The tests run with
 which is what CI runs. It runs the steps that it lists, from the lock check and the bench with coverage
 and mutants (`make check`), the locked testbench on the RTL (`make sim`) and the unit benches (`make
 units`) through synthesis, the layout through placement (`make place`), equivalence of the placed netlist
-and its early sign-off, and ends with a line `N passed, M failed`. In a clean clone of `1b90799` with an
-empty HOME it ended `10 passed, 0 failed` in 12 minutes.
+and its early sign-off, and ends with a line `N passed, M failed`. In a clean clone of `6ee4ee7` with an
+empty HOME it ended `10 passed, 0 failed` in 25 minutes, 12 of them in the unit benches.
 
 The build lives under `build/`, which is never committed and may be a link. `make final views` builds the
 layout through routing and fill in `build/dmr_top/base`, places the spare clusters on it and routes them
